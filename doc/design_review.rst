@@ -1,0 +1,160 @@
+==========================
+Fretwork-ROE design review
+==========================
+
+The plan of Fretwork-ROE was reviewed before design work, against the requirements alone. The review worked concrete
+cases through the plan step by step and reported only faults it could show, each with its failing case. Faults 1 to
+11 came from that review. A second reading of the fixed plan found faults 12 to 16. Every fault was fixed in the plan,
+and the specification describes the fixed design.
+
+The last column records whether the covering runs have shown the fix to hold. Bench runs are named by their plusargs,
+and the Murphi models run with ``make model``. Work that later changes the architecture is reviewed the same way and
+added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - One source sends PSN 0, 1, 2 and onward, one a cycle. Each operation bypasses a version that still has base 0,
+       so PSN 128 looks beyond and recirculates. The recirculating operations then take every issue slot for good.
+     - high
+     - EX applies the clear mask and new base of the operation two ahead to the bypassed version, so a version lags
+       the newest base by at most one operation. A recirculated operation does not issue while its source has an
+       operation in EX or FZ.
+     - ``test=same_source``, ``test=workload``, ``make model`` (roe_pipeline)
+     - pending
+   * - 2
+     - At W = 96 the base is 0xFFFFF6 at bit 54 and that packet is lost. Since 2^24 mod 96 = 64, PSN 54 (d = 64)
+       maps to bit 54 as well. FZ advances past the lost packet, and its retransmission is taken as a duplicate.
+       W = 192 fails the same way.
+     - high
+     - A PSN's bit is (base index + d) mod W. The base index starts at 0 and advances with the base, and is never
+       derived from the PSN.
+     - ``test=wrap``, ``scripts/run_width.sh`` (W = 96 and 192)
+     - pending
+   * - 3
+     - PSN 128 and 129 of one source park in consecutive cycles. The second operation's park head predates the first
+       commit, so the first entry falls out of the chain and its handle leaks. The same gap lets two advances detach
+       one chain twice and two hole-opening arrivals arm one source twice.
+     - high
+     - WB forwards park head, park gap and timer state from its own last two commits when the source matches.
+     - ``test=park``, ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model``
+       (roe_pipeline)
+     - pending
+   * - 4
+     - Operation X of source 9 (bank 1) commits in cycle 4, and operation Y of source 9 issues in the same cycle
+       without a bank read. X's entry drains to bank 1 in cycle 5 while bank 2 is read, so Y reaches EX with no
+       version and commits a wrong context.
+     - high
+     - A write-back buffer entry does not drain while an operation of its source is in IS, RD or EX.
+     - ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model`` (roe_pipeline)
+     - pending
+   * - 5
+     - Random in-order traffic from all 512 sources. With one drain a cycle on a single bus and 8 entries, 5 of them
+       held by operations in flight, issue stalls about once every 500 to 1,500 cycles and the rate falls below one
+       descriptor a cycle.
+     - medium
+     - One write bus per macro row, each draining one entry a cycle, and 12 entries.
+     - ``test=workload``
+     - pending
+   * - 6
+     - A long detached chain fills the re-entry queue while ``dlv_ready`` is low. An operation then reaches WB needing
+       to recirculate and finds no room, so WB would have to stall or lose it.
+     - high
+     - Re-entry space is a credit taken at issue.
+     - ``test=backpressure``, ``test=park``
+     - pending
+   * - 7
+     - One loss on each of 512 sources arms 512 sources in 512 cycles. Inserts by read-modify-write with probing
+       overflow the staging, and a dropped arm leaves a source armed with no wheel entry, so its hole is never
+       resent. At a timeout of 127, spilled entries wrap to slots that come due one tick later.
+     - high
+     - Slot occupancy counts in flip-flops, a staging register for the slot being filled, an insert credit at issue,
+       and a lap bit on entries that spill past the current slot.
+     - ``test=nack``
+     - pending
+   * - 8
+     - Software writes ``CTRL`` and ``NACK_TIMEOUT`` while ``rst_n`` is low. The ring side of the crossing is held
+       clear, so after the reset the core runs on the default values while reads return the written ones.
+     - high
+     - After either reset ends, the ring node sends the whole configuration across once, and ``desc_ready`` stays
+       low until the core holds it.
+     - ``test=resets``, ``test=ring``
+     - pending
+   * - 9
+     - A source has 50 descriptors parked at PSN 1300 to 1349 while its base advances one at a time from 1000. Each
+       advance detaches and re-enters all 50, which park again, so intake for every source falls to about one
+       descriptor in 51 cycles.
+     - medium
+     - A park gap in the context triggers the detach only when the lowest parked PSN enters the window. The walker
+       re-enters only entries inside the window and relinks the rest, and a reattach operation returns them to the
+       chain.
+     - ``test=park``
+     - pending
+   * - 10
+     - A source init is written while that source's chain is detached. The walker later re-enters the old
+       descriptors and classifies them against the new window, so an old packet can be accepted.
+     - medium
+     - A source init issues only when its source has nothing in flight or queued, and it hands the attached chain to
+       the walker, which returns those descriptors as dropped.
+     - ``test=init``
+     - pending
+   * - 11
+     - The park pair's two 16.72 um macros at x 0 to 42 leave a channel of 8.6 um, not the 20 um that the plan gave
+       for every pair.
+     - low
+     - The plan states 8.6 um for the park pair.
+     - ``scripts/check_floorplan.py`` in CI
+     - pending
+   * - 12
+     - One source sends PSN 0, 1, 128 and 2 back to back at W = 128. The commit mask of PSN 1 covers indices 0 and 1.
+       When EX applies it to the version for PSN 2, index 0 already holds PSN 128, so that bit is cleared. PSN 128 is
+       then requested again, and a second copy of it is accepted.
+     - high
+     - FZ forms a commit mask for WB and a separate bypass mask, which starts at the new base index of the
+       same-source operation ahead. EX applies the bypass mask of the operation two ahead.
+     - ``test=same_source``, ``make model`` (roe_pipeline)
+     - pending
+   * - 13
+     - A source init issues while the walker is partway through that source's chain, which has already left the
+       detached-chain queue. The walked entries re-enter and the remainder reattaches into the new window. With the
+       detached-chain queue full, the init also has nowhere to hand over its own chain at WB.
+     - high
+     - A source init takes a detached-chain queue slot as a credit at issue, and waits while the walker, the
+       detached-chain queue, the re-entry queue or a pending reattach holds anything of its source.
+     - ``test=init``, ``make model`` (roe_pipeline)
+     - pending
+   * - 14
+     - The block of port 0 answers a READ with a frame of hop count 0. The block of port 1 receives that frame with
+       hop count 0 and handles it as a request of its own, so it can execute a write that was never sent to it.
+     - high
+     - Responses have their own command codes (READ_OK, WRITE_OK, ERROR), and every node forwards a response, or an
+       unknown command, unchanged.
+     - ``test=ring``
+     - pending
+   * - 15
+     - At W = 128 a source has 2 to 127 received and PSN 128 and 129 parked at base 0. PSN 0 moves the base to 1,
+       which detaches the chain, and the walk re-enters 128 and relinks 129. PSN 1 arrives during the walk, and the
+       re-entry of 128 then moves the base to 129. The reattach restores a gap counted from base 1, so 129 sits at
+       the base waiting for an advance that only its own resend can bring.
+     - medium
+     - A reattach operation carries the lowest PSN of the remainder. WB recomputes the gap from the newest base and
+       detaches the chain again at once if that PSN is already inside the window.
+     - ``test=park``, ``make model`` (roe_pipeline)
+     - pending
+   * - 16
+     - A source has 1 to 127 received and then sends 0, 128, 129, 130 and onward, one a cycle. PSN 128 follows 0 too
+       closely, sees the old base and recirculates. The stream behind it keeps the source in EX and FZ every cycle,
+       so 128 never issues again and every re-entry behind it waits too.
+     - high
+     - While a recirculated operation waits at the head of the re-entry queue, new arrivals of its source are not
+       issued.
+     - ``test=same_source``, ``make model`` (roe_pipeline)
+     - pending

@@ -1,0 +1,716 @@
+====================================
+Fretwork-ROE interface specification
+====================================
+
+Fretwork-ROE takes packet descriptors on its west edge and returns one delivery record for each of them on its east
+edge. Resend requests for open holes leave on the north edge, where the register ring also enters and leaves. The
+descriptor, record, resend and timebase ports run on ``clk``, and the ring runs on ``ring_clk``, which is
+asynchronous to it.
+
+This document gives everything that can be seen at the ports and registers. You can write a testbench or a driver
+from it alone. The window width W is the RTL parameter ``WINDOW`` (128 unless a build sets 96 to 192).
+
+Ports
+=====
+
+Every transfer happens on a rising edge of the port's clock. The edge column names the die edge of the pin. A budget
+is the most that the outside path may use, as an input or output delay from the mean clock arrival at the block's
+registers. The least is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 9 8 16 9 38
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     - 888.889 ps
+     - west
+     -
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - active low, synchronized inside
+   * - ``tick``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 400 ps
+   * - ``desc_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - 355 ps
+   * - ``desc_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 355 ps
+   * - ``desc_data``
+     - in
+     - 128
+     - ``clk``
+     - west
+     - 355 ps
+   * - ``dlv_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - 445 ps
+   * - ``dlv_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - 445 ps
+   * - ``dlv_data``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - 445 ps
+   * - ``rsd_valid``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 480 ps
+   * - ``rsd_ready``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 480 ps
+   * - ``rsd_data``
+     - out
+     - 64
+     - ``clk``
+     - north
+     - 480 ps
+   * - ``ring_clk``
+     - in
+     - 1
+     - 5.0 ns
+     - north
+     -
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - active low, synchronized inside
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - 2.25 ns
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - ``ring_clk``
+     - north
+     - 2.25 ns
+   * - ``ring_in_data``
+     - in
+     - 48
+     - ``ring_clk``
+     - north
+     - 2.25 ns
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - north
+     - 2.25 ns
+   * - ``ring_out_ready``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - 2.25 ns
+   * - ``ring_out_data``
+     - out
+     - 48
+     - ``ring_clk``
+     - north
+     - 2.25 ns
+   * - ``scan_en``
+     - in
+     - 1
+     - static in each mode
+     - south
+     - 40% of the shift period
+   * - ``test_mode``
+     - in
+     - 1
+     - static in each mode
+     - south
+     - 40% of the shift period
+   * - ``scan_in``
+     - in
+     - 9
+     - bit i on chain i's clock
+     - south
+     - 40% of the period
+   * - ``scan_out``
+     - out
+     - 9
+     - bit i on chain i's clock
+     - south
+     - 40% of the period
+
+The module header lists the ports in exactly this order. In the shift mode both clocks run at 10 ns, and every port
+has a budget of 4.0 ns. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with a 5 fF load.
+Every output comes from a flip-flop, except ``scan_out``, which is tied to 0 in the RTL and joins the chains at scan
+insertion. Chains 0 to 7 run on ``clk`` and chain 8 on ``ring_clk``.
+
+Transfers
+=========
+
+A transfer happens on a rising edge at which both valid and ready are high. The block samples an input only at a
+transfer, so a sender may drop valid or change data between transfers. On its own outputs the block holds valid and
+data unchanged from the cycle valid rises until the transfer. The block's ready outputs do not depend on the valid
+inputs within the cycle.
+
+No port accepts a transfer (its ready is low) while the logic behind it is in reset or initializing, and the block
+raises no valid while it is in reset.
+
+Descriptor format
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``desc_data`` bits
+     - Field
+     - Use
+   * - [8:0]
+     - source
+     - One of 512 sources.
+   * - [32:9]
+     - PSN
+     - Packet sequence number, modulo 2^24.
+   * - [40:33]
+     - opcode
+     - Copied into the record.
+   * - [60:41]
+     - handle
+     - Payload handle, copied into the record.
+   * - [127:61]
+     - parser fields
+     - Not read.
+
+Delivery record format
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``dlv_data`` bits
+     - Field
+     - Value
+   * - [8:0]
+     - source
+     - From the descriptor.
+   * - [28:9]
+     - handle
+     - From the descriptor.
+   * - [36:29]
+     - opcode
+     - From the descriptor.
+   * - [60:37]
+     - PSN
+     - For accepted and duplicate records, the delivered-through PSN, which is (the source's base after this
+       descriptor - 1) mod 2^24. For dropped records, the descriptor's own PSN.
+   * - [62:61]
+     - status
+     - 0 accepted, 1 duplicate, 2 dropped. The block never sends 3.
+   * - [63]
+     -
+     - 0
+
+Resend request format
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - ``rsd_data`` bits
+     - Field
+     - Value
+   * - [8:0]
+     - source
+     - The source with the open hole.
+   * - [32:9]
+     - PSN
+     - The first missing PSN, which is the source's base at the check.
+   * - [63:33]
+     -
+     - 0
+
+Classification
+==============
+
+For each source the block keeps a base B, which is the lowest PSN not yet received, and a bitmap of the W PSNs from
+B. A descriptor with PSN P has distance d = (P - B) mod 2^24, and the block sorts it as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Condition
+     - Outcome
+   * - d >= 2^23
+     - Duplicate.
+   * - d < W and its bit is set
+     - Duplicate.
+   * - d < W and its bit is clear
+     - Accepted. The bit is set, and B advances over every consecutive received PSN.
+   * - W <= d < 2^23
+     - Beyond. Parked without a record if ``CTRL.park_en`` is set and a park entry is free, otherwise dropped.
+
+A parked descriptor re-enters once B has come within W of it, and gets its record then. The record is accepted, or
+duplicate if another copy was received in the meantime.
+
+While ``CTRL.receive_en`` is clear, every new descriptor is still taken on the port, and it is returned as a dropped
+record without touching its source's window. Parked and recirculating descriptors still complete normally. While
+``CTRL.park_en`` is clear, beyond descriptors are dropped, and descriptors parked earlier stay parked and re-enter as
+usual.
+
+After a core reset every source has B = 0, an empty bitmap, no timer and no parked descriptor, so the first record of
+a source can carry 0xFFFFFF. The table below runs one source at W = 128 from there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - PSN in
+     - Status
+     - PSN field
+     - Base after
+   * - 0
+     - accepted
+     - 0x000000
+     - 1
+   * - 2
+     - accepted
+     - 0x000000
+     - 1 (hole at 1)
+   * - 1
+     - accepted
+     - 0x000002
+     - 3
+   * - 1
+     - duplicate
+     - 0x000002
+     - 3
+   * - 200
+     - none yet
+     -
+     - 3 (parked, d = 197)
+   * - 0xFFFFF0
+     - duplicate
+     - 0x000002
+     - 3 (d >= 2^23)
+
+Records
+=======
+
+Every descriptor taken on the ``desc`` port produces exactly one record. The only exception is a descriptor that is
+still inside the block when a core reset starts, which produces none. ``DUP_COUNT`` counts duplicate records and
+``DROP_COUNT`` counts dropped records.
+
+Records of one source leave in the order in which the block commits them. For a source whose descriptors arrive
+with consecutive PSNs, this is the order in which they were taken. Two kinds of descriptor can commit after
+descriptors of their source taken later, so that their records come later too. One is a descriptor that was beyond on
+arrival and parked. The other is a descriptor that arrived close behind a descriptor of its source that closed a
+hole, and that is recirculated because it was beyond the window before that advance. The order of records of
+different sources is free.
+
+Because the base never moves back, the PSN field of the accepted and duplicate records of one source never moves
+back in record order (compared modulo 2^24 over half the range), except across a source init of that source. A PSN
+of one source is accepted at most once in each turn of the 24-bit PSN space between two inits or resets.
+
+Resend requests
+===============
+
+A source is armed when a commit leaves a hole (a set bit above the base, or a parked descriptor) and the source is not
+armed already. Arming places it in the wheel slot ``NACK_TIMEOUT`` ticks ahead of the current one, or in a later slot
+when that one is full. When its slot comes due, a timer check compares the base with the base at arming, by their low
+8 bits:
+
+* With the hole still open and no progress, the block sends a resend request for the base and arms the source again.
+* With progress, it arms the source again and sends nothing.
+* With no hole, it disarms the source.
+
+While ``CTRL.nack_en`` is clear the checks still run and arm or disarm, but send no request. Requests wait in a FIFO
+for ``rsd_ready``, and the wheel issues a check only when the FIFO has room, so backpressure delays requests but never
+loses them. You can rely on these properties:
+
+* A request carries the source's base at its check, and that PSN has not been received.
+* Two requests of one source are at least ``NACK_TIMEOUT`` ticks apart, counting the value in force at the first.
+* A source has at most one request per visit of its slot.
+* A request for PSN B comes at least ``NACK_TIMEOUT`` ticks after B became the source's base. Ticks are counted
+  after the transfer of the descriptor whose record moved the base to B, after the ``INIT_SOURCE`` request was
+  taken on ``ring_in`` for B = ``INIT_PSN``, or after ``rst_n`` rose for B = 0. The one exception is a base that
+  advanced by a multiple of 256 since the source was armed. Progress is judged on the low 8 bits, so such a request
+  comes up to a timeout early.
+* Once no more descriptors are offered, a source whose hole stays open gets a request within 512 ticks, provided
+  ``CTRL.nack_en`` is set, ``rsd_ready`` is high and ticks are at least 16 cycles apart.
+* No request for a source's old window leaves after the ``WRITE_OK`` of its init. The first request for the new
+  window follows the rules above.
+
+Timebase
+========
+
+Every ``clk`` cycle with ``tick`` high advances the wheel by one slot, so a level held high advances it every cycle.
+Ticks during a core reset and the sweep after it are ignored. The timeout in time is ``NACK_TIMEOUT`` times the tick
+period. No tick is ever lost, but the bounds above assume ticks at least 16 cycles apart.
+
+Register ring
+=============
+
+Frames
+------
+
+A ring frame is 48 bits wide, on ``ring_in_data`` and ``ring_out_data`` alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Use
+   * - [47:44]
+     - command
+     - Bit 3 set marks a response.
+   * - [43:40]
+     - hop count
+     - Nodes still to pass before the request is executed.
+   * - [39:32]
+     - address
+     - Register address. A response repeats the request's address.
+   * - [31:0]
+     - data
+     - Write data, read data, or 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Code
+     - Command
+     - Meaning
+   * - 0x1
+     - READ
+     - Request. Data is ignored.
+   * - 0x2
+     - WRITE
+     - Request. Data is written.
+   * - 0x9
+     - READ_OK
+     - Response. Data is the register value.
+   * - 0xA
+     - WRITE_OK
+     - Response. Data repeats the request's data as written, including ignored bits.
+   * - 0xB
+     - ERROR
+     - Response. Data is 0.
+
+Hop count
+---------
+
+A node executes a request whose hop count is 0 and sends its response on ``ring_out`` with hop count 0. It forwards a
+request whose hop count is above 0 with the count lowered by 1 and every other field unchanged. It forwards a response
+unchanged, whatever its hop count. It also forwards every other command code (0x0, 0x3 to 0x8 and 0xC to 0xF)
+unchanged, which is not an error.
+
+With several nodes on one ring, you address the k-th node after the ring master with hop count k - 1. Responses pass
+the remaining nodes unchanged back to the master.
+
+Flow control
+------------
+
+A node holds one frame at a time. ``ring_in_ready`` is high exactly when the node holds no frame. The node puts the
+response, or the forwarded frame, on ``ring_out`` and holds it there until ``ring_out_ready`` is high, and only then
+takes the next frame. A write to ``INIT_SOURCE`` and a read of a ``_LO`` counter wait for the core, so the node holds
+them for several cycles of both clocks.
+
+Errors
+------
+
+A request executed by the node completes with ERROR, and has no other effect, in these cases:
+
+* The address is not one of 0x00 to 0x08.
+* It is a WRITE to a read-only register (``DROP_COUNT_LO``, ``DROP_COUNT_HI``, ``DUP_COUNT_LO``, ``DUP_COUNT_HI``,
+  ``STATUS``).
+* It reads or writes a core register (``DROP_COUNT_LO``, ``DROP_COUNT_HI``, ``DUP_COUNT_LO``, ``DUP_COUNT_HI``,
+  ``INIT_SOURCE``) while the core is in reset or initializing (``STATUS[0]`` = 1), or a core reset starts while the
+  request waits for the core.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 14 14 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Bits
+   * - 0x00
+     - ``CTRL``
+     - RW
+     - 0x7
+     - [0] receive_en, [1] park_en, [2] nack_en
+   * - 0x01
+     - ``NACK_TIMEOUT``
+     - RW
+     - 16
+     - [6:0] ticks, 1 to 127
+   * - 0x02
+     - ``DROP_COUNT_LO``
+     - RO, core
+     - 0
+     - [31:0] of the drop count, from a new snapshot
+   * - 0x03
+     - ``DROP_COUNT_HI``
+     - RO, core
+     - 0
+     - [15:0] = bits [47:32] of the drop count in the last snapshot
+   * - 0x04
+     - ``DUP_COUNT_LO``
+     - RO, core
+     - 0
+     - [31:0] of the duplicate count, from a new snapshot
+   * - 0x05
+     - ``DUP_COUNT_HI``
+     - RO, core
+     - 0
+     - [15:0] = bits [47:32] of the duplicate count in the last snapshot
+   * - 0x06
+     - ``INIT_PSN``
+     - RW
+     - 0
+     - [23:0] base for the next source init
+   * - 0x07
+     - ``INIT_SOURCE``
+     - WO, core
+     - 0
+     - [8:0] source. A read returns the value last written.
+   * - 0x08
+     - ``STATUS``
+     - RO
+     -
+     - [0] core in reset or initializing, [1] configuration transfer pending, [2] init pending
+
+Bits not listed read as 0 and are ignored on writes.
+
+``CTRL`` and ``NACK_TIMEOUT``
+   A write updates the ring register and sends ``WRITE_OK`` at once. The node then sends both registers across to the
+   core as one set, and ``STATUS[1]`` stays 1 until the core holds it. Every operation in the core uses one complete
+   set. A ``NACK_TIMEOUT`` write stores data bits [6:0], and a value of 0 is stored as 1, so a read returns 1. A new
+   timeout applies to arming after the core holds it, and sources already in the wheel keep their slots.
+
+``DROP_COUNT`` and ``DUP_COUNT``
+   The core counts dropped and duplicate records in two 48-bit counters, which wrap to 0 and are cleared only by a
+   core reset. A read of either ``_LO`` register takes a snapshot of both counters and returns the low 32 bits of its
+   own. A read of either ``_HI`` register returns bits [47:32] of its counter from the most recent snapshot and takes
+   no snapshot. To read a 48-bit value, read ``_LO`` and then ``_HI`` with no other ``_LO`` read between them. The
+   ``_HI`` registers read 0 until the first snapshot after either reset.
+
+``INIT_PSN`` and ``INIT_SOURCE``
+   A write to ``INIT_SOURCE`` starts a source init at the current ``INIT_PSN``. The ``WRITE_OK`` is sent once the
+   core has taken the request. See `Source init`_.
+
+``STATUS``
+   Bit 0 is 1 while the core is in reset or initializing, as seen from ``ring_clk``. Bit 1 is 1 from a ``CTRL`` or
+   ``NACK_TIMEOUT`` write, or from the end of either reset, until the core holds the configuration. Bit 2 is 1 while
+   an ``INIT_SOURCE`` write waits for the core to take it. The node finishes that write before it takes another frame,
+   so a ``STATUS`` read returns 0 in bit 2.
+
+Source init
+===========
+
+An init sets the source's base to ``INIT_PSN`` with an empty bitmap, no timer and no parked descriptor. Descriptors
+that were parked for the source come out as dropped records, each with its own PSN, after the init. An init never
+overlaps another operation of its source. It waits until every descriptor of the source that is in the pipeline, or
+on its way back from the park buffer, has its record or is parked again. New descriptors of the source wait behind
+it.
+
+The init therefore falls at one point in the source's record order. Records before that point belong to the old
+window. After it come the records of the new window and, mixed in with them, the dropped records of the descriptors
+that were parked. Where that point falls relative to a descriptor is as follows:
+
+* A descriptor transferred on ``desc`` after the ``WRITE_OK`` left on ``ring_out`` is classified in the new window.
+* A descriptor whose record left on ``dlv`` before the ``INIT_SOURCE`` request was taken on ``ring_in`` was
+  classified in the old window.
+* For any other descriptor of the source, either side is possible. If it is parked when the init executes, its
+  record is dropped.
+
+Resets
+======
+
+Both reset inputs are asynchronous and active low, and each is synchronized inside. Hold either reset low for at
+least 8 ``ring_clk`` cycles (40 ns) with both clocks running. The two resets may be asserted and released in any
+order and overlap in any way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - Core reset, ``rst_n``
+     - Ring reset, ``ring_rst_n``
+   * - Cleared
+     - Pipeline, skid buffer, park buffer, queues, FIFOs, both counters, the counter snapshot, wheel pointer, both
+       sides of every crossing. Descriptors inside the block are lost without a record.
+     - ``CTRL``, ``NACK_TIMEOUT``, ``INIT_PSN`` and ``INIT_SOURCE`` to their reset values, the counter snapshot, any
+       frame the node holds (no response is sent for it), both sides of every crossing.
+   * - Kept
+     - Ring registers. The ring node goes on forwarding frames and answering for ring registers.
+     - Counters, contexts, parked descriptors. Core traffic goes on. An ``INIT_SOURCE`` request that the core took
+       before the ring reset still completes.
+   * - Ports while asserted
+     - Transfers may still complete on the first three rising ``clk`` edges after ``rst_n`` falls. After the third,
+       ``desc_ready``, ``dlv_valid`` and ``rsd_valid`` are low. Core register requests complete with ERROR.
+     - Transfers may still complete on the first three rising ``ring_clk`` edges after ``ring_rst_n`` falls. After
+       the third, ``ring_in_ready`` and ``ring_out_valid`` are low.
+   * - After release
+     - Every context and wheel slot is written clear in 128 cycles, with ``desc_ready`` low. The configuration is then
+       sent across, and ``desc_ready`` rises once the core holds it, within 256 ``clk`` cycles of ``rst_n`` rising
+       when the ring is out of reset. ``STATUS[0]`` falls at the end of the sweep.
+     - ``ring_in_ready`` rises within 3 ``ring_clk`` cycles. The configuration, now at its reset values, is sent
+       across, and ``desc_ready`` may drop until the core holds it.
+
+The configuration that the core uses after either reset is the one in the ring registers, including any value
+written while the core was in reset.
+
+A descriptor offered in the first cycle after ``rst_n`` rises waits until ``desc_ready`` rises. A frame offered in
+the first cycle after ``ring_rst_n`` rises waits until ``ring_in_ready`` rises. A request for a core register
+executed before ``STATUS[0]`` falls completes with ERROR.
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one address or resource. Where it says the order is free,
+the testbench must accept every order that the table allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Descriptors of one source with consecutive PSNs in consecutive cycles
+     - Each is classified against the window left by the one before. Records leave in the order the descriptors were
+       taken, and the block still takes one descriptor a cycle.
+   * - The same PSN twice, inside the window
+     - One is accepted and the other is a duplicate, however close they are. Unless the first is recirculated (see
+       `Records`_), the first is the accepted one.
+   * - The same PSN twice, both beyond
+     - Both are parked. When they re-enter, one is accepted and the other is a duplicate. Which copy is accepted is
+       free.
+   * - Two beyond descriptors of one source in consecutive cycles
+     - Both are parked, and neither entry is lost.
+   * - A new descriptor and a re-entering (parked or recirculated) descriptor of the same source
+     - Re-entries issue ahead of new arrivals, but whether a given new descriptor commits before or after a given
+       re-entry is free. Each is classified against the window at its own commit, and records leave in commit order.
+   * - A recirculated descriptor and new descriptors of its source
+     - New descriptors of that source wait until the recirculated one has issued. ``desc_ready`` can drop for a few
+       cycles.
+   * - Descriptors of different sources in one bank
+     - No effect on any record. When every descriptor hits one bank with a source that is not already in the block,
+       the rate falls to one descriptor per two cycles.
+   * - Records of different sources
+     - Order free.
+   * - Records and resend requests
+     - Separate ports. Their relative order is free.
+   * - Park entry allocation and free in the same cycle
+     - Call a parked descriptor held until its record leaves. A beyond descriptor with ``CTRL.park_en`` set is parked
+       if fewer than 512 descriptors are held when it is taken, counting those taken before it that park. With 512
+       held, it may be parked or dropped.
+   * - A beyond descriptor while the source's chain is being walked
+     - It is parked. The walked entries that stay beyond join it, and no entry is lost.
+   * - Wheel insert and due check on one slot, or an arming in the same cycle as a tick
+     - No entry is lost. A tick in the arming cycle does not count towards that source's timeout, so the request
+       bound above holds.
+   * - A tick before the checks of the previous due slot are finished
+     - The remaining checks finish later. No entry is skipped.
+   * - A timer check and a descriptor of the same source
+     - Order free. The check judges the window at its own commit.
+   * - A ring write to ``CTRL`` or ``NACK_TIMEOUT`` while the core uses the configuration
+     - The core changes to the new set in one cycle, between the ``WRITE_OK`` and ``STATUS[1]`` reading 0. Each
+       descriptor uses either the old or the new set as a whole, and which one is free in that interval.
+   * - Two configuration writes in quick succession
+     - The core may skip the set between them, and it always ends with the last values written.
+   * - A configuration write during a core reset
+     - It completes with ``WRITE_OK``, and the core holds the new value before ``desc_ready`` rises.
+   * - ``INIT_SOURCE`` while that source has traffic
+     - See `Source init`_. The init waits for the source's operations, and the order around it is as given there.
+   * - Two ``INIT_SOURCE`` writes in succession
+     - The node takes the second write only after the ``WRITE_OK`` of the first, so the core takes the inits in the
+       order written.
+   * - ``INIT_PSN`` written around an ``INIT_SOURCE``
+     - The init uses ``INIT_PSN`` as it stands when the ``INIT_SOURCE`` write is executed. The node takes no other
+       frame until the ``WRITE_OK``, so ``INIT_PSN`` cannot change under a pending init.
+   * - A counter event in the cycle of a snapshot
+     - The event is counted in this snapshot or in the next one, never in both and never in neither. A snapshot
+       includes every record that left ``dlv`` before its ``_LO`` request was taken on ``ring_in``.
+   * - A ``_LO`` read between the ``_LO`` and ``_HI`` reads of a counter
+     - The ``_HI`` read returns the high bits of the newer snapshot.
+   * - A frame offered while the node holds one
+     - It waits, because ``ring_in_ready`` is low.
+   * - A core register request while the core is in reset or initializing, or a core reset while it waits
+     - ERROR.
+   * - A ring reset while the node holds a frame
+     - The frame is discarded without a response. An init that the core had already taken still completes.
+   * - ``dlv_ready`` low during traffic
+     - Delivery credits run out, issue stops and ``desc_ready`` falls. No record is lost.
+   * - ``rsd_ready`` low during traffic
+     - Timer checks wait, and requests are delayed but not lost. Descriptors are still taken.
+   * - Detached-chain queue full when a chain is due to re-enter
+     - The chain stays attached and is retried at the source's next timer check. Its descriptors re-enter later.
+   * - Counter at 2^48 - 1
+     - The next event wraps it to 0.
+
+Throughput and latency
+======================
+
+The testbench's workload sends in-order traffic from all 512 sources in random order with ``dlv_ready`` and
+``rsd_ready`` held high. Over at least 10,000 cycles it prints two figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Line
+     - Meaning
+     - Limit
+   * - ``FIGURE desc_per_kcycle N``
+     - Descriptors taken per 1,000 cycles.
+     - at least 1,000
+   * - ``FIGURE latency_cycles N``
+     - Largest number of cycles from the edge a descriptor is taken to the edge its record is taken.
+     - at most 8
+
+A descriptor taken at edge 0 has its record taken at edge 6 when ``dlv_ready`` is high and nothing contends.

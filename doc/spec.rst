@@ -1,0 +1,643 @@
+==========================
+Fretwork-ROE specification
+==========================
+
+Fretwork-ROE is the receive reorder engine of one port of the SmartNIC's reliable datagram transport. It takes
+packet descriptors from the receive parser, keeps a sliding receive window for each of 512 sources, and returns
+exactly one delivery record for every descriptor. A descriptor that lands beyond its window is parked and re-enters
+when the window reaches it. A timer wheel asks the transmit scheduler for a resend when a hole stays open. Payloads
+stay in the packet buffer, so the block only sees 20-bit payload handles.
+
+The block is one flat level, ``fretwork_roe``, in ASAP7. It holds about 50,000 standard cells and 11 SRAM macros,
+runs its core at 1.125 GHz and accepts one descriptor per cycle. The NIC carries two copies, one per port, on one
+register ring.
+
+Ports, record formats, registers, reset behaviour and every ordering rule seen at the ports are given in the
+Fretwork-ROE interface specification. This document describes how the block meets them.
+
+Function
+========
+
+Each descriptor carries a source (9 bits), a PSN (24 bits), an opcode and a payload handle. For its source the block
+keeps a base PSN, which is the lowest PSN not yet received, and a circular bitmap of W bits that covers the window
+from the base. The pipeline classifies the descriptor by its distance d = (PSN - base) mod 2^24 from the base:
+
+* d of 2^23 or more, or a set bit, is a duplicate.
+* d below W sets the bit. The base then advances over every received PSN that follows it.
+* Anything else lies beyond the window. It is parked, or dropped when parking is disabled or the park buffer is full.
+
+Every accepted or duplicate descriptor produces a record with the delivered-through PSN, which is the base after
+the operation minus 1. A parked descriptor produces its record only when it re-enters. A source whose window keeps a
+hole (a set bit above the base, or a parked descriptor) is armed on the timer wheel. If the base has not moved when
+its slot comes due, the block sends a resend request for the base and arms the source again.
+
+Software reaches the block over the register ring. It sets the enables and the NACK timeout, reads the duplicate and
+drop counters, and re-initializes single sources.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - ``roe_intake``
+     - Two-entry skid buffer at the west edge, so that ``desc_ready`` comes from a register.
+   * - ``roe_issue``
+     - Picks one operation a cycle, in the priority re-entry, chain reattach, timer check, source init, new
+       arrival. Takes the operation's credits (delivery or resend FIFO, re-entry space, wheel insert, write-back
+       slot), looks the source up in flight and in the write-back buffer, and starts a bank read only on a miss.
+   * - ``roe_ctx_banks``
+     - The eight context banks, the read select in each bank pair's channel, and one write bus for each macro row.
+   * - ``roe_window``
+     - The EX and FZ stages.
+   * - ``roe_commit``
+     - The WB stage. Writes the context back, emits the record, parks or recirculates, detaches a chain, arms the
+       timer and raises the counter events.
+   * - ``roe_wb_buffer``
+     - Twelve-entry write-back buffer, coalesced by source.
+   * - ``roe_park``
+     - Park macros, free-entry map with prefetched free entries, detached-chain queue, chain walker and re-entry
+       queue.
+   * - ``roe_wheel``
+     - Wheel macro, slot pointer, occupancy count of every slot in flip-flops, staging register and due-slot scan.
+   * - ``roe_dlv_out``, ``roe_rsd_out``
+     - Delivery and resend FIFOs, sized so that their credits sustain one operation a cycle.
+   * - ``roe_regs``
+     - Core-side counters (48 bits each), configuration shadow and the core side of the ring crossings.
+   * - ``roe_ring_node``
+     - Frame handling on ``ring_clk``, configuration registers and the ring side of the crossings.
+   * - Wrappers
+     - ``roe_sram_64x256``, ``roe_sram_256x64``, ``roe_sram_128x64``, ``roe_clock_gate`` (ASAP7 ICG cell with test
+       enable), ``roe_sync2`` and ``roe_reset_sync``.
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - IN
+     - Descriptor registered at the west edge.
+   * - IS
+     - Arbitration, credits, source lookup, bank address and enable launched.
+   * - RD
+     - Bank data (218 ps after the clock), two-to-one select in the pair channel, four-to-one select at the
+       pipeline, registered.
+   * - EX
+     - Bypass select, bypass clear mask of the operation two ahead, classification, decode and OR. This is the
+       one-cycle same-source merge.
+   * - FZ
+     - First zero from the base index, new base, commit and bypass clear masks.
+   * - WB
+     - Commit to the write-back buffer, record into the delivery FIFO, park or recirculate, chain detach, timer
+       arming.
+
+A descriptor taken at edge 0 has its record on the port after edge 5, and the record is taken at edge 6 when
+``dlv_ready`` is high. The pipeline never stalls after IS, because every credit an operation can need is taken before
+it issues.
+
+Bit index
+---------
+
+A PSN at distance d from the base sits at bit (base index + d) mod W. The base index advances with the base, mod W,
+and starts at 0 after a core reset. It is never derived from the PSN, because 2^24 is not a multiple
+of 96 or 192 (the remainder is 64 for both). The bit index only needs the low 8 bits of d, which are ready early,
+while the full 24-bit compare runs beside it.
+
+Same-source bypass
+------------------
+
+The same-source loop closes in EX. EX takes the newest version of its source's context from the operation ahead
+(FZ input), the operation two ahead (WB input), the write-back buffer or the bank, in that priority.
+
+A version taken from the operation ahead does not yet include the advance of the operation two ahead, so EX applies
+the clear mask and new base that FZ computed for that operation. A version therefore lags the newest base by
+at most one operation, and bitmap and base always form a consistent pair. FZ computes the advance from the version's
+base over the merged bitmap without waiting for the operation ahead.
+
+FZ forms two clear masks. The commit mask runs from the version's base index to the new base index,
+and WB uses it. The bypass mask runs from the new base index of the same-source operation at the WB input to the new
+base index, or from the version's base index when that operation belongs to another source. EX applies the bypass
+mask. The commit mask would be wrong there, because the operation in between can set a bit at the top of the window
+whose index the older mask covers. With PSN 0, 1, 128 and 2 of one source back to back at W = 128, the commit mask of
+PSN 1 covers indices 0 and 1, and index 0 by then holds PSN 128.
+
+The fields that only WB writes (park head, park gap and timer state) are not taken from the EX bypass. WB forwards
+them from its own last two commits when the source matches, so back-to-back operations of one source never lose a
+parked entry, detach one chain twice or arm twice.
+
+Write-back buffer
+-----------------
+
+The write-back buffer has 12 entries. Five are reserved for operations between IS and WB, which take a slot at issue,
+and seven hold committed contexts. Entries are coalesced by source. Each macro row has its own write bus, and each bus
+drains up to one entry a cycle to a bank of its row that is not being read in that cycle.
+
+An entry never drains while an operation of its source is in IS, RD or EX. Such an operation found the entry at issue
+and skipped the bank read, so a drain in between would leave it with no version to bypass from.
+
+Recirculation
+-------------
+
+An operation that is beyond the window of its version's base, but inside the window of the newest base, recirculates
+through the re-entry queue instead of parking. Parking it would leave it waiting for an advance that may never come.
+Re-entry space is a credit taken at issue, so a recirculating operation always finds room.
+
+A recirculated operation is not issued again while its source has an operation in EX or FZ. While it waits at the head
+of the re-entry queue, new arrivals of its source are not issued either, so a steady stream from that source cannot
+hold it back.
+
+Park buffer and chain walker
+----------------------------
+
+The park buffer holds 512 entries in two 256 x 64 macros, chained per source, with a free-entry map. An entry holds
+PSN, handle, opcode, the next pointer and a last flag (62 bits).
+
+Parking pushes the descriptor onto the head of its source's chain with one park write. The context keeps a park gap,
+which is the number of advances still needed before the lowest parked PSN enters the window. A park lowers the gap to
+the new entry's distance if that is smaller, and each advance lowers it by the advance. The gap saturates, so a narrow
+field can only make a walk early, never late.
+
+When the gap reaches zero, WB detaches the whole chain into the detached-chain queue, with the base at that moment,
+and clears the head in the context. The walker then owns those entries and reads one a cycle. It frees each entry
+that lies inside the window, puts its descriptor in the re-entry queue, and relinks the other entries into a
+remainder chain. A reattach operation then pushes the remainder back onto the source's chain.
+
+The reattach operation carries the lowest PSN of the remainder. WB recomputes the gap from the newest base, which may
+have moved during the walk, and detaches the chain again at once if that PSN is already inside the window. Without
+this, a remainder whose lowest PSN entered the window during the walk would wait for an advance that cannot come.
+
+If the detached-chain queue is full, the chain stays attached and the source's timer retries the detach when it comes
+due. A source with a chain always has a hole, so it is always armed.
+
+Source init
+-----------
+
+A write to ``INIT_SOURCE`` becomes an init operation. The init takes a detached-chain queue slot as a credit at
+issue. It waits while its source has an operation in flight, or while the walker, the detached-chain queue, the
+re-entry queue or a pending reattach holds anything of that source, and new arrivals of that source wait behind it.
+The init then sets base = ``INIT_PSN``, an empty bitmap and no timer, and hands the attached chain to the walker,
+which returns those descriptors as dropped records. No descriptor of the old window is therefore classified against
+the new one.
+
+NACK timer wheel
+----------------
+
+The wheel has 128 slots in one 128 x 64 macro. A word holds up to six entries of a 9-bit source and a lap bit, and a
+3-bit count (63 bits). The slot pointer advances by one for every cycle with ``tick`` high.
+
+A source is armed when WB leaves a hole (bitmap not empty, or chain not empty) and the source is not armed already.
+It stays armed until its slot comes due, so it has at most one wheel entry, and 512 entries fit in the wheel's 768
+places. An operation that can arm takes a wheel insert credit at issue.
+
+An insert goes to slot (pointer + ``NACK_TIMEOUT``), or to the next slot with room. The occupancy counts in
+flip-flops give that slot without a read. Inserts collect in a staging register for that slot, which is written to
+the macro once when it fills or when the target moves. A burst of one insert a cycle therefore needs about two wheel
+accesses for every six inserts. An entry that spills past the current slot carries a lap bit, and the first visit
+passes over it and clears the bit.
+
+When a slot comes due, the scan issues one timer check for each source in it. A timer check is issued only with a
+resend credit. The check compares the low 8 bits of the base with those stored at arming:
+
+* With the hole still open and no progress, it sends a resend request for the base and arms again.
+* With progress, it only arms again.
+* With no hole, it disarms.
+
+With ``CTRL.nack_en`` clear the checks still run, but send nothing.
+
+A source init leaves an armed source's wheel entry in place and marks the context stale instead of armed. A stale
+source is not inserted again until that entry comes due. The check of the entry acts as a check with progress, so it
+arms the source only if the new window already has a hole. The source therefore keeps at most one wheel entry, and
+the first request for the new window comes at least a full timeout after the init.
+
+Context word
+------------
+
+Each context bank word holds one source. The fields are packed from bit 0 in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 17 17
+
+   * - Field
+     - W = 96
+     - W = 128
+     - W = 192
+   * - Receive bitmap
+     - 96
+     - 128
+     - 192
+   * - Base PSN
+     - 24
+     - 24
+     - 24
+   * - Base index
+     - 8
+     - 8
+     - 8
+   * - Park chain head and head valid
+     - 10
+     - 10
+     - 10
+   * - Timer armed, stale, base at arming (low 8 bits)
+     - 10
+     - 10
+     - 10
+   * - Park gap, saturating
+     - 24
+     - 24
+     - 12
+   * - Unused
+     - 84
+     - 52
+     - 0
+   * - Total
+     - 256
+     - 256
+     - 256
+
+Throughput and latency
+======================
+
+The block accepts one descriptor per cycle, 1,125 M/s at 1.125 GHz. Minimum-size frames at 400 Gb/s arrive at
+595 Mpps, so the margin at line rate is about 1.9 times.
+
+The rate holds for in-order traffic from all 512 sources in random order without backpressure. Two mechanisms carry
+it. First, the bypass and the write-back buffer let one source issue every cycle. Second, the two write buses drain
+one entry a cycle each to banks that are not being read, so the buffer does not fill under random traffic.
+
+One stream runs slower, and this is allowed. When every descriptor hits one bank with a source that is neither in
+flight nor in the write-back buffer, each operation needs a read and a write of that single-port bank, and the block
+runs at half rate.
+
+The latency from descriptor to record is 6 cycles without contention, against a limit of 8. The limit leaves no room
+for an extra stage to absorb the bank-to-pipeline wire, so that wire is budgeted inside RD (see `Timing budgets`_).
+The interface specification defines how the testbench measures both figures.
+
+Window width
+============
+
+The window width W is the block's sizing parameter (``WINDOW`` in the RTL package). It is planned at 128 packets,
+and 96 to 192 is allowed. A source can keep W packets in flight before the block parks its packets, so at 4 KB packets
+(4,096 bytes) and a 10 us round trip one source can carry:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - W
+     - Per-source rate
+     - Against the 400 Gb/s port
+   * - 96
+     - 315 Gb/s
+     - one source cannot fill the port
+   * - 128
+     - 420 Gb/s
+     - one source can fill the port
+   * - 192
+     - 630 Gb/s
+     - margin for longer round trips
+
+The rate is W x 4,096 x 8 bits / 10 us. W moves the cell count more than any other choice, because the EX merge,
+the FZ priority encoders and the bypass network are all W bits wide. The context word holds W = 192 at most.
+
+W is set from the cell count of the trial synthesis at W = 128. That cell count, and the W chosen from it, are
+recorded in runs/.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - Clock
+     - Port
+     - Period
+     - Contents
+   * - ``clk``
+     - ``clk``
+     - 888.889 ps (1.125 GHz)
+     - Everything except the ring node.
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``clk``
+     - Ring node and configuration registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - As above.
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - ``clk`` and ``ring_clk`` both 10 ns (100 MHz).
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+The SDC names each clock after its port in both modes. Setup uncertainty is 27 ps and hold uncertainty 5 ps for
+every clock in every mode. Derates are 5% on cells and nets and 10% on the SRAMs, whose Liberty is typical only.
+
+The timebase ``tick`` is a ``clk``-synchronous pulse. Every crossing between the two clocks uses a two-flop
+synchronizer (``roe_sync2``). The configuration crosses to the core by a request and acknowledge handshake with the
+data held, and the counters cross back by a snapshot handshake. Clock gates are ASAP7 ICG cells behind
+``roe_clock_gate``, and their test enable holds them open during scan shift. Scan is full, with nine chains (0 to 7
+on ``clk``, 8 on ``ring_clk``).
+
+Resets
+======
+
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. Each reset pin
+feeds a two-flop reset synchronizer in its own domain, which ``test_mode`` bypasses. Each domain's reset is also
+synchronized into the other domain and clears that side of every crossing, so a reset of one domain alone never
+leaves a half-finished handshake.
+
+A core reset (``rst_n``) clears the pipeline, the park buffer, the queues, the FIFOs and the counters. After it ends,
+the block writes every context (64 rows in all eight banks in parallel) and every wheel slot clear, which takes 128
+cycles. The ring node then sends the whole configuration across, and ``desc_ready`` rises only once the core holds it.
+Values written to the ring registers while the core was in reset are therefore not lost.
+
+A ring reset (``ring_rst_n``) returns the configuration registers to their reset values. The ring node then sends
+the configuration across and the core takes it, while core traffic goes on. ``desc_ready`` may drop during that
+transfer.
+
+The minimum assertion of either reset is 8 ``ring_clk`` cycles (40 ns), with both clocks running. The longest
+chain a reset must clear runs into the other domain. A reset reaches the far side of the crossings through a
+two-flop synchronizer of that domain, and the handshake registers there clear on the next edge. In the slower
+``ring_clk`` domain that is 3 cycles, plus at most 2 cycles of ``clk`` where the reset first passes its own
+synchronizer, so under 4 ``ring_clk`` cycles in all. Eight cycles cover the chain twice over from any start state.
+The sweep and the configuration transfer that follow a reset do not need the reset to be held.
+
+The effect of each reset at the ports, and the first access after it, are specified in the interface specification.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 14 38
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Use
+   * - ``u_ctx_bank0`` to ``u_ctx_bank7``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - Source context. Bank = source[2:0], row = source[8:3].
+   * - ``u_park_mem0``, ``u_park_mem1``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - Park entries 0 to 255 and 256 to 511.
+   * - ``u_wheel_mem``
+     - ``fakeram7_128x64``
+     - 128 x 64
+     - NACK timer wheel, one slot a word.
+
+Every macro is single-port and sits behind its wrapper, which names the macro instance ``u_macro``. A read returns
+the word on the next rising edge after the access, and a read during a write returns the old word. The output holds
+until the next access. A write replaces the word. The behavioural models in tb/models/ follow these rules, because
+the kit ships no model for two of the macros and its model for the third ORs writes into the word.
+
+The typical-only Liberty gives a read data delay of 218 ps and 50 ps setup and hold at the pins. Every timing figure
+in this document that involves a macro rests on that model and is an estimate.
+
+Floorplan
+=========
+
+Core size
+---------
+
+Starting utilization is (standard-cell area of the scan netlist + macro area) / (core area - keep-out area) = 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Item
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram7_64x256``
+     - 8
+     - 33.25 x 46.8
+     - 12,448.8
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404.5
+   * - ``fakeram7_128x64``
+     - 1
+     - 16.72 x 21.6
+     - 361.2
+   * - Macros
+     -
+     -
+     - 14,214.4
+   * - Standard cells, estimate
+     - about 50,000
+     -
+     - 6,500
+   * - Keep-out
+     - 1
+     - 24 x 24
+     - 576
+
+With the estimate, the core needs (6,500 + 14,214.4) / 0.53 + 576 = 39,660 um2. The die adds a margin of 2.16 um
+(8 rows) on every side for the pins, and the die keeps 1.8:1. In ASAP7 rows (0.27 um) and sites (0.054 um) that
+gives a core of 546 rows by 4,982 sites, or 269.0 x 147.4 um, in a die of 273.4 x 151.7 um. The coordinates below
+are nominal, for a core of 270 x 148 um.
+
+The outline is fixed at RTL freeze from the measured area of the scan netlist, and the measured area and outline are
+recorded in runs/. The macros are placed against the core edges, so they follow the outline.
+
+The macro rows set a lower bound on the width. In the south row the keep-out ends at x 179, and the (B6, B7) pair
+needs its 2 um halo and 87.0 um east of it, so the core must be at least 268 um wide. At 1.8:1 and 53% that takes
+about 6,350 um2 of standard cells, only 2% below the estimate. The north row holds 232.7 um of macros (42.0 + 87.0 +
+87.0 + 16.7) and fits whenever the south row does.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Region (core coordinates, um)
+     - Contents
+   * - North row, y 101 to 148
+     - Park pair at x 0 to 42, bank pairs (B0, B1) at x 46 to 133 and (B2, B3) at x 137 to 224.
+   * - North-east corner, x 224 to 270
+     - Wheel macro at the north edge, wheel logic, resend FIFO and ring node.
+   * - Centre band, y 51 to 97
+     - Intake at the west end, issue, read select, EX, FZ, the write-back buffer in the middle, and the delivery
+       FIFO at the east end.
+   * - South row, y 0 to 47
+     - Bank pair (B4, B5) at x 46 to 133, keep-out, bank pair (B6, B7) at x 183 to 270.
+   * - Keep-out
+     - 24 x 24 um at x 155 to 179, y 12 to 36.
+
+The macros keep orientations R0, MX, MY or R180, because their pins are horizontal M4 shapes on one side edge. In each
+bank pair the two macros face each other with their pins across a channel of 87.0 - 2 x 33.25 = 20.5 um. The channel
+holds the pair's two-to-one read select and the write-bus buffers. The park pair's channel is 42.0 - 2 x 16.72 =
+8.6 um, which carries its 64-bit buses. The 4 um gaps between pairs, and between the macro rows and the centre band,
+are two 2 um halos.
+
+The four-to-one read select sits in the centre band at about x 158, midway between the channels of the outer pairs
+(x 89.5 and 226.5). The longest run from a channel to it is then about 68 um across, 27 um up or down into the band
+and some 15 um inside the channel, about 110 um in all.
+
+Pins and layers
+---------------
+
+Descriptor, clock, reset and tick pins sit on the west edge across the centre band. Delivery pins sit on the east
+edge across the centre band. Resend and ring pins sit on the north edge from x 224 eastward, and test pins on the
+south edge between (B4, B5) and the keep-out (x 133 to 155). Pins are on M4 on the west and east edges and on M5 on
+the north and south edges. The floorplan script writes the pin order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 12 16 16
+
+   * - Edge
+     - Pins
+     - Count
+     - Span (um)
+     - Pitch (tracks)
+   * - West
+     - ``clk``, ``rst_n``, ``tick``, ``desc_*``
+     - 133
+     - 46
+     - 7 on M4
+   * - East
+     - ``dlv_*``
+     - 66
+     - 46
+     - 14 on M4
+   * - North
+     - ``rsd_*``, ``ring_*``
+     - 166
+     - 46
+     - 5 on M5
+   * - South
+     - ``scan_*``, ``test_mode``
+     - 20
+     - 22
+     - 22 on M5
+
+M4 and M5 both have a 0.048 um pitch, so even the north edge leaves four free tracks between pins.
+
+Signals route on M1 to M7. The grid uses M1 and M2 rails, straps on M5 to M7 as needed, and M8 and M9 meshes whose M9
+straps are the block's supply pins. The keep-out holds no cell or macro and no shape below M5, rails included.
+scripts/check_floorplan.py holds the placed design to these rules in CI.
+
+Timing budgets
+==============
+
+Stages
+------
+
+The figures are for SS, 0.63 V, 100 C. They rest on the typical-only SRAM model and are estimates. The period is
+888.9 ps, and 27 ps of setup uncertainty leaves 862 ps for a path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 15 15
+
+   * - Stage
+     - Path
+     - Estimate (ps)
+     - Margin (ps)
+   * - RD
+     - 240 clock to output (218 ps + 10%), 40 pair select, 150 for about 110 um of buffered wire, 60 four-to-one
+       select, 30 setup, then 40 for OCV and macro clock skew
+     - 560
+     - 302
+   * - EX
+     - Select from registered one-hot, bypass clear mask, 8-bit index add and mod W, decode, AND-OR, plus 5% OCV
+     - 578
+     - 284
+   * - FZ
+     - Mask from the base index, two 128-bit priority encoders, 8-bit add, clear masks, plus 5% OCV
+     - 630
+     - 232
+
+FZ is the stage to watch, and its encoders widen with W. At 50,000 cells about 8,000 are flip-flops, 3,200 of them in
+the write-back buffer. The measured slack of each run is recorded in runs/.
+
+Ports
+-----
+
+A port budget is the external part of the path, counted from the mean clock arrival at the block's registers. What
+is left inside the block is the period less the budget and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 22 28
+
+   * - Interface
+     - Budget outside
+     - Left inside
+     - Path inside
+   * - Descriptors in, ``desc_ready`` out
+     - 355 ps
+     - 507 ps
+     - pin to the IN register at the west edge
+   * - Delivery records
+     - 445 ps
+     - 417 ps
+     - FIFO output register at the east edge to pin
+   * - Resend requests
+     - 480 ps
+     - 382 ps
+     - FIFO output register in the north-east corner to pin
+   * - ``tick``
+     - 400 ps
+     - 462 ps
+     - pin to a register at the west edge
+   * - Register ring
+     - 2.25 ns
+     - 2.72 ns
+     - ring node to its north pins
+
+The wheel sits about 300 um from the ``tick`` pin, so ``tick`` is registered at the west edge and again at the wheel.
+A delay of a cycle or two on the timebase has no effect on the timeouts.
+
+Clock tree and electrical limits
+--------------------------------
+
+Core clock skew is at most 80 ps. Clock transition is at most 80 ps everywhere and data transition at most 150 ps.
+The registers at the ports are clocked close to the mean arrival, because the port budgets count from it. SLVT cells
+are at most 25% of the cells, and LVT is unrestricted. Hold buffers take less than 8% of the standard-cell area.
+
+Power and IR drop
+-----------------
+
+Static IR drop is at most 2% of the supply on each rail. The macros add 2.0 mW for each 64 x 256 and 1.0 mW for each
+256 x 64 and 128 x 64, 19 mW in all. The power of the logic comes from the testbench's workload on the final netlist
+and is recorded in runs/. The 2% is this block's share of the chip's drop, measured from its M9 supply pins.
+
+Model checking
+==============
+
+The block's main job is ordering and replay, so the message protocol and the pipeline are model-checked in Murphi,
+and ``make model`` runs both models. The message model covers sender, lossy and reordering network, window, park and
+resend. The pipeline model runs the stages cycle by cycle with the write-back buffer, the bypasses and the park
+queues. What the models cover, what they leave out and what their writing decided are described in
+`Murphi models <models.html>`_.
+
+B0 provisions
+=============
+
+The B0 ECO adds and resizes cells only, with logic, macros, pins, keep-out and clock tree frozen. A0 therefore keeps
+the local placement density below about 70% everywhere, and closes hold with the clock tree that B0 keeps. No spare
+cells are needed.

@@ -508,6 +508,17 @@ module fretwork_roe #(
     .init_blocked         (init_blocked)
   );
 
+  // Register the timebase at the west edge; the wheel registers it again at its end of the block
+  logic tick_west;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      tick_west <= 1'b0;
+    end else begin
+      tick_west <= tick;
+    end
+  end
+
   // Timer wheel
   roe_wheel u_wheel (
     .clk           (clk),
@@ -515,7 +526,7 @@ module fretwork_roe #(
     .test_enable   (scan_en),
     .sweep         (sweep),
     .sweep_slot    (sweep_count),
-    .tick          (tick),
+    .tick          (tick_west),
     .timeout       (cfg_timeout),
     .insert_push   (insert_push),
     .insert_source (wb_op.packet.source),

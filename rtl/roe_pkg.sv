@@ -11,6 +11,7 @@ package roe_pkg;
   parameter int PARK_ENTRIES = 512;
   parameter int WHEEL_SLOTS = 128;
   parameter int WHEEL_WAYS = 6;
+  parameter int WHEEL_BACKLOG = 126;
 
   // Queue depths
   parameter int WB_ENTRIES = 12;

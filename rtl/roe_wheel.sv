@@ -31,7 +31,8 @@ module roe_wheel
   wheel_state_t state;
 
   logic [6:0]                     now;
-  logic [7:0]                     ticks_pending;
+  logic [6:0]                     ticks_pending;
+  logic                           tick_held;
   logic [WHEEL_SLOTS-1:0][2:0]    occupancy;
 
   // Staging register for the slot being filled
@@ -43,11 +44,14 @@ module roe_wheel
 
   // Insert waiting for the staging register
   logic                           placed_valid;
+  logic                           placed_counted;
   logic [6:0]                     placed_slot;
   source_t                        placed_source;
+  logic [7:0]                     placed_required;
 
   // Entries of the slot that came due
   logic [WHEEL_WAYS-1:0]          due_valid;
+  logic [WHEEL_WAYS-1:0]          due_first;
   logic [WHEEL_WAYS-1:0][8:0]     due_sources;
   logic [WHEEL_WAYS-1:0][WHEEL_ENTRY_BITS-1:0]     kept_entries;
   logic [2:0]                     kept_count;
@@ -56,6 +60,7 @@ module roe_wheel
   logic                           queue_valid;
   source_t                        queue_source;
   logic                           queue_pop;
+  logic [3:0]                     queue_count;
 
   roe_fifo #(
     .WIDTH (9),
@@ -69,28 +74,24 @@ module roe_wheel
     .pop         (queue_pop),
     .out_valid   (queue_valid),
     .out_data    (queue_source),
-    .count       (),
+    .count       (queue_count),
     .match_key   ('0),
     .match       ()
   );
 
-  // Find the first slot with room from now + timeout, never the current slot. The target mask
-  // is registered, which is safe because no insert is placed in the cycles after an advance,
-  // and a slot reserved last cycle but not yet counted is treated as holding one more entry
-  logic [WHEEL_SLOTS-1:0] target_upper;
-  logic                   placed_counted;
+  // Find the first slot with room from the target, never the current slot. The target counts
+  // the ticks still waiting to advance the pointer, so a wheel that lags the timebase never
+  // sends early. A distance of 128 or more takes the lap bit and must stop short of the
+  // current slot. A slot reserved last cycle but not yet counted holds one more entry
+  logic [WHEEL_SLOTS-1:0] upper_mask;
+  logic [WHEEL_SLOTS-1:0] lower_mask;
+  logic [7:0]             required;
   logic [WHEEL_SLOTS-1:0] room;
   logic                   upper_found;
   logic [6:0]             upper_slot;
   logic                   lower_found;
   logic [6:0]             lower_slot;
   logic [6:0]             chosen_slot;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < WHEEL_SLOTS; i++) begin
-      target_upper[i] <= 7'(i) >= 7'(now + timeout);
-    end
-  end
 
   always_comb begin
     for (int i = 0; i < WHEEL_SLOTS; i++) begin
@@ -101,7 +102,7 @@ module roe_wheel
   roe_first_one #(
     .WIDTH (WHEEL_SLOTS)
   ) u_upper_search (
-    .bits  (room & target_upper),
+    .bits  (room & upper_mask),
     .found (upper_found),
     .index (upper_slot)
   );
@@ -109,34 +110,48 @@ module roe_wheel
   roe_first_one #(
     .WIDTH (WHEEL_SLOTS)
   ) u_lower_search (
-    .bits  (room),
+    .bits  (room & lower_mask),
     .found (lower_found),
     .index (lower_slot)
   );
 
   assign chosen_slot = upper_found ? upper_slot : lower_slot;
 
-  // Advance the slot pointer once the due entries are all issued
-  logic        advance_wanted;
+  // Advance ahead of placing inserts, unless the insert queue is half full. A timebase faster
+  // than the wheel then cannot starve the inserts, and a burst of inserts cannot stop the wheel
   logic        place_fire;
   logic        placed_hit;
   logic        placed_append;
   logic        placed_empty_slot;
+  logic        advance_go;
+  logic [6:0]  next_slot;
+  logic        next_occupied;
+  logic        next_staged;
   logic        memory_ce;
   logic        memory_we;
   logic [6:0]  memory_addr;
   logic [63:0] memory_wdata;
   logic [63:0] memory_rdata;
 
-  assign advance_wanted = ticks_pending != '0 && due_valid == '0 && !placed_valid && state == WHEEL_IDLE && !sweep;
   assign placed_hit = placed_valid && staging_valid && staging_slot == placed_slot;
   assign placed_append = placed_hit && state == WHEEL_IDLE && !sweep;
-  assign place_fire = queue_valid && (upper_found || lower_found) && (!placed_valid || placed_append) && !advance_wanted && state == WHEEL_IDLE && !sweep;
+  logic        place_first;
+  logic        due_ending;
+  logic        due_capture;
+
+  assign place_first = ticks_pending == '0 || queue_count >= 4'(INSERT_DEPTH / 2);
+  assign place_fire = queue_valid && (upper_found || lower_found) && (!placed_valid || placed_append) && (place_first || placed_append) && state == WHEEL_IDLE && !sweep;
   assign queue_pop = place_fire;
   assign insert_pop = place_fire;
   assign placed_empty_slot = occupancy[placed_slot] == (placed_counted ? 3'd1 : 3'd0);
+  assign advance_go = ticks_pending != '0 && !placed_valid && !place_fire && state == WHEEL_IDLE && !sweep;
+  assign due_ending = (due_valid & (due_valid - 1'b1)) == '0;
+  assign due_capture = due_valid == '0 || due_valid == due_first && check_take;
+  assign next_slot = now + 1'b1;
+  assign next_occupied = occupancy[next_slot] != '0;
+  assign next_staged = staging_valid && staging_slot == next_slot;
 
-  // Drive the macro port
+  // Drive the macro port from the registered state
   always_comb begin
     memory_ce = 1'b0;
     memory_we = 1'b0;
@@ -207,8 +222,6 @@ module roe_wheel
   end
 
   // Offer the lowest due entry as a timer check
-  logic [WHEEL_WAYS-1:0] due_first;
-
   always_comb begin
     due_first = '0;
     check_source = due_sources[0];
@@ -222,12 +235,64 @@ module roe_wheel
 
   assign check_valid = due_valid != '0;
 
+  // Count ticks that have not yet moved the pointer. The backlog stops at 126 so that the
+  // target distance fits the lap bit; a tick beyond it is dropped, which only delays the wheel
+  logic       advance_step;
+  logic [6:0] now_next;
+  logic [6:0] pending_next;
+
+  assign advance_step = advance_go && (!next_occupied || due_ending && !(next_staged && staging_dirty));
+  assign now_next = advance_step ? next_slot : now;
+
+  always_comb begin
+    pending_next = ticks_pending;
+    if (tick_held && !advance_step && ticks_pending != 7'(WHEEL_BACKLOG)) begin
+      pending_next = ticks_pending + 1'b1;
+    end else if (!tick_held && advance_step) begin
+      pending_next = ticks_pending - 1'b1;
+    end
+  end
+
+  // Form next cycle's search masks from next cycle's pointer and backlog; the tick on its way
+  // from the west edge is not visible yet and is counted as present
+  logic [7:0]             required_next;
+  logic [6:0]             target_next;
+  logic                   deep_next;
+  logic [WHEEL_SLOTS-1:0] from_target;
+  logic [WHEEL_SLOTS-1:0] before_now;
+  logic [WHEEL_SLOTS-1:0] allowed;
+
+  assign required_next = 8'(pending_next) + 8'(tick) + 8'd1 + 8'(timeout);
+  assign target_next = now_next + required_next[6:0];
+  assign deep_next = required_next[7];
+
+  always_comb begin
+    for (int i = 0; i < WHEEL_SLOTS; i++) begin
+      from_target[i] = 7'(i) >= target_next;
+      before_now[i] = 7'(i) < now_next;
+    end
+    if (!deep_next || target_next == now_next) begin
+      allowed = '1;
+    end else if (target_next < now_next) begin
+      allowed = from_target & before_now;
+    end else begin
+      allowed = from_target | before_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upper_mask <= from_target & allowed;
+    lower_mask <= ~from_target & allowed;
+    required <= required_next;
+  end
+
   // Sequence the port and the slot state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WHEEL_IDLE;
       now <= '0;
       ticks_pending <= '0;
+      tick_held <= 1'b0;
       occupancy <= '0;
       staging_valid <= 1'b0;
       staging_dirty <= 1'b0;
@@ -235,11 +300,9 @@ module roe_wheel
       placed_counted <= 1'b0;
       due_valid <= '0;
     end else begin
-      if (tick && state != WHEEL_ADVANCE && ticks_pending != '1) begin
-        ticks_pending <= ticks_pending + 1'b1;
-      end else if (!tick && state == WHEEL_ADVANCE) begin
-        ticks_pending <= ticks_pending - 1'b1;
-      end
+      tick_held <= tick && !sweep;
+      ticks_pending <= pending_next;
+      now <= now_next;
 
       if (check_take) begin
         due_valid <= due_valid & ~due_first;
@@ -262,16 +325,14 @@ module roe_wheel
         staging_dirty <= 1'b1;
       end
 
+      if (advance_step && next_staged) begin
+        staging_valid <= 1'b0;
+      end
+
       case (state)
         WHEEL_IDLE: begin
           if (sweep) begin
             state <= WHEEL_IDLE;
-          end else if (advance_wanted && staging_valid && staging_dirty) begin
-            state <= WHEEL_FLUSH;
-          end else if (advance_wanted) begin
-            state <= WHEEL_ADVANCE;
-            now <= now + 1'b1;
-            staging_valid <= 1'b0;
           end else if (placed_valid && !placed_hit && staging_valid && staging_dirty) begin
             state <= WHEEL_FLUSH;
           end else if (placed_valid && !placed_hit && placed_empty_slot) begin
@@ -280,17 +341,16 @@ module roe_wheel
           end else if (placed_valid && !placed_hit) begin
             state <= WHEEL_LOAD;
             staging_valid <= 1'b0;
+          end else if (advance_go && next_occupied && due_ending && next_staged && staging_dirty) begin
+            state <= WHEEL_FLUSH;
+          end else if (advance_step && next_occupied) begin
+            state <= WHEEL_ADVANCE;
           end
         end
         WHEEL_FLUSH: begin
+          state <= WHEEL_IDLE;
           staging_valid <= 1'b0;
           staging_dirty <= 1'b0;
-          if (placed_valid) begin
-            state <= WHEEL_IDLE;
-          end else begin
-            state <= WHEEL_ADVANCE;
-            now <= now + 1'b1;
-          end
         end
         WHEEL_LOAD: begin
           state <= WHEEL_FILL;
@@ -304,9 +364,11 @@ module roe_wheel
           state <= WHEEL_DUE;
         end
         WHEEL_DUE: begin
-          state <= WHEEL_RETURN;
-          due_valid <= read_due;
-          occupancy[now] <= read_kept_count;
+          if (due_capture) begin
+            state <= WHEEL_RETURN;
+            due_valid <= read_due;
+            occupancy[now] <= read_kept_count;
+          end
         end
         WHEEL_RETURN: begin
           state <= WHEEL_IDLE;
@@ -318,7 +380,7 @@ module roe_wheel
     end
   end
 
-  // Capture the placed insert; it laps when it went past the current slot
+  // Capture the placed insert; it laps when its slot lies short of the distance it needs
   logic [6:0] placed_distance;
   logic       placed_lap;
 
@@ -326,16 +388,17 @@ module roe_wheel
     if (place_fire) begin
       placed_slot <= chosen_slot;
       placed_source <= queue_source;
+      placed_required <= required;
     end
   end
 
   assign placed_distance = placed_slot - now;
-  assign placed_lap = placed_distance < timeout;
+  assign placed_lap = placed_required[7] || 8'(placed_distance) < placed_required;
 
   // Fill the staging register
   logic staging_switch;
 
-  assign staging_switch = state == WHEEL_IDLE && !sweep && !advance_wanted && placed_valid && !placed_hit && !(staging_valid && staging_dirty);
+  assign staging_switch = state == WHEEL_IDLE && !sweep && placed_valid && !placed_hit && !(staging_valid && staging_dirty);
 
   always_ff @(posedge clk) begin
     if (placed_append) begin
@@ -352,7 +415,7 @@ module roe_wheel
 
   // Keep the due slot's sources and lapped entries
   always_ff @(posedge clk) begin
-    if (state == WHEEL_DUE) begin
+    if (state == WHEEL_DUE && due_capture) begin
       kept_entries <= read_kept;
       kept_count <= read_kept_count;
       for (int i = 0; i < WHEEL_WAYS; i++) begin

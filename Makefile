@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/fretwork_roe.toml
 THREADS ?= 8
 
-.PHONY: all lint bench mutants function ci signoff model width clean
+.PHONY: all lint bench mutants function ci signoff model width clean picture
 
 all: place
 
@@ -39,3 +39,12 @@ signoff: route
 
 clean:
 	rm -rf build/*
+
+# Draw the layout picture of a checkpoint
+PICTURE_DB ?= $(FLOW_OUT)/3_place.odb
+PICTURE ?= $(FLOW_OUT)/reports/layout.png
+picture: $(PICTURE_DB)
+	@mkdir -p $(dir $(PICTURE))
+	echo "read_db $(PICTURE_DB); write_def $(FLOW_OUT)/picture.def" | openroad -exit -no_init > $(FLOW_OUT)/logs/picture.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$(FLOW_OUT)/picture.def -rd out_file=$(PICTURE) \
+	    -rd width=900 -rd height=500

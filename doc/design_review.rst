@@ -4,8 +4,9 @@ Fretwork-ROE design review
 
 The plan of Fretwork-ROE was reviewed before design work, against the requirements alone. The review worked concrete
 cases through the plan step by step and reported only faults it could show, each with its failing case. Faults 1 to
-11 came from that review. A second reading of the fixed plan found faults 12 to 16. Every fault was fixed in the plan,
-and the specification describes the fixed design.
+11 came from that review. A second reading of the fixed plan found faults 12 to 16. The Murphi models of the fixed
+plan found three more, P1 and P2 in the pipeline model and M1 in the message model. Every fault was fixed in the plan
+or, for the last three, in the specification, which describes the fixed design.
 
 The last column records whether the covering runs have shown the fix to hold. Bench runs are named by their plusargs,
 and the Murphi models run with ``make model``. Work that later changes the architecture is reviewed the same way and
@@ -44,7 +45,7 @@ added here.
        commit, so the first entry falls out of the chain and its handle leaks. The same gap lets two advances detach
        one chain twice and two hole-opening arrivals arm one source twice.
      - high
-     - WB forwards park head, park gap and timer state from its own last two commits when the source matches.
+     - WB forwards park head, park trigger and timer state from its own last two commits when the source matches.
      - ``test=park``, ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model``
        (roe_pipeline)
      - pending
@@ -93,9 +94,9 @@ added here.
        advance detaches and re-enters all 50, which park again, so intake for every source falls to about one
        descriptor in 51 cycles.
      - medium
-     - A park gap in the context triggers the detach only when the lowest parked PSN enters the window. The walker
-       re-enters only entries inside the window and relinks the rest, and a reattach operation returns them to the
-       chain.
+     - The context keeps a park trigger, the base at which the lowest parked PSN enters the window, and the chain is
+       detached only when the base reaches it. The walker re-enters only entries inside the window or behind the base
+       and relinks the rest, and a reattach operation returns them to the chain.
      - ``test=park``
      - pending
    * - 10
@@ -145,8 +146,8 @@ added here.
        re-entry of 128 then moves the base to 129. The reattach restores a gap counted from base 1, so 129 sits at
        the base waiting for an advance that only its own resend can bring.
      - medium
-     - A reattach operation carries the lowest PSN of the remainder. WB recomputes the gap from the newest base and
-       detaches the chain again at once if that PSN is already inside the window.
+     - A reattach operation carries the remainder's trigger. WB checks it against the newest base and detaches the
+       chain again at once if the remainder's lowest PSN is already inside the window.
      - ``test=park``, ``make model`` (roe_pipeline)
      - pending
    * - 16
@@ -157,4 +158,40 @@ added here.
      - While a recirculated operation waits at the head of the re-entry queue, new arrivals of its source are not
        issued.
      - ``test=same_source``, ``make model`` (roe_pipeline)
+     - pending
+   * - P1
+     - One source sends PSN 0 to 4 in order, issued in cycles 1, 3, 4, 6 and 7 (W = 4 in the model). Operation 1
+       takes its version from operation 0 at the WB input, which under the plan's wording is operation 0's merged
+       bitmap with its old base 0. Operation 2 takes operation 1's version from FZ with no operation of the source
+       at WB, so nothing moves the base, and the pattern repeats. PSN 4 sees base 0 and d = W, and recirculates
+       although the base is 4. At full width an in-order stream with such gaps recirculates from PSN W onward, which
+       costs rate and latency.
+     - high
+     - A version taken from the WB input alone is that operation's merged bitmap less its commit mask, with its new
+       base and base index.
+     - ``make model`` (roe_pipeline), ``test=same_source`` (one source at one descriptor every two cycles)
+     - pending
+   * - M1
+     - PSN space 16, W = 3, base 14, one detached-chain slot. The sender sends 14, 15, 0, 1 and 2. PSN 0 arms the
+       source and 1 parks. PSN 14 moves the base to 15 and detaches chain {1}, which fills the queue. PSN 2 parks on
+       a new chain, and 15 moves the base to 1, but the detach of {2} is refused and the chain stays attached with
+       its lowest PSN inside the window. A resent 2 and a resent 1 are accepted, and the base reaches 3. At the next
+       check the bitmap is empty and only the stale chain {2} is attached, so the plan's rule asks for PSN 3, which
+       was never sent.
+     - medium
+     - A timer check sends a request only when the bitmap is not empty, or a chain is attached whose lowest PSN is
+       still beyond the window. With only a chain that has entered the window, the check retries the detach and arms
+       again.
+     - ``make model`` (roe_messages)
+     - pending
+   * - P2
+     - W = 4. PSN 4 parks and arms the source. PSN 0 moves the base to 1 and detaches the chain, and 4 re-enters and
+       is accepted, which leaves a hole at 1 to 3 with the source armed. An init of the source issues in cycle 14,
+       the source's slot comes due in the same cycle, and its timer check issues right behind the init. The init's
+       WB clears the armed bit, and the check then reaches a source that is not armed. Had the source armed again
+       in between, it would hold two wheel entries, which breaks the sizing of 512 entries in 127 slots of six.
+     - medium
+     - An init keeps the armed bit and sets a stale bit. The pending entry comes due as usual, sends no request, and
+       arms the source again only if the new window has a hole.
+     - ``make model`` (roe_pipeline), ``test=init``
      - pending

@@ -56,7 +56,8 @@ At power-up, use this sequence:
    registers complete with ERROR.
 
 You can reset either domain alone at any time. A core reset loses every descriptor inside the block without a record,
-and keeps the configuration. A ring reset returns the configuration to its reset values while traffic goes on.
+and keeps the configuration. A ring reset returns the configuration to its reset values. The core goes on with the
+descriptors it holds, but ``desc_ready`` stays low until the ring reset has ended and the configuration has crossed.
 
 Port timing
 ===========
@@ -68,7 +69,8 @@ for your side.
 
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input and a 5 fF load on each output. Drive each input
 with at least that strength, and place the receiving buffer or register close to each output pin, so that the load
-stays within 5 fF. Every port has its own buffer inside the block.
+stays within 5 fF. Every port has its own buffer inside the block. ``dlv_data[63]`` and ``rsd_data[63:33]`` are tied
+to 0 inside the block, so you may leave them unconnected.
 
 Sign-off times the block at SS, 0.63 V, 100 C, and hold also at FF, with 5% OCV on cells and nets and 10% on the
 SRAMs. SRAM timing comes from a typical-only model, so every figure that depends on it is an estimate.
@@ -145,7 +147,8 @@ hop count is 0 and lowers the count of every other request it forwards. Response
 
 Each copy has its own ``ring_clk`` and ``ring_rst_n`` inputs. Drive both copies from the same 200 MHz ring clock. A
 node holds one frame at a time, and it holds an ``INIT_SOURCE`` write or a counter read until its core answers, so
-the whole ring waits behind such a frame for several cycles.
+the whole ring waits behind such a frame for several cycles. An ``INIT_SOURCE`` write also waits while parked
+descriptors of the source it names are being returned, and the descriptors of that source wait behind the init.
 
 Scan
 ====

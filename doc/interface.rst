@@ -8,7 +8,8 @@ descriptor, record, resend and timebase ports run on ``clk``, and the ring runs 
 asynchronous to it.
 
 This document gives everything that can be seen at the ports and registers. You can write a testbench or a driver
-from it alone. The window width W is the RTL parameter ``WINDOW`` (128 unless a build sets 96 to 192).
+from it alone. The block is built with a window width W of 192 packets. W is the RTL parameter ``WINDOW``, and a
+build may set it anywhere from 96 to 192.
 
 Ports
 =====
@@ -174,8 +175,9 @@ registers. The least is 0 ps.
 
 The module header lists the ports in exactly this order. In the shift mode both clocks run at 10 ns, and every port
 has a budget of 4.0 ns. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with a 5 fF load.
-Every output comes from a flip-flop, except ``scan_out``, which is tied to 0 in the RTL and joins the chains at scan
-insertion. Chains 0 to 7 run on ``clk`` and chain 8 on ``ring_clk``.
+Every output comes from a flip-flop, except for three that are constant. ``dlv_data[63]`` and ``rsd_data[63:33]``
+are tied to 0, and ``scan_out`` is tied to 0 in the RTL and joins the chains at scan insertion. Chains 0 to 7 run
+on ``clk`` and chain 8 on ``ring_clk``.
 
 Transfers
 =========
@@ -186,7 +188,8 @@ data unchanged from the cycle valid rises until the transfer. The block's ready 
 inputs within the cycle.
 
 No port accepts a transfer (its ready is low) while the logic behind it is in reset or initializing, and the block
-raises no valid while it is in reset.
+raises no valid while it is in reset. A reset reaches the ports a few edges after its pin falls, and `Resets`_ gives
+what a transfer in those edges does.
 
 Descriptor format
 =================
@@ -286,15 +289,18 @@ B. A descriptor with PSN P has distance d = (P - B) mod 2^24, and the block sort
      - Beyond. Parked without a record if ``CTRL.park_en`` is set and a park entry is free, otherwise dropped.
 
 A parked descriptor re-enters once B has come within W of it, and gets its record then. The record is accepted, or
-duplicate if another copy was received in the meantime.
+duplicate if another copy was received in the meantime. The parked descriptors of a source come back one every two
+cycles, and each one that is still beyond the window when its chain is walked costs three cycles and stays parked,
+so the records of a long chain follow each other at that pace.
 
 While ``CTRL.receive_en`` is clear, every new descriptor is still taken on the port, and it is returned as a dropped
-record without touching its source's window. Parked and recirculating descriptors still complete normally. While
+record without touching its source's window. It still takes an issue slot and a context read, so the rate is the
+same as for classified traffic. Parked and recirculating descriptors still complete normally. While
 ``CTRL.park_en`` is clear, beyond descriptors are dropped, and descriptors parked earlier stay parked and re-enter as
 usual.
 
 After a core reset every source has B = 0, an empty bitmap, no timer and no parked descriptor, so the first record of
-a source can carry 0xFFFFFF. The table below runs one source at W = 128 from there.
+a source can carry 0xFFFFFF. The table below runs one source at W = 192 from there.
 
 .. list-table::
    :header-rows: 1
@@ -350,38 +356,75 @@ of one source is accepted at most once in each turn of the 24-bit PSN space betw
 Resend requests
 ===============
 
-A source is armed when a commit leaves a hole (a set bit above the base, or a parked descriptor) and the source is not
-armed already. Arming places it in the wheel slot ``NACK_TIMEOUT`` ticks ahead of the current one, or in a later slot
-when that one is full. When its slot comes due, a timer check compares the base with the base at arming, by their low
-8 bits:
+A source is armed when a commit leaves a hole and the source is not armed already. A hole is a set bit above the
+base, or a chain of parked descriptors attached to the source. Arming places one entry for the source in the timer
+wheel, in the first slot with room that lies at least ``NACK_TIMEOUT`` ticks ahead (see `Timebase`_). The source
+then stays armed, with that one entry, until the entry comes due. A timer check then looks at the source's
+window at its own commit. It judges progress by comparing the low 8 bits of the base with those at arming, and the
+base counts as missing when the bitmap holds a set bit or when every descriptor of the attached chain is still
+beyond the window.
 
-* With the hole still open and no progress, the block sends a resend request for the base and arms the source again.
-* With progress, it arms the source again and sends nothing.
-* With no hole, it disarms the source.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - At the check
+     - Request
+     - Timer
+   * - First check of an entry placed before an init of the source
+     - none
+     - armed again if a hole is open, else disarmed
+   * - Hole open, no progress, base missing
+     - one, for the base
+     - armed again
+   * - Hole open, no progress, base not missing
+     - none
+     - armed again
+   * - Hole open, progress
+     - none
+     - armed again
+   * - No hole
+     - none
+     - disarmed
+
+The third row covers a chain whose lowest PSN has entered the window but could not be returned yet, because the
+detached-chain queue was full (see `Where requests meet`_). Such a chain proves nothing about the base, because it
+may hold only copies of PSNs that are already received. The check therefore asks for nothing and, like every later
+commit of the source, tries the return again. If the base is in fact missing, a later check asks for it.
 
 While ``CTRL.nack_en`` is clear the checks still run and arm or disarm, but send no request. Requests wait in a FIFO
 for ``rsd_ready``, and the wheel issues a check only when the FIFO has room, so backpressure delays requests but never
 loses them. You can rely on these properties:
 
-* A request carries the source's base at its check, and that PSN has not been received.
-* Two requests of one source are at least ``NACK_TIMEOUT`` ticks apart, counting the value in force at the first.
+* A request carries the source's base at its check. That PSN has not been received, and the source holds a received
+  PSN above it, either as a set bit or parked at least W beyond it.
+* Two requests of one source enter the resend FIFO at least ``NACK_TIMEOUT`` ticks apart, counting the smaller
+  value of ``NACK_TIMEOUT`` in force between them. At the port this holds while ``rsd_ready`` stays high, because
+  requests held back by ``rsd_ready`` leave together when it rises.
 * A source has at most one request per visit of its slot.
 * A request for PSN B comes at least ``NACK_TIMEOUT`` ticks after B became the source's base. Ticks are counted
   after the transfer of the descriptor whose record moved the base to B, after the ``INIT_SOURCE`` request was
-  taken on ``ring_in`` for B = ``INIT_PSN``, or after ``rst_n`` rose for B = 0. The one exception is a base that
-  advanced by a multiple of 256 since the source was armed. Progress is judged on the low 8 bits, so such a request
+  taken on ``ring_in`` for B = ``INIT_PSN``, or after ``rst_n`` rose for B = 0. A base that advanced by a multiple of
+  256 since the source was armed is the one exception. Progress is judged on the low 8 bits, so such a request
   comes up to a timeout early.
-* Once no more descriptors are offered, a source whose hole stays open gets a request within 512 ticks, provided
+* Once no more descriptors are offered, a source whose base stays missing gets a request within 512 ticks, provided
   ``CTRL.nack_en`` is set, ``rsd_ready`` is high and ticks are at least 16 cycles apart.
-* No request for a source's old window leaves after the ``WRITE_OK`` of its init. The first request for the new
-  window follows the rules above.
+* No timer check of a source's old window commits after its init. A request of the old window that still waits for
+  ``rsd_ready`` can leave after the ``WRITE_OK`` of the init, and none is queued after it.
 
 Timebase
 ========
 
-Every ``clk`` cycle with ``tick`` high advances the wheel by one slot, so a level held high advances it every cycle.
-Ticks during a core reset and the sweep after it are ignored. The timeout in time is ``NACK_TIMEOUT`` times the tick
-period. No tick is ever lost, but the bounds above assume ticks at least 16 cycles apart.
+Every ``clk`` cycle with ``tick`` high counts one tick, so a level held high counts a tick every cycle. The wheel
+advances its slot pointer by one slot for each counted tick, which takes one cycle for an empty slot and a few cycles
+for a slot with entries. Ticks that come faster are kept as a backlog of up to 125, which the wheel works off as fast
+as it can, and a tick that arrives while 125 are pending is lost. The wheel places each entry far enough ahead to
+count the backlog and the ticks still on their way to it, so a backlog or a lost tick makes requests late but never
+early.
+
+Ticks while the core is in reset or sweeping are ignored. The timeout in time is ``NACK_TIMEOUT`` times the tick
+period. A change of ``NACK_TIMEOUT`` applies to the entries that the wheel places from one cycle after the core holds
+the new value, and entries already in the wheel keep their slots.
 
 Register ring
 =============
@@ -451,7 +494,8 @@ Flow control
 A node holds one frame at a time. ``ring_in_ready`` is high exactly when the node holds no frame. The node puts the
 response, or the forwarded frame, on ``ring_out`` and holds it there until ``ring_out_ready`` is high, and only then
 takes the next frame. A write to ``INIT_SOURCE`` and a read of a ``_LO`` counter wait for the core, so the node holds
-them for several cycles of both clocks.
+them for several cycles of both clocks. An ``INIT_SOURCE`` write can wait longer, while descriptors of its source in
+the block are still being handled, a returning chain included (see `Source init`_).
 
 Errors
 ------
@@ -464,6 +508,10 @@ A request executed by the node completes with ERROR, and has no other effect, in
 * It reads or writes a core register (``DROP_COUNT_LO``, ``DROP_COUNT_HI``, ``DUP_COUNT_LO``, ``DUP_COUNT_HI``,
   ``INIT_SOURCE``) while the core is in reset or initializing (``STATUS[0]`` = 1), or a core reset starts while the
   request waits for the core.
+
+The node sees a core reset up to three rising ``ring_clk`` edges after ``rst_n`` falls. A core register request that
+it executes in those edges can still complete normally. A counter read then returns a snapshot from before the reset,
+and an ``INIT_SOURCE`` write that gets its ``WRITE_OK`` is undone by the reset.
 
 Registers
 =========
@@ -516,7 +564,7 @@ Registers
      - ``INIT_SOURCE``
      - WO, core
      - 0
-     - [8:0] source. A read returns the value last written.
+     - [8:0] source of the last init started
    * - 0x08
      - ``STATUS``
      - RO
@@ -527,20 +575,24 @@ Bits not listed read as 0 and are ignored on writes.
 
 ``CTRL`` and ``NACK_TIMEOUT``
    A write updates the ring register and sends ``WRITE_OK`` at once. The node then sends both registers across to the
-   core as one set, and ``STATUS[1]`` stays 1 until the core holds it. Every operation in the core uses one complete
-   set. A ``NACK_TIMEOUT`` write stores data bits [6:0], and a value of 0 is stored as 1, so a read returns 1. A new
-   timeout applies to arming after the core holds it, and sources already in the wheel keep their slots.
+   core as one set, and ``STATUS[1]`` stays 1 until the core holds it. Every operation in the core uses the three
+   enables of one complete set. A ``NACK_TIMEOUT`` write stores data bits [6:0], and a value of 0 is stored as 1,
+   so a read returns 1. When a new timeout starts to apply is given in `Timebase`_.
 
 ``DROP_COUNT`` and ``DUP_COUNT``
    The core counts dropped and duplicate records in two 48-bit counters, which wrap to 0 and are cleared only by a
    core reset. A read of either ``_LO`` register takes a snapshot of both counters and returns the low 32 bits of its
    own. A read of either ``_HI`` register returns bits [47:32] of its counter from the most recent snapshot and takes
    no snapshot. To read a 48-bit value, read ``_LO`` and then ``_HI`` with no other ``_LO`` read between them. The
-   ``_HI`` registers read 0 until the first snapshot after either reset.
+   ``_HI`` registers read 0 until the first snapshot after either reset. The counters run two ``clk`` edges behind
+   the commits that produce the records.
 
 ``INIT_PSN`` and ``INIT_SOURCE``
    A write to ``INIT_SOURCE`` starts a source init at the current ``INIT_PSN``. The ``WRITE_OK`` is sent once the
-   core has taken the request. See `Source init`_.
+   core has taken the request. See `Source init`_. A read of ``INIT_SOURCE`` returns the source of the last init that
+   the node started. A write that is refused with ERROR at once (the core in reset or initializing) leaves it
+   unchanged. A write that ends with ERROR because a core reset started while it waited has already stored its
+   source.
 
 ``STATUS``
    Bit 0 is 1 while the core is in reset or initializing, as seen from ``ring_clk``. Bit 1 is 1 from a ``CTRL`` or
@@ -551,11 +603,21 @@ Bits not listed read as 0 and are ignored on writes.
 Source init
 ===========
 
-An init sets the source's base to ``INIT_PSN`` with an empty bitmap, no timer and no parked descriptor. Descriptors
-that were parked for the source come out as dropped records, each with its own PSN, after the init. An init never
-overlaps another operation of its source. It waits until every descriptor of the source that is in the pipeline, or
-on its way back from the park buffer, has its record or is parked again. New descriptors of the source wait behind
-it.
+An init sets the source's base to ``INIT_PSN`` with an empty bitmap and no parked descriptor. It keeps the source's
+timer, so a source that was armed stays armed with its one wheel entry, and the first check of that entry sends no
+request (see `Resend requests`_). Descriptors that were parked for the source come out as dropped records, each with
+its own PSN, after the init.
+
+An init never overlaps another operation of its source. The core takes it, and the node then sends the ``WRITE_OK``,
+once all of these hold:
+
+* No operation of the source is between issue and commit, which takes four cycles for each operation.
+* No descriptor of the source waits to re-enter or to recirculate, and no chain of the source is being returned or
+  waits to be returned.
+* The detached-chain queue has room for the init's own chain.
+
+While the init waits, new descriptors of the source wait behind it, and so do the descriptors taken after them.
+``desc_ready`` can therefore fall while an init waits, for as long as a chain of its source is being returned.
 
 The init therefore falls at one point in the source's record order. Records before that point belong to the old
 window. After it come the records of the new window and, mixed in with them, the dropped records of the descriptors
@@ -585,25 +647,29 @@ order and overlap in any way.
      - Pipeline, skid buffer, park buffer, queues, FIFOs, both counters, the counter snapshot, wheel pointer, both
        sides of every crossing. Descriptors inside the block are lost without a record.
      - ``CTRL``, ``NACK_TIMEOUT``, ``INIT_PSN`` and ``INIT_SOURCE`` to their reset values, the counter snapshot, any
-       frame the node holds (no response is sent for it), both sides of every crossing.
+       frame the node holds or takes before ``ring_in_ready`` falls (no response is sent for it), both sides of
+       every crossing.
    * - Kept
      - Ring registers. The ring node goes on forwarding frames and answering for ring registers.
-     - Counters, contexts, parked descriptors. Core traffic goes on. An ``INIT_SOURCE`` request that the core took
-       before the ring reset still completes.
+     - Counters, contexts, parked descriptors, and the configuration that the core uses until the reset values
+       arrive. Records and resend requests go on. An ``INIT_SOURCE`` request that the core took before the ring
+       reset still completes.
    * - Ports while asserted
-     - Transfers may still complete on the first three rising ``clk`` edges after ``rst_n`` falls. After the third,
-       ``desc_ready``, ``dlv_valid`` and ``rsd_valid`` are low. Core register requests complete with ERROR.
-     - Transfers may still complete on the first three rising ``ring_clk`` edges after ``ring_rst_n`` falls. After
-       the third, ``ring_in_ready`` and ``ring_out_valid`` are low.
+     - Transfers may still complete on up to four rising ``clk`` edges after ``rst_n`` falls. After them,
+       ``desc_ready``, ``dlv_valid`` and ``rsd_valid`` are low. Core register requests complete with ERROR, except
+       as given in `Errors`_.
+     - Transfers may still complete on up to four rising ``ring_clk`` edges after ``ring_rst_n`` falls. After them,
+       ``ring_in_ready`` and ``ring_out_valid`` are low. Within four ``clk`` edges ``desc_ready`` is low too.
    * - After release
      - Every context and wheel slot is written clear in 128 cycles, with ``desc_ready`` low. The configuration is then
        sent across, and ``desc_ready`` rises once the core holds it, within 256 ``clk`` cycles of ``rst_n`` rising
        when the ring is out of reset. ``STATUS[0]`` falls at the end of the sweep.
-     - ``ring_in_ready`` rises within 3 ``ring_clk`` cycles. The configuration, now at its reset values, is sent
-       across, and ``desc_ready`` may drop until the core holds it.
+     - ``ring_in_ready`` rises within four ``ring_clk`` edges. The configuration, now at its reset values, is sent
+       across, and ``desc_ready`` stays low until the core holds it.
 
 The configuration that the core uses after either reset is the one in the ring registers, including any value
-written while the core was in reset.
+written while the core was in reset. A ring reset therefore stops the intake for its whole length and the transfer
+after it, while the core goes on with the descriptors it holds.
 
 A descriptor offered in the first cycle after ``rst_n`` rises waits until ``desc_ready`` rises. A frame offered in
 the first cycle after ``ring_rst_n`` rises waits until ``ring_in_ready`` rises. A request for a core register
@@ -633,11 +699,13 @@ the testbench must accept every order that the table allows.
    * - Two beyond descriptors of one source in consecutive cycles
      - Both are parked, and neither entry is lost.
    * - A new descriptor and a re-entering (parked or recirculated) descriptor of the same source
-     - Re-entries issue ahead of new arrivals, but whether a given new descriptor commits before or after a given
-       re-entry is free. Each is classified against the window at its own commit, and records leave in commit order.
+     - Recirculated descriptors issue ahead of parked ones that re-enter, and both ahead of new arrivals, but whether
+       a given new descriptor commits before or after a given re-entry is free. Each is classified against the window
+       at its own commit, and records leave in commit order.
    * - A recirculated descriptor and new descriptors of its source
-     - New descriptors of that source wait until the recirculated one has issued. ``desc_ready`` can drop for a few
-       cycles.
+     - The recirculated descriptor issues again once no operation of its source is in the three stages after issue.
+       Until then the new descriptors stop at the first one of that source, and so do the re-entering parked
+       descriptors. ``desc_ready`` can drop for a few cycles.
    * - Descriptors of different sources in one bank
      - No effect on any record. When every descriptor hits one bank with a source that is not already in the block,
        the rate falls to one descriptor per two cycles.
@@ -651,22 +719,31 @@ the testbench must accept every order that the table allows.
        held, it may be parked or dropped.
    * - A beyond descriptor while the source's chain is being walked
      - It is parked. The walked entries that stay beyond join it, and no entry is lost.
+   * - Chains of two sources due to re-enter at once
+     - The second chain waits in the detached-chain queue until the walk of the first, and the return of its
+       remainder, are done.
    * - Wheel insert and due check on one slot, or an arming in the same cycle as a tick
      - No entry is lost. A tick in the arming cycle does not count towards that source's timeout, so the request
-       bound above holds.
+       bounds above hold.
    * - A tick before the checks of the previous due slot are finished
-     - The remaining checks finish later. No entry is skipped.
+     - The tick joins the backlog, and the wheel advances once those checks have issued. No entry is skipped.
+   * - Arming of many sources in a burst
+     - No arming is lost. The wheel places up to one entry a cycle, and pauses for a few cycles whenever the slot
+       being filled changes. While inserts wait for the wheel, classified descriptors can issue at less than one a
+       cycle, so ``desc_ready`` can fall.
    * - A timer check and a descriptor of the same source
      - Order free. The check judges the window at its own commit.
    * - A ring write to ``CTRL`` or ``NACK_TIMEOUT`` while the core uses the configuration
      - The core changes to the new set in one cycle, between the ``WRITE_OK`` and ``STATUS[1]`` reading 0. Each
-       descriptor uses either the old or the new set as a whole, and which one is free in that interval.
+       descriptor uses the enables of either the old or the new set, and which one is free in that interval. A new
+       timeout applies as given in `Timebase`_.
    * - Two configuration writes in quick succession
      - The core may skip the set between them, and it always ends with the last values written.
    * - A configuration write during a core reset
      - It completes with ``WRITE_OK``, and the core holds the new value before ``desc_ready`` rises.
    * - ``INIT_SOURCE`` while that source has traffic
-     - See `Source init`_. The init waits for the source's operations, and the order around it is as given there.
+     - See `Source init`_. The init waits for the source's operations in the block, new descriptors of the source
+       wait behind it, and the order around it is as given there.
    * - Two ``INIT_SOURCE`` writes in succession
      - The node takes the second write only after the ``WRITE_OK`` of the first, so the core takes the inits in the
        order written.
@@ -681,15 +758,17 @@ the testbench must accept every order that the table allows.
    * - A frame offered while the node holds one
      - It waits, because ``ring_in_ready`` is low.
    * - A core register request while the core is in reset or initializing, or a core reset while it waits
-     - ERROR.
-   * - A ring reset while the node holds a frame
+     - ERROR, except in the first edges of a core reset as given in `Errors`_.
+   * - A ring reset while the node holds a frame, or in the edges before ``ring_in_ready`` falls
      - The frame is discarded without a response. An init that the core had already taken still completes.
    * - ``dlv_ready`` low during traffic
      - Delivery credits run out, issue stops and ``desc_ready`` falls. No record is lost.
    * - ``rsd_ready`` low during traffic
-     - Timer checks wait, and requests are delayed but not lost. Descriptors are still taken.
+     - Timer checks wait, and requests are delayed but not lost. Ticks join the backlog meanwhile. Descriptors are
+       still taken.
    * - Detached-chain queue full when a chain is due to re-enter
-     - The chain stays attached and is retried at the source's next timer check. Its descriptors re-enter later.
+     - The chain stays attached, and every later commit of the source, a timer check included, tries again. Its
+       descriptors re-enter later. Until then the chain alone does not make a check ask for the base.
    * - Counter at 2^48 - 1
      - The next event wraps it to 0.
 
@@ -714,3 +793,7 @@ The testbench's workload sends in-order traffic from all 512 sources in random o
      - at most 8
 
 A descriptor taken at edge 0 has its record taken at edge 6 when ``dlv_ready`` is high and nothing contends.
+
+Besides backpressure and resets, the block takes fewer than one descriptor a cycle while other operations use issue
+slots (re-entering parked descriptors, timer checks and inits), and in three cases of `Where requests meet`_: one
+bank hit by new sources, a recirculated descriptor waiting, and a burst of arming.

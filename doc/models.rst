@@ -222,6 +222,18 @@ The models rely on these rules, which the architecture's text leaves open:
 With the first rule in place the model also passes without the two recirculation holds (a recirculated op not
 reissued while its source has an op in EX or FZ, and arrivals held behind it). They are kept.
 
+The RTL takes these rules up in a few other forms, which the models do not contain:
+
+* The pipeline keeps a park trigger, the base at which the lowest parked PSN enters the window, instead of a gap,
+  and the bank word stores it as a saturating distance from the base. A trigger needs no update on an advance, so
+  the rule on lowering the gap has no counterpart.
+* Recirculated ops have their own queue, apart from the walker's re-entries, and every op that classifies takes a
+  credit for it at issue.
+* A recirculated op also waits while its source has an op in RD.
+* A write-back entry also stays while its source belongs to any waiting issue candidate. The model lets an entry
+  drain in any cycle the rule allows, or never, so this stricter choice lies within what it covers.
+* The walker takes two or three cycles for each entry and holds its remainder until the reattach op commits.
+
 What the models leave out
 -------------------------
 

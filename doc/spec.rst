@@ -28,8 +28,8 @@ from the base. The pipeline classifies the descriptor by its distance d = (PSN -
 
 Every accepted or duplicate descriptor produces a record with the delivered-through PSN, which is the base after
 the operation minus 1. A parked descriptor produces its record only when it re-enters. A source whose window keeps a
-hole (a set bit above the base, or a parked descriptor) is armed on the timer wheel. If the base has not moved when
-its slot comes due, the block sends a resend request for the base and arms the source again.
+hole (a set bit above the base, or a parked descriptor) is armed on the timer wheel. If the base has not moved and is
+still missing when its entry comes due, the block sends a resend request for the base and arms the source again.
 
 Software reaches the block over the register ring. It sets the enables and the NACK timeout, reads the duplicate and
 drop counters, and re-initializes single sources.
@@ -46,32 +46,44 @@ Units
    * - ``roe_intake``
      - Two-entry skid buffer at the west edge, so that ``desc_ready`` comes from a register.
    * - ``roe_issue``
-     - Picks one operation a cycle, in the priority re-entry, chain reattach, timer check, source init, new
-       arrival. Takes the operation's credits (delivery or resend FIFO, re-entry space, wheel insert, write-back
-       slot), looks the source up in flight and in the write-back buffer, and starts a bank read only on a miss.
+     - Picks one operation a cycle, takes its credits, looks its source up in flight and in the write-back buffer,
+       and starts a bank read only on a miss.
    * - ``roe_ctx_banks``
      - The eight context banks, the read select in each bank pair's channel, and one write bus for each macro row.
+   * - ``roe_read``
+     - The RD stage. Picks the newest stored copy of the context, from the commit in WB, the write-back buffer or
+       the bank.
    * - ``roe_window``
      - The EX and FZ stages.
    * - ``roe_commit``
      - The WB stage. Writes the context back, emits the record, parks or recirculates, detaches a chain, arms the
-       timer and raises the counter events.
+       timer, asks for a resend and raises the counter events.
    * - ``roe_wb_buffer``
-     - Twelve-entry write-back buffer, coalesced by source.
+     - Twelve-entry write-back buffer, coalesced by source, with its drain choice.
    * - ``roe_park``
-     - Park macros, free-entry map with prefetched free entries, detached-chain queue, chain walker and re-entry
-       queue.
+     - Park macros, free-entry map with one prefetched free entry, detached-chain queue, chain walker, walker
+       re-entry queue and recirculation queue.
    * - ``roe_wheel``
-     - Wheel macro, slot pointer, occupancy count of every slot in flip-flops, staging register and due-slot scan.
+     - Wheel macro, slot pointer and tick backlog, occupancy count of every slot in flip-flops, insert queue,
+       staging register and the split of a due slot into timer checks.
    * - ``roe_dlv_out``, ``roe_rsd_out``
-     - Delivery and resend FIFOs, sized so that their credits sustain one operation a cycle.
+     - Delivery and resend FIFOs.
+   * - ``roe_sweep``
+     - Clears every context and wheel slot after a core reset.
    * - ``roe_regs``
-     - Core-side counters (48 bits each), configuration shadow and the core side of the ring crossings.
+     - Core-side counters (48 bits each, built as two 24-bit halves in ``roe_event_counter``), configuration shadow
+       and the core side of the ring crossings.
    * - ``roe_ring_node``
      - Frame handling on ``ring_clk``, configuration registers and the ring side of the crossings.
    * - Wrappers
-     - ``roe_sram_64x256``, ``roe_sram_256x64``, ``roe_sram_128x64``, ``roe_clock_gate`` (ASAP7 ICG cell with test
-       enable), ``roe_sync2`` and ``roe_reset_sync``.
+     - ``roe_sram_64x256``, ``roe_sram_256x64``, ``roe_sram_128x64``, ``roe_clock_gate`` (``ICGx2_ASAP7_75t_L``
+       with test enable), ``roe_sync2`` and ``roe_reset_sync``.
+   * - Shared logic
+     - ``roe_fifo``, ``roe_first_one``, ``roe_prefix_and``, ``roe_select``, ``roe_context_pack`` and
+       ``roe_context_unpack``.
+
+The clock gate wrapper uses the x2 cell, because it drives about 13 fF within the 80 ps clock transition limit at
+SS, against about 6 fF for the x1 cell, for 6% more area.
 
 Pipeline
 ========
@@ -88,133 +100,256 @@ Pipeline
      - Arbitration, credits, source lookup, bank address and enable launched.
    * - RD
      - Bank data (218 ps after the clock), two-to-one select in the pair channel, four-to-one select at the
-       pipeline, registered.
+       pipeline, then the newest stored copy of the context, registered.
    * - EX
-     - Bypass select, bypass clear mask of the operation two ahead, classification, decode and OR. This is the
-       one-cycle same-source merge.
+     - Bypass select with the masks and new base of the operation two ahead, classification, decode and OR. This
+       is the one-cycle same-source merge.
    * - FZ
      - First zero from the base index, new base, commit and bypass clear masks.
    * - WB
      - Commit to the write-back buffer, record into the delivery FIFO, park or recirculate, chain detach, timer
-       arming.
+       arming and resend request.
 
 A descriptor taken at edge 0 has its record on the port after edge 5, and the record is taken at edge 6 when
 ``dlv_ready`` is high. The pipeline never stalls after IS, because every credit an operation can need is taken before
 it issues.
 
+Issue
+-----
+
+IS chooses among six candidates each cycle, in this priority: the head of the recirculation queue, the head of the
+walker's re-entry queue, a reattach, a timer check, a source init and the head of the intake. A candidate that may
+not go does not block the ones below it. Each operation takes at issue a credit for every resource that it may need
+at WB, and gets the credit back when WB does not use it or when the entry it filled leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 36 30
+
+   * - Resource
+     - Depth
+     - Credit taken by
+     - Credit returned when
+   * - Write-back buffer
+     - 12
+     - every operation
+     - the commit coalesces, or its entry drains
+   * - Delivery FIFO
+     - 8
+     - every operation that ends in a record
+     - WB sends no record, or the record leaves
+   * - Resend FIFO
+     - 6
+     - every timer check
+     - WB sends no request, or the request leaves
+   * - Recirculation queue
+     - 6
+     - every operation that classifies a PSN
+     - WB does not recirculate, or the recirculated operation issues again
+   * - Wheel insert queue
+     - 8
+     - every operation that can arm (classifying ones, reattach and timer check)
+     - WB does not arm, or the wheel places the insert
+   * - Walker re-entry queue
+     - 4
+     - no credit, the walker pushes only into a free place
+     -
+   * - Detached-chain queue
+     - 4
+     - every source init
+     - the init's WB, where its chain, if any, takes the slot
+
+A credit is held from issue to WB, and except for the write-back buffer's it is returned through a register, so it
+comes back for the issue two cycles after WB. The depths leave only a small margin over the operations in flight.
+While recirculated operations or inserts wait in their queues, classifying operations can therefore issue at less than
+one a cycle. The pipeline model takes a recirculation credit only when an operation of the source is in RD or EX,
+because only such an operation can take a lagging version. The design takes it for every classifying operation, which
+is simpler and costs only this margin, and it keeps recirculated operations in a queue of their own, apart from the
+walker's re-entries.
+
+A recirculated operation issues again only when no operation of its source is in RD, EX or FZ. Holding it on EX and FZ
+would be enough, and the RD term costs at most one cycle for each recirculation. While it waits, the head of the
+re-entry queue and the head of the intake do not go when they belong to its source. Both are in order, so everything
+behind them waits too, but a steady stream from that source cannot hold the recirculated operation back.
+
+An arrival taken while ``CTRL.receive_en`` is clear issues as a drop. It takes its slot, a write-back buffer entry
+and a bank read like any arrival, and its WB returns it as a dropped record.
+
 Bit index
 ---------
 
 A PSN at distance d from the base sits at bit (base index + d) mod W. The base index advances with the base, mod W,
-and starts at 0 after a core reset. It is never derived from the PSN, because 2^24 is not a multiple
+and starts at 0 after a core reset or an init. It is never derived from the PSN, because 2^24 is not a multiple
 of 96 or 192 (the remainder is 64 for both). The bit index only needs the low 8 bits of d, which are ready early,
 while the full 24-bit compare runs beside it.
 
 Same-source bypass
 ------------------
 
-The same-source loop closes in EX. EX takes the newest version of its source's context from the operation ahead
-(FZ input), the operation two ahead (WB input), the write-back buffer or the bank, in that priority.
+IS starts no bank read when the source has an operation in RD, EX, FZ or WB, or an entry in the write-back buffer.
+RD then takes the context from the commit in WB, else from the write-back buffer, else from the bank word. The
+same-source loop closes in EX, which replaces that copy with a newer version when an operation of the same source is
+ahead of it.
 
-A version taken from the operation ahead does not yet include the advance of the operation two ahead, so EX applies
-the clear mask and new base that FZ computed for that operation. A version therefore lags the newest base by
-at most one operation, and bitmap and base always form a consistent pair. FZ computes the advance from the version's
-base over the merged bitmap without waiting for the operation ahead.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-FZ forms two clear masks. The commit mask runs from the version's base index to the new base index,
-and WB uses it. The bypass mask runs from the new base index of the same-source operation at the WB input to the new
-base index, or from the version's base index when that operation belongs to another source. EX applies the bypass
-mask. The commit mask would be wrong there, because the operation in between can set a bit at the top of the window
-whose index the older mask covers. With PSN 0, 1, 128 and 2 of one source back to back at W = 128, the commit mask of
-PSN 1 covers indices 0 and 1, and index 0 by then holds PSN 128.
+   * - Same source ahead
+     - Version at EX
+   * - In FZ and in WB
+     - The FZ operation's merged bitmap less the WB operation's bypass mask, with the WB operation's new base and
+       base index.
+   * - In FZ only
+     - The FZ operation's merged bitmap with its version's base.
+   * - In WB only
+     - The WB operation's merged bitmap less its commit mask, with its new base and base index.
+   * - Neither
+     - The copy from RD.
 
-The fields that only WB writes (park head, park gap and timer state) are not taken from the EX bypass. WB forwards
-them from its own last two commits when the source matches, so back-to-back operations of one source never lose a
-parked entry, detach one chain twice or arm twice.
+A version therefore lags the newest base by at most the advance of the operation directly ahead, and bitmap and base
+always form a consistent pair. FZ computes the advance from the version's base over the merged bitmap without waiting
+for the operation ahead.
+
+The third row was settled by the pipeline model (finding P1 of the design review). A version taken from the WB
+operation alone must carry that operation's result. Taken with the WB operation's own version base, it kept the old
+base whenever one source issued with one-cycle gaps, and an in-order stream then recirculated from PSN base + W
+onward.
+
+FZ forms two clear masks. The commit mask runs from the version's base index to the new base index. WB uses it, and
+so does EX when it takes the WB operation's result. The bypass mask runs from the new base index of the same-source
+operation at the WB input to the new base index, or from the version's base index when that operation belongs to
+another source. EX applies the bypass mask when the FZ operation supplies the bitmap. The commit mask would be wrong
+there, because the operation in between can set a bit at the top of the window whose index the older mask covers.
+With PSN 0, 1, 192 and 2 of one source back to back at W = 192, the commit mask of PSN 1 covers indices 0 and 1, and
+index 0 by then holds PSN 192.
+
+The fields that only WB writes (park head, park trigger and timer state) are not taken from the EX bypass. WB takes
+them from the newer of its own last two commits when the source matches, else from the stored copy, which is then
+exact. Back-to-back operations of one source therefore never lose a parked entry, detach one chain twice or arm
+twice.
 
 Write-back buffer
 -----------------
 
-The write-back buffer has 12 entries. Five are reserved for operations between IS and WB, which take a slot at issue,
-and seven hold committed contexts. Entries are coalesced by source. Each macro row has its own write bus, and each bus
-drains up to one entry a cycle to a bank of its row that is not being read in that cycle.
+The write-back buffer has 12 entries. Five are in use by operations between IS and WB, which take a slot at issue, and
+seven hold committed contexts. Entries are coalesced by source. Each macro row has its own write bus, which drains at
+most one entry a cycle. The drain for each row is chosen a cycle ahead, from a rotating start.
 
-An entry never drains while an operation of its source is in IS, RD or EX. Such an operation found the entry at issue
-and skipped the bank read, so a drain in between would leave it with no version to bypass from.
+An entry must not drain while an operation of its source is in IS, RD or EX. Such an operation found the entry at
+issue and skipped the bank read, so a drain in between would leave it with no version. The design is stricter. It
+skips entries of the source in RD and of every waiting issue candidate, and entries written in the cycle of the
+choice, and it drains to no bank that a waiting candidate could read. The cost is drain chances lost while candidates
+wait on many banks. When the buffer has no free slot nothing can issue, so every entry may drain then. A commit of the
+same source in the drain cycle keeps the entry valid with the new context, and the bank receives the older word.
 
 Recirculation
 -------------
 
-An operation that is beyond the window of its version's base, but inside the window of the newest base, recirculates
-through the re-entry queue instead of parking. Parking it would leave it waiting for an advance that may never come.
-Re-entry space is a credit taken at issue, so a recirculating operation always finds room.
+An operation that is beyond the window of its version's base, but inside the window of its own new base, which is
+the newest base, recirculates through the recirculation queue instead of parking. Parking it would leave it waiting
+for an advance that may never come. Its credit, taken at issue, becomes the queue entry, so it always finds room.
 
-A recirculated operation is not issued again while its source has an operation in EX or FZ. While it waits at the head
-of the re-entry queue, new arrivals of its source are not issued either, so a steady stream from that source cannot
-hold it back.
+The pipeline model shows that with the version rule of `Same-source bypass`_ only an operation directly behind one
+that closes a hole can recirculate, and that a recirculated operation never recirculates again. The model passes
+without the two holds of `Issue`_ once that rule is in place. They are kept because they cost little and guard
+against a stale version.
 
 Park buffer and chain walker
 ----------------------------
 
-The park buffer holds 512 entries in two 256 x 64 macros, chained per source, with a free-entry map. An entry holds
-PSN, handle, opcode, the next pointer and a last flag (62 bits).
+The park buffer holds 512 entries in two 256 x 64 macros, chained per source, with a free-entry map and one free
+entry prefetched for WB. An entry holds PSN, handle, opcode, the next pointer and a last flag (62 bits).
 
-Parking pushes the descriptor onto the head of its source's chain with one park write. The context keeps a park gap,
-which is the number of advances still needed before the lowest parked PSN enters the window. A park lowers the gap to
-the new entry's distance if that is smaller, and each advance lowers it by the advance. The gap saturates, so a narrow
-field can only make a walk early, never late.
+Parking pushes the descriptor onto the head of its source's chain with one park write. The context keeps the park
+trigger, which is the base at which the lowest parked PSN enters the window, that is the PSN - (W - 1). A park keeps
+the earlier of the chain's trigger and its own. The trigger is a PSN rather than a count of advances, so an advance
+needs no update of it.
 
-When the gap reaches zero, WB detaches the whole chain into the detached-chain queue, with the base at that moment,
-and clears the head in the context. The walker then owns those entries and reads one a cycle. It frees each entry
-that lies inside the window, puts its descriptor in the re-entry queue, and relinks the other entries into a
-remainder chain. A reattach operation then pushes the remainder back onto the source's chain.
+WB detaches the whole chain when the new base reaches the trigger. It pushes the chain, with the base at that moment,
+into the detached-chain queue and clears the head in the context. The detach needs a free slot that no init in flight
+has reserved. Without one the chain stays attached and WB moves the trigger up to the new base, so that the stored
+trigger never falls behind the base, and every later commit of the source tries again.
 
-The reattach operation carries the lowest PSN of the remainder. WB recomputes the gap from the newest base, which may
-have moved during the walk, and detaches the chain again at once if that PSN is already inside the window. Without
-this, a remainder whose lowest PSN entered the window during the walk would wait for an advance that cannot come.
+The walker takes the head of the detached-chain queue when it is idle, and reads the chain one entry at a time. An
+entry inside the window of the base at detach, or behind that base, goes to the re-entry queue and its park entry is
+freed. An entry behind the base is a copy of a PSN received meanwhile, and its record comes out as a duplicate. Every
+other entry is relinked onto a remainder chain with one park write, and the walker keeps the lowest remainder PSN. A
+reattach operation then links the remainder in front of whatever chain the source has gathered meanwhile.
 
-If the detached-chain queue is full, the chain stays attached and the source's timer retries the detach when it comes
-due. A source with a chain always has a hole, so it is always armed.
+The walker takes two cycles for each entry that re-enters and three for each that it relinks. The walker also takes no
+new chain until the reattach of the last one has committed. A long walk therefore holds every later detach, of any
+source, in the queue. The re-entries of a walk take on average at most every other issue slot, and arrivals keep the
+rest.
+
+The reattach operation carries the remainder's head, tail and trigger. Its WB writes the tail's next pointer to the
+current head, sets the head to the remainder's head, and keeps the earlier of the two triggers. WB recomputes from the
+newest base, which may have moved during the walk, whether the trigger is reached, and detaches the chain again at
+once if it is. Without this, a remainder whose lowest PSN entered the window during the walk would wait for an advance
+that cannot come.
 
 Source init
 -----------
 
-A write to ``INIT_SOURCE`` becomes an init operation. The init takes a detached-chain queue slot as a credit at
-issue. It waits while its source has an operation in flight, or while the walker, the detached-chain queue, the
-re-entry queue or a pending reattach holds anything of that source, and new arrivals of that source wait behind it.
-The init then sets base = ``INIT_PSN``, an empty bitmap and no timer, and hands the attached chain to the walker,
-which returns those descriptors as dropped records. No descriptor of the old window is therefore classified against
-the new one.
+A write to ``INIT_SOURCE`` becomes an init operation, which takes a detached-chain slot as a credit at issue. The init
+issues only when no operation of its source is in RD, EX, FZ or WB or waits as another candidate, the walker holds
+nothing of the source (walking or waiting for the reattach), and the detached-chain, recirculation and re-entry queues
+hold nothing of it. A detached-chain slot must also be free besides those reserved by inits in flight and one for a
+detach in WB. IS judges these conditions from registers of the cycle before, so an init waits at least one cycle. WB
+detaches a chain only while its slot is not claimed by the inits in flight.
+
+While an init waits, new arrivals of its source wait behind it. The intake is in order, so the descriptors behind them
+wait too, and ``desc_ready`` can fall while an init waits for a walk of its source.
+
+In EX the init replaces its version with the new window (base ``INIT_PSN``, base index 0, empty bitmap), so
+operations issued behind it bypass the new window, and a descriptor of the source still in the intake is classified
+against it. Its WB hands the attached chain to the walker as a drop chain, whose entries come out as dropped records
+with their own PSNs. No descriptor of the old window is therefore classified against the new one.
+
+The init keeps the source's armed bit and sets a stale bit beside it. The pipeline model showed why (finding P2 of
+the design review). An init that clears the armed bit leaves the source's wheel entry in the wheel, so the source can
+arm again and hold two entries, and the old entry's check then reaches a source that is not armed. With the armed bit
+kept, the source is not inserted again while that entry waits. The check of a stale entry sends no request. It arms
+the source again if the new window has a hole, and disarms it otherwise.
 
 NACK timer wheel
 ----------------
 
 The wheel has 128 slots in one 128 x 64 macro. A word holds up to six entries of a 9-bit source and a lap bit, and a
-3-bit count (63 bits). The slot pointer advances by one for every cycle with ``tick`` high.
+3-bit count (63 bits). The context holds the timer state as an armed bit, a stale bit and the low 8 bits of the base
+at arming. It does not store the slot, because each armed source has exactly one entry.
 
-A source is armed when WB leaves a hole (bitmap not empty, or chain not empty) and the source is not armed already.
-It stays armed until its slot comes due, so it has at most one wheel entry, and 512 entries fit in the wheel's 768
-places. An operation that can arm takes a wheel insert credit at issue.
+A source is armed when WB leaves a hole (bitmap not empty, or a chain attached) and the source is not armed already.
+It stays armed until its entry comes due, so it has at most one wheel entry, and 512 entries fit in the 762 places of
+the 127 slots other than the current one. The insert waits in the insert queue until the wheel places it.
 
-An insert goes to slot (pointer + ``NACK_TIMEOUT``), or to the next slot with room. The occupancy counts in
-flip-flops give that slot without a read. Inserts collect in a staging register for that slot, which is written to
-the macro once when it fills or when the target moves. A burst of one insert a cycle therefore needs about two wheel
-accesses for every six inserts. An entry that spills past the current slot carries a lap bit, and the first visit
-passes over it and clears the bit.
+Each counted tick joins a backlog of up to 125 ticks that have not yet moved the slot pointer, and a tick beyond that
+is dropped. The pointer advances one slot for each tick in the backlog. An empty slot takes one cycle and needs no
+macro access. A slot with entries is read, its entries without a lap bit become timer checks, and the lapped ones are
+written back with the bit cleared, which takes a few cycles more. The backlog lets ticks come faster than the wheel
+can advance.
 
-When a slot comes due, the scan issues one timer check for each source in it. A timer check is issued only with a
-resend credit. The check compares the low 8 bits of the base with those stored at arming:
+An insert needs a distance of ``NACK_TIMEOUT`` + 1 slots, plus the backlog and a tick still on its way from the west
+edge, so that a pointer lagging the timebase never makes a request early. It goes to the first slot with room at that
+distance or beyond, in circular order and never the current slot, which the occupancy counts give without a read. A
+distance of 128 or more, or a slot reached only by wrapping past the current one, sets the lap bit, and the first
+visit then passes over the entry and clears the bit. The target is registered, so a change of the timeout applies one
+cycle late. Inserts for one slot collect in the staging register, which is written to the macro once when the target
+moves or the pointer reaches that slot.
 
-* With the hole still open and no progress, it sends a resend request for the base and arms again.
-* With progress, it only arms again.
-* With no hole, it disarms.
+Inserts are placed ahead of advances while no tick is pending, or while the insert queue holds four or more. Otherwise
+the pointer advances first. A fast timebase therefore cannot starve the inserts, and a burst of inserts cannot stop
+the wheel. The backlog costs only lateness: requests come later by the ticks that the wheel has not yet worked off,
+and a dropped tick delays every entry by one slot.
 
-With ``CTRL.nack_en`` clear the checks still run, but send nothing.
-
-A source init leaves an armed source's wheel entry in place and marks the context stale instead of armed. A stale
-source is not inserted again until that entry comes due. The check of the entry acts as a check with progress, so it
-arms the source only if the new window already has a hole. The source therefore keeps at most one wheel entry, and
-the first request for the new window comes at least a full timeout after the init.
+A timer check needs a resend credit at issue. Its WB judges progress by the low 8 bits of the base against those at
+arming, and sends a request only when the source is armed and not stale, a hole is open, there is no progress, and
+the base is missing. The base is missing when the bitmap is not empty, or when a chain is attached and its trigger is
+not reached, because every parked entry is then beyond the window. A chain whose trigger is reached may hold only
+PSNs at or behind the base, so with such a chain alone the check sends nothing, retries the detach and arms again.
+This rule comes from the message model (finding M1 of the design review). Counting such a chain as a hole produced a
+request for a PSN that was never sent. With a hole the check arms again, and without one it disarms. With
+``CTRL.nack_en`` clear the checks still run, but send nothing.
 
 Context word
 ------------
@@ -249,7 +384,7 @@ Each context bank word holds one source. The fields are packed from bit 0 in thi
      - 10
      - 10
      - 10
-   * - Park gap, saturating
+   * - Park trigger, as a saturating distance from the base
      - 24
      - 24
      - 12
@@ -262,6 +397,12 @@ Each context bank word holds one source. The fields are packed from bit 0 in thi
      - 256
      - 256
 
+The bank word stores the trigger as its distance from the base, and EX adds the base back when the copy comes from
+the bank. Up to W = 180 all 24 bits fit and the trigger is exact. At W = 192 only 12 bits fit, and the distance
+saturates at 4,095, so a chain whose trigger lies further ahead is walked early, once the base has advanced by 4,095.
+Saturation can only make a walk early. An early walk relinks every entry and costs walker time and a reattach
+operation, but no record.
+
 Throughput and latency
 ======================
 
@@ -272,19 +413,25 @@ The rate holds for in-order traffic from all 512 sources in random order without
 it. First, the bypass and the write-back buffer let one source issue every cycle. Second, the two write buses drain
 one entry a cycle each to banks that are not being read, so the buffer does not fill under random traffic.
 
-One stream runs slower, and this is allowed. When every descriptor hits one bank with a source that is neither in
-flight nor in the write-back buffer, each operation needs a read and a write of that single-port bank, and the block
-runs at half rate.
-
 The latency from descriptor to record is 6 cycles without contention, against a limit of 8. The limit leaves no room
 for an extra stage to absorb the bank-to-pipeline wire, so that wire is budgeted inside RD (see `Timing budgets`_).
 The interface specification defines how the testbench measures both figures.
 
+Some traffic runs slower, and this is allowed:
+
+* When every descriptor hits one bank with a source that is neither in flight nor in the write-back buffer, each
+  operation needs a read and a write of that single-port bank, and the block runs at half rate.
+* Re-entries, reattaches, timer checks and inits take issue slots ahead of new arrivals, at the walker's pace (see
+  `Park buffer and chain walker`_).
+* Waiting recirculated operations and waiting inserts hold credits, and they can leave too few for one classifying
+  operation a cycle (see `Issue`_).
+* A recirculated operation holds back the intake while the head of the intake belongs to its source.
+
 Window width
 ============
 
-The window width W is the block's sizing parameter (``WINDOW`` in the RTL package). It is planned at 128 packets,
-and 96 to 192 is allowed. A source can keep W packets in flight before the block parks its packets, so at 4 KB packets
+The window width W is the block's sizing parameter (``WINDOW`` in the RTL package). It was planned at 128 packets,
+with 96 to 192 allowed. A source can keep W packets in flight before the block parks its packets, so at 4 KB packets
 (4,096 bytes) and a 10 us round trip one source can carry:
 
 .. list-table::
@@ -305,10 +452,13 @@ and 96 to 192 is allowed. A source can keep W packets in flight before the block
      - margin for longer round trips
 
 The rate is W x 4,096 x 8 bits / 10 us. W moves the cell count more than any other choice, because the EX merge,
-the FZ priority encoders and the bypass network are all W bits wide. The context word holds W = 192 at most.
+the FZ first-zero search and the bypass network are all W bits wide.
 
-W is set from the cell count of the trial synthesis at W = 128. That cell count, and the W chosen from it, are
-recorded in runs/.
+The block is built with W = 192. Trial synthesis of the same RTL gave 37,493 logic cells at W = 128, 39,865 at 160
+and 42,292 at 192, with buffers and ties aside (run r01 in runs/). Every width lies below the planned 50,000 cells,
+and 192 comes nearest. The cost is timing and the park trigger. The first-zero search and the bypass selects grow by
+half over W = 128, and the context word has room for only 12 bits of the trigger (see `Context word`_). The context
+word holds W = 192 at most.
 
 Clocks and modes
 ================
@@ -367,8 +517,9 @@ cycles. The ring node then sends the whole configuration across, and ``desc_read
 Values written to the ring registers while the core was in reset are therefore not lost.
 
 A ring reset (``ring_rst_n``) returns the configuration registers to their reset values. The ring node then sends
-the configuration across and the core takes it, while core traffic goes on. ``desc_ready`` may drop during that
-transfer.
+the configuration across and the core takes it. The core keeps the values it holds until then and goes on with the
+descriptors inside it, but ``desc_ready`` is low from the moment the core sees the ring reset until it holds the new
+configuration. That is the cost of never running on a configuration that the ring registers no longer hold.
 
 The minimum assertion of either reset is 8 ``ring_clk`` cycles (40 ns), with both clocks running. The longest
 chain a reset must clear runs into the other domain. A reset reaches the far side of the crossings through a
@@ -546,8 +697,8 @@ Timing budgets
 Stages
 ------
 
-The figures are for SS, 0.63 V, 100 C. They rest on the typical-only SRAM model and are estimates. The period is
-888.9 ps, and 27 ps of setup uncertainty leaves 862 ps for a path.
+The figures are for SS, 0.63 V, 100 C. They rest on the typical-only SRAM model and are estimates, made for
+W = 128 before the width was chosen. The period is 888.9 ps, and 27 ps of setup uncertainty leaves 862 ps for a path.
 
 .. list-table::
    :header-rows: 1
@@ -567,11 +718,11 @@ The figures are for SS, 0.63 V, 100 C. They rest on the typical-only SRAM model 
      - 578
      - 284
    * - FZ
-     - Mask from the base index, two 128-bit priority encoders, 8-bit add, clear masks, plus 5% OCV
+     - Mask from the base index, two W-bit first-zero searches, 8-bit add, clear masks, plus 5% OCV
      - 630
      - 232
 
-FZ is the stage to watch, and its encoders widen with W. At 50,000 cells about 8,000 are flip-flops, 3,200 of them in
+FZ is the stage to watch, and its search widens with W. At 50,000 cells about 8,000 are flip-flops, 3,200 of them in
 the write-back buffer. The measured slack of each run is recorded in runs/.
 
 Ports
@@ -610,7 +761,7 @@ is left inside the block is the period less the budget and the setup uncertainty
      - ring node to its north pins
 
 The wheel sits about 300 um from the ``tick`` pin, so ``tick`` is registered at the west edge and again at the wheel.
-A delay of a cycle or two on the timebase has no effect on the timeouts.
+The wheel counts the tick on its way when it places an entry, so the delay has no effect on the timeouts.
 
 Clock tree and electrical limits
 --------------------------------
@@ -629,11 +780,12 @@ and is recorded in runs/. The 2% is this block's share of the chip's drop, measu
 Model checking
 ==============
 
-The block's main job is ordering and replay, so the message protocol and the pipeline are model-checked in Murphi,
-and ``make model`` runs both models. The message model covers sender, lossy and reordering network, window, park and
+The block's main job is ordering and replay, so the message protocol and the pipeline are model-checked in Murphi, and
+``make model`` runs both models. The message model covers sender, lossy and reordering network, window, park and
 resend. The pipeline model runs the stages cycle by cycle with the write-back buffer, the bypasses and the park
 queues. What the models cover, what they leave out and what their writing decided are described in
-`Murphi models <models.html>`_.
+`Murphi models <models.html>`_. They found three faults that the design review had not, which the design adopts and
+the design review lists as P1, M1 and P2.
 
 B0 provisions
 =============

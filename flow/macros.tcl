@@ -112,6 +112,23 @@ foreach pair $pairs {
 set bank3_east [expr {double([[$macro(u_ctx_bank3) getBBox] xMax]) / $dbu - $core_x0}]
 place u_wheel_mem [expr {$bank3_east + 2 * $macro_halo}] [expr {$core_height - [height u_wheel_mem]}] MY
 
+# Stop on a macro outside the core or on another
+set names [lsort [array names macro]]
+foreach name $names {
+  set box [$macro($name) getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] ||
+      [$box yMax] > [$core yMax]} {
+    utl::error FLW 16 "$name lies outside the core"
+  }
+  foreach other $names {
+    set other_box [$macro($other) getBBox]
+    if {$other ne $name && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 17 "$name overlaps $other"
+    }
+  }
+}
+
 # Keep the monitor site free of cells and of every shape below M5
 lassign [lmap value $keepout_box { expr {round($value * $dbu)} }] keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set origin_x [$core xMin]

@@ -223,6 +223,12 @@ module fretwork_roe #(
   commit_fields_t    wb_fields;
   logic              wb_hit_ahead;
   logic              wb_hit_two;
+  psn_t              wb_park_trigger;
+  logic              wb_newest_inside;
+  logic              wb_stored_reached;
+  logic              wb_older_reached;
+  logic              wb_remainder_reached;
+  psn_t              last_trigger;
   logic              commit_valid;
   source_t           commit_source;
   context_t          commit_context;
@@ -256,7 +262,7 @@ module fretwork_roe #(
   logic              reattach_done;
   logic              insert_push;
   logic              init_blocked;
-  logic [2:0]        inits_held;
+  logic              detach_allowed;
 
   // Issue
   roe_issue u_issue (
@@ -309,7 +315,7 @@ module fretwork_roe #(
     .read_row        (read_row),
     .rd_valid        (rd_valid),
     .rd_op           (rd_op),
-    .inits_held      (inits_held)
+    .detach_allowed  (detach_allowed)
   );
 
   // Context banks
@@ -403,6 +409,8 @@ module fretwork_roe #(
     .ex_hit_two       (ex_hit_two),
     .fz_valid         (fz_valid),
     .fz_op            (fz_op),
+    .ahead_trigger    (last_trigger),
+    .remainder_trigger (remainder_trigger),
     .wb_valid         (wb_valid),
     .wb_op            (wb_op),
     .wb_committed     (wb_committed),
@@ -415,7 +423,12 @@ module fretwork_roe #(
     .wb_behind        (wb_behind),
     .wb_fields        (wb_fields),
     .wb_hit_ahead     (wb_hit_ahead),
-    .wb_hit_two       (wb_hit_two)
+    .wb_hit_two       (wb_hit_two),
+    .wb_park_trigger  (wb_park_trigger),
+    .wb_newest_inside (wb_newest_inside),
+    .wb_stored_reached (wb_stored_reached),
+    .wb_older_reached (wb_older_reached),
+    .wb_remainder_reached (wb_remainder_reached)
   );
 
   // Write-back stage
@@ -438,7 +451,13 @@ module fretwork_roe #(
     .wb_fields            (wb_fields),
     .wb_hit_ahead         (wb_hit_ahead),
     .wb_hit_two           (wb_hit_two),
-    .inits_held           (inits_held),
+    .wb_park_trigger      (wb_park_trigger),
+    .wb_newest_inside     (wb_newest_inside),
+    .wb_stored_reached    (wb_stored_reached),
+    .wb_older_reached     (wb_older_reached),
+    .wb_remainder_reached (wb_remainder_reached),
+    .last_trigger         (last_trigger),
+    .detach_allowed       (detach_allowed),
     .commit_valid         (commit_valid),
     .commit_source        (commit_source),
     .commit_context       (commit_context),
@@ -454,7 +473,6 @@ module fretwork_roe #(
     .park_write_valid     (park_write_valid),
     .park_write_pointer   (park_write_pointer),
     .park_write_entry     (park_write_entry),
-    .detach_count         (detach_count),
     .detach_push          (detach_push),
     .detach_head          (detach_head),
     .detach_drop          (detach_drop),

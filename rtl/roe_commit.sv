@@ -23,9 +23,15 @@ module roe_commit
   input  commit_fields_t    wb_fields,
   input  logic              wb_hit_ahead,
   input  logic              wb_hit_two,
+  input  psn_t              wb_park_trigger,
+  input  logic              wb_newest_inside,
+  input  logic              wb_stored_reached,
+  input  logic              wb_older_reached,
+  input  logic              wb_remainder_reached,
+  output psn_t              last_trigger,
 
-  // Inits in RD, EX and FZ, each holding a detached-chain slot
-  input  logic [2:0]        inits_held,
+  // Detached-chain slot free of the inits in flight
+  input  logic              detach_allowed,
 
   // Context commit
   output logic              commit_valid,
@@ -49,7 +55,6 @@ module roe_commit
   output logic              park_write_valid,
   output park_ptr_t         park_write_pointer,
   output park_entry_t       park_write_entry,
-  input  logic [2:0]        detach_count,
   output logic              detach_push,
   output park_ptr_t         detach_head,
   output logic              detach_drop,
@@ -83,28 +88,24 @@ module roe_commit
   logic recirculate;
   logic park;
   logic dropped;
-  psn_t newest_distance;
 
   assign classify = wb_valid && op_classifies(wb_op.kind, wb_op.drop);
-  assign newest_distance = wb_op.packet.psn - wb_offset_base - psn_t'(wb_new_index);
   assign accepted = classify && wb_in_window && !wb_duplicate;
   assign duplicate = classify && (wb_in_window && wb_duplicate || !wb_in_window && wb_behind);
   assign beyond = classify && !wb_in_window && !wb_behind;
-  assign recirculate = beyond && newest_distance < psn_t'(WINDOW);
+  assign recirculate = beyond && wb_newest_inside;
   assign park = beyond && !recirculate && park_enable && free_valid;
   assign dropped = beyond && !recirculate && !park || wb_valid && (wb_op.kind == OP_RETURN || wb_op.kind == OP_ARRIVAL && wb_op.drop);
 
   // Push a parked descriptor onto its chain, or link a returned remainder in front of the chain
   logic reattach;
-  psn_t park_trigger;
   psn_t added_trigger;
   logic added_earlier;
   logic old_reached;
   logic added_reached;
 
   assign reattach = wb_valid && wb_op.kind == OP_REATTACH;
-  assign park_trigger = wb_op.packet.psn - psn_t'(WINDOW - 1);
-  assign added_trigger = reattach ? remainder_trigger : park_trigger;
+  assign added_trigger = reattach ? remainder_trigger : wb_park_trigger;
 
   // Compare the added trigger with each possible copy of the old one in parallel
   function automatic logic earlier(input psn_t first, input psn_t second);
@@ -115,16 +116,15 @@ module roe_commit
 
   assign added_earlier = wb_hit_ahead ? earlier(added_trigger, last_fields.trigger) : wb_hit_two ? earlier(added_trigger, older_fields.trigger) : earlier(added_trigger, wb_fields.trigger);
 
-  // Compare the new base index with each trigger's distance from the PSN at index 0, found in
-  // parallel for every copy of the fields; a trigger behind that PSN is reached already
-  function automatic logic gap_reached(input psn_t trigger, input psn_t offset_base, input logic [7:0] index);
-    psn_t gap;
-    gap = trigger - offset_base;
-    return gap[23] || gap[22:8] == '0 && index >= gap[7:0];
-  endfunction
+  // Compare the trigger of the last commit with the new base here; the other copies were
+  // measured in FZ. A parked entry lies beyond the newest window, so only a returned remainder
+  // can be reached at once
+  psn_t last_gap;
 
-  assign added_reached = gap_reached(added_trigger, wb_offset_base, wb_new_index);
-  assign old_reached = wb_hit_ahead ? gap_reached(last_fields.trigger, wb_offset_base, wb_new_index) : wb_hit_two ? gap_reached(older_fields.trigger, wb_offset_base, wb_new_index) : gap_reached(wb_fields.trigger, wb_offset_base, wb_new_index);
+  assign last_gap = last_fields.trigger - wb_offset_base;
+  assign added_reached = reattach && wb_remainder_reached;
+  assign old_reached = wb_hit_ahead ? last_gap[23] || last_gap[22:8] == '0 && wb_new_index >= last_gap[7:0] : wb_hit_two ? wb_older_reached : wb_stored_reached;
+  assign last_trigger = last_fields.trigger;
 
   assign free_take = park;
   assign park_write_valid = park || reattach && fields.head_valid;
@@ -150,13 +150,11 @@ module roe_commit
   logic init;
   logic chain_valid;
   logic chain_reached;
-  logic detach_room;
 
   assign init = wb_valid && wb_op.kind == OP_INIT;
   assign chain_valid = fields.head_valid || park || reattach;
   assign chain_reached = fields.head_valid && old_reached || reattach && added_reached;
-  assign detach_room = 4'(detach_count) + 4'(inits_held) < 4'(DETACH_DEPTH);
-  assign detach_push = init && fields.head_valid || wb_valid && !init && chain_reached && detach_room;
+  assign detach_push = init && fields.head_valid || wb_valid && !init && chain_reached && detach_allowed;
   assign detach_drop = init;
   assign detach_head = park ? free_pointer : reattach ? remainder_head : fields.head;
   assign reattach_done = reattach;

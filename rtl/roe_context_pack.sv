@@ -3,17 +3,16 @@
 module roe_context_pack
   import roe_pkg::*;
 #(
-  parameter int WINDOW = roe_pkg::WINDOW
+  parameter int WINDOW = roe_pkg::WINDOW,
+  parameter int GAP_BITS = gap_bits(WINDOW)
 ) (
   input  context_t                value,
   input  logic [WINDOW-1:0]       bitmap,
+  input  logic [GAP_BITS-1:0]     gap,
   output logic [CONTEXT_BITS-1:0] word
 );
 
-  localparam int TRIGGER_BITS = CONTEXT_BITS - WINDOW - 52 < 24 ? CONTEXT_BITS - WINDOW - 52 : 24;
-
-  // Lay out the word from bit 0; the park trigger keeps only the bits that fit, which still
-  // give its gap from the base modulo their range
+  // Lay out the word from bit 0
   always_comb begin
     word = '0;
     word[WINDOW-1:0] = bitmap;
@@ -24,7 +23,7 @@ module roe_context_pack
     word[WINDOW + 42] = value.fields.armed;
     word[WINDOW + 43] = value.fields.stale;
     word[WINDOW + 44 +: 8] = value.fields.arm_base;
-    word[WINDOW + 52 +: TRIGGER_BITS] = value.fields.trigger[TRIGGER_BITS-1:0];
+    word[WINDOW + 52 +: GAP_BITS] = gap;
   end
 
 endmodule

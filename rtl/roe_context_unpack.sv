@@ -3,16 +3,15 @@
 module roe_context_unpack
   import roe_pkg::*;
 #(
-  parameter int WINDOW = roe_pkg::WINDOW
+  parameter int WINDOW = roe_pkg::WINDOW,
+  parameter int GAP_BITS = gap_bits(WINDOW)
 ) (
   input  logic [CONTEXT_BITS-1:0] word,
   output context_t                value,
   output logic [WINDOW-1:0]       bitmap
 );
 
-  localparam int TRIGGER_BITS = CONTEXT_BITS - WINDOW - 52 < 24 ? CONTEXT_BITS - WINDOW - 52 : 24;
-
-  // Leave a short park trigger's upper bits clear until execute restores them from the base
+  // Carry a short park gap in the trigger field until execute adds the base
   assign bitmap = word[WINDOW-1:0];
   assign value.base = word[WINDOW +: 24];
   assign value.index = word[WINDOW + 24 +: 8];
@@ -21,6 +20,6 @@ module roe_context_unpack
   assign value.fields.armed = word[WINDOW + 42];
   assign value.fields.stale = word[WINDOW + 43];
   assign value.fields.arm_base = word[WINDOW + 44 +: 8];
-  assign value.fields.trigger = psn_t'(word[WINDOW + 52 +: TRIGGER_BITS]);
+  assign value.fields.trigger = psn_t'(word[WINDOW + 52 +: GAP_BITS]);
 
 endmodule

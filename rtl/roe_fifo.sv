@@ -89,8 +89,9 @@ module roe_fifo #(
     .gclk        (head_clk)
   );
 
+  // Select the head's next value without the pop, so that a late ready only opens the gate
   always_ff @(posedge head_clk) begin
-    out_data <= head_from_store ? store_head : push_data;
+    out_data <= store_count != '0 ? store_head : push_data;
   end
 
   // Write each store entry through its own clock gate

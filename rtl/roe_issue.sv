@@ -62,7 +62,7 @@ module roe_issue
   // Read stage
   output logic          rd_valid,
   output op_t           rd_op,
-  output logic [2:0]    inits_held
+  output logic          detach_allowed
 );
 
   localparam int RECIRC = 0;
@@ -107,7 +107,8 @@ module roe_issue
   assign present = {arrival_valid, init_valid, check_valid, reattach_valid, reentry_valid, recirc_valid};
 
   // Keep a credit count for each resource that an operation reserves at issue and frees when
-  // write-back does not use it or the queue entry leaves
+  // write-back does not use it or the queue entry leaves. Returns other than the write-back
+  // buffer's are registered and land a cycle late, which only leaves a credit idle for that cycle
   logic       issue_fire;
   op_t        issued;
   logic [5:0] ready;
@@ -117,17 +118,27 @@ module roe_issue
   logic [2:0] resend_credits;
   logic [2:0] recirc_credits;
   logic [3:0] insert_credits;
-  logic       wb_record_free;
-  logic       wb_resend_free;
-  logic       wb_recirc_free;
-  logic       wb_insert_free;
+  logic [1:0] delivery_returned;
+  logic [1:0] resend_returned;
+  logic       recirc_returned;
+  logic [1:0] insert_returned;
 
-  assign wb_record_free = wb_valid && op_has_record(wb_op.kind) && !record_push;
-  assign wb_resend_free = wb_valid && wb_op.kind == OP_TIMER && !resend_push;
-  assign wb_recirc_free = wb_valid && op_classifies(wb_op.kind, wb_op.drop) && !recirc_push;
-  assign wb_insert_free = wb_valid && op_may_arm(wb_op.kind, wb_op.drop) && !insert_push;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delivery_returned <= '0;
+      resend_returned <= '0;
+      recirc_returned <= '0;
+      insert_returned <= '0;
+    end else begin
+      delivery_returned <= 2'(delivery_pop) + 2'(wb_valid && op_has_record(wb_op.kind) && !record_push);
+      resend_returned <= 2'(resend_pop) + 2'(wb_valid && wb_op.kind == OP_TIMER && !resend_push);
+      recirc_returned <= wb_valid && op_classifies(wb_op.kind, wb_op.drop) && !recirc_push;
+      insert_returned <= 2'(insert_pop) + 2'(wb_valid && op_may_arm(wb_op.kind, wb_op.drop) && !insert_push);
+    end
+  end
 
-  // Form each count with and without this cycle's take, so that the late grant only selects
+  // Take each credit from a count that already holds this cycle's return, so that the late grant
+  // only selects. A recirculated op keeps the re-entry credit of its queue entry
   logic [5:0] needs_delivery;
   logic [5:0] needs_resend;
   logic [5:0] needs_recirc;
@@ -137,21 +148,16 @@ module roe_issue
   logic       take_recirc;
   logic       take_insert;
   logic [4:0] buffer_kept;
-  logic [4:0] buffer_taken;
   logic [3:0] delivery_kept;
-  logic [3:0] delivery_taken;
   logic [2:0] resend_kept;
-  logic [2:0] resend_taken;
   logic [2:0] recirc_kept;
-  logic [2:0] recirc_taken;
   logic [3:0] insert_kept;
-  logic [3:0] insert_taken;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       needs_delivery[k] = op_has_record(candidate[k].kind);
       needs_resend[k] = candidate[k].kind == OP_TIMER;
-      needs_recirc[k] = op_classifies(candidate[k].kind, candidate[k].drop);
+      needs_recirc[k] = op_classifies(candidate[k].kind, candidate[k].drop) && k != RECIRC;
       needs_insert[k] = op_may_arm(candidate[k].kind, candidate[k].drop);
     end
   end
@@ -161,15 +167,10 @@ module roe_issue
   assign take_recirc = (grant & needs_recirc) != '0;
   assign take_insert = (grant & needs_insert) != '0;
   assign buffer_kept = buffer_credits + 5'(buffer_freed);
-  assign buffer_taken = buffer_credits + 5'(buffer_freed) - 5'd1;
-  assign delivery_kept = delivery_credits + 4'(delivery_pop) + 4'(wb_record_free);
-  assign delivery_taken = delivery_credits + 4'(delivery_pop) + 4'(wb_record_free) - 4'd1;
-  assign resend_kept = resend_credits + 3'(resend_pop) + 3'(wb_resend_free);
-  assign resend_taken = resend_credits + 3'(resend_pop) + 3'(wb_resend_free) - 3'd1;
-  assign recirc_kept = recirc_credits + 3'(recirc_pop) + 3'(wb_recirc_free);
-  assign recirc_taken = recirc_credits + 3'(recirc_pop) + 3'(wb_recirc_free) - 3'd1;
-  assign insert_kept = insert_credits + 4'(insert_pop) + 4'(wb_insert_free);
-  assign insert_taken = insert_credits + 4'(insert_pop) + 4'(wb_insert_free) - 4'd1;
+  assign delivery_kept = delivery_credits + 4'(delivery_returned);
+  assign resend_kept = resend_credits + 3'(resend_returned);
+  assign recirc_kept = recirc_credits + 3'(recirc_returned);
+  assign insert_kept = insert_credits + 4'(insert_returned);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,22 +180,13 @@ module roe_issue
       recirc_credits <= 3'(RECIRC_DEPTH);
       insert_credits <= 4'(INSERT_DEPTH);
     end else begin
-      buffer_credits <= issue_fire ? buffer_taken : buffer_kept;
-      delivery_credits <= take_delivery ? delivery_taken : delivery_kept;
-      resend_credits <= take_resend ? resend_taken : resend_kept;
-      recirc_credits <= take_recirc ? recirc_taken : recirc_kept;
-      insert_credits <= take_insert ? insert_taken : insert_kept;
+      buffer_credits <= buffer_kept - 5'(issue_fire);
+      delivery_credits <= delivery_kept - 4'(take_delivery);
+      resend_credits <= resend_kept - 3'(take_resend);
+      recirc_credits <= recirc_kept - 3'(take_recirc);
+      insert_credits <= insert_kept - 4'(take_insert);
     end
   end
-
-  // Count inits in flight, each holding a detached-chain slot; an init also leaves room for a
-  // detach in write-back this cycle
-  logic [2:0] inits_ahead;
-  logic       detach_room;
-
-  assign inits_held = 3'(rd_valid && rd_op.kind == OP_INIT) + 3'(ex_valid && ex_op.kind == OP_INIT) + 3'(fz_valid && fz_op.kind == OP_INIT);
-  assign inits_ahead = inits_held + 3'(wb_valid && wb_op.kind == OP_INIT);
-  assign detach_room = 4'(detach_count) + 4'(inits_ahead) + 4'd1 < 4'(DETACH_DEPTH);
 
   // Compare candidate sources with operations in flight
   logic [5:0] in_rd;
@@ -212,22 +204,58 @@ module roe_issue
     end
   end
 
-  // Decide which candidates may go; a recirculated op waits until no op of its source is
-  // ahead of execute, and holds back re-entries and arrivals of its source meanwhile
+  // Judge a source init from the state of the cycle before, so that its conditions start from
+  // registers. It needs a cycle of notice, in which the previous state already covers every op
+  // of its source that can still reach the queues, and a detached-chain slot free of the inits
+  // ahead of it. Write-back may detach only while its queue slot is not claimed by those inits.
+  // Any op in write-back is counted as a detach, to keep its decision out of these registers
+  logic       init_seen;
+  logic       init_held;
+  logic       init_flight;
+  logic       init_room;
+  logic [2:0] inits_flight;
+  logic [5:0] same_init_source;
+
+  assign inits_flight = 3'(rd_valid && rd_op.kind == OP_INIT) + 3'(ex_valid && ex_op.kind == OP_INIT) + 3'(fz_valid && fz_op.kind == OP_INIT);
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
+      same_init_source[k] = present[k] && candidate[k].packet.source == init_source && k != INIT && k != ARRIVAL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_seen <= 1'b0;
+      init_held <= 1'b1;
+      init_flight <= 1'b1;
+      init_room <= 1'b0;
+      detach_allowed <= 1'b0;
+    end else begin
+      init_seen <= init_valid;
+      init_held <= init_blocked;
+      init_flight <= in_rd[INIT] || in_ex[INIT] || in_fz[INIT] || in_wb[INIT] || same_init_source != '0;
+      init_room <= 4'(detach_count) + 4'(wb_valid) + 4'(inits_flight) + 4'd1 < 4'(DETACH_DEPTH);
+      detach_allowed <= 4'(detach_count) + 4'(wb_valid) + 4'(init_valid) + 4'(rd_valid && rd_op.kind == OP_INIT) + 4'(ex_valid && ex_op.kind == OP_INIT) < 4'(DETACH_DEPTH);
+    end
+  end
+
+  // Decide which candidates may go; a recirculated op waits until no op of its source is
+  // ahead of execute, and holds back re-entries and arrivals of its source meanwhile. Arrivals
+  // of a source with an init pending wait behind the init
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
       ready[k] = running && present[k] && buffer_credits != '0;
-      if (op_has_record(candidate[k].kind) && delivery_credits == '0) begin
+      if (needs_delivery[k] && delivery_credits == '0) begin
         ready[k] = 1'b0;
       end
-      if (candidate[k].kind == OP_TIMER && resend_credits == '0) begin
+      if (needs_resend[k] && resend_credits == '0) begin
         ready[k] = 1'b0;
       end
-      if (op_classifies(candidate[k].kind, candidate[k].drop) && k != RECIRC && recirc_credits == '0) begin
+      if (needs_recirc[k] && recirc_credits == '0) begin
         ready[k] = 1'b0;
       end
-      if (op_may_arm(candidate[k].kind, candidate[k].drop) && insert_credits == '0) begin
+      if (needs_insert[k] && insert_credits == '0) begin
         ready[k] = 1'b0;
       end
     end
@@ -240,7 +268,10 @@ module roe_issue
     if (recirc_valid && recirc.source == arrival.source) begin
       ready[ARRIVAL] = 1'b0;
     end
-    if (init_blocked || in_rd[INIT] || in_ex[INIT] || in_fz[INIT] || in_wb[INIT] || !detach_room) begin
+    if (init_valid && init_source == arrival.source) begin
+      ready[ARRIVAL] = 1'b0;
+    end
+    if (!init_seen || init_held || init_flight || !init_room) begin
       ready[INIT] = 1'b0;
     end
     for (int k = 0; k < 6; k++) begin

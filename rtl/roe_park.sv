@@ -95,6 +95,28 @@ module roe_park
     staged_entry <= write_entry;
   end
 
+  // Hold a detach from write-back for a cycle before it enters the queue, which keeps the queue
+  // logic off the end of the write-back decision. The held detach counts as queued
+  logic      held_detach_valid;
+  detached_t held_detach;
+  logic [2:0] queued_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_detach_valid <= 1'b0;
+    end else begin
+      held_detach_valid <= detach_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (detach_push) begin
+      held_detach <= {detach_drop, detach_base, detach_head, detach_source};
+    end
+  end
+
+  assign detach_count = queued_count + 3'(held_detach_valid);
+
   // Detached-chain queue
   logic      detached_valid;
   detached_t detached_head;
@@ -110,12 +132,12 @@ module roe_park
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .push        (detach_push),
-    .push_data   ({detach_drop, detach_base, detach_head, detach_source}),
+    .push        (held_detach_valid),
+    .push_data   (held_detach),
     .pop         (detached_pop),
     .out_valid   (detached_valid),
     .out_data    (detached_head),
-    .count       (detach_count),
+    .count       (queued_count),
     .match_key   (init_source),
     .match       (detached_match)
   );
@@ -180,7 +202,6 @@ module roe_park
   // Classify each entry against the base at detach as it arrives from the macro
   logic [63:0] memory_rdata [2];
   park_entry_t read_entry;
-  psn_t        read_distance;
   psn_t        walk_distance;
   logic        walk_inside;
   logic        walk_returns;
@@ -191,7 +212,16 @@ module roe_park
   logic walk_read;
 
   assign read_entry = park_entry_t'(memory_rdata[walk_pointer[8]][61:0]);
-  assign read_distance = read_entry.psn - walk_base;
+  assign walk_distance = walk_entry.psn - walk_base;
+
+  // Test an entry against the PSNs beyond the window of the base at detach with two compares
+  // against registered bounds, because the entry arrives late from the macro
+  psn_t beyond_low;
+  psn_t beyond_high;
+  logic beyond_wraps;
+  logic read_beyond;
+
+  assign read_beyond = beyond_wraps ? read_entry.psn >= beyond_low || read_entry.psn < beyond_high : read_entry.psn >= beyond_low && read_entry.psn < beyond_high;
   assign walk_returns = walk_drop || walk_inside;
   assign walk_port_free = !(staged_valid && staged_pointer[8] == walk_pointer[8]);
   assign next_port_free = !(staged_valid && staged_pointer[8] == walk_entry.next[8]);
@@ -313,13 +343,15 @@ module roe_park
       walk_base <= detached_head.base;
       walk_drop <= detached_head.drop;
       walk_pointer <= detached_head.head;
+      beyond_low <= detached_head.base + psn_t'(WINDOW);
+      beyond_high <= detached_head.base + psn_t'(1 << 23);
+      beyond_wraps <= detached_head.base[23] && detached_head.base + psn_t'(WINDOW) >= psn_t'(WINDOW);
     end else if (state == WALK_HOLD && (walk_push || walk_relink)) begin
       walk_pointer <= walk_entry.next;
     end
     if (state == WALK_WAIT) begin
       walk_entry <= read_entry;
-      walk_distance <= read_distance;
-      walk_inside <= read_distance < psn_t'(WINDOW) || read_distance[23];
+      walk_inside <= !read_beyond;
     end
     if (walk_relink) begin
       remainder_head <= walk_pointer;
@@ -382,6 +414,6 @@ module roe_park
   end
 
   // Hold a source init while anything of its source waits here
-  assign init_blocked = state != WALK_IDLE && walk_source == init_source || detached_match || recirc_match || reentry_match;
+  assign init_blocked = state != WALK_IDLE && walk_source == init_source || held_detach_valid && held_detach.source == init_source || detached_match || recirc_match || reentry_match;
 
 endmodule

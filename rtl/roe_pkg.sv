@@ -11,7 +11,7 @@ package roe_pkg;
   parameter int PARK_ENTRIES = 512;
   parameter int WHEEL_SLOTS = 128;
   parameter int WHEEL_WAYS = 6;
-  parameter int WHEEL_BACKLOG = 126;
+  parameter int WHEEL_BACKLOG = 125;
 
   // Queue depths
   parameter int WB_ENTRIES = 12;
@@ -60,7 +60,7 @@ package roe_pkg;
   } packet_t;
 
   // Context fields that only write-back changes; the park trigger is the base at which the
-  // lowest parked PSN enters the window, kept as a gap from the base in the bank word
+  // lowest parked PSN enters the window, kept in the bank word as a saturating gap from the base
   typedef struct packed {
     logic [7:0] arm_base;
     logic       stale;
@@ -107,6 +107,11 @@ package roe_pkg;
     logic     drop;
     packet_t  packet;
   } op_t;
+
+  // Width of the park gap in the bank word: whatever the other fields leave, at most 24 bits
+  function automatic int gap_bits(input int window);
+    return CONTEXT_BITS - window - 52 < 24 ? CONTEXT_BITS - window - 52 : 24;
+  endfunction
 
   // Report whether an operation ends in a delivery record
   function automatic logic op_has_record(input op_kind_t kind);

@@ -14,14 +14,25 @@ module roe_rsd_out
   output logic [63:0] rsd_data
 );
 
+  logic        request_valid;
   logic [32:0] request;
   logic [32:0] head;
 
-  // Assemble the request
-  always_comb begin
-    request = '0;
-    request[RSD_SOURCE_LSB +: 9] = source;
-    request[RSD_PSN_LSB +: 24] = psn;
+  // Register the request on its way into the queue, because resend requests have time to spare
+  // and write-back's decision arrives late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      request[RSD_SOURCE_LSB +: 9] <= source;
+      request[RSD_PSN_LSB +: 24] <= psn;
+    end
   end
 
   roe_fifo #(
@@ -31,7 +42,7 @@ module roe_rsd_out
     .clk         (clk),
     .rst_n       (rst_n),
     .test_enable (test_enable),
-    .push        (push),
+    .push        (request_valid),
     .push_data   (request),
     .pop         (rsd_valid && rsd_ready),
     .out_valid   (rsd_valid),

@@ -109,51 +109,34 @@ module roe_wb_buffer
     end
   end
 
-  // Drain one of the two entries chosen last cycle for each row, which sit in different banks,
-  // skipping any bank that a waiting issue candidate could read. The choice already skipped the
-  // sources that are now in RD and EX
-  logic [1:0]            first_valid;
-  logic [WB_ENTRIES-1:0] first_select [2];
-  source_t               first_source [2];
-  logic [1:0]            second_valid;
-  logic [WB_ENTRIES-1:0] second_select [2];
-  source_t               second_source [2];
-  logic [1:0]            first_go;
-  logic [1:0]            second_go;
-  logic [1:0]            drain_fire;
-  logic [WB_ENTRIES-1:0] drain_select [2];
-  source_t               drain_source [2];
-  logic [WB_ENTRIES-1:0] drained;
+  // Drain the entry chosen last cycle for each row, unless an issue candidate may read its bank
+  // now. The choice already skipped the sources that are now in RD and EX, so the word on each
+  // bus comes straight from registered selects
+  localparam int GAP_BITS = gap_bits(WINDOW);
 
-  for (genvar r = 0; r < 2; r++) begin : g_candidate
+  logic [1:0]                 drain_valid;
+  logic [WB_ENTRIES-1:0]      drain_select [2];
+  source_t                    drain_source [2];
+  logic [1:0]                 drain_go;
+  logic [WB_ENTRIES-1:0]      drained;
+  logic [WB_ENTRIES-1:0]      commit_write_last;
+
+  for (genvar r = 0; r < 2; r++) begin : g_drain_source
     roe_select #(
       .ENTRIES (WB_ENTRIES),
       .WIDTH   (9)
-    ) u_first_source (
-      .select (first_select[r]),
+    ) u_source_select (
+      .select (drain_select[r]),
       .words  (entry_sources),
-      .value  (first_source[r])
-    );
-
-    roe_select #(
-      .ENTRIES (WB_ENTRIES),
-      .WIDTH   (9)
-    ) u_second_source (
-      .select (second_select[r]),
-      .words  (entry_sources),
-      .value  (second_source[r])
+      .value  (drain_source[r])
     );
   end
 
   always_comb begin
     drained = '0;
     for (int r = 0; r < 2; r++) begin
-      first_go[r] = first_valid[r] && !candidate_banks[first_source[r][2:0]];
-      second_go[r] = second_valid[r] && !candidate_banks[second_source[r][2:0]];
-      drain_fire[r] = first_go[r] || second_go[r];
-      drain_select[r] = first_go[r] ? first_select[r] : second_select[r];
-      drain_source[r] = first_go[r] ? first_source[r] : second_source[r];
-      if (drain_fire[r]) begin
+      drain_go[r] = drain_valid[r] && !candidate_banks[drain_source[r][2:0]];
+      if (drain_go[r]) begin
         drained = drained | drain_select[r];
       end
     end
@@ -167,10 +150,59 @@ module roe_wb_buffer
     end
   end
 
+  // Keep each entry's park gap for the bank word. A short gap field saturates, and it is formed
+  // a cycle after the commit, which is why an entry written this cycle is not chosen
+  logic [WB_ENTRIES-1:0][GAP_BITS-1:0] entry_gap;
+
+  if (GAP_BITS < 24) begin : g_short_gap
+    context_t          written;
+    psn_t              written_gap;
+    logic [GAP_BITS-1:0] saturated;
+    logic [WB_ENTRIES-1:0][$bits(context_t)-1:0] entry_values;
+
+    for (genvar i = 0; i < WB_ENTRIES; i++) begin : g_value
+      assign entry_values[i] = entry_context[i];
+    end
+
+    roe_select #(
+      .ENTRIES (WB_ENTRIES),
+      .WIDTH   ($bits(context_t))
+    ) u_written_select (
+      .select (commit_write_last),
+      .words  (entry_values),
+      .value  (written)
+    );
+
+    assign written_gap = written.fields.trigger - written.base;
+
+    always_comb begin
+      if (written_gap[23]) begin
+        saturated = '0;
+      end else if (written_gap[22:GAP_BITS] != '0) begin
+        saturated = '1;
+      end else begin
+        saturated = written_gap[GAP_BITS-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < WB_ENTRIES; i++) begin
+        if (commit_write_last[i]) begin
+          entry_gap[i] <= saturated;
+        end
+      end
+    end
+  end else begin : g_full_gap
+    for (genvar i = 0; i < WB_ENTRIES; i++) begin : g_value
+      assign entry_gap[i] = entry_context[i].fields.trigger;
+    end
+  end
+
   // Place each row's entry on its bus
   for (genvar r = 0; r < 2; r++) begin : g_bus
-    context_t          selected;
-    logic [WINDOW-1:0] selected_bitmap;
+    context_t            selected;
+    logic [WINDOW-1:0]   selected_bitmap;
+    logic [GAP_BITS-1:0] selected_gap;
 
     roe_select #(
       .ENTRIES (WB_ENTRIES),
@@ -181,57 +213,76 @@ module roe_wb_buffer
       .value  ({selected, selected_bitmap})
     );
 
+    roe_select #(
+      .ENTRIES (WB_ENTRIES),
+      .WIDTH   (GAP_BITS)
+    ) u_gap_select (
+      .select (drain_select[r]),
+      .words  (entry_gap),
+      .value  (selected_gap)
+    );
+
     roe_context_pack #(
       .WINDOW (WINDOW)
     ) u_pack (
       .value  (selected),
       .bitmap (selected_bitmap),
+      .gap    (selected_gap),
       .word   (write_data[r])
     );
 
-    assign write_valid[r] = drain_fire[r];
+    assign write_valid[r] = drain_go[r];
     assign write_bank[r] = drain_source[r][1:0];
     assign write_row[r] = drain_source[r][8:3];
   end
 
-  // Choose next cycle's drains for each row: the lowest entry of each bank, then the first two
-  // banks that have one, counting from a rotating start. Skip last cycle's choices, which may
-  // drain now, the source now in RD, which will be in EX, and the sources of the waiting issue
-  // candidates, one of which will be in RD
-  logic [1:0]            rotation;
+  // Choose next cycle's drain for each row from a rotating start. Skip the entry draining now,
+  // the source now in RD, which will be in EX, the sources of the waiting issue
+  // candidates, one of which will be in RD, an entry written now, and the banks those candidates
+  // may read
+  logic [3:0]            rotation;
+  logic [WB_ENTRIES-1:0] from_rotation;
   logic [WB_ENTRIES-1:0] eligible [2];
-  logic [WB_ENTRIES-1:0] bank_lowest [2][4];
-  logic [3:0]            bank_any [2];
-  logic [WB_ENTRIES-1:0] chosen_first [2];
-  logic [WB_ENTRIES-1:0] chosen_second [2];
-  logic [1:0]            chosen_count [2];
+  logic [1:0]            upper_found;
+  logic [1:0][3:0]       upper_index;
+  logic [1:0]            lower_found;
+  logic [1:0][3:0]       lower_index;
+  logic [WB_ENTRIES-1:0] chosen [2];
 
   always_comb begin
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      from_rotation[i] = 4'(i) >= rotation;
+    end
     for (int r = 0; r < 2; r++) begin
       for (int i = 0; i < WB_ENTRIES; i++) begin
-        eligible[r][i] = entry_valid[i] && entry_source[i][2] == 1'(r) && !first_select[r][i] && !second_select[r][i] && !(rd_valid && rd_source == entry_source[i]) && !candidate_held[i];
+        eligible[r][i] = entry_valid[i] && entry_source[i][2] == 1'(r) && !(drain_go[r] && drain_select[r][i]) && !(rd_valid && rd_source == entry_source[i]) && !candidate_held[i] && !commit_write[i] && !candidate_banks[entry_source[i][2:0]];
       end
-      for (int k = 0; k < 4; k++) begin
-        bank_lowest[r][k] = '0;
-        for (int i = WB_ENTRIES - 1; i >= 0; i--) begin
-          if (eligible[r][i] && entry_source[i][1:0] == 2'(k)) begin
-            bank_lowest[r][k] = WB_ENTRIES'(1) << i;
-          end
-        end
-        bank_any[r][k] = bank_lowest[r][k] != '0;
-      end
-      chosen_first[r] = '0;
-      chosen_second[r] = '0;
-      chosen_count[r] = '0;
-      for (int p = 0; p < 4; p++) begin
-        if (bank_any[r][rotation + 2'(p)] && chosen_count[r] == 2'd1) begin
-          chosen_second[r] = bank_lowest[r][rotation + 2'(p)];
-          chosen_count[r] = 2'd2;
-        end
-        if (bank_any[r][rotation + 2'(p)] && chosen_count[r] == 2'd0) begin
-          chosen_first[r] = bank_lowest[r][rotation + 2'(p)];
-          chosen_count[r] = 2'd1;
-        end
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_choice
+    roe_first_one #(
+      .WIDTH (WB_ENTRIES)
+    ) u_upper_choice (
+      .bits  (eligible[r] & from_rotation),
+      .found (upper_found[r]),
+      .index (upper_index[r])
+    );
+
+    roe_first_one #(
+      .WIDTH (WB_ENTRIES)
+    ) u_lower_choice (
+      .bits  (eligible[r]),
+      .found (lower_found[r]),
+      .index (lower_index[r])
+    );
+
+    always_comb begin
+      chosen[r] = '0;
+      if (upper_found[r]) begin
+        chosen[r][upper_index[r]] = 1'b1;
+      end else if (lower_found[r]) begin
+        chosen[r][lower_index[r]] = 1'b1;
       end
     end
   end
@@ -239,21 +290,19 @@ module roe_wb_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      first_valid <= '0;
-      second_valid <= '0;
+      drain_valid <= '0;
       rotation <= '0;
+      commit_write_last <= '0;
       for (int r = 0; r < 2; r++) begin
-        first_select[r] <= '0;
-        second_select[r] <= '0;
+        drain_select[r] <= '0;
       end
     end else begin
       entry_valid <= entry_valid & ~drained | commit_write;
-      rotation <= rotation + 1'b1;
+      rotation <= rotation == 4'(WB_ENTRIES - 1) ? '0 : rotation + 1'b1;
+      commit_write_last <= commit_write;
       for (int r = 0; r < 2; r++) begin
-        first_valid[r] <= chosen_first[r] != '0;
-        second_valid[r] <= chosen_second[r] != '0;
-        first_select[r] <= chosen_first[r];
-        second_select[r] <= chosen_second[r];
+        drain_valid[r] <= upper_found[r] || lower_found[r];
+        drain_select[r] <= chosen[r];
       end
     end
   end

@@ -30,7 +30,7 @@ module roe_wheel
 
   wheel_state_t state;
 
-  logic [6:0]                     now;
+  logic [7:0]                     now;
   logic [6:0]                     ticks_pending;
   logic                           tick_held;
   logic [WHEEL_SLOTS-1:0][2:0]    occupancy;
@@ -83,9 +83,14 @@ module roe_wheel
   // the ticks still waiting to advance the pointer, so a wheel that lags the timebase never
   // sends early. A distance of 128 or more takes the lap bit and must stop short of the
   // current slot. A slot reserved last cycle but not yet counted holds one more entry
+  logic [7:0]             target;
+  logic [7:0]             required;
+  logic                   deep;
+  logic [WHEEL_SLOTS-1:0] from_target;
+  logic [WHEEL_SLOTS-1:0] before_now;
+  logic [WHEEL_SLOTS-1:0] allowed;
   logic [WHEEL_SLOTS-1:0] upper_mask;
   logic [WHEEL_SLOTS-1:0] lower_mask;
-  logic [7:0]             required;
   logic [WHEEL_SLOTS-1:0] room;
   logic                   upper_found;
   logic [6:0]             upper_slot;
@@ -93,10 +98,24 @@ module roe_wheel
   logic [6:0]             lower_slot;
   logic [6:0]             chosen_slot;
 
+  assign required = target - now;
+  assign deep = required[7];
+
   always_comb begin
     for (int i = 0; i < WHEEL_SLOTS; i++) begin
-      room[i] = occupancy[i] != 3'(WHEEL_WAYS) && 7'(i) != now && !(placed_valid && !placed_counted && placed_slot == 7'(i) && occupancy[i] == 3'(WHEEL_WAYS - 1));
+      room[i] = occupancy[i] != 3'(WHEEL_WAYS) && 7'(i) != now[6:0] && !(placed_valid && !placed_counted && placed_slot == 7'(i) && occupancy[i] == 3'(WHEEL_WAYS - 1));
+      from_target[i] = 7'(i) >= target[6:0];
+      before_now[i] = 7'(i) < now[6:0];
     end
+    if (!deep || target[6:0] == now[6:0]) begin
+      allowed = '1;
+    end else if (target[6:0] < now[6:0]) begin
+      allowed = from_target & before_now;
+    end else begin
+      allowed = from_target | before_now;
+    end
+    upper_mask = from_target & allowed;
+    lower_mask = ~from_target & allowed;
   end
 
   roe_first_one #(
@@ -116,6 +135,11 @@ module roe_wheel
   );
 
   assign chosen_slot = upper_found ? upper_slot : lower_slot;
+
+  // Reduce the room flags directly for the placement decision, ahead of the index search
+  logic room_found;
+
+  assign room_found = (room & allowed) != '0;
 
   // Advance ahead of placing inserts, unless the insert queue is half full. A timebase faster
   // than the wheel then cannot starve the inserts, and a burst of inserts cannot stop the wheel
@@ -140,14 +164,14 @@ module roe_wheel
   logic        due_capture;
 
   assign place_first = ticks_pending == '0 || queue_count >= 4'(INSERT_DEPTH / 2);
-  assign place_fire = queue_valid && (upper_found || lower_found) && (!placed_valid || placed_append) && (place_first || placed_append) && state == WHEEL_IDLE && !sweep;
+  assign place_fire = queue_valid && room_found && (!placed_valid || placed_append) && (place_first || placed_append) && state == WHEEL_IDLE && !sweep;
   assign queue_pop = place_fire;
   assign insert_pop = place_fire;
   assign placed_empty_slot = occupancy[placed_slot] == (placed_counted ? 3'd1 : 3'd0);
   assign advance_go = ticks_pending != '0 && !placed_valid && !place_fire && state == WHEEL_IDLE && !sweep;
   assign due_ending = (due_valid & (due_valid - 1'b1)) == '0;
-  assign due_capture = due_valid == '0 || due_valid == due_first && check_take;
-  assign next_slot = now + 1'b1;
+  assign due_capture = due_valid == '0;
+  assign next_slot = now[6:0] + 1'b1;
   assign next_occupied = occupancy[next_slot] != '0;
   assign next_staged = staging_valid && staging_slot == next_slot;
 
@@ -176,12 +200,12 @@ module roe_wheel
         end
         WHEEL_ADVANCE: begin
           memory_ce = 1'b1;
-          memory_addr = now;
+          memory_addr = now[6:0];
         end
         WHEEL_RETURN: begin
           memory_ce = 1'b1;
           memory_we = 1'b1;
-          memory_addr = now;
+          memory_addr = now[6:0];
           memory_wdata = '0;
           memory_wdata[WHEEL_COUNT_LSB +: 3] = kept_count;
           memory_wdata[WHEEL_WAYS*WHEEL_ENTRY_BITS-1:0] = kept_entries;
@@ -235,14 +259,12 @@ module roe_wheel
 
   assign check_valid = due_valid != '0;
 
-  // Count ticks that have not yet moved the pointer. The backlog stops at 126 so that the
+  // Count ticks that have not yet moved the pointer. The backlog stops at 125 so that the
   // target distance fits the lap bit; a tick beyond it is dropped, which only delays the wheel
   logic       advance_step;
-  logic [6:0] now_next;
   logic [6:0] pending_next;
 
   assign advance_step = advance_go && (!next_occupied || due_ending && !(next_staged && staging_dirty));
-  assign now_next = advance_step ? next_slot : now;
 
   always_comb begin
     pending_next = ticks_pending;
@@ -253,37 +275,10 @@ module roe_wheel
     end
   end
 
-  // Form next cycle's search masks from next cycle's pointer and backlog; the tick on its way
-  // from the west edge is not visible yet and is counted as present
-  logic [7:0]             required_next;
-  logic [6:0]             target_next;
-  logic                   deep_next;
-  logic [WHEEL_SLOTS-1:0] from_target;
-  logic [WHEEL_SLOTS-1:0] before_now;
-  logic [WHEEL_SLOTS-1:0] allowed;
-
-  assign required_next = 8'(pending_next) + 8'(tick) + 8'd1 + 8'(timeout);
-  assign target_next = now_next + required_next[6:0];
-  assign deep_next = required_next[7];
-
-  always_comb begin
-    for (int i = 0; i < WHEEL_SLOTS; i++) begin
-      from_target[i] = 7'(i) >= target_next;
-      before_now[i] = 7'(i) < now_next;
-    end
-    if (!deep_next || target_next == now_next) begin
-      allowed = '1;
-    end else if (target_next < now_next) begin
-      allowed = from_target & before_now;
-    end else begin
-      allowed = from_target | before_now;
-    end
-  end
-
+  // Register the target as a pointer position, so that it holds while the pointer moves. It
+  // counts the backlog, the tick held here and one for the tick on its way from the west edge
   always_ff @(posedge clk) begin
-    upper_mask <= from_target & allowed;
-    lower_mask <= ~from_target & allowed;
-    required <= required_next;
+    target <= now + 8'(ticks_pending) + 8'(tick_held) + 8'(tick) + 8'd1 + 8'(timeout);
   end
 
   // Sequence the port and the slot state
@@ -302,7 +297,9 @@ module roe_wheel
     end else begin
       tick_held <= tick && !sweep;
       ticks_pending <= pending_next;
-      now <= now_next;
+      if (advance_step) begin
+        now <= now + 1'b1;
+      end
 
       if (check_take) begin
         due_valid <= due_valid & ~due_first;
@@ -367,7 +364,7 @@ module roe_wheel
           if (due_capture) begin
             state <= WHEEL_RETURN;
             due_valid <= read_due;
-            occupancy[now] <= read_kept_count;
+            occupancy[now[6:0]] <= read_kept_count;
           end
         end
         WHEEL_RETURN: begin
@@ -392,7 +389,7 @@ module roe_wheel
     end
   end
 
-  assign placed_distance = placed_slot - now;
+  assign placed_distance = placed_slot - now[6:0];
   assign placed_lap = placed_required[7] || 8'(placed_distance) < placed_required;
 
   // Fill the staging register

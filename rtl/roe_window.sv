@@ -18,9 +18,11 @@ module roe_window
   input  logic              ex_hit_ahead,
   input  logic              ex_hit_two,
 
-  // Operation in FZ
+  // Operation in FZ, and the park triggers that write-back may compare next
   output logic              fz_valid,
   output op_t               fz_op,
+  input  psn_t              ahead_trigger,
+  input  psn_t              remainder_trigger,
 
   // Operation in WB
   output logic              wb_valid,
@@ -35,14 +37,19 @@ module roe_window
   output logic              wb_behind,
   output commit_fields_t    wb_fields,
   output logic              wb_hit_ahead,
-  output logic              wb_hit_two
+  output logic              wb_hit_two,
+  output psn_t              wb_park_trigger,
+  output logic              wb_newest_inside,
+  output logic              wb_stored_reached,
+  output logic              wb_older_reached,
+  output logic              wb_remainder_reached
 );
 
   // FZ stage registers
   logic [WINDOW-1:0] fz_bitmap;
   logic [WINDOW-1:0] fz_onehot;
   logic [WINDOW-1:0] fz_below;
-  psn_t              fz_base;
+  logic [8:0]        fz_base_low;
   logic [7:0]        fz_index;
   psn_t              fz_back_base;
   psn_t              fz_wrap_base;
@@ -54,6 +61,21 @@ module roe_window
 
   // WB stage registers not driven to ports
   logic [WINDOW-1:0] wb_bypass;
+  logic              wb_zero_near;
+  logic [8:0]        wb_zero_low;
+  logic [9:0]        wb_stored_trigger;
+  logic [9:0]        wb_older_trigger;
+  logic [9:0]        wb_remainder_trigger;
+
+  // Keep a trigger's distance from the new PSN at index 0 as a behind flag, a near flag and its
+  // low 8 bits; the trigger is reached when it is behind, or near and at most the new index
+  function automatic logic [9:0] trigger_compact(input psn_t distance);
+    return {distance[23], distance[22:8] == '0, distance[7:0]};
+  endfunction
+
+  function automatic logic trigger_reached(input logic [9:0] compact, input logic [7:0] index);
+    return compact[9] || compact[8] && compact[7:0] <= index;
+  endfunction
 
   // Keep the new base as the PSN that sits at index 0 plus the new base index, so that each user
   // adds the index in its own sum instead of waiting for an extra adder in FZ
@@ -62,110 +84,136 @@ module roe_window
   assign wb_new_base = wb_offset_base + psn_t'(wb_new_index);
   assign wb_last_delivered = wb_offset_prior + psn_t'(wb_new_index);
 
-  // Restore the upper bits of a short park trigger from the base, and start a fresh window for an init
-  localparam int TRIGGER_BITS = CONTEXT_BITS - WINDOW - 52 < 24 ? CONTEXT_BITS - WINDOW - 52 : 24;
+  // Restore the park trigger of a bank word from a short gap
+  localparam int GAP_BITS = gap_bits(WINDOW);
 
-  context_t          stored;
-  logic [WINDOW-1:0] stored_bitmap;
-  psn_t              stored_trigger;
-
-  if (TRIGGER_BITS < 24) begin : g_short_trigger
-    logic [TRIGGER_BITS-1:0] gap;
-
-    assign gap = ex_stored.fields.trigger[TRIGGER_BITS-1:0] - ex_stored.base[TRIGGER_BITS-1:0];
-    assign stored_trigger = ex_from_bank ? ex_stored.base + psn_t'(gap) : ex_stored.fields.trigger;
-  end else begin : g_full_trigger
-    assign stored_trigger = ex_stored.fields.trigger;
-  end
+  context_t stored;
+  logic     init;
 
   always_comb begin
     stored = ex_stored;
-    stored_bitmap = ex_stored_bitmap;
-    stored.fields.trigger = stored_trigger;
-    if (ex_op.kind == OP_INIT) begin
-      stored_bitmap = '0;
-      stored.base = ex_op.packet.psn;
-      stored.index = '0;
+    if (ex_from_bank && GAP_BITS < 24) begin
+      stored.fields.trigger = ex_stored.base + ex_stored.fields.trigger;
     end
   end
 
-  // Take the op ahead with the op two ahead's advance applied, else the op two ahead, else the stored copy
-  logic              correct;
-  logic              from_ahead;
+  assign init = ex_op.kind == OP_INIT;
+
+  // Take the op ahead with the op two ahead's advance applied, else the op two ahead, else the
+  // stored copy. The base comes from the op two ahead whenever it is of the same source. An init
+  // starts a fresh window, which is applied last because an init never has a source op ahead
   logic              from_two;
+  logic              from_ahead;
   logic [WINDOW-1:0] version_bitmap;
-  psn_t              version_base;
   logic [7:0]        version_index;
 
-  assign correct = ex_hit_ahead && ex_hit_two;
-  assign from_ahead = ex_hit_ahead && !ex_hit_two;
   assign from_two = ex_hit_two;
+  assign from_ahead = ex_hit_ahead && !ex_hit_two;
 
   always_comb begin
     if (ex_hit_ahead) begin
-      version_bitmap = (fz_bitmap | fz_onehot) & ~(correct ? wb_bypass : '0);
+      version_bitmap = (fz_bitmap | fz_onehot) & ~(ex_hit_two ? wb_bypass : '0);
     end else if (from_two) begin
       version_bitmap = wb_committed;
+    end else if (init) begin
+      version_bitmap = '0;
     end else begin
-      version_bitmap = stored_bitmap;
+      version_bitmap = ex_stored_bitmap;
     end
-
     if (from_two) begin
-      version_base = wb_new_base;
       version_index = wb_new_index;
     end else if (from_ahead) begin
-      version_base = fz_base;
       version_index = fz_index;
+    end else if (init) begin
+      version_index = '0;
     end else begin
-      version_base = stored.base;
       version_index = stored.index;
     end
   end
 
-  // Classify against each possible version in parallel, then select; the distance to the op
-  // two ahead's new base is formed from its old base and advance in one subtraction
-  function automatic logic [7:0] wrap_index(input logic [8:0] value);
-    return value >= 9'(WINDOW) ? 8'(value - 9'(WINDOW)) : value[7:0];
+  // Classify against each possible version in parallel, then select. A version from an op
+  // ahead is measured from the PSN at its index 0 (e = d + index), which needs no add of the
+  // index, and d < W then reads e from the index up to the index + W
+  function automatic logic [1:0] from_offset(input psn_t offset_distance, input logic [7:0] index);
+    logic       in_range;
+    logic       behind;
+    logic       below_index;
+    logic [8:0] low;
+    low = offset_distance[8:0];
+    below_index = offset_distance[22:9] == '0 && low < 9'(index);
+    in_range = !offset_distance[23] && !below_index && offset_distance[22:9] == '0 && low < 9'(index) + 9'(WINDOW);
+    behind = offset_distance[23] ^ below_index;
+    return {in_range, behind};
   endfunction
 
-  psn_t        ahead_distance;
-  psn_t        two_distance;
+  psn_t        two_offset_distance;
+  psn_t        ahead_offset_distance;
   psn_t        stored_distance;
-  logic [7:0]  ahead_position;
-  logic [7:0]  two_position;
-  logic [7:0]  stored_position;
-  psn_t        distance;
+  logic [1:0]  two_class;
+  logic [1:0]  ahead_class;
   logic        in_window;
-  logic [7:0]  position;
+  logic        behind;
+  logic [8:0]  unwrapped;
+  logic [2*WINDOW-1:0] decoded;
   logic [WINDOW-1:0] onehot;
   logic [WINDOW-1:0] below;
 
-  assign ahead_distance = ex_op.packet.psn - fz_base;
-  assign two_distance = ex_op.packet.psn - wb_offset_base - psn_t'(wb_new_index);
+  assign two_offset_distance = ex_op.packet.psn - wb_offset_base;
+  assign ahead_offset_distance = ex_op.packet.psn - fz_back_base;
   assign stored_distance = ex_op.packet.psn - stored.base;
-  assign ahead_position = wrap_index(9'(fz_index) + 9'(ahead_distance[7:0]));
-  assign two_position = wrap_index(9'(wb_new_index) + 9'(two_distance[7:0]));
-  assign stored_position = wrap_index(9'(stored.index) + 9'(stored_distance[7:0]));
+  assign two_class = from_offset(two_offset_distance, wb_new_index);
+  assign ahead_class = from_offset(ahead_offset_distance, fz_index);
 
+  // Select the bit position before it is reduced mod W; the decode then folds the upper window
+  // onto the lower, which keeps the compare and subtract of the reduction off the path
   always_comb begin
     if (from_two) begin
-      distance = two_distance;
-      position = two_position;
+      in_window = two_class[1];
+      behind = two_class[0];
+      unwrapped = two_offset_distance[8:0];
     end else if (from_ahead) begin
-      distance = ahead_distance;
-      position = ahead_position;
+      in_window = ahead_class[1];
+      behind = ahead_class[0];
+      unwrapped = ahead_offset_distance[8:0];
     end else begin
-      distance = stored_distance;
-      position = stored_position;
+      in_window = stored_distance < psn_t'(WINDOW);
+      behind = stored_distance[23];
+      unwrapped = 9'(stored.index) + 9'(stored_distance[7:0]);
     end
   end
 
-  assign in_window = distance < psn_t'(WINDOW);
+  always_comb begin
+    for (int j = 0; j < 2 * WINDOW; j++) begin
+      decoded[j] = unwrapped == 9'(j);
+    end
+    for (int i = 0; i < WINDOW; i++) begin
+      onehot[i] = op_classifies(ex_op.kind, ex_op.drop) && in_window && (decoded[i] || decoded[i + WINDOW]);
+      below[i] = 8'(i) < version_index;
+    end
+  end
+
+  // Form the PSN at index 0 of the version, one window later, and the low bits of its base
+  psn_t       back_base;
+  psn_t       wrap_base;
+  logic [8:0] base_low;
 
   always_comb begin
-    for (int i = 0; i < WINDOW; i++) begin
-      onehot[i] = op_classifies(ex_op.kind, ex_op.drop) && in_window && position == 8'(i);
-      below[i] = 8'(i) < version_index;
+    if (from_two) begin
+      back_base = wb_offset_base;
+      wrap_base = wb_offset_base + psn_t'(WINDOW);
+      base_low = wb_offset_base[8:0] + 9'(wb_new_index);
+    end else if (from_ahead) begin
+      back_base = fz_back_base;
+      wrap_base = fz_wrap_base;
+      base_low = fz_base_low;
+    end else if (init) begin
+      back_base = ex_op.packet.psn;
+      wrap_base = ex_op.packet.psn + psn_t'(WINDOW);
+      base_low = ex_op.packet.psn[8:0];
+    end else begin
+      back_base = stored.base - psn_t'(stored.index);
+      wrap_base = stored.base + psn_t'(9'(WINDOW) - 9'(stored.index));
+      base_low = stored.base[8:0];
     end
   end
 
@@ -194,12 +242,12 @@ module roe_window
     fz_bitmap <= version_bitmap;
     fz_onehot <= onehot;
     fz_below <= below;
-    fz_base <= version_base;
+    fz_base_low <= base_low;
     fz_index <= version_index;
-    fz_back_base <= version_base - psn_t'(version_index);
-    fz_wrap_base <= version_base + psn_t'(WINDOW) - psn_t'(version_index);
+    fz_back_base <= back_base;
+    fz_wrap_base <= wrap_base;
     fz_in_window <= in_window;
-    fz_behind <= distance[23];
+    fz_behind <= behind;
     fz_fields <= stored.fields;
     fz_hit_ahead <= ex_hit_ahead;
     fz_hit_two <= ex_hit_two;
@@ -262,8 +310,8 @@ module roe_window
     end
   end
 
-  assign upper_found = !upper_run[WINDOW-1];
-  assign lower_found = !lower_run[WINDOW-1];
+  assign upper_found = !(&upper_bits);
+  assign lower_found = !(&merged);
   assign zero_position = upper_found ? upper_position : lower_found ? lower_position : fz_index;
   assign zero_base = upper_found ? fz_back_base : fz_wrap_base;
   assign zero_prior = upper_found ? fz_back_base - 1'b1 : fz_wrap_base - 1'b1;
@@ -274,13 +322,51 @@ module roe_window
     end
   end
 
+  // Measure the PSN and the park triggers that write-back compares from the new PSN at index 0,
+  // so that write-back only compares the low bits with the new index. Each is subtracted from
+  // the version's PSN at index 0 alone, and the form one window later is derived from the low
+  // bits, so that the late first-zero result only selects
+  function automatic logic [9:0] wrapped_low(input psn_t back_distance);
+    logic       borrow;
+    logic [8:0] low;
+    logic       near;
+    borrow = back_distance[8:0] < 9'(WINDOW);
+    low = back_distance[8:0] - 9'(WINDOW);
+    near = borrow ? back_distance[23:9] == 15'd1 : back_distance[23:9] == '0;
+    return {near, low};
+  endfunction
+
+  function automatic logic [9:0] wrapped_trigger(input psn_t back_distance);
+    logic       borrow;
+    logic [8:0] low;
+    logic       behind;
+    logic       near;
+    borrow = back_distance[8:0] < 9'(WINDOW);
+    low = back_distance[8:0] - 9'(WINDOW);
+    behind = back_distance[23] ^ (borrow && back_distance[22:9] == '0);
+    near = !low[8] && (borrow ? back_distance[22:9] == 14'd1 : back_distance[22:9] == '0);
+    return {behind, near, low[7:0]};
+  endfunction
+
+  psn_t       zero_back_distance;
+  psn_t       stored_back_distance;
+  psn_t       ahead_back_distance;
+  psn_t       remainder_back_distance;
+  logic [9:0] zero_wrapped;
+
+  assign zero_back_distance = fz_op.packet.psn - fz_back_base;
+  assign stored_back_distance = fz_fields.trigger - fz_back_base;
+  assign ahead_back_distance = ahead_trigger - fz_back_base;
+  assign remainder_back_distance = remainder_trigger - fz_back_base;
+  assign zero_wrapped = wrapped_low(zero_back_distance);
+
   // Form the bypass mask from the same-source op ahead's new base index, or from the version's
   logic [8:0]        lag;
   logic [WINDOW-1:0] ahead_below;
   logic [WINDOW-1:0] cleared_ahead;
   logic [WINDOW-1:0] bypass;
 
-  assign lag = wb_offset_base[8:0] + 9'(wb_new_index) - fz_base[8:0];
+  assign lag = wb_offset_base[8:0] + 9'(wb_new_index) - fz_base_low;
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
@@ -321,6 +407,19 @@ module roe_window
     wb_fields <= fz_fields;
     wb_hit_ahead <= fz_hit_ahead;
     wb_hit_two <= fz_hit_two;
+    wb_park_trigger <= fz_op.packet.psn - psn_t'(WINDOW - 1);
+    wb_zero_near <= upper_found ? zero_back_distance[23:9] == '0 : zero_wrapped[9];
+    wb_zero_low <= upper_found ? zero_back_distance[8:0] : zero_wrapped[8:0];
+    wb_stored_trigger <= upper_found ? trigger_compact(stored_back_distance) : wrapped_trigger(stored_back_distance);
+    wb_older_trigger <= upper_found ? trigger_compact(ahead_back_distance) : wrapped_trigger(ahead_back_distance);
+    wb_remainder_trigger <= upper_found ? trigger_compact(remainder_back_distance) : wrapped_trigger(remainder_back_distance);
   end
+
+  // Judge at write-back whether the PSN lies in the newest window, and whether each park trigger
+  // has been reached by the new base
+  assign wb_newest_inside = wb_zero_near && wb_zero_low >= 9'(wb_new_index) && wb_zero_low < 9'(wb_new_index) + 9'(WINDOW);
+  assign wb_stored_reached = trigger_reached(wb_stored_trigger, wb_new_index);
+  assign wb_older_reached = trigger_reached(wb_older_trigger, wb_new_index);
+  assign wb_remainder_reached = trigger_reached(wb_remainder_trigger, wb_new_index);
 
 endmodule

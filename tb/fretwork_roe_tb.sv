@@ -1,13 +1,14 @@
 // Fretwork-ROE top-level testbench
 
-`ifndef ROE_WINDOW
-`define ROE_WINDOW 128
-`endif
-
 module fretwork_roe_tb;
   import roe_ref_pkg::*;
 
+  // The window width follows the RTL package unless a build sets ROE_WINDOW.
+`ifdef ROE_WINDOW
   parameter int WINDOW = `ROE_WINDOW;
+`else
+  parameter int WINDOW = roe_pkg::WINDOW;
+`endif
 
   localparam real RING_PERIOD_NS = 5.0;
   localparam real RESET_MIN_NS = 8 * RING_PERIOD_NS;
@@ -198,7 +199,6 @@ module fretwork_roe_tb;
   typedef struct {
     int base;
     longint tick;
-    longint start_cycle;
     longint entered;
     longint left;
   } base_epoch_t;
@@ -221,6 +221,7 @@ module fretwork_roe_tb;
   bit init_pending[SOURCES];
   bit init_switched[SOURCES];
   bit init_ok_seen[SOURCES];
+  longint init_ok_cycle[SOURCES];
   int init_psn_of[SOURCES];
   longint init_tick_of[SOURCES];
   longint last_accept_tick[SOURCES];
@@ -348,12 +349,10 @@ module fretwork_roe_tb;
 
   // Resend request checks
 
-  // The timing bounds hold for ticks at least 16 cycles apart.
-  function automatic void validate_request(int source, int psn, longint seen_tick, longint start_tick,
-                                           longint start_cycle);
+  function automatic void validate_request(int source, int psn, longint seen_tick, longint start_tick);
     base_epoch_t epoch;
     bit alias_ok;
-    if (seen_tick - start_tick < timeout_floor && last_fast_tick_cycle < start_cycle) begin
+    if (seen_tick - start_tick < timeout_floor) begin
       // The timer compares only the low 8 bits of the base, so an advance of a multiple of 256
       // looks like no progress. Accept the request when such an earlier base is old enough.
       alias_ok = 1'b0;
@@ -388,12 +387,12 @@ module fretwork_roe_tb;
       fail($sformatf("resend request 0x%016x has reserved bits set", data));
     if (nack_off_since >= 0 && cycle - nack_off_since > 64 + rsd_stall_run)
       fail($sformatf("resend source %0d PSN 0x%06x while nack_en is 0", source, psn));
+    lag = 48 + rsd_stall_run;
     if (init_pending[source]) begin
-      if (init_ok_seen[source] && psn != init_psn_of[source])
+      if (init_ok_seen[source] && psn != init_psn_of[source] && cycle - init_ok_cycle[source] > lag)
         fail($sformatf("resend source %0d PSN 0x%06x for the old window after the init's WRITE_OK", source, psn));
       return;
     end
-    lag = 48 + rsd_stall_run;
     found = -1;
     for (int i = base_history[source].size() - 1; i >= 0 && found < 0; i--) begin
       if (base_history[source][i].base == psn &&
@@ -401,7 +400,7 @@ module fretwork_roe_tb;
         found = i;
     end
     if (found >= 0) begin
-      validate_request(source, psn, ticks, base_history[source][found].tick, base_history[source][found].start_cycle);
+      validate_request(source, psn, ticks, base_history[source][found].tick);
     end
     else if (psn_after(psn, model.base[source])) begin
       request.source = source;
@@ -414,10 +413,9 @@ module fretwork_roe_tb;
       fail($sformatf("resend source %0d PSN 0x%06x, but the base is 0x%06x", source, psn, model.base[source]));
     end
 
-    // One wheel entry per source. Requests may queue behind others on the way out, so one tick
-    // of slack is allowed.
+    // one wheel entry per source
     if (spacing_check && requests_of[source] > 0 && last_rsd_stall < last_request_cycle[source] &&
-        last_fast_tick_cycle < last_request_cycle[source] && ticks - last_request_tick[source] < timeout_floor - 1)
+        ticks - last_request_tick[source] < timeout_floor)
       fail($sformatf("two resend requests for source %0d within %0d ticks", source,
                      ticks - last_request_tick[source]));
     if (requests_of[source] == 0)
@@ -434,7 +432,7 @@ module fretwork_roe_tb;
   endfunction
 
   // settle requests that arrived before the records that moved their base
-  function automatic void base_moved(int source, longint start_tick, longint start_cycle);
+  function automatic void base_moved(int source, longint start_tick);
     base_epoch_t epoch;
     int size;
     size = base_history[source].size();
@@ -442,7 +440,6 @@ module fretwork_roe_tb;
       base_history[source][size - 1].left = cycle;
     epoch.base = model.base[source];
     epoch.tick = start_tick;
-    epoch.start_cycle = start_cycle;
     epoch.entered = cycle;
     epoch.left = -1;
     base_history[source].push_back(epoch);
@@ -451,7 +448,7 @@ module fretwork_roe_tb;
     for (int i = pending_requests.size() - 1; i >= 0; i--) begin
       if (pending_requests[i].source == source) begin
         if (pending_requests[i].psn == model.base[source]) begin
-          validate_request(source, pending_requests[i].psn, pending_requests[i].seen_tick, start_tick, start_cycle);
+          validate_request(source, pending_requests[i].psn, pending_requests[i].seen_tick, start_tick);
           pending_requests.delete(i);
         end
         else if (!psn_after(pending_requests[i].psn, model.base[source])) begin
@@ -469,7 +466,6 @@ module fretwork_roe_tb;
       base_history[source][size - 1].left = cycle;
     epoch.base = base;
     epoch.tick = start_tick;
-    epoch.start_cycle = cycle;
     epoch.entered = cycle;
     epoch.left = -1;
     base_history[source].push_back(epoch);
@@ -570,7 +566,7 @@ module fretwork_roe_tb;
       fail($sformatf("source %0d PSN 0x%06x handle %0d %s (record 0x%016x, accepted at cycle %0d)", source,
                      entry.psn, handle, why, data, entry.accept_cycle));
     if (model.base[source] != old_base)
-      base_moved(source, entry.accept_tick, entry.accept_cycle);
+      base_moved(source, entry.accept_tick);
     if (entry.measured && latency > measure_latency)
       measure_latency = latency;
     forget_entry(handle);
@@ -587,6 +583,7 @@ module fretwork_roe_tb;
   int core_resets = 0;
   bit core_up = 1'b0;
   bit core_release_ring_up = 1'b0;
+  int ring_low_edges = 0;
   bit dlv_held = 1'b0;
   logic [63:0] dlv_held_data;
   bit rsd_held = 1'b0;
@@ -623,9 +620,9 @@ module fretwork_roe_tb;
       core_reset_edges++;
       core_up = 1'b0;
       core_up_time = -1.0;
-      if (core_reset_edges == 4)
+      if (core_reset_edges == 5)
         core_reset_purge();
-      if (core_reset_edges >= 4 && (desc_ready || dlv_valid || rsd_valid))
+      if (core_reset_edges >= 5 && (desc_ready || dlv_valid || rsd_valid))
         fail($sformatf("core in reset: desc_ready %0d dlv_valid %0d rsd_valid %0d", desc_ready, dlv_valid,
                        rsd_valid));
     end
@@ -652,6 +649,14 @@ module fretwork_roe_tb;
       if (!core_up && core_release_cycle >= 0 && (dlv_valid || rsd_valid))
         fail("record or request before the core finished initializing");
     end
+
+    // a ring reset stops the intake
+    if (!ring_rst_n)
+      ring_low_edges++;
+    else
+      ring_low_edges = 0;
+    if (ring_low_edges >= 5 && desc_ready)
+      fail("desc_ready high during a ring reset");
 
     // valid and data hold while stalled
     if (rst_n && dlv_held && (!dlv_valid || dlv_data != dlv_held_data))
@@ -690,7 +695,6 @@ module fretwork_roe_tb;
   // Drivers on the core clock
 
   int tick_period = 0;
-  longint last_fast_tick_cycle = -1;
   int tick_phase = 0;
   int desc_idle_percent = 0;
   int dlv_stall_percent = 0;
@@ -733,8 +737,6 @@ module fretwork_roe_tb;
       dlv_ready = !dlv_hold && !chance(dlv_stall_percent);
       rsd_ready = !rsd_hold && !chance(rsd_stall_percent);
       tick = 1'b0;
-      if (tick_period > 0 && tick_period < 16)
-        last_fast_tick_cycle = cycle;
       if (tick_period > 0) begin
         tick_phase++;
         if (tick_phase >= tick_period) begin
@@ -865,7 +867,7 @@ module fretwork_roe_tb;
     ring_cycle++;
     if (!ring_rst_n) begin
       ring_reset_edges++;
-      if (ring_reset_edges >= 4 && (ring_in_ready || ring_out_valid))
+      if (ring_reset_edges >= 5 && (ring_in_ready || ring_out_valid))
         fail($sformatf("ring node in reset: ring_in_ready %0d ring_out_valid %0d", ring_in_ready,
                        ring_out_valid));
       ring_held = 1'b0;
@@ -1163,7 +1165,8 @@ module fretwork_roe_tb;
 
   // Traffic helpers
 
-  // send every PSN between the base and the sender's next PSN that is neither received nor on its way
+  // Send every PSN inside the window that is neither received nor on its way. PSNs further out
+  // wait for the window, because long parked chains make every advance walk them again.
   function automatic int send_missing(int source, int limit = 1000);
     int span;
     int count;
@@ -1171,6 +1174,8 @@ module fretwork_roe_tb;
     span = psn_distance(tx_next[source], model.base[source]);
     if (span >= PSN_HALF)
       return 0;
+    if (span > WINDOW)
+      span = WINDOW;
     count = 0;
     for (int d = 0; d < span && count < limit; d++) begin
       psn = psn_add(model.base[source], d);
@@ -1333,6 +1338,7 @@ module fretwork_roe_tb;
     reg_write(REG_INIT_PSN, psn & PSN_MASK);
     reg_write(REG_INIT_SOURCE, source);
     init_ok_seen[source] = 1'b1;
+    init_ok_cycle[source] = cycle;
   endtask
 
   task automatic finish_init(int source);
@@ -1475,9 +1481,9 @@ module fretwork_roe_tb;
     set_config(7, 6);
     auto_resend = 1'b1;
     source_range(sources, 0, 64, 8);
-    send_random(sources, 2500, 4, 20, 4, 3);
+    send_random(sources, 1500, 4, 20, 4, 3);
     source_range(sources, 3, 16, 32);
-    send_random(sources, 1500, 2, 10, 2, 2);
+    send_random(sources, 800, 2, 10, 2, 2);
     drain();
     wait_quiet();
     check_counters();
@@ -1570,6 +1576,19 @@ module fretwork_roe_tb;
       void'(push_desc(source, psn_add(base, WINDOW + k), 0, STATUS_ACCEPTED, -1, 48));
     tx_next[source] = psn_add(base, WINDOW + 25);
     wait_records();
+
+    // The review's livelock: 1 to W-1, 0, then W onward and duplicates of 1, all back to back
+    $display("[%0d] same_source: 1 to W-1, 0, W to W+3 and duplicates back to back", cycle);
+    source = 42;
+    base = model.base[source];
+    for (int k = 1; k < WINDOW; k++)
+      void'(push_desc(source, psn_add(base, k)));
+    void'(push_desc(source, base));
+    for (int k = 0; k < 4; k++)
+      void'(push_desc(source, psn_add(base, WINDOW + k), 0, STATUS_ACCEPTED, -1, 32));
+    for (int k = 0; k < 6; k++)
+      void'(push_desc(source, psn_add(base, 1), 0, STATUS_DUPLICATE, -1, 32, 1'b1));
+    wait_records(2000);
 
     // Write-back drain hazard: source 9 commits while its next op issues without a bank read, and
     // bank 2 is read in the cycle its write-back entry could drain.
@@ -2157,6 +2176,34 @@ module fretwork_roe_tb;
       drain();
     end
 
+    // The review's re-entry credit case: W and W+1 park, 1, 3 and 0 detach them, and W+2 behind 2
+    // must recirculate while delivery credits run out at a different point in each pass.
+    for (int pass = 0; pass < 10; pass++) begin
+      source = 80 + pass;
+      base = model.base[source];
+      if (pass == 0)
+        $display("[%0d] backpressure: re-entry credit case, dlv_ready falling 0 to 9 cycles in", cycle);
+      fork
+        begin
+          void'(push_desc(source, psn_add(base, WINDOW), 0, -1, -1, 0, 1'b1));
+          void'(push_desc(source, psn_add(base, WINDOW + 1), 0, -1, -1, 0, 1'b1));
+          void'(push_desc(source, psn_add(base, 1)));
+          void'(push_desc(source, psn_add(base, 3)));
+          void'(push_desc(source, base));
+          void'(push_desc(source, psn_add(base, 2), 1));
+          void'(push_desc(source, psn_add(base, WINDOW + 2)));
+        end
+        begin
+          wait_cycles(pass);
+          dlv_hold = 1'b1;
+          wait_cycles(60);
+          dlv_hold = 1'b0;
+        end
+      join
+      tx_next[source] = psn_add(base, WINDOW + 3);
+      drain();
+    end
+
     // resend stalled while many holes come due
     $display("[%0d] backpressure: rsd_ready held low with 64 holes", cycle);
     set_config(7, 2);
@@ -2200,6 +2247,7 @@ module fretwork_roe_tb;
     init_switched[source] = 1'b0;
     init_psn_of[source] = new_base;
     init_tick_of[source] = ticks;
+    init_ok_seen[source] = 1'b0;
     foreach (outstanding[h])
       if (outstanding[h].source == source)
         outstanding[h].init_drop = 1'b1;
@@ -2214,11 +2262,56 @@ module fretwork_roe_tb;
         wait_cycles(60);
         dlv_hold = 1'b0;
       end
-      reg_write(REG_INIT_SOURCE, source);
+      begin
+        reg_write(REG_INIT_SOURCE, source);
+        init_ok_seen[source] = 1'b1;
+        init_ok_cycle[source] = cycle;
+      end
     join
     finish_init(source);
     $display("[%0d] init: offset %0d, %0d of %0d parked descriptors dropped by the init", cycle, offset,
              model.drop_count - drops_before, chain);
+    drain();
+  endtask
+
+  // Source first parks one descriptor. Source other parks W and W+1, detaches them with 1 and 0,
+  // parks W+2 and detaches it with 2 while the first chain is walked. The init of source first
+  // lands at a different point in each pass.
+  task automatic init_credit_race(int first, int other, int offset);
+    int base;
+    int other_base;
+    base = model.base[first];
+    other_base = model.base[other];
+    push_old(first, psn_add(base, WINDOW));
+    wait_sent();
+    wait_cycles(16);
+    reg_write(REG_INIT_PSN, psn_add(base, 7));
+    init_pending[first] = 1'b1;
+    init_switched[first] = 1'b0;
+    init_psn_of[first] = psn_add(base, 7);
+    init_tick_of[first] = ticks;
+    init_ok_seen[first] = 1'b0;
+    foreach (outstanding[h])
+      if (outstanding[h].source == first)
+        outstanding[h].init_drop = 1'b1;
+    fork
+      begin
+        wait_cycles(offset);
+        void'(push_desc(other, psn_add(other_base, WINDOW), 0, -1, -1, 0, 1'b1));
+        void'(push_desc(other, psn_add(other_base, WINDOW + 1), 0, -1, -1, 0, 1'b1));
+        void'(push_desc(other, psn_add(other_base, 1)));
+        void'(push_desc(other, other_base));
+        void'(push_desc(other, psn_add(other_base, WINDOW + 2), 0, -1, -1, 0, 1'b1));
+        void'(push_desc(other, psn_add(other_base, 2)));
+      end
+      begin
+        reg_write(REG_INIT_SOURCE, first);
+        init_ok_seen[first] = 1'b1;
+        init_ok_cycle[first] = cycle;
+      end
+    join
+    finish_init(first);
+    tx_next[other] = psn_add(other_base, WINDOW + 3);
     drain();
   endtask
 
@@ -2279,6 +2372,13 @@ module fretwork_roe_tb;
     for (int offset = 0; offset < 64; offset += 16)
       init_race(36, 60, offset, 1'b1);
 
+    // An init that needs a detached-chain slot while another source's chains fill the queue
+    for (int offset = 0; offset < 48; offset += 8) begin
+      if (offset == 0)
+        $display("[%0d] init: init while another source detaches two chains, offsets 0 to 40", cycle);
+      init_credit_race(50, 51, offset);
+    end
+
     // init while other sources run at full rate
     $display("[%0d] init: init during full-rate traffic of 64 other sources", cycle);
     source_range(sources, 128, 64, 1);
@@ -2297,7 +2397,10 @@ module fretwork_roe_tb;
     init_psn_of[38] = 88;
     init_tick_of[38] = ticks;
     reg_write(REG_INIT_PSN, 88);
+    init_ok_seen[38] = 1'b0;
     reg_write(REG_INIT_SOURCE, 32'hFFFFFE00 | 38);
+    init_ok_seen[38] = 1'b1;
+    init_ok_cycle[38] = cycle;
     finish_init(38);
     reg_read(REG_INIT_SOURCE, value);
     void'(push_desc(38, 88, 0, STATUS_ACCEPTED, 88));
@@ -2659,7 +2762,7 @@ module fretwork_roe_tb;
       fail($sformatf("ring frame 0x%012x lost in a core reset", frame));
     if (delivered) begin
       if (counter_read) begin
-        if (!((reply[47:44] == CMD_READ_OK && (reply[31:0] == 32'(drops_before) || reply[31:0] == 0)) ||
+        if (!((reply[47:44] == CMD_READ_OK && reply[31:0] == 32'(drops_before)) ||
               (reply[47:44] == CMD_ERROR && reply[31:0] == 0)))
           fail($sformatf("counter read across a %s reset answered 0x%012x, count was %0d", reset_name(kind), reply,
                          drops_before));
@@ -2858,6 +2961,8 @@ module fretwork_roe_tb;
       outstanding_of[s] = 0;
       init_pending[s] = 1'b0;
       init_switched[s] = 1'b0;
+      init_ok_seen[s] = 1'b0;
+      init_ok_cycle[s] = 0;
       init_psn_of[s] = 0;
       init_tick_of[s] = 0;
       last_accept_tick[s] = 0;

@@ -201,6 +201,7 @@ module fretwork_roe #(
   logic [5:0]        read_row;
   logic              rd_valid;
   op_t               rd_op;
+  source_t           rd_source;
   logic              ex_valid;
   op_t               ex_op;
   context_t          ex_stored;
@@ -315,6 +316,7 @@ module fretwork_roe #(
     .read_row        (read_row),
     .rd_valid        (rd_valid),
     .rd_op           (rd_op),
+    .rd_source       (rd_source),
     .detach_allowed  (detach_allowed)
   );
 
@@ -344,7 +346,7 @@ module fretwork_roe #(
     .test_enable    (scan_en),
     .issue_sources  (lookup_sources),
     .issue_hits     (lookup_hits),
-    .read_source    (rd_op.packet.source),
+    .read_source    (rd_source),
     .read_hit       (buffer_hit),
     .read_context   (buffer_context),
     .read_bitmap    (buffer_bitmap),
@@ -356,7 +358,7 @@ module fretwork_roe #(
     .candidate_waiting (candidate_waiting),
     .candidate_banks (candidate_banks),
     .rd_valid       (rd_valid),
-    .rd_source      (rd_op.packet.source),
+    .rd_source      (rd_source),
     .write_valid    (write_valid),
     .write_bank     (write_bank),
     .write_row      (write_row),

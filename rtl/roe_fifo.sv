@@ -43,24 +43,48 @@ module roe_fifo #(
   assign store_head = store_data[read_pointer];
   assign count = COUNT_BITS'(out_valid) + store_count;
 
-  // Track head and store occupancy
+  // Track head and store occupancy. Next counts and pointers are formed ahead, so that a late
+  // pop or push only selects among them
+  logic [COUNT_BITS-1:0]   count_up;
+  logic [COUNT_BITS-1:0]   count_down;
+  logic [POINTER_BITS-1:0] read_next;
+  logic [POINTER_BITS-1:0] write_next;
+  logic [STORE-1:0]        held;
+
+  assign count_up = store_count + 1'b1;
+  assign count_down = store_count - 1'b1;
+  assign read_next = read_pointer == POINTER_BITS'(STORE - 1) ? '0 : read_pointer + 1'b1;
+  assign write_next = write_pointer == POINTER_BITS'(STORE - 1) ? '0 : write_pointer + 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       read_pointer <= '0;
       write_pointer <= '0;
       store_count <= '0;
+      held <= '0;
     end else begin
       if (head_free) begin
         out_valid <= head_load;
       end
       if (store_read) begin
-        read_pointer <= read_pointer == POINTER_BITS'(STORE - 1) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_next;
       end
       if (store_write) begin
-        write_pointer <= write_pointer == POINTER_BITS'(STORE - 1) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_next;
       end
-      store_count <= store_count + COUNT_BITS'(store_write) - COUNT_BITS'(store_read);
+      if (store_write && !store_read) begin
+        store_count <= count_up;
+      end else if (store_read && !store_write) begin
+        store_count <= count_down;
+      end
+      for (int i = 0; i < STORE; i++) begin
+        if (store_write && write_pointer == POINTER_BITS'(i)) begin
+          held[i] <= 1'b1;
+        end else if (store_read && read_pointer == POINTER_BITS'(i)) begin
+          held[i] <= 1'b0;
+        end
+      end
     end
   end
 
@@ -68,12 +92,7 @@ module roe_fifo #(
   always_comb begin
     match = out_valid && out_data[KEY_LSB +: KEY_BITS] == match_key;
     for (int i = 0; i < STORE; i++) begin
-      int offset;
-      offset = i - int'(read_pointer);
-      if (offset < 0) begin
-        offset = offset + STORE;
-      end
-      if (offset < int'(store_count) && store_data[i][KEY_LSB +: KEY_BITS] == match_key) begin
+      if (held[i] && store_data[i][KEY_LSB +: KEY_BITS] == match_key) begin
         match = 1'b1;
       end
     end

@@ -62,6 +62,7 @@ module roe_issue
   // Read stage
   output logic          rd_valid,
   output op_t           rd_op,
+  output source_t       rd_source,
   output logic          detach_allowed
 );
 
@@ -180,11 +181,11 @@ module roe_issue
       recirc_credits <= 3'(RECIRC_DEPTH);
       insert_credits <= 4'(INSERT_DEPTH);
     end else begin
-      buffer_credits <= buffer_kept - 5'(issue_fire);
-      delivery_credits <= delivery_kept - 4'(take_delivery);
-      resend_credits <= resend_kept - 3'(take_resend);
-      recirc_credits <= recirc_kept - 3'(take_recirc);
-      insert_credits <= insert_kept - 4'(take_insert);
+      buffer_credits <= issue_fire ? buffer_kept - 1'b1 : buffer_kept;
+      delivery_credits <= take_delivery ? delivery_kept - 1'b1 : delivery_kept;
+      resend_credits <= take_resend ? resend_kept - 1'b1 : resend_kept;
+      recirc_credits <= take_recirc ? recirc_kept - 1'b1 : recirc_kept;
+      insert_credits <= take_insert ? insert_kept - 1'b1 : insert_kept;
     end
   end
 
@@ -305,15 +306,14 @@ module roe_issue
     end
   end
 
-  // Read the bank only when no newer copy of the context exists
+  // Read the bank only when no newer copy of the context exists. The grant is one-hot, so the
+  // issued op is an AND-OR of the candidates
   logic [5:0] fresh;
 
   always_comb begin
-    issued = candidate[ARRIVAL];
-    for (int k = 5; k >= 0; k--) begin
-      if (grant[k]) begin
-        issued = candidate[k];
-      end
+    issued = '0;
+    for (int k = 0; k < 6; k++) begin
+      issued = issued | (grant[k] ? candidate[k] : '0);
     end
     for (int k = 0; k < 6; k++) begin
       fresh[k] = !in_rd[k] && !in_ex[k] && !in_fz[k] && !in_wb[k] && !lookup_hits[k];
@@ -333,10 +333,11 @@ module roe_issue
     end
   end
 
+  // Keep a second copy of the source for the lookups in the read stage and the write-back buffer,
+  // which share out the load of its compares
   always_ff @(posedge clk) begin
-    if (issue_fire) begin
-      rd_op <= issued;
-    end
+    rd_op <= issued;
+    rd_source <= issued.packet.source;
   end
 
 endmodule

@@ -96,7 +96,8 @@ module roe_park
   end
 
   // Hold a detach from write-back for a cycle before it enters the queue, which keeps the queue
-  // logic off the end of the write-back decision. The held detach counts as queued
+  // logic off the end of the write-back decision. The held detach counts as queued, and its
+  // fields load every cycle so that the late decision drives only the valid bit
   logic      held_detach_valid;
   detached_t held_detach;
   logic [2:0] queued_count;
@@ -110,9 +111,7 @@ module roe_park
   end
 
   always_ff @(posedge clk) begin
-    if (detach_push) begin
-      held_detach <= {detach_drop, detach_base, detach_head, detach_source};
-    end
+    held_detach <= {detach_drop, detach_base, detach_head, detach_source};
   end
 
   assign detach_count = queued_count + 3'(held_detach_valid);
@@ -202,7 +201,6 @@ module roe_park
   // Classify each entry against the base at detach as it arrives from the macro
   logic [63:0] memory_rdata [2];
   park_entry_t read_entry;
-  psn_t        walk_distance;
   logic        walk_inside;
   logic        walk_returns;
   logic walk_port_free;
@@ -212,7 +210,6 @@ module roe_park
   logic walk_read;
 
   assign read_entry = park_entry_t'(memory_rdata[walk_pointer[8]][61:0]);
-  assign walk_distance = walk_entry.psn - walk_base;
 
   // Test an entry against the PSNs beyond the window of the base at detach with two compares
   // against registered bounds, because the entry arrives late from the macro
@@ -360,9 +357,34 @@ module roe_park
       remainder_tail <= walk_pointer;
       remainder_tail_entry <= relink_entry;
     end
-    if (walk_relink && (!remainder_valid || walk_distance < remainder_distance)) begin
-      remainder_distance <= walk_distance;
-      remainder_trigger <= walk_entry.psn - psn_t'(WINDOW - 1);
+  end
+
+  // Fold each relinked entry into the lowest remainder PSN a cycle later, off the walker's own
+  // path; the reattach that uses it issues later still
+  logic relinked_valid;
+  logic relinked_first;
+  psn_t relinked_psn;
+  psn_t relinked_distance;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      relinked_valid <= 1'b0;
+    end else begin
+      relinked_valid <= walk_relink;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    relinked_first <= !remainder_valid;
+    relinked_psn <= walk_entry.psn;
+  end
+
+  assign relinked_distance = relinked_psn - walk_base;
+
+  always_ff @(posedge clk) begin
+    if (relinked_valid && (relinked_first || relinked_distance < remainder_distance)) begin
+      remainder_distance <= relinked_distance;
+      remainder_trigger <= relinked_psn - psn_t'(WINDOW - 1);
     end
   end
 

@@ -3,7 +3,7 @@
 package roe_pkg;
 
   // Default window width in packets, 96 to 192
-  parameter int WINDOW = 128;
+  parameter int WINDOW = 192;
 
   // Sources, banks and memory geometry
   parameter int BANKS = 8;

@@ -19,7 +19,8 @@ module roe_rsd_out
   logic [32:0] head;
 
   // Register the request on its way into the queue, because resend requests have time to spare
-  // and write-back's decision arrives late
+  // and write-back's decision arrives late. The fields load every cycle, and only the valid bit
+  // waits for the decision
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -29,10 +30,8 @@ module roe_rsd_out
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      request[RSD_SOURCE_LSB +: 9] <= source;
-      request[RSD_PSN_LSB +: 24] <= psn;
-    end
+    request[RSD_SOURCE_LSB +: 9] <= source;
+    request[RSD_PSN_LSB +: 24] <= psn;
   end
 
   roe_fifo #(

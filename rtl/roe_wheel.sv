@@ -136,13 +136,16 @@ module roe_wheel
 
   assign chosen_slot = upper_found ? upper_slot : lower_slot;
 
-  // Reduce the room flags directly for the placement decision, ahead of the index search
+  // Reduce the room flags directly for the placement decision, ahead of the index search. The
+  // advance decides on last cycle's result, which keeps the search off the pointer's path; a
+  // cycle with room seen but none found does nothing, and the next one advances
   logic room_found;
 
   assign room_found = (room & allowed) != '0;
 
-  // Advance ahead of placing inserts, unless the insert queue is half full. A timebase faster
-  // than the wheel then cannot starve the inserts, and a burst of inserts cannot stop the wheel
+  // Advance ahead of placing inserts, unless the insert queue is half full or an advance has
+  // just been made. A timebase faster than the wheel then cannot starve the inserts, and a burst
+  // of inserts cannot stop the wheel
   logic        place_fire;
   logic        placed_hit;
   logic        placed_append;
@@ -163,12 +166,17 @@ module roe_wheel
   logic        due_ending;
   logic        due_capture;
 
-  assign place_first = ticks_pending == '0 || queue_count >= 4'(INSERT_DEPTH / 2);
-  assign place_fire = queue_valid && room_found && (!placed_valid || placed_append) && (place_first || placed_append) && state == WHEEL_IDLE && !sweep;
+  logic        place_wanted;
+  logic        room_seen;
+  logic        place_turn;
+
+  assign place_first = ticks_pending == '0 || queue_count >= 4'(INSERT_DEPTH / 2) || place_turn;
+  assign place_wanted = queue_valid && (!placed_valid || placed_append) && (place_first || placed_append) && state == WHEEL_IDLE && !sweep;
+  assign place_fire = place_wanted && room_seen && room_found;
   assign queue_pop = place_fire;
   assign insert_pop = place_fire;
   assign placed_empty_slot = occupancy[placed_slot] == (placed_counted ? 3'd1 : 3'd0);
-  assign advance_go = ticks_pending != '0 && !placed_valid && !place_fire && state == WHEEL_IDLE && !sweep;
+  assign advance_go = ticks_pending != '0 && !placed_valid && !(place_wanted && room_seen) && state == WHEEL_IDLE && !sweep;
   assign due_ending = (due_valid & (due_valid - 1'b1)) == '0;
   assign due_capture = due_valid == '0;
   assign next_slot = now[6:0] + 1'b1;
@@ -279,6 +287,7 @@ module roe_wheel
   // counts the backlog, the tick held here and one for the tick on its way from the west edge
   always_ff @(posedge clk) begin
     target <= now + 8'(ticks_pending) + 8'(tick_held) + 8'(tick) + 8'd1 + 8'(timeout);
+    room_seen <= room_found;
   end
 
   // Sequence the port and the slot state
@@ -288,6 +297,7 @@ module roe_wheel
       now <= '0;
       ticks_pending <= '0;
       tick_held <= 1'b0;
+      place_turn <= 1'b0;
       occupancy <= '0;
       staging_valid <= 1'b0;
       staging_dirty <= 1'b0;
@@ -296,6 +306,11 @@ module roe_wheel
       due_valid <= '0;
     end else begin
       tick_held <= tick && !sweep;
+      if (advance_step) begin
+        place_turn <= 1'b1;
+      end else if (place_fire || !queue_valid) begin
+        place_turn <= 1'b0;
+      end
       ticks_pending <= pending_next;
       if (advance_step) begin
         now <= now + 1'b1;

@@ -78,11 +78,18 @@ module roe_window
   endfunction
 
   // Keep the new base as the PSN that sits at index 0 plus the new base index, so that each user
-  // adds the index in its own sum instead of waiting for an extra adder in FZ
-  psn_t wb_offset_prior;
+  // adds the index in its own sum instead of waiting for an extra adder in FZ. The upper bits
+  // of each sum are ready incremented, and the carry of the low byte selects them
+  psn_t        wb_offset_prior;
+  logic [15:0] wb_offset_high_next;
+  logic [15:0] wb_prior_high_next;
+  logic [8:0]  new_low;
+  logic [8:0]  delivered_low;
 
-  assign wb_new_base = wb_offset_base + psn_t'(wb_new_index);
-  assign wb_last_delivered = wb_offset_prior + psn_t'(wb_new_index);
+  assign new_low = 9'(wb_offset_base[7:0]) + 9'(wb_new_index);
+  assign delivered_low = 9'(wb_offset_prior[7:0]) + 9'(wb_new_index);
+  assign wb_new_base = {new_low[8] ? wb_offset_high_next : wb_offset_base[23:8], new_low[7:0]};
+  assign wb_last_delivered = {delivered_low[8] ? wb_prior_high_next : wb_offset_prior[23:8], delivered_low[7:0]};
 
   // Restore the park trigger of a bank word from a short gap
   localparam int GAP_BITS = gap_bits(WINDOW);
@@ -133,24 +140,28 @@ module roe_window
 
   // Classify against each possible version in parallel, then select. A version from an op
   // ahead is measured from the PSN at its index 0 (e = d + index), which needs no add of the
-  // index, and d < W then reads e from the index up to the index + W
-  function automatic logic [1:0] from_offset(input psn_t offset_distance, input logic [7:0] index);
-    logic       in_range;
-    logic       behind;
-    logic       below_index;
-    logic [8:0] low;
-    low = offset_distance[8:0];
-    below_index = offset_distance[22:9] == '0 && low < 9'(index);
-    in_range = !offset_distance[23] && !below_index && offset_distance[22:9] == '0 && low < 9'(index) + 9'(WINDOW);
-    behind = offset_distance[23] ^ below_index;
-    return {in_range, behind};
+  // index, and d < W then reads e from the index up to the index + W. Behind means d >= 2^23
+  function automatic logic behind_offset(input psn_t offset_distance, input logic [7:0] index);
+    return offset_distance[23] ^ (offset_distance[22:9] == '0 && offset_distance[8:0] < 9'(index));
+  endfunction
+
+  // Test e < 2^9 by comparing the upper PSN bits with those of the offset, or of the offset plus
+  // one when the low bits borrow, which is shallower than the full subtraction
+  function automatic logic near_offset(input psn_t psn, input psn_t offset);
+    logic [9:0] low;
+    low = {1'b0, psn[8:0]} - {1'b0, offset[8:0]};
+    return low[9] ? psn[23:9] == offset[23:9] + 1'b1 : psn[23:9] == offset[23:9];
+  endfunction
+
+  function automatic logic window_range(input logic near, input logic [8:0] low, input logic [7:0] index);
+    return near && low >= 9'(index) && low < 9'(index) + 9'(WINDOW);
   endfunction
 
   psn_t        two_offset_distance;
   psn_t        ahead_offset_distance;
   psn_t        stored_distance;
-  logic [1:0]  two_class;
-  logic [1:0]  ahead_class;
+  logic        two_behind;
+  logic        ahead_behind;
   logic        in_window;
   logic        behind;
   logic [8:0]  unwrapped;
@@ -161,22 +172,22 @@ module roe_window
   assign two_offset_distance = ex_op.packet.psn - wb_offset_base;
   assign ahead_offset_distance = ex_op.packet.psn - fz_back_base;
   assign stored_distance = ex_op.packet.psn - stored.base;
-  assign two_class = from_offset(two_offset_distance, wb_new_index);
-  assign ahead_class = from_offset(ahead_offset_distance, fz_index);
+  assign two_behind = behind_offset(two_offset_distance, wb_new_index);
+  assign ahead_behind = behind_offset(ahead_offset_distance, fz_index);
 
   // Select the bit position before it is reduced mod W; the decode then folds the upper window
   // onto the lower, which keeps the compare and subtract of the reduction off the path
   always_comb begin
     if (from_two) begin
-      in_window = two_class[1];
-      behind = two_class[0];
+      in_window = window_range(near_offset(ex_op.packet.psn, wb_offset_base), two_offset_distance[8:0], wb_new_index);
+      behind = two_behind;
       unwrapped = two_offset_distance[8:0];
     end else if (from_ahead) begin
-      in_window = ahead_class[1];
-      behind = ahead_class[0];
+      in_window = window_range(near_offset(ex_op.packet.psn, fz_back_base), ahead_offset_distance[8:0], fz_index);
+      behind = ahead_behind;
       unwrapped = ahead_offset_distance[8:0];
     end else begin
-      in_window = stored_distance < psn_t'(WINDOW);
+      in_window = window_range(near_offset(ex_op.packet.psn, stored.base), stored_distance[8:0], '0);
       behind = stored_distance[23];
       unwrapped = 9'(stored.index) + 9'(stored_distance[7:0]);
     end
@@ -298,6 +309,8 @@ module roe_window
   logic [7:0]        zero_position;
   psn_t              zero_base;
   psn_t              zero_prior;
+  psn_t              zero_prior_back;
+  psn_t              zero_prior_wrap;
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
@@ -314,7 +327,9 @@ module roe_window
   assign lower_found = !(&merged);
   assign zero_position = upper_found ? upper_position : lower_found ? lower_position : fz_index;
   assign zero_base = upper_found ? fz_back_base : fz_wrap_base;
-  assign zero_prior = upper_found ? fz_back_base - 1'b1 : fz_wrap_base - 1'b1;
+  assign zero_prior_back = fz_back_base - 1'b1;
+  assign zero_prior_wrap = fz_wrap_base - 1'b1;
+  assign zero_prior = upper_found ? zero_prior_back : zero_prior_wrap;
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
@@ -401,6 +416,8 @@ module roe_window
     wb_new_index <= zero_position;
     wb_offset_base <= zero_base;
     wb_offset_prior <= zero_prior;
+    wb_offset_high_next <= upper_found ? fz_back_base[23:8] + 1'b1 : fz_wrap_base[23:8] + 1'b1;
+    wb_prior_high_next <= upper_found ? zero_prior_back[23:8] + 1'b1 : zero_prior_wrap[23:8] + 1'b1;
     wb_in_window <= fz_in_window;
     wb_duplicate <= duplicate;
     wb_behind <= fz_behind;

@@ -8,7 +8,7 @@ cases through the plan step by step and reported only faults it could show, each
 plan found three more, P1 and P2 in the pipeline model and M1 in the message model. Every fault was fixed in the plan
 or, for the last three, in the specification, which describes the fixed design.
 
-The last column records whether the covering runs have shown the fix to hold. Bench runs are named by their plusargs,
+The last column records what the covering runs have shown, and at which commit. Bench runs are named by their plusargs,
 and the Murphi models run with ``make model``. Work that later changes the architecture is reviewed the same way and
 added here.
 
@@ -30,7 +30,7 @@ added here.
        the newest base by at most one operation. A recirculated operation does not issue while its source has an
        operation in EX or FZ.
      - ``test=same_source``, ``test=workload``, ``make model`` (roe_pipeline)
-     - pending
+     - Bench runs pass at 0aaa602, and ``make model`` passes.
    * - 2
      - At W = 96 the base is 0xFFFFF6 at bit 54 and that packet is lost. Since 2^24 mod 96 = 64, PSN 54 (d = 64)
        maps to bit 54 as well. FZ advances past the lost packet, and its retransmission is taken as a duplicate.
@@ -39,7 +39,7 @@ added here.
      - A PSN's bit is (base index + d) mod W. The base index starts at 0 and advances with the base, and is never
        derived from the PSN.
      - ``test=wrap``, ``scripts/run_width.sh`` (W = 96 and 192)
-     - pending
+     - ``test=wrap`` passes at 0aaa602 (W = 192).
    * - 3
      - PSN 128 and 129 of one source park in consecutive cycles. The second operation's park head predates the first
        commit, so the first entry falls out of the chain and its handle leaks. The same gap lets two advances detach
@@ -48,7 +48,7 @@ added here.
      - WB forwards park head, park trigger and timer state from its own last two commits when the source matches.
      - ``test=park``, ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model``
        (roe_pipeline)
-     - pending
+     - Bench runs pass at 0aaa602, and ``make model`` passes.
    * - 4
      - Operation X of source 9 (bank 1) commits in cycle 4, and operation Y of source 9 issues in the same cycle
        without a bank read. X's entry drains to bank 1 in cycle 5 while bank 2 is read, so Y reaches EX with no
@@ -56,7 +56,7 @@ added here.
      - high
      - A write-back buffer entry does not drain while an operation of its source is in IS, RD or EX.
      - ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model`` (roe_pipeline)
-     - pending
+     - Bench runs pass at 0aaa602, and ``make model`` passes.
    * - 5
      - Random in-order traffic from all 512 sources. With one drain a cycle on a single bus and 8 entries, 5 of them
        held by operations in flight, issue stalls about once every 500 to 1,500 cycles and the rate falls below one
@@ -64,14 +64,14 @@ added here.
      - medium
      - One write bus per macro row, each draining one entry a cycle, and 12 entries.
      - ``test=workload``
-     - pending
+     - ``test=workload`` gives 1,000 descriptors per 1,000 cycles at 0aaa602.
    * - 6
      - A long detached chain fills the re-entry queue while ``dlv_ready`` is low. An operation then reaches WB needing
        to recirculate and finds no room, so WB would have to stall or lose it.
      - high
      - Re-entry space is a credit taken at issue.
      - ``test=backpressure``, ``test=park``
-     - pending
+     - Bench runs pass at 0aaa602.
    * - 7
      - One loss on each of 512 sources arms 512 sources in 512 cycles. Inserts by read-modify-write with probing
        overflow the staging, and a dropped arm leaves a source armed with no wheel entry, so its hole is never
@@ -80,7 +80,7 @@ added here.
      - Slot occupancy counts in flip-flops, a staging register for the slot being filled, an insert credit at issue,
        and a lap bit on entries that spill past the current slot.
      - ``test=nack``
-     - pending
+     - ``test=nack`` passes at 0aaa602.
    * - 8
      - Software writes ``CTRL`` and ``NACK_TIMEOUT`` while ``rst_n`` is low. The ring side of the crossing is held
        clear, so after the reset the core runs on the default values while reads return the written ones.
@@ -88,7 +88,7 @@ added here.
      - After either reset ends, the ring node sends the whole configuration across once, and ``desc_ready`` stays
        low until the core holds it.
      - ``test=resets``, ``test=ring``
-     - pending
+     - Bench runs pass at 0aaa602.
    * - 9
      - A source has 50 descriptors parked at PSN 1300 to 1349 while its base advances one at a time from 1000. Each
        advance detaches and re-enters all 50, which park again, so intake for every source falls to about one
@@ -98,7 +98,7 @@ added here.
        detached only when the base reaches it. The walker re-enters only entries inside the window or behind the base
        and relinks the rest, and a reattach operation returns them to the chain.
      - ``test=park``
-     - pending
+     - ``test=park`` passes at 0aaa602.
    * - 10
      - A source init is written while that source's chain is detached. The walker later re-enters the old
        descriptors and classifies them against the new window, so an old packet can be accepted.
@@ -106,14 +106,14 @@ added here.
      - A source init issues only when its source has nothing in flight or queued, and it hands the attached chain to
        the walker, which returns those descriptors as dropped.
      - ``test=init``
-     - pending
+     - ``test=init`` passes at 0aaa602.
    * - 11
      - The park pair's two 16.72 um macros at x 0 to 42 leave a channel of 8.6 um, not the 20 um that the plan gave
        for every pair.
      - low
      - The plan states 8.6 um for the park pair.
-     - ``scripts/check_floorplan.py`` in CI
-     - pending
+     - ``scripts/check_floorplan.tcl`` in CI
+     - The floorplan check holds the pairs' orientation and pin faces. It does not measure the channel width, which ``flow/macros.tcl`` sets.
    * - 12
      - One source sends PSN 0, 1, 128 and 2 back to back at W = 128. The commit mask of PSN 1 covers indices 0 and 1.
        When EX applies it to the version for PSN 2, index 0 already holds PSN 128, so that bit is cleared. PSN 128 is
@@ -122,7 +122,7 @@ added here.
      - FZ forms a commit mask for WB and a separate bypass mask, which starts at the new base index of the
        same-source operation ahead. EX applies the bypass mask of the operation two ahead.
      - ``test=same_source``, ``make model`` (roe_pipeline)
-     - pending
+     - Bench runs pass at 0aaa602, and ``make model`` passes.
    * - 13
      - A source init issues while the walker is partway through that source's chain, which has already left the
        detached-chain queue. The walked entries re-enter and the remainder reattaches into the new window. With the
@@ -131,7 +131,7 @@ added here.
      - A source init takes a detached-chain queue slot as a credit at issue, and waits while the walker, the
        detached-chain queue, the re-entry queue or a pending reattach holds anything of its source.
      - ``test=init``, ``make model`` (roe_pipeline)
-     - pending
+     - Bench runs pass at 0aaa602, and ``make model`` passes.
    * - 14
      - The block of port 0 answers a READ with a frame of hop count 0. The block of port 1 receives that frame with
        hop count 0 and handles it as a request of its own, so it can execute a write that was never sent to it.
@@ -139,7 +139,7 @@ added here.
      - Responses have their own command codes (READ_OK, WRITE_OK, ERROR), and every node forwards a response, or an
        unknown command, unchanged.
      - ``test=ring``
-     - pending
+     - ``test=ring`` passes at 0aaa602.
    * - 15
      - At W = 128 a source has 2 to 127 received and PSN 128 and 129 parked at base 0. PSN 0 moves the base to 1,
        which detaches the chain, and the walk re-enters 128 and relinks 129. PSN 1 arrives during the walk, and the
@@ -149,7 +149,7 @@ added here.
      - A reattach operation carries the remainder's trigger. WB checks it against the newest base and detaches the
        chain again at once if the remainder's lowest PSN is already inside the window.
      - ``test=park``, ``make model`` (roe_pipeline)
-     - pending
+     - Bench runs pass at 0aaa602, and ``make model`` passes.
    * - 16
      - A source has 1 to 127 received and then sends 0, 128, 129, 130 and onward, one a cycle. PSN 128 follows 0 too
        closely, sees the old base and recirculates. The stream behind it keeps the source in EX and FZ every cycle,
@@ -158,7 +158,7 @@ added here.
      - While a recirculated operation waits at the head of the re-entry queue, new arrivals of its source are not
        issued.
      - ``test=same_source``, ``make model`` (roe_pipeline)
-     - pending
+     - Bench runs pass at 0aaa602, and ``make model`` passes.
    * - P1
      - One source sends PSN 0 to 4 in order, issued in cycles 1, 3, 4, 6 and 7 (W = 4 in the model). Operation 1
        takes its version from operation 0 at the WB input, which under the plan's wording is operation 0's merged
@@ -170,7 +170,7 @@ added here.
      - A version taken from the WB input alone is that operation's merged bitmap less its commit mask, with its new
        base and base index.
      - ``make model`` (roe_pipeline), ``test=same_source`` (one source at one descriptor every two cycles)
-     - pending
+     - ``make model`` and ``test=same_source`` pass at 0aaa602.
    * - M1
      - PSN space 16, W = 3, base 14, one detached-chain slot. The sender sends 14, 15, 0, 1 and 2. PSN 0 arms the
        source and 1 parks. PSN 14 moves the base to 15 and detaches chain {1}, which fills the queue. PSN 2 parks on
@@ -183,7 +183,7 @@ added here.
        still beyond the window. With only a chain that has entered the window, the check retries the detach and arms
        again.
      - ``make model`` (roe_messages)
-     - pending
+     - ``make model`` passes.
    * - P2
      - W = 4. PSN 4 parks and arms the source. PSN 0 moves the base to 1 and detaches the chain, and 4 re-enters and
        is accepted, which leaves a hole at 1 to 3 with the source armed. An init of the source issues in cycle 14,
@@ -194,4 +194,4 @@ added here.
      - An init keeps the armed bit and sets a stale bit. The pending entry comes due as usual, sends no request, and
        arms the source again only if the new window has a hole.
      - ``make model`` (roe_pipeline), ``test=init``
-     - pending
+     - ``make model`` and ``test=init`` pass at 0aaa602.

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one flow run at the SS corner in the functional mode, with placement parasitics and ideal
+clocks unless the stage says otherwise. Hold, overflow and DRC need a clock tree and routing, which no
+run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - first full RTL, before 6d8ac56, at W = 128, 160, 192
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 5,300 / 5,710 / 6,090
+     - r01_window_width.rst
+   * - r02
+     - first full RTL, before 6d8ac56
+     - detailed placement
+     - -688.8
+     - -1,222.4
+     - not run
+     - not run
+     - not run
+     - 7,093
+     - r02_first_placement.rst
+   * - r03
+     - 6d8ac56
+     - detailed placement
+     - -134.2
+     - -258.8
+     - not run
+     - not run
+     - not run
+     - 7,410
+     - r03_balanced_trees.rst

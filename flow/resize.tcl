@@ -39,12 +39,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Repair setup in LVT, then let SLVT in on the paths that still fail
-# Each pass works on the worst fifth of the failing endpoints, which bounds its run time while the RTL still
-# misses the period by hundreds of picoseconds.
+# The LVT pass works on the worst fifth of the failing endpoints, which bounds its run time. The SLVT pass takes
+# every failing endpoint, since by then only a few thousand picoseconds of TNS are left.
 repair_timing -setup -repair_tns 20 -skip_last_gasp
 unset_dont_use $slvt_cells
 set_dont_use $dont_use_cells
-repair_timing -setup -repair_tns 20
+repair_timing -setup -repair_tns 100
 
 # Report the threshold mix
 set cells 0

@@ -1378,11 +1378,11 @@ module fretwork_roe_tb;
     $display("[%0d] %s: filling the park buffer", cycle, test_name);
     tick_period = 0;
     wait_quiet();
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++)
       sources[i] = (first_source + 17 * i) % SOURCES;
-      for (int k = 0; k < 128; k++)
+    for (int k = 0; k < 128; k++)
+      foreach (sources[i])
         void'(push_desc(sources[i], psn_add(model.base[sources[i]], WINDOW + k), 0, -1, -1, 0, 1'b1));
-    end
     park_margin = 1'b0;
     wait_sent();
     wait_cycles(64);
@@ -1396,6 +1396,36 @@ module fretwork_roe_tb;
     if (outstanding.num() != PARK_ENTRIES)
       fail("the descriptor after 512 parked ones was not dropped");
     park_full_mode = 1'b0;
+
+    // Release the chains of every other source, which were parked interleaved with the rest, and
+    // fill the buffer again, first for the even sources and then for the odd ones. Every entry
+    // freed between held ones must be found again.
+    for (int half = 0; half < 2; half++) begin
+      for (int i = half; i < 4; i += 2) begin
+        for (int k = 0; k < WINDOW; k++)
+          void'(push_desc(sources[i], psn_add(model.base[sources[i]], k)));
+        tx_next[sources[i]] = psn_add(model.base[sources[i]], WINDOW + 128);
+      end
+      wait_sent();
+      wait_outstanding_of(sources[half]);
+      wait_outstanding_of(sources[half + 2]);
+      for (int k = 0; k < 128; k++)
+        for (int i = half; i < 4; i += 2)
+          void'(push_desc(sources[i], psn_add(tx_next[sources[i]], WINDOW + k), 0, -1, -1, 0, 1'b1));
+      wait_sent();
+      wait_cycles(64);
+      if (outstanding.num() != PARK_ENTRIES)
+        fail($sformatf("%0d of 512 beyond-window descriptors parked after half the entries were freed",
+                       outstanding.num()));
+      park_full_mode = 1'b1;
+      psn = psn_add(model.base[(first_source + 100) % SOURCES], WINDOW + 4 + half);
+      handle = push_desc((first_source + 100) % SOURCES, psn, 0, STATUS_DROPPED, psn, 0, 1'b1);
+      wait_sent();
+      wait_cycles(32);
+      if (outstanding.num() != PARK_ENTRIES)
+        fail("the descriptor after 512 parked ones was not dropped on a refill");
+      park_full_mode = 1'b0;
+    end
     park_margin = 1'b1;
     tick_period = 16;
 
@@ -1627,6 +1657,8 @@ module fretwork_roe_tb;
 
   task automatic test_reorder();
     int sources[$];
+    int sparse_base[48];
+    bit [WINDOW-1:0] sparse_sent[48];
     int source;
     int base;
     tick_period = 16;
@@ -1703,6 +1735,35 @@ module fretwork_roe_tb;
     send_random(sources, 3000, 2, 35, 10, 2);
     drain();
     wait_quiet();
+
+    // Sparse windows on many sources of one bank keep the write-back buffer full of contexts
+    // with different bitmaps while others drain. Every hole filled later must still be accepted.
+    $display("[%0d] reorder: sparse windows on 48 sources, then their holes", cycle);
+    tick_period = 0;
+    auto_resend = 1'b0;
+    source_range(sources, 4, 48, 8);
+    foreach (sources[i]) begin
+      sparse_base[i] = model.base[sources[i]];
+      sparse_sent[i] = '0;
+    end
+    for (int k = 1; k < WINDOW; k++)
+      foreach (sources[i])
+        if (chance(50)) begin
+          void'(push_desc(sources[i], psn_add(sparse_base[i], k)));
+          sparse_sent[i][k] = 1'b1;
+        end
+    wait_records();
+    foreach (sources[i])
+      tx_next[sources[i]] = psn_add(sparse_base[i], WINDOW);
+    for (int k = 0; k < WINDOW; k++)
+      foreach (sources[i])
+        if (!sparse_sent[i][k])
+          void'(push_desc(sources[i], psn_add(sparse_base[i], k), 0, STATUS_ACCEPTED));
+    wait_records();
+    foreach (sources[i])
+      if (model.base[sources[i]] != psn_add(sparse_base[i], WINDOW))
+        fail($sformatf("source %0d stopped at base 0x%06x after its holes were filled", sources[i],
+                       model.base[sources[i]]));
     check_counters();
   endtask
 
@@ -1710,6 +1771,7 @@ module fretwork_roe_tb;
 
   task automatic test_park();
     int sources[$];
+    int step_base[8];
     int source;
     int base;
     int count;
@@ -1872,6 +1934,40 @@ module fretwork_roe_tb;
     wait_quiet();
     set_config(7, NACK_TIMEOUT_RESET);
     tick_period = 0;
+
+    // Each parked descriptor re-enters once the base has come within W of it. The base stops
+    // exactly where the next parked PSN comes inside, so a re-entry left waiting for more
+    // traffic is late.
+    $display("[%0d] park: parked descriptors re-enter as the base steps towards them", cycle);
+    tick_period = 0;
+    for (int i = 0; i < 8; i++) begin
+      source = 480 + i;
+      step_base[i] = model.base[source];
+      for (int k = 0; k < 4; k++)
+        void'(push_desc(source, psn_add(step_base[i], WINDOW + 37 * i + 80 * k), 0, -1, -1, 0, 1'b1));
+    end
+    wait_sent();
+    wait_cycles(32);
+    for (int k = 0; k < 4; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        source = 480 + i;
+        while (psn_after(psn_add(step_base[i], 37 * i + 80 * k + 1), tx_next[source]))
+          void'(push_desc(source, tx_next[source]));
+      end
+      wait_sent();
+      start = cycle;
+      for (int i = 0; i < 8; i++)
+        while (outstanding_of[480 + i] > 3 - k) begin
+          if (cycle - start > 400)
+            fail($sformatf("source %0d: parked PSN 0x%06x not back %0d cycles after it came inside the window",
+                           480 + i, psn_add(step_base[i], WINDOW + 37 * i + 80 * k), cycle - start));
+          @(posedge clk);
+        end
+    end
+    foreach (step_base[i])
+      tx_next[480 + i] = psn_add(step_base[i], WINDOW + 37 * i + 241);
+    drain();
+    wait_quiet();
 
     // every park entry is free again at idle
     check_park_capacity(128);

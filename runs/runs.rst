@@ -48,3 +48,23 @@ run has reached yet.
      - not run
      - 7,410
      - r03_balanced_trees.rst
+   * - r04
+     - 0aaa602 (W = 192)
+     - detailed placement
+     - -45.3
+     - -2.90
+     - not run
+     - not run
+     - not run
+     - 8,547
+     - r04_window_192.rst
+   * - r05
+     - 0aaa602 (W = 192), resize of b143911
+     - detailed placement
+     - -39.4
+     - -0.25
+     - not run
+     - not run
+     - not run
+     - 8,549
+     - r05_full_slvt_repair.rst

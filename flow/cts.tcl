@@ -96,10 +96,13 @@ set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 20
-detailed_placement
+
+# Legalize with room to move, since repair drops some wire buffers over macros, far from any row
+detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 estimate_parasitics -placement
 
+# Report and save
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

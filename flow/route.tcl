@@ -26,7 +26,9 @@ set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns 20
-detailed_placement
+
+# Legalize with room to move, since repair drops some wire buffers over macros, far from any row
+detailed_placement -max_displacement {1000 300}
 check_placement -verbose
 global_route -end_incremental
 
@@ -39,9 +41,8 @@ foreach vt $vt_tags {
 filler_placement $fillers
 global_connect
 
-# Route in detail
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $out_dir/reports/route_drc.rpt -verbose 1
+# Route in detail on the layers set for global routing
+detailed_route -output_drc $out_dir/reports/route_drc.rpt -verbose 1
 
 # Check the grid with the extraction rules' resistance on M8 and M9, which the platform leaves at zero
 set_layer_rc -layer M8 -resistance 8.4e-3

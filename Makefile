@@ -10,6 +10,8 @@ all: place
 
 include flow/flow.mk
 -include model/model.mk
+include tests/gates/gates.mk
+include scripts/signoff.mk
 
 # Lint the RTL
 lint:
@@ -23,7 +25,7 @@ bench:
 
 # Run bench, coverage and mutants under sign-off
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Build and run the wrap case at W = 96 and 192
 width:

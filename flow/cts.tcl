@@ -64,38 +64,148 @@ foreach inst [$block getInsts] {
 
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
 
-# Hang each SRAM on the leaf net of the nearest register clocked from the same source
+# Clock each SRAM by a buffer of its own at its clock pin, fed from the level above the nearest register leaf
+# Hung straight on a leaf net, the pin sat up to 80 um from the leaf buffer, with 230 ps of slew and 100 ps
+# of extra latency, which the SRAM inputs' 50 ps hold then had to make up in delay cells.
+set dbu [$block getDbUnitsPerMicron]
+set sram_index 0
 foreach entry $sram_clocks {
   lassign $entry iterm source
-  set leaf [nearest_leaf [$iterm getInst] $source]
-  $iterm connect $leaf
-  puts "cts: [[$iterm getInst] getName] clocked from [$leaf getName]"
+  set macro [$iterm getInst]
+  set leaf [nearest_leaf $macro $source]
+  set feed $leaf
+  foreach leaf_iterm [$leaf getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set feed [[[$leaf_iterm getInst] findITerm A] getNet]
+    }
+  }
+  $iterm connect $feed
+
+  set pin_box [$iterm getBBox]
+  set macro_box [$macro getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set margin [expr {round(($macro_halo + 1.0) * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $margin}]
+  } else {
+    set x [expr {[$macro_box xMax] + $margin}]
+  }
+  set feed_driver [lindex [lmap it [$feed getITerms] { expr {[$it isOutputSignal] ? [$it getInst] : [continue]} }] 0]
+  lassign [$feed_driver getLocation] feed_x feed_y
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$feed getName] -load_pins [list [$macro getName]/clk] \
+    -location [list [expr {($x + $feed_x) / 2.0 / $dbu}] [expr {($pin_y + $feed_y) / 2.0 / $dbu}]] \
+    -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index
+  puts "cts: [$macro getName] clocked from [$feed getName] through sram_clock_buffer_$sram_index"
+  incr sram_index
 }
 repair_clock_nets
 estimate_parasitics -placement
+
+# Split leaf nets whose sinks the tree builder spread too far for an 80 ps edge
+# A far group of sinks gets a buffer of its own at its centre. The limit of 65 ps leaves room for the routed wires.
+set split_index 0
+foreach clock_net [$block getNets] {
+  if {[$clock_net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  set worst 0.0
+  foreach iterm $sinks {
+    set slew [get_property [get_pins [$iterm getName /]] slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= 65.0} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set far_locations {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 30 * $dbu} {
+      lappend far [$iterm getName /]
+      lappend far_locations [list $x $y]
+    }
+  }
+  # Group the far sinks that lie within 20 um of a group's first sink
+  set groups {}
+  foreach pin $far location $far_locations {
+    lassign $location x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] first_x first_y
+      if {abs($x - $first_x) + abs($y - $first_y) <= 20 * $dbu} {
+        set group [lindex $groups $i]
+        lset groups $i [list [lindex $group 0] [concat [lindex $group 1] [list $pin]] \
+          [concat [lindex $group 2] [list $location]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $location [list $pin] [list $location]]
+    }
+  }
+
+  # Buffer each group at its centre, or halfway to a lone sink
+  foreach group $groups {
+    lassign $group first pins locations
+    set count [llength $pins]
+    set center_x 0
+    set center_y 0
+    foreach location $locations {
+      lassign $location x y
+      incr center_x $x
+      incr center_y $y
+    }
+    set center_x [expr {$center_x / $count}]
+    set center_y [expr {$center_y / $count}]
+    if {$count == 1} {
+      set center_x [expr {($center_x + $driver_x) / 2}]
+      set center_y [expr {($center_y + $driver_y) / 2}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]] \
+      -buffer_name clock_split_buffer_$split_index -net_name clock_split_$split_index
+    puts [format "cts: split %s (%.1f ps), %d sinks to clock_split_buffer_%d" [$clock_net getName] $worst \
+      $count $split_index]
+    incr split_index
+  }
+}
+detailed_placement -max_displacement {1000 300}
+estimate_parasitics -placement
+save_checkpoint 4_1_tree
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival
 set clock_tree_built 1
 read_constraints constraints/func.sdc
 
+# Repair setup in functional mode at the slow corner
+repair_timing -setup -repair_tns 20
+
 # Free the scan controls so that shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Repair hold at the fast corner
+# Repair hold at the fast corner without breaking setup
 # The SRAM inputs need 50 ps of hold, several buffers each, so the delay cells that the platform bars by name are
 # let in for this repair only.
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use $delay_cells
-
-# Hold the scan controls again and repair setup in functional mode
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -repair_tns 20
 
 # Legalize with room to move, since repair drops some wire buffers over macros, far from any row
 detailed_placement -max_displacement {1000 300}

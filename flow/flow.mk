@@ -28,7 +28,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place_global place cts route ci_place check_constraints check_floorplan \
+.PHONY: synth floorplan place_global place cts grt route gds ci_place check_constraints check_floorplan \
 	check_floorplan_bad_input clean_flow
 
 # Synthesis
@@ -63,9 +63,30 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/3_resize.odb flow/place_detail.tcl
 cts: $(FLOW_OUT)/4_cts.odb
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/3_place.odb flow/cts.tcl
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
+grt: $(FLOW_OUT)/5_1_grt.odb
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/4_cts.odb flow/grt.tcl
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/grt.tcl)
 route: $(FLOW_OUT)/5_route.odb
-$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/4_cts.odb flow/route.tcl
+$(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb flow/route.tcl
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
+
+# Stream the GDS from the routed DEF with the platform's KLayout technology
+# The technology's LEF paths count from the DEF's folder, so the file is written there. The SRAMs are
+# abstracts with no layout in the kit, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+gds: $(FLOW_OUT)/6_final.gds
+$(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(FLOW_OUT)
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/klayout.lyt
+	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fretwork_roe \
+	    -rd in_def=$(FLOW_OUT)/5_route.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
 
 # Check both modes' constraints on one checkpoint
 define check_modes
@@ -100,5 +121,5 @@ check_floorplan_bad_input: $(PLACED_DB) $(FLOW_OUT)/2_5_scan.odb
 	@echo "check_floorplan: wrong settings failed at utilization and routing layers, as they must"
 
 clean_flow:
-	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* \
+	rm -rf $(FLOW_OUT)/1_* $(FLOW_OUT)/2_* $(FLOW_OUT)/3_* $(FLOW_OUT)/4_* $(FLOW_OUT)/5_* $(FLOW_OUT)/6_* \
 	    $(FLOW_OUT)/logs $(FLOW_OUT)/reports

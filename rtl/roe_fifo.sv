@@ -118,9 +118,11 @@ module roe_fifo #(
     logic             entry_clk;
     logic [WIDTH-1:0] entry;
 
+    // Open the gate of the free entry at the write pointer in every cycle, so that the enable comes from
+    // registers alone. Nothing reads an entry that is not held, and a full store sees no push.
     roe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store_write && write_pointer == POINTER_BITS'(i)),
+      .enable      (write_pointer == POINTER_BITS'(i) && !held[i]),
       .test_enable (test_enable),
       .gclk        (entry_clk)
     );

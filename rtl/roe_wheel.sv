@@ -253,19 +253,51 @@ module roe_wheel
     end
   end
 
-  // Offer the lowest due entry as a timer check
+  // Find the lowest due entry, the one after it, and the lowest entry of a slot being read
+  logic [WHEEL_WAYS-1:0] due_rest;
+  source_t               rest_source;
+  source_t               read_source;
+
   always_comb begin
     due_first = '0;
-    check_source = due_sources[0];
     for (int i = WHEEL_WAYS - 1; i >= 0; i--) begin
       if (due_valid[i]) begin
         due_first = WHEEL_WAYS'(1) << i;
-        check_source = due_sources[i];
+      end
+    end
+    due_rest = due_valid & ~due_first;
+    rest_source = due_sources[0];
+    read_source = memory_rdata[8:0];
+    for (int i = WHEEL_WAYS - 1; i >= 0; i--) begin
+      if (due_rest[i]) begin
+        rest_source = due_sources[i];
+      end
+      if (read_due[i]) begin
+        read_source = memory_rdata[WHEEL_ENTRY_BITS*i +: 9];
       end
     end
   end
 
-  assign check_valid = due_valid != '0;
+  // Offer the lowest due entry as a timer check from registers. Its source is chosen as the
+  // slot is taken or the check ahead of it issues, which keeps the priority search off the
+  // issue decision and its bank enable
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else if (state == WHEEL_DUE && due_capture) begin
+      check_valid <= read_due != '0;
+    end else if (check_take) begin
+      check_valid <= due_rest != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WHEEL_DUE && due_capture) begin
+      check_source <= read_source;
+    end else if (check_take) begin
+      check_source <= rest_source;
+    end
+  end
 
   // Count ticks that have not yet moved the pointer. The backlog stops at 125 so that the
   // target distance fits the lap bit; a tick beyond it is dropped, which only delays the wheel

@@ -35,7 +35,7 @@ mkdir -p build/ci
 
 step tools scripts/install_deps.sh
 step function signoff_step build/ci/function.log signoff/fretwork_roe.toml \
-    --only lock,design,bench,mutants --out build/ci/function -j 8
+    --only lock,design,bench,coverage,mutants --out build/ci/function -j 8
 step place make ci_place THREADS=8
 step early signoff_step build/ci/early.log signoff/fretwork_roe.toml \
     --early build/flow/3_place_global.odb --out build/ci/early -j 8

@@ -9,6 +9,11 @@ odb = "build/flow/5_route.odb"
 def = "build/flow/5_route.def"
 gds = "build/flow/6_final.gds"
 
+# Power from the bench's workload, fed over the M9 supply pins
+[power]
+mode = "func"
+workload = "test=workload"
+
 # Modes, the functional one first
 [[mode]]
 name = "func"
@@ -81,3 +86,14 @@ reason = "reserved record bits, driven 0 as the interface specification states"
 what = "unread_input"
 names = ["desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[64]", "desc_data[65]", "desc_data[66]", "desc_data[67]", "desc_data[68]", "desc_data[69]", "desc_data[70]", "desc_data[71]", "desc_data[72]", "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
 reason = "parser fields that other consumers of the descriptor use; this block does not read them"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "roe_event_counter"
+text = ["end else if (increment & low_full) begin"]
+reason = "the high half carries only after 16,777,215 counted records, far more cycles than the bench's 40-second budget can simulate"
+
+[[coverage.exclude]]
+module = "roe_park"
+text = ["default: begin"]
+reason = "the walker's state register only ever takes the six encoded states, so no input reaches the two unused codes"

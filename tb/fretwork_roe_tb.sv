@@ -77,6 +77,7 @@ module fretwork_roe_tb;
   int seed = 1;
   int verbose = 0;
   real clk_period_ns = 0.888889;
+  real clk_stretch_ns = 0.0;
   longint cycle = 0;
   longint ring_cycle = 0;
   longint ticks = 0;
@@ -122,7 +123,7 @@ module fretwork_roe_tb;
       clk = 1'b1;
       #(high_ns);
       clk = 1'b0;
-      #(clk_period_ns - high_ns);
+      #(clk_period_ns - high_ns + clk_stretch_ns);
     end
   end
 
@@ -2695,6 +2696,33 @@ module fretwork_roe_tb;
     end
     ring_out_stall_percent = 0;
 
+    // Slow the core clock to 40 ns, so that the core still holds its acknowledge of one init or
+    // snapshot when the next request of that kind reaches the node. The node must wait for it.
+    $display("[%0d] ring: inits and counter reads back to back with a 40 ns core clock", cycle);
+    clk_stretch_ns = 40.0 - clk_period_ns;
+    start_init(120, 32'h00ABCD);
+    start_init(121, 32'h00ABCD);
+    finish_init(120);
+    finish_init(121);
+    check_counters();
+    fork
+      begin
+        for (int k = 0; k < 60; k++)
+          void'(push_desc(50, psn_add(tx_next[50], -random_range(1, 20)), 0, STATUS_DUPLICATE, -1, 0, 1'b1));
+        wait_records();
+      end
+      begin
+        for (int k = 0; k < 6; k++)
+          check_counter_bounds(REG_DUP_COUNT_LO);
+      end
+    join
+    check_counters();
+    clk_stretch_ns = 0.0;
+    reg_read(REG_INIT_SOURCE, value);
+    push_run(120, 5);
+    push_run(121, 5);
+    wait_records();
+
     // Core registers answer ERROR during a core reset, while configuration written then
     // reaches the core when it comes out.
     $display("[%0d] ring: configuration written and core registers read during a core reset", cycle);
@@ -2905,6 +2933,62 @@ module fretwork_roe_tb;
       model.reg_ctrl = 7;
   endtask
 
+  // a core reset in one cycle of a source init crossing between the clocks
+  task automatic init_reset(int source, int offset);
+    logic [47:0] frame;
+    logic [47:0] reply;
+    bit delivered;
+    logic [31:0] value;
+    frame = pack_frame(CMD_WRITE, 0, REG_INIT_SOURCE, source);
+    fork
+      ring_transfer(frame, reply, delivered);
+      begin
+        do
+          @(posedge ring_clk);
+        while (!(ring_in_valid && ring_in_ready));
+        wait_cycles(offset);
+        #0.2;
+        core_reset_pulse();
+      end
+    join
+
+    // A reset right after the frame is taken puts the core in reset before the request reaches
+    // it, so the write must end with ERROR. Later resets may meet the WRITE_OK.
+    if (!delivered)
+      fail($sformatf("INIT_SOURCE write 0x%012x lost in a core reset", frame));
+    if (reply != pack_frame(CMD_WRITE_OK, 0, REG_INIT_SOURCE, source) &&
+        reply != pack_frame(CMD_ERROR, 0, REG_INIT_SOURCE, 0))
+      fail($sformatf("INIT_SOURCE write across a core reset answered 0x%012x", reply));
+    if (offset == 0 && reply[47:44] != CMD_ERROR)
+      fail($sformatf("INIT_SOURCE write answered 0x%012x, but the core was in reset before it could take it",
+                     reply));
+    model.reg_init_source = source;
+    settle_after_reset();
+    reg_read(REG_INIT_SOURCE, value);
+
+    // check that the reset undid the init and the source starts at PSN 0
+    void'(push_desc(source, 0, 0, STATUS_ACCEPTED, 0));
+    wait_records();
+  endtask
+
+  task automatic measure_init(int source, output int core_cycles);
+    longint start;
+    longint frames;
+    fork
+      init_source(source, model.reg_init_psn);
+      begin
+        do
+          @(posedge ring_clk);
+        while (!(ring_in_valid && ring_in_ready && ring_in_data[47:32] == {4'(CMD_WRITE), 4'd0, 8'(REG_INIT_SOURCE)}));
+        start = cycle;
+        frames = ring_out_count;
+        while (ring_out_count == frames)
+          @(posedge clk);
+        core_cycles = int'(cycle - start);
+      end
+    join
+  endtask
+
   task automatic test_resets();
     int sources[$];
     int kind;
@@ -2990,6 +3074,43 @@ module fretwork_roe_tb;
                  counter_read ? "counter read" : "configuration write");
       end
     end
+
+    // each cycle of a source init crossing between the clocks, cut by a core reset
+    reg_write(REG_INIT_PSN, 32'h654321);
+    measure_init(481, span);
+    $display("[%0d] resets: a source init takes up to %0d core cycles, sweeping core resets across it", cycle, span);
+    for (int offset = 0; offset <= span + 2; offset++)
+      init_reset(481, offset);
+
+    // Test mode hands both resets straight to the flops, so the ports fall on the first edge
+    $display("[%0d] resets: both resets in test mode, without the synchronizers", cycle);
+    set_config(7, NACK_TIMEOUT_RESET);
+    wait_quiet();
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(DRIVE_NS);
+    if (!desc_ready || !ring_in_ready)
+      fail("desc_ready or ring_in_ready low at idle before the test-mode reset");
+    fork
+      both_reset_pulse();
+      begin
+        @(posedge clk);
+        #(DRIVE_NS);
+        if (desc_ready)
+          fail("desc_ready still high one clk edge into a reset in test mode");
+      end
+      begin
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        if (ring_in_ready)
+          fail("ring_in_ready still high one ring_clk edge into a reset in test mode");
+      end
+    join
+    settle_after_reset();
+    test_mode = 1'b0;
+    push_run(7, 20);
+    wait_records();
+
     set_config(7, NACK_TIMEOUT_RESET);
     wait_quiet();
     check_counters();

@@ -1,0 +1,50 @@
+# Global routing
+source flow/settings.tcl
+set analysis_corners [list $slow_corner $fast_corner]
+set clock_tree_built 1
+source flow/open.tcl
+open_checkpoint 4_cts
+
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# Route globally on the signal layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair what the routed wires show
+global_route -start_incremental
+repair_design
+
+# Repair setup in functional mode
+repair_timing -setup -repair_tns 20
+
+# Repair hold with the scan controls free, as after the tree
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_dont_use $delay_cells
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Legalize with room to move, since repair drops some wire buffers over macros, far from any row
+detailed_placement -max_displacement {1000 300}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# Repair antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# Report and save
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_checkpoint 5_1_grt

@@ -35,9 +35,20 @@ width:
 ci:
 	scripts/ci.sh
 
-# Rebuild everything and run the whole sign-off
-signoff: route
-	signoff run $(CONFIG) --out build/signoff/full
+# Rebuild everything to GDS, run the whole sign-off, then the own checks and their bad-input cases
+# Every step runs even when one before it fails, so that one pass lists every miss.
+OWN_CHECKS := check_clocks check_cells gates_four_state gates_scan_flush \
+	check_clocks_bad_input check_cells_bad_input gates_four_state_bad_input gates_scan_flush_bad_input
+signoff: gds
+	@failed=""; \
+	mkdir -p build/signoff; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS) 2>&1 | tee build/signoff/full.log; \
+	grep -q '^SIGNOFF PASS' build/signoff/full.log || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: SIGNOFF PASS and every own check passed"
 
 clean:
 	rm -rf build/*

@@ -770,6 +770,17 @@ Core clock skew is at most 80 ps. Clock transition is at most 80 ps everywhere a
 The registers at the ports are clocked close to the mean arrival, because the port budgets count from it. SLVT cells
 are at most 25% of the cells, and LVT is unrestricted. Hold buffers take less than 8% of the standard-cell area.
 
+The tree of ``clk`` is built for the registers and the 54 clock gates alone, with BUFx8 and BUFx12f buffers and its
+wires timed on M5. The SRAM clock pins are taken off the net before the tree is built, because the tree builder would
+otherwise balance them on a tree of their own and clock them far earlier than the registers. Each SRAM then gets a
+BUFx8 of its own halfway between its clock pin and the clock buffer one level above the nearest register leaf, which
+keeps its clock edge near 40 ps and its arrival within about 40 ps of the registers'. A leaf net whose sinks lie too
+far apart for an 80 ps edge is split, and each distant group of sinks gets its own buffer.
+
+A clock gate's enable is timed against a clock edge that arrives about 100 ps before the registers' edge, since the
+gate sits above its own branch of the tree. Every enable therefore comes from registers or from short logic: a queue
+entry's gate opens whenever the entry is the free one at the write pointer, and the push only decides whether the entry is then held.
+
 Power and IR drop
 -----------------
 

@@ -68,7 +68,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
 
 # Clock each SRAM by a buffer of its own at its clock pin, fed from the level above the nearest register leaf
 # Hung straight on a leaf net, the pin sat up to 80 um from the leaf buffer, with 230 ps of slew and 100 ps
-# of extra latency, which the SRAM inputs' 50 ps hold then had to make up in delay cells.
+# of extra latency, which the SRAM inputs' 50 ps hold then had to make up in delay cells. The long feed wire
+# is split below like any other.
 set dbu [$block getDbUnitsPerMicron]
 set sram_index 0
 foreach entry $sram_clocks {
@@ -93,10 +94,8 @@ foreach entry $sram_clocks {
   } else {
     set x [expr {[$macro_box xMax] + $margin}]
   }
-  set feed_driver [lindex [lmap it [$feed getITerms] { expr {[$it isOutputSignal] ? [$it getInst] : [continue]} }] 0]
-  lassign [$feed_driver getLocation] feed_x feed_y
   insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$feed getName] -load_pins [list [$macro getName]/clk] \
-    -location [list [expr {($x + $feed_x) / 2.0 / $dbu}] [expr {($pin_y + $feed_y) / 2.0 / $dbu}]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index
   puts "cts: [$macro getName] clocked from [$feed getName] through sram_clock_buffer_$sram_index"
   incr sram_index
@@ -106,7 +105,7 @@ estimate_parasitics -placement
 
 # Split leaf nets whose sinks the tree builder spread too far for an 80 ps edge
 # A far group of sinks gets a buffer of its own at its centre. The limit of 65 ps leaves room for the routed wires.
-set split_index 0
+set splits {}
 foreach clock_net [$block getNets] {
   if {[$clock_net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -128,12 +127,19 @@ foreach clock_net [$block getNets] {
   }
   if {$worst <= 65.0} continue
   lassign [[$driver getInst] getLocation] driver_x driver_y
+
+  # Feed the new buffers from the level above where the driver is a buffer, so that their sinks keep the
+  # latency of the driver's other sinks
+  set feed_net $clock_net
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feed_net [[[$driver getInst] findITerm A] getNet]
+  }
   set far {}
   set far_locations {}
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > 30 * $dbu} {
-      lappend far [$iterm getName /]
+      lappend far $iterm
       lappend far_locations [list $x $y]
     }
   }
@@ -174,16 +180,61 @@ foreach clock_net [$block getNets] {
       set center_x [expr {($center_x + $driver_x) / 2}]
       set center_y [expr {($center_y + $driver_y) / 2}]
     }
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
-      -location [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]] \
-      -buffer_name clock_split_buffer_$split_index -net_name clock_split_$split_index
+    set pin_names [lmap iterm $pins { $iterm getName / }]
+    if {$feed_net ne $clock_net} {
+      foreach name $pin_names {
+        disconnect_pin [get_nets [$clock_net getName]] [get_pins $name]
+        connect_pin [get_nets [$feed_net getName]] [get_pins $name]
+      }
+    }
+    lappend splits [list [$feed_net getName] $pin_names \
+      [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]]
     puts [format "cts: split %s (%.1f ps), %d sinks to clock_split_buffer_%d" [$clock_net getName] $worst \
-      $count $split_index]
-    incr split_index
+      $count [expr {[llength $splits] - 1}]]
   }
+}
+
+# Insert the split buffers once the moved sinks are timed on their new nets
+estimate_parasitics -placement
+set split_index 0
+foreach split $splits {
+  lassign $split feed_name pin_names location
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $feed_name -load_pins $pin_names -location $location \
+    -buffer_name clock_split_buffer_$split_index -net_name clock_split_$split_index
+  incr split_index
+}
+estimate_parasitics -placement
+
+# Give the registers on free branches the median latency of those behind clock gates
+# The tree builder balances each gate's clock pin rather than the registers below it, which left the free
+# registers up to 50 ps early. A BUFx12f stage adds about 22 ps at SS.
+proc median_latency {kind} {
+  set arrivals {}
+  foreach inst [$::block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {$source eq "ring_clk" || ($kind eq "free") != ($source eq "clk")} continue
+    lappend arrivals [get_property [get_pins [[$inst findITerm CLK] getName /]] arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+set gated [median_latency gated]
+set free [median_latency free]
+set stages [expr {int(round(($gated - $free) / 22.0))}]
+puts [format "cts: median latency %.1f ps behind gates, %.1f ps on free branches, %d delay stages" $gated $free \
+  [expr {max($stages, 0)}]]
+set root [[[$block findNet clk_regs] getFirstOutput] getInst]
+lassign [$root getLocation] root_x root_y
+for {set i 0} {$i < $stages} {incr i} {
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[[$root findITerm A] getNet] getName] \
+    -load_pins [list [$root getName]/A] -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name clock_balance_buffer_$i -net_name clock_balance_$i
 }
 detailed_placement -max_displacement {1000 300}
 estimate_parasitics -placement
+puts [format "cts: median latency %.1f ps behind gates, %.1f ps on free branches" [median_latency gated] \
+  [median_latency free]]
 save_checkpoint 4_1_tree
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival

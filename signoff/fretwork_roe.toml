@@ -3,11 +3,14 @@
 include = "signoff/fretwork_roe.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/5_route.odb"
-def = "build/flow/5_route.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/5_route.odb"
+def = "$flow/5_route.def"
+gds = "$flow/6_final.gds"
 
 # Power from the bench's workload, fed over the M9 supply pins
 [power]

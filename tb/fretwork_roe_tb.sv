@@ -1524,6 +1524,7 @@ module fretwork_roe_tb;
 
   task automatic test_same_source();
     int sources[$];
+    int high_offset[$];
     int source;
     int base;
     longint start;
@@ -1606,6 +1607,57 @@ module fretwork_roe_tb;
     for (int k = 1; k <= 24; k++)
       void'(push_desc(source, psn_add(base, WINDOW + k), 0, STATUS_ACCEPTED, -1, 48));
     tx_next[source] = psn_add(base, WINDOW + 25);
+    wait_records();
+
+    // Recirculate with parking off after a base jump that stops below the top of the bitmap.
+    // Source 43 starts at index 0, so the first zero after the jump lies above the base index.
+    $display("[%0d] same_source: park_en clear, PSN W recirculates behind a jump of the base to 151", cycle);
+    set_config(5, 4);
+    source = 43;
+    base = model.base[source];
+    for (int k = 1; k <= 150; k++)
+      void'(push_desc(source, psn_add(base, k), 0, STATUS_ACCEPTED, psn_add(base, -1)));
+    wait_records();
+    void'(push_desc(source, base, 0, STATUS_ACCEPTED, psn_add(base, 150), LATENCY_LIMIT));
+    void'(push_desc(source, psn_add(base, WINDOW), 0, STATUS_ACCEPTED, psn_add(base, 150), 32));
+    void'(push_desc(source, psn_add(base, WINDOW + 1), 0, STATUS_ACCEPTED, psn_add(base, 150), 48));
+    wait_records();
+    for (int k = 151; k < WINDOW; k++)
+      void'(push_desc(source, psn_add(base, k), 0, STATUS_ACCEPTED));
+    wait_records();
+    if (model.base[source] != psn_add(base, WINDOW + 2))
+      fail($sformatf("source 43 base 0x%06x after the fill, expected 0x%06x", model.base[source],
+                     psn_add(base, WINDOW + 2)));
+    set_config(7, 4);
+
+    // Fill the write-back buffer from 24 new sources in bank 5, two descriptors each, setting the
+    // bits at index W-7 and W-8 above a hole. The entries drain those bits on the south bus, so
+    // copies must then be duplicates from the bank word, and the fill must pass over both bits.
+    $display("[%0d] same_source: 24 sources of bank 5 drain index W-7 through the write-back buffer", cycle);
+    source_range(sources, 21, 24, 8);
+    high_offset.delete();
+    foreach (sources[i]) begin
+      base = model.base[sources[i]];
+      high_offset.push_back((WINDOW - 7 - base % WINDOW + WINDOW) % WINDOW);
+      if (high_offset[i] < 2)
+        fail($sformatf("source %0d already has its base near index W-7", sources[i]));
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (sources[i]) begin
+        base = model.base[sources[i]];
+        for (int k = 0; k < 2; k++)
+          void'(push_desc(sources[i], psn_add(base, high_offset[i] - k), 0,
+                          pass == 0 ? STATUS_ACCEPTED : STATUS_DUPLICATE, psn_add(base, -1)));
+      end
+      wait_records();
+      wait_cycles(32);
+    end
+    foreach (sources[i]) begin
+      base = model.base[sources[i]];
+      for (int k = 0; k < high_offset[i] - 1; k++)
+        void'(push_desc(sources[i], psn_add(base, k), 0, STATUS_ACCEPTED,
+                        psn_add(base, k + 2 == high_offset[i] ? k + 2 : k)));
+    end
     wait_records();
 
     // The review's livelock: 1 to W-1, 0, then W onward and duplicates of 1, all back to back

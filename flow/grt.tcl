@@ -8,10 +8,31 @@ open_checkpoint 4_cts
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Route the clock nets at the default width and spacing
+# With the tree builder's double-spacing rule on the upper clock nets, global routing kept an overflow for
+# 30 rounds and then dropped the rule one net at a time, starting 30 rounds again for each.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "grt: rule removed from $ndr_nets clock nets"
+
 # Route globally on the signal layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
+
+# Leave more of the horizontal layers to the router across the centre band
+# At 0.25 the east-west wires over x 110 to 135 um, where the west bank pairs' buses meet the pipeline, kept
+# 274 overflowing edges, all but four of them horizontal, at 28% total usage.
+foreach layer {M2 M4 M6} {
+  set_global_routing_layer_adjustment $layer 0.15
+}
+# Let the detailed router take the last few overflowing edges, which it clears in the channel's free tracks
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/congestion.rpt \
+  -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -68,3 +68,13 @@ run has reached yet.
      - not run
      - 8,549
      - r05_full_slvt_repair.rst
+   * - r06
+     - 0aaa602 (W = 192), placement of r05
+     - clock tree, global routing stopped
+     - -91.8 after the tree
+     - -1.99
+     - +4.5 at FF
+     - not converged
+     - not run
+     - 8,549 placed
+     - r06_first_clock_tree.rst

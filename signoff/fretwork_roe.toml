@@ -17,6 +17,17 @@ gds = "$flow/6_final.gds"
 mode = "func"
 workload = "test=workload"
 
+# Outline fixed at RTL freeze: 53% starting utilization and 1.8:1 from the scan netlist's 7,532.6 um2
+[[goal]]
+figure = "die_width_um"
+min = 279.503
+max = 279.505
+
+[[goal]]
+figure = "die_height_um"
+min = 155.519
+max = 155.521
+
 # Modes, the functional one first
 [[mode]]
 name = "func"
@@ -47,12 +58,6 @@ stage = "layout"
 reason = "the scan flops replace the plain flops after floorplan, and the chains are stitched by location after global placement"
 
 # Clock-domain crossings and asynchronous inputs
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
-reason = "test_mode bypasses the reset synchronizers, so during shift the reset pins reach the flops directly and are held inactive by the tester"
-
 [[crossing]]
 scheme = "reset"
 modes = ["func"]

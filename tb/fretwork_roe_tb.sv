@@ -611,6 +611,8 @@ module fretwork_roe_tb;
     config_begin(model.reg_ctrl, model.reg_timeout);
   endfunction
 
+  bit reset_acted = 1'b0;
+
   always @(posedge clk) begin
     cycle++;
     if (tick)
@@ -675,13 +677,16 @@ module fretwork_roe_tb;
     if (!rsd_valid)
       rsd_stall_run = 0;
 
-    // transfers
-    if (desc_valid && desc_ready)
+    // transfers, judged once the power-on reset has passed the synchronizer and acted, since a netlist
+    // starts from random state
+    if (reset_acted && desc_valid && desc_ready)
       on_accept(desc_data);
-    if (dlv_valid && dlv_ready)
+    if (reset_acted && dlv_valid && dlv_ready)
       on_record(dlv_data);
-    if (rsd_valid && rsd_ready)
+    if (reset_acted && rsd_valid && rsd_ready)
       on_request(rsd_data);
+    if (core_reset_edges >= 5)
+      reset_acted = 1'b1;
 
     // waits and watchdog
     watch_wait();

@@ -30,7 +30,7 @@ added here.
        the newest base by at most one operation. A recirculated operation does not issue while its source has an
        operation in EX or FZ.
      - ``test=same_source``, ``test=workload``, ``make model`` (roe_pipeline)
-     - Bench runs pass at 0aaa602, and ``make model`` passes.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 2
      - At W = 96 the base is 0xFFFFF6 at bit 54 and that packet is lost. Since 2^24 mod 96 = 64, PSN 54 (d = 64)
        maps to bit 54 as well. FZ advances past the lost packet, and its retransmission is taken as a duplicate.
@@ -48,7 +48,7 @@ added here.
      - WB forwards park head, park trigger and timer state from its own last two commits when the source matches.
      - ``test=park``, ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model``
        (roe_pipeline)
-     - Bench runs pass at 0aaa602, and ``make model`` passes.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 4
      - Operation X of source 9 (bank 1) commits in cycle 4, and operation Y of source 9 issues in the same cycle
        without a bank read. X's entry drains to bank 1 in cycle 5 while bank 2 is read, so Y reaches EX with no
@@ -56,7 +56,7 @@ added here.
      - high
      - A write-back buffer entry does not drain while an operation of its source is in IS, RD or EX.
      - ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model`` (roe_pipeline)
-     - Bench runs pass at 0aaa602, and ``make model`` passes.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 5
      - Random in-order traffic from all 512 sources. With one drain a cycle on a single bus and 8 entries, 5 of them
        held by operations in flight, issue stalls about once every 500 to 1,500 cycles and the rate falls below one
@@ -71,7 +71,7 @@ added here.
      - high
      - Re-entry space is a credit taken at issue.
      - ``test=backpressure``, ``test=park``
-     - Bench runs pass at 0aaa602.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327).
    * - 7
      - One loss on each of 512 sources arms 512 sources in 512 cycles. Inserts by read-modify-write with probing
        overflow the staging, and a dropped arm leaves a source armed with no wheel entry, so its hole is never
@@ -88,7 +88,7 @@ added here.
      - After either reset ends, the ring node sends the whole configuration across once, and ``desc_ready`` stays
        low until the core holds it.
      - ``test=resets``, ``test=ring``
-     - Bench runs pass at 0aaa602.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327).
    * - 9
      - A source has 50 descriptors parked at PSN 1300 to 1349 while its base advances one at a time from 1000. Each
        advance detaches and re-enters all 50, which park again, so intake for every source falls to about one
@@ -98,7 +98,7 @@ added here.
        detached only when the base reaches it. The walker re-enters only entries inside the window or behind the base
        and relinks the rest, and a reattach operation returns them to the chain.
      - ``test=park``
-     - ``test=park`` passes at 0aaa602.
+     - ``test=park`` passes at 0aaa602 and at the RTL freeze (4537327).
    * - 10
      - A source init is written while that source's chain is detached. The walker later re-enters the old
        descriptors and classifies them against the new window, so an old packet can be accepted.
@@ -106,7 +106,7 @@ added here.
      - A source init issues only when its source has nothing in flight or queued, and it hands the attached chain to
        the walker, which returns those descriptors as dropped.
      - ``test=init``
-     - ``test=init`` passes at 0aaa602.
+     - ``test=init`` passes at 0aaa602 and at the RTL freeze (4537327).
    * - 11
      - The park pair's two 16.72 um macros at x 0 to 42 leave a channel of 8.6 um, not the 20 um that the plan gave
        for every pair.
@@ -122,7 +122,7 @@ added here.
      - FZ forms a commit mask for WB and a separate bypass mask, which starts at the new base index of the
        same-source operation ahead. EX applies the bypass mask of the operation two ahead.
      - ``test=same_source``, ``make model`` (roe_pipeline)
-     - Bench runs pass at 0aaa602, and ``make model`` passes.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 13
      - A source init issues while the walker is partway through that source's chain, which has already left the
        detached-chain queue. The walked entries re-enter and the remainder reattaches into the new window. With the
@@ -131,7 +131,7 @@ added here.
      - A source init takes a detached-chain queue slot as a credit at issue, and waits while the walker, the
        detached-chain queue, the re-entry queue or a pending reattach holds anything of its source.
      - ``test=init``, ``make model`` (roe_pipeline)
-     - Bench runs pass at 0aaa602, and ``make model`` passes.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 14
      - The block of port 0 answers a READ with a frame of hop count 0. The block of port 1 receives that frame with
        hop count 0 and handles it as a request of its own, so it can execute a write that was never sent to it.
@@ -149,7 +149,7 @@ added here.
      - A reattach operation carries the remainder's trigger. WB checks it against the newest base and detaches the
        chain again at once if the remainder's lowest PSN is already inside the window.
      - ``test=park``, ``make model`` (roe_pipeline)
-     - Bench runs pass at 0aaa602, and ``make model`` passes.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 16
      - A source has 1 to 127 received and then sends 0, 128, 129, 130 and onward, one a cycle. PSN 128 follows 0 too
        closely, sees the old base and recirculates. The stream behind it keeps the source in EX and FZ every cycle,
@@ -158,7 +158,7 @@ added here.
      - While a recirculated operation waits at the head of the re-entry queue, new arrivals of its source are not
        issued.
      - ``test=same_source``, ``make model`` (roe_pipeline)
-     - Bench runs pass at 0aaa602, and ``make model`` passes.
+     - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - P1
      - One source sends PSN 0 to 4 in order, issued in cycles 1, 3, 4, 6 and 7 (W = 4 in the model). Operation 1
        takes its version from operation 0 at the WB input, which under the plan's wording is operation 0's merged

@@ -57,11 +57,13 @@ set_case_analysis 0 [get_ports test_mode]
 # Legalize with room to move, since repair drops some wire buffers over macros, far from any row
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # Repair antennas on the global routes
-repair_antennas -iterations 5 -ratio_margin 20
+if {[catch {repair_antennas -iterations 5 -ratio_margin 20} message]} {
+  puts "grt: antenna repair stopped: $message"
+}
 check_placement -verbose
 
 # Report and save

@@ -45,6 +45,18 @@ tree and 14 from global routing on.
      - -23.9
      - 
      - global-route parasitics; 14 overflowing edges of one track
+   * - detailed routing
+     - -81.8
+     - -1.26
+     - +15.7
+     - 70,298
+     - global-route parasitics; 1 router violation; 9,694.5 um2
+   * - sign-off, extracted
+     - -139.2
+     - -12.97
+     - -10.8
+     - 70,298
+     - func at SS and FF; see below
 
 Clock tree
 ----------
@@ -85,8 +97,68 @@ to clear.
    M6              811206        211522           26.08%             1 /  0 /  7
    Total          5151176       1272498           24.70%             2 /  0 / 14
 
-Detailed routing started at 05:58 on 14 threads from the global-routing checkpoint; its result, the GDS and
-the whole sign-off are recorded here once they finish.
+Detailed routing
+----------------
 
-.. image:: img/r07_grt.png
+Detailed routing took 117 minutes on 14 threads and 32 GB. The router's count fell from 41,291 after the first
+pass to 26 by the eighth, and one violation remained after all 64 passes. The layout was then filled, streamed
+to GDS with the platform's KLayout technology (the SRAM cells empty, as the kit has no layout for them), and
+judged by the whole ``signoff`` run and the own checks.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 41291.   (pass 0)
+   [INFO DRT-0199]   Number of violations = 26.      (pass 8)
+   [INFO DRT-0199]   Number of violations = 1.       (pass 64)
+   check_cells: PASS hold_share (6.28%, 6065 hold cells of 609.2 um2, limit under 8.0%)
+   check_cells: PASS slvt_share (3.83%, 2689 of 70298 cells (3.11% of the area), limit 25.0%)
+   check_cells: FAIL local_density (worst 79.0% over 242 bins of 9.99 x 9.99 um, 53 at or over 70.0%)
+   check_clocks: FAIL clock_slew/clk/SS/func (worst 237.7 ps at clock_split_buffer_1425771/A, 54 of 13419 pins over 80.0 ps)
+   check_clocks: FAIL core_skew/clk/SS/func (173.7 ps from 407.2 to 580.9 ps, limit 80.0 ps)
+
+Sign-off on the routed layout
+-----------------------------
+
+The whole run (``signoff run signoff/fretwork_roe.toml -D flow=build/runB --record``) took 45 minutes on 12
+jobs. Lock, design, bench, coverage and mutants passed, and every other check passed except for the items below
+(its pending list then still named the checks that passed, which failed them as stale rows; the list now names
+only these misses).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - slack
+     - setup -139.2 ps in func at SS (669 endpoints, TNS -12.97 ns), drain select to bank 7 write data; hold
+       -10.8 ps in func at FF (28 SRAM write-data endpoints); in shift, setup -4.455 ns from ``rst_n`` into the
+       functional inputs and hold -30.0 ps from ``ring_rst_n`` to its synchronizer
+   * - electrical
+     - data slew over 150 ps on 938 pins at SS, worst 447.7 ps
+   * - clocks
+     - register clock slew over 60 ps at TT on 7 pins (86.3 ps); 9 of 274 port registers more than 44.4 ps
+       from the mean arrival (71.8 ps at SS)
+   * - routing
+     - one M3 spacing violation at 176.949, 38.166 um, the one the router left
+
+Passed on the routed layout: size, structure, equivalence of the synthesized and routed netlists, crossings,
+gate-level simulation of all twelve runs on both netlists from three random starts and from all ones,
+placement, macros, grid, antennas (the kit has none), parasitics, corners, power (51.5 mW), static IR drop
+(1.71% on VDD and 1.73% on VSS), DRC (90 of 448 windows; 56,717 markers in 17 rules that stock blocks break),
+LVS (metal traced to every pin; the SRAMs are black boxes), sdc, constrained and exceptions. Of the own
+checks, the four-state simulation and the scan flush through all nine chains passed on the routed netlist, and
+every bad-input case failed as it must.
+
+The worst setup path runs from a write-back buffer drain select to bank 7's write data in the south-east corner.
+The clock arrives at the registers over a spread of 174 ps at SS once the wires are extracted, against 99 ps with
+placement estimates: the split buffers fed from the level above sit at the end of long, unshielded upper nets,
+and the clock nets lost their double-spacing rule. The shift-mode misses are the reset pins timed as data into
+the functional inputs at the 10 ns scan period, and the data-slew misses are long nets that no repair has seen
+since global routing. The next run keeps the tree's rule on the upper nets, clusters the leaves tighter instead of
+splitting them afterwards, lowers the placement density in the centre band, and adds a repair stage on the routed
+database.
+
+.. image:: img/r07_route.png
    :width: 600
+
+The picture shows the routed layout with its rows filled, so the standard-cell area reads as uniform.

@@ -80,11 +80,11 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - r06_first_clock_tree.rst
    * - r07
      - 4537327 (RTL freeze)
-     - global routing; detailed routing running
-     - -81.8 at global routing
-     - -1.24
-     - -23.9 at FF
-     - 14 edges
-     - not run
-     - 9,372 after the tree
+     - GDS and whole sign-off
+     - -139.2 (sign-off, extracted)
+     - -12.97
+     - -10.8 at FF
+     - 14 edges at global routing
+     - 1 router violation; DRC passes
+     - 9,695 routed
      - r07_frozen_rtl_routed.rst

@@ -11,7 +11,8 @@ cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with e
 
 The picture shows run r07 after global routing: context banks and the park pair in blue in the north
 and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and
-standard cells shaded by density in the centre band.
+standard cells shaded by density in the centre band. `runs/img/r07_route.png` shows the routed and
+filled layout.
 
 ## Status
 
@@ -23,45 +24,46 @@ die of 279.504 x 155.520 um and a core of 275.184 x 151.200 um (run r07). Later 
 reason from a report, a review or a failing test. Goals in `signoff/fretwork_roe.toml` hold the
 outline.
 
-Run r07 took the frozen RTL through synthesis, placement, the clock tree and global routing; its
-detailed routing, the GDS and the whole `signoff` run had not finished at this commit. The logic checks
-of `signoff` passed on the netlist after the clock tree (size, structure, equivalence with the
-synthesized netlist, gate-level simulation of all twelve runs from three random starts and from all
-ones on both netlists). `signoff/pending` lists every check that has not yet passed, with its figure.
-The bench, coverage and mutant figures come from commit dc88cd6 and the layout figures from run r07.
+Run r07 took the frozen RTL from synthesis to a routed, filled layout and its GDS, and the whole
+`signoff` run and every own check then ran on it (commit 8b094a5's flow, figures recorded at the
+commit that adds this text). That run ended in SIGNOFF FAIL, partly because its pending list still named eighteen checks that then passed (size, structure, equivalence, crossings, gate-level simulation, placement, macros, grid, antennas, parasitics, corners, power, IR drop, DRC, LVS, sdc, constrained and exceptions). The list now names only the misses, so the next whole run should end in SIGNOFF OPEN. `signoff/pending` lists every miss with its figure. The
+largest are setup (-139.2 ps at SS), the clock tree (174 ps of register skew and 238 ps of clock
+slew at SS with extracted wires) and data slew after routing. The bench, coverage and mutant figures
+come from the same whole run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload` under `signoff`, dc88cd6 |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, whole sign-off of r07 |
 | Descriptor-to-record latency | at most 8 cycles | 6 | same run |
-| Bench runs | all pass | 12 of 12, also from random starts on both gate netlists | same run; gate-level at 8b094a5 on r07's tree |
-| Coverage | 90% of lines and of branches | 99.4% of lines, 99.3% of branches, 3 points excluded with reasons | `signoff --only coverage`, dc88cd6 |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 caught | `signoff --only mutants`, dc88cd6 |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +0.8 ps placed (ideal clocks); -80.0 ps after the tree; -81.8 ps at global routing | run r07 |
-| Hold at FF, 5 ps uncertainty | >= 0 ps | +4.6 ps after the tree; -23.9 ps at global routing | run r07 |
-| Max transition, clock | 80 ps | 91.5 ps at 22 split-buffer inputs, 38 ps at the SRAMs (SS, placement parasitics) | own clock check on r07's tree |
-| Core skew | 80 ps | 99 ps over the register clock pins at SS (placement parasitics) | same |
-| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; early sign-off passes `sdc` and `constrained` | CI, `signoff --early` |
-| SLVT share of cells | at most 25% | 2.5% after the tree | own cell check on r07 |
-| Hold buffers | under 8% of cell area | 4.05% (3,743 cells) after the tree | same |
-| Local placement density | below about 70% (B0 provision) | 77.4% worst, 32 of 242 bins at or over 70% after the tree | same |
-| Static IR drop per rail | 2% | not measured | open |
+| Bench runs | all pass | 12 of 12 on the RTL; on the synthesized and routed netlists from three random starts and from all ones | same run |
+| Coverage | 90% of lines and of branches | 99.4% of lines, 99.3% of branches, 3 points excluded with reasons | same run |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 caught | same run |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -139.2 ps, 669 endpoints (func); -4.455 ns from the reset pins at the 10 ns scan period (shift) | whole sign-off of r07, extracted |
+| Hold at FF, 5 ps uncertainty | >= 0 ps | -10.8 ps, 28 SRAM write-data endpoints (func); -30.0 ps from `ring_rst_n` (shift) | same run |
+| Max transition, data | 150 ps | 447.7 ps, 938 pins over at SS | same run |
+| Max transition, clock | 80 ps | 237.7 ps at SS, 54 of 13,419 tree pins over | own clock check on r07, extracted |
+| Core skew | 80 ps | 173.7 ps at SS, 149.5 ps at TT | same |
+| Port registers near the mean arrival | within 44.4 ps | 71.8 ps at SS, 9 of 274 over | whole sign-off of r07 |
+| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` judged in the whole run | same run |
+| SLVT share of cells | at most 25% | 3.8% | own cell check on r07 |
+| Hold buffers | under 8% of cell area | 6.28% (6,065 cells) | same |
+| Local placement density | below about 70% (B0 provision) | 79.0% worst, 53 of 242 bins at or over 70% | same |
+| Static IR drop per rail | 2% | 1.71% on VDD, 1.73% on VSS (12.0 and 12.1 mV), fed over the 13 M9 pin shapes of each rail | whole sign-off of r07 |
+| Power, workload at 1.125 GHz | recorded | 51.5 mW in all: 16.8 mW in standard cells, 34.8 mW in the SRAMs by their Liberty | same run |
 | Starting utilization | 53% | 53.00% | run r07 |
 | Outline | 1.8:1, long side east-west | 279.504 x 155.520 um die (1.797:1) | run r07 |
-| Size | about 50,000 cells, 11 macros | 51,674 synthesized instances (buffers removed), 60,784 placed, 11 macros | run r07 |
+| Size | about 50,000 cells, 11 macros | 51,674 synthesized instances (buffers removed), 70,298 routed, 11 macros | run r07 |
 
 ## What is open
 
-- Detailed routing, the GDS and the whole `signoff` run of run r07 (running at this commit), then every
-  miss of that run. `make signoff` runs the command and every own check in one pass.
-- Timing after the clock tree: the free and gated registers still differ in latency, the worst paths run
-  from registers behind the intake's clock gate to free registers, and hold repair cost 40 ps of setup.
-- Clock tree: 22 split-buffer inputs over 80 ps and 99 ps of register skew at SS. The split buffers fed
-  from the level above lengthened those upper nets.
-- Routing: the centre band at x 110 to 135 um is congested (14 edges of global-routing overflow left to
-  the detailed router), and 32 placement bins exceed 70% density after the tree, which leaves the B0 ECO
-  little room there.
-- Six mutants survive the bench, above the bars; four of them (snapshot take, park write enable, bank
+- Every miss of run r07 in `signoff/pending`: setup in func and at the reset pins in shift, hold at the
+  SRAM write data, data slew after routing, the clock tree's slew and skew, the port registers' spread,
+  and local density. Each has its cause in the run record, and the next run's changes are named there.
+- The tree builder balances the 54 clock gates' pins rather than the registers below them, and the
+  post-tree fixes (delay stages at the free tree's root, split leaf nets) are coarse.
+- The centre band at x 110 to 135 um is congested (14 edges of global-routing overflow were left to the
+  detailed router, which ended with one violation).
+- Mutants that survive the bench, above the bars: four of them (snapshot take, park write enable, bank
   enable, arm's `!drop`) change no output in any of the twelve runs' traces, one (the wheel's before-now
   compare) only delays a resend as the interface allows, and one (drain-select bit of write-back buffer
   entry 11) needs twelve entries in use, which the bench does not reach.

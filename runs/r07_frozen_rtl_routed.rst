@@ -119,8 +119,9 @@ judged by the whole ``signoff`` run and the own checks.
 Sign-off on the routed layout
 -----------------------------
 
-The whole run (``signoff run signoff/fretwork_roe.toml -D flow=build/runB --record``) took 45 minutes on 12
-jobs. Lock, design, bench, coverage and mutants passed, and every other check passed except for the items below
+The whole run (``signoff run signoff/fretwork_roe.toml -D flow=build/runB --record``, 12 jobs) had judged every
+check but ``rtl`` (the routed netlist against the RTL, still proving after 55 minutes), ``goals`` and ``record``
+when this record was written, so ``runs/signoff.csv`` does not exist yet. Lock, design, bench, coverage and mutants passed, and every other check passed except for the items below
 (its pending list then still named the checks that passed, which failed them as stale rows; the list now names
 only these misses).
 

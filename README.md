@@ -24,9 +24,13 @@ die of 279.504 x 155.520 um and a core of 275.184 x 151.200 um (run r07). Later 
 reason from a report, a review or a failing test. Goals in `signoff/fretwork_roe.toml` hold the
 outline.
 
-Run r07 took the frozen RTL from synthesis to a routed, filled layout and its GDS, and the whole
-`signoff` run and every own check then ran on it (commit 8b094a5's flow, figures recorded at the
-commit that adds this text). That run ended in SIGNOFF FAIL, partly because its pending list still named eighteen checks that then passed (size, structure, equivalence, crossings, gate-level simulation, placement, macros, grid, antennas, parasitics, corners, power, IR drop, DRC, LVS, sdc, constrained and exceptions). The list now names only the misses, so the next whole run should end in SIGNOFF OPEN. `signoff/pending` lists every miss with its figure. The
+Run r07 took the frozen RTL from synthesis to a routed, filled layout and its GDS with the flow of
+commit 8b094a5, and the whole `signoff` run and every own check then ran on it. Of the command's
+checks, `rtl`, `goals` and `record` had not ended when these figures were written down. The stages
+ran as `make gds FLOW_OUT=build/runB`, then the command and the own checks, which is what
+`make signoff` does in one command; that single command has not yet run from a clean checkout. The
+run's pending list still named eighteen checks that then passed, which fails them as stale rows;
+`signoff/pending` now names only the misses, each with its figure. The
 largest are setup (-139.2 ps at SS), the clock tree (174 ps of register skew and 238 ps of clock
 slew at SS with extracted wires) and data slew after routing. The bench, coverage and mutant figures
 come from the same whole run.

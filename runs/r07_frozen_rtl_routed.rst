@@ -119,11 +119,24 @@ judged by the whole ``signoff`` run and the own checks.
 Sign-off on the routed layout
 -----------------------------
 
-The whole run (``signoff run signoff/fretwork_roe.toml -D flow=build/runB --record``, 12 jobs) had judged every
-check but ``rtl`` (the routed netlist against the RTL, still proving after 55 minutes), ``goals`` and ``record``
-when this record was written, so ``runs/signoff.csv`` does not exist yet. Lock, design, bench, coverage and mutants passed, and every other check passed except for the items below
-(its pending list then still named the checks that passed, which failed them as stale rows; the list now names
-only these misses).
+A first whole run (``signoff run signoff/fretwork_roe.toml -D flow=build/runB --record``, 12 jobs) judged every
+check but ``rtl``, ``goals`` and ``record``, and was stopped while ``rtl`` was still proving after 55 minutes. A
+second whole run of the same layout, with ``patience = 4`` and 5 jobs, then ended in 102 minutes, ``rtl`` taking
+most of it, and wrote ``runs/signoff.csv``. Its verdict was SIGNOFF FAIL only because the pending list still held
+rows for ``rtl`` and ``record``, which both passed. Those two rows are now removed, and each failure that remains
+stands under a pending row, so the run should give SIGNOFF OPEN; it was not repeated to show that. Lock, design, bench, coverage and mutants passed, and so did every check not named below (the first run's
+pending list also held rows for checks that then passed, which failed them as stale rows).
+
+.. code-block:: text
+
+   FAIL  rtl          6 of 7 items passed, 6112 s
+           fail pending/*: nothing fails under the pending row fretwork_roe:rtl: remove the row
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row fretwork_roe:record: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL fretwork_roe (not signed off): 23 passed; failed: rtl, record; open: routing, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +157,8 @@ only these misses).
 
 Passed on the routed layout: size, structure, equivalence of the synthesized and routed netlists, crossings,
 gate-level simulation of all twelve runs on both netlists from three random starts and from all ones,
-placement, macros, grid, antennas (the kit has none), parasitics, corners, power (51.5 mW), static IR drop
+the routed netlist against the RTL, placement, macros, grid, antennas (the kit has none), parasitics, corners, power
+(51.5 mW in the cells and the SRAMs' Liberty, 70.5 mW with the 19 mW that the specification adds for the SRAMs), static IR drop
 (1.71% on VDD and 1.73% on VSS), DRC (90 of 448 windows; 56,717 markers in 17 rules that stock blocks break),
 LVS (metal traced to every pin; the SRAMs are black boxes), sdc, constrained and exceptions. Of the own
 checks, the four-state simulation and the scan flush through all nine chains passed on the routed netlist, and

@@ -3,6 +3,8 @@
 include = "signoff/fretwork_roe.limits.toml"
 design = "design.json"
 
+patience = 4
+
 [vars]
 flow = "build/flow"
 

@@ -25,15 +25,14 @@ reason from a report, a review or a failing test. Goals in `signoff/fretwork_roe
 outline.
 
 Run r07 took the frozen RTL from synthesis to a routed, filled layout and its GDS with the flow of
-commit 8b094a5, and the whole `signoff` run and every own check then ran on it. Of the command's
-checks, `rtl`, `goals` and `record` had not ended when these figures were written down. The stages
-ran as `make gds FLOW_OUT=build/runB`, then the command and the own checks, which is what
-`make signoff` does in one command; that single command has not yet run from a clean checkout. The
-run's pending list still named eighteen checks that then passed, which fails them as stale rows;
-`signoff/pending` now names only the misses, each with its figure. The
-largest are setup (-139.2 ps at SS), the clock tree (174 ps of register skew and 238 ps of clock
-slew at SS with extracted wires) and data slew after routing. The bench, coverage and mutant figures
-come from the same whole run.
+commit 8b094a5, and the whole `signoff` run and every own check then ran on it. The whole run ended in
+102 minutes and wrote `runs/signoff.csv`. Its `rtl` check (the routed netlist against the RTL) and `record`
+passed, and failed only on their own stale pending rows, which are now removed. The stages ran as
+`make gds FLOW_OUT=build/runB`, then the command and the own checks, which is what `make signoff` does in
+one command; that single command has not yet run from a clean checkout. `signoff/pending` names the misses,
+each with its figure. The largest are setup (-139.2 ps at SS), the clock tree (174 ps of register skew and
+238 ps of clock slew at SS with extracted wires) and data slew after routing. The bench, coverage and mutant
+figures come from the same whole run.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|

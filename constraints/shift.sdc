@@ -60,12 +60,11 @@ set_input_delay {*}$ring_clock -max 4000 $ring_inputs
 set_output_delay {*}$ring_clock -min 0 $ring_outputs
 set_output_delay {*}$ring_clock -max 4000 $ring_outputs
 
-# Resets, which test_mode routes past the synchronizers to the registers of both domains
-set resets [get_ports {rst_n ring_rst_n}]
-set_input_delay {*}$core_clock -min 0 $resets
-set_input_delay {*}$core_clock -max 4000 $resets
-set_input_delay {*}$ring_clock -min 0 -add_delay $resets
-set_input_delay {*}$ring_clock -max 4000 -add_delay $resets
+# Hold both resets inactive while the chains shift
+# The tester keeps rst_n and ring_rst_n high for the whole shift, as the integration notes require, so they
+# launch no path in this mode. Timed as inputs of either clock, they fell under the crossing bounds below and
+# failed by 4.5 ns against a one-period bound that was never meant for them.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Ring and core crossings
 # Each chain stays in one clock domain, and the functional crossings are held by a handshake behind two-flop

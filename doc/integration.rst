@@ -175,7 +175,8 @@ chains.
      - both 100 MHz
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins act directly, and the clock gates
-are held open during shift. The scan ports have budgets of 40% of the shift period, 4.0 ns. The chain lengths come
+are held open during shift. Hold ``rst_n`` and ``ring_rst_n`` high for the whole shift. The shift constraints assume
+it and do not time the reset pins. The scan ports have budgets of 40% of the shift period, 4.0 ns. The chain lengths come
 from scan insertion and are recorded in runs/. Only the functional and shift modes are timed.
 
 Hand-off views

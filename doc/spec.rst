@@ -770,12 +770,20 @@ Core clock skew is at most 80 ps. Clock transition is at most 80 ps everywhere a
 The registers at the ports are clocked close to the mean arrival, because the port budgets count from it. SLVT cells
 are at most 25% of the cells, and LVT is unrestricted. Hold buffers take less than 8% of the standard-cell area.
 
-The tree of ``clk`` is built for the registers and the 54 clock gates alone, with BUFx8 and BUFx12f buffers and its
-wires timed on M5. The SRAM clock pins are taken off the net before the tree is built, because the tree builder would
-otherwise balance them on a tree of their own and clock them far earlier than the registers. Each SRAM then gets a
-BUFx8 of its own halfway between its clock pin and the clock buffer one level above the nearest register leaf, which
-keeps its clock edge near 40 ps and its arrival within about 40 ps of the registers'. A leaf net whose sinks lie too
-far apart for an 80 ps edge is split, and each distant group of sinks gets its own buffer.
+The tree of ``clk`` is built for the registers and the 54 clock gates alone, with BUFx8 and BUFx12f buffers, and its
+wires are timed with the platform's clock-wire estimate, which came within about 25 ps of the extracted latencies.
+The SRAM clock pins are taken off the net before the tree is built, because the tree builder would otherwise balance
+them on a tree of their own and clock them far earlier than the registers. Each SRAM then gets a BUFx8 of its own
+beside its clock pin, fed from the clock buffer one level above the nearest register leaf.
+
+Three steps follow the tree builder. Every clock net whose edge is slower than 65 ps at SS gets a BUFx12f repeater
+halfway towards each group of sinks more than 35 um from its driver, until no net is slower. The registers on a net
+that also feeds buffers or clock gates get a buffer of their own, so that a delay ahead of a leaf delays that leaf
+alone. Then the latencies are balanced to the latest register: delay stages (BUFx2 and the HB1 to HB4 delay cells)
+go first ahead of each clock gate, by the delay that all registers below it need, and then ahead of each leaf driver
+for what is left. Each round times the tree, learns each stage's delay and legalizes the new cells. In run r08, with
+placement estimates at SS, this left 30.3 ps between the earliest and the latest register or SRAM and a worst clock
+edge of 67.3 ps.
 
 A clock gate's enable is timed against a clock edge that arrives about 100 ps before the registers' edge, since the
 gate sits above its own branch of the tree. Every enable therefore comes from registers or from short logic: a queue

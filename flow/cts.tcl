@@ -48,8 +48,9 @@ proc nearest_leaf {target source} {
   utl::error FLW 50 "no register is clocked from $source"
 }
 
-# Time the clock wires on M5, whose resistance is well below the platform's estimate
-set_wire_rc -clock -layer M5
+# Keep the platform's clock wire estimate
+# With M5's resistance in its place, the routed tree came out 20 to 60 ps slower at every sink and its long
+# nets had 240 ps edges, while the platform's estimate was within 25 ps of the extracted latencies.
 
 # Take the SRAM clock pins off the tree
 # The tree builder would balance the SRAMs on a macro tree of their own and clock them far earlier than the
@@ -65,6 +66,7 @@ foreach inst [$block getInsts] {
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+set_propagated_clock [all_clocks]
 
 # Clock each SRAM by a buffer of its own at its clock pin, fed from the level above the nearest register leaf
 # Hung straight on a leaf net, the pin sat up to 80 um from the leaf buffer, with 230 ps of slew and 100 ps
@@ -103,138 +105,286 @@ foreach entry $sram_clocks {
 repair_clock_nets
 estimate_parasitics -placement
 
-# Split leaf nets whose sinks the tree builder spread too far for an 80 ps edge
-# A far group of sinks gets a buffer of its own at its centre. The limit of 65 ps leaves room for the routed wires.
-set splits {}
-foreach clock_net [$block getNets] {
-  if {[$clock_net getSigType] ne "CLOCK"} continue
-  set driver ""
-  set sinks {}
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
+# Buffer the clock nets whose wires are too long for an 80 ps edge
+# The tree builder reaches sinks up to 150 um from a driver, which gives 140 ps edges with the platform's clock wire
+# estimate, the one that matched the routed tree. Each far group of sinks gets a buffer of its own, fed by the same
+# driver and placed halfway towards the group, until no edge is slower than the limit. The latencies that this adds
+# are balanced afterwards.
+proc split_clock_nets {limit reach} {
+  estimate_parasitics -placement
+  set dbu $::dbu
+  set splits {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0} continue
+    set worst 0.0
+    foreach iterm $sinks {
+      set worst [expr {max($worst, [get_property [get_pins [$iterm getName /]] slew_max])}]
+    }
+    if {$worst <= $limit} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+
+    # Group the sinks beyond reach of the driver by nearness to a group's first sink
+    set groups {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach * $dbu} continue
+      set placed 0
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i 0] first_x first_y
+        if {abs($x - $first_x) + abs($y - $first_y) <= $reach * $dbu / 2} {
+          lset groups $i 1 [concat [lindex $groups $i 1] [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      set pins [lindex $group 1]
+      set center_x 0.0
+      set center_y 0.0
+      foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        set center_x [expr {$center_x + $x / double([llength $pins])}]
+        set center_y [expr {$center_y + $y / double([llength $pins])}]
+      }
+      set x [expr {($center_x + $driver_x) / 2.0 / $dbu}]
+      set y [expr {($center_y + $driver_y) / 2.0 / $dbu}]
+      lappend splits [list [$net getName] $pins [list $x $y] $worst]
+    }
+  }
+  foreach split $splits {
+    lassign $split net_name pins location worst
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name -load_pins [lmap iterm $pins { $iterm getName / }] \
+      -location $location -buffer_name clock_repeater -net_name clock_repeater
+    [[lindex $pins 0] getNet] setSigType CLOCK
+    puts [format "cts: %s (%.1f ps), %d sinks behind a repeater at %.1f %.1f" $net_name $worst [llength $pins] \
+      {*}$location]
+  }
+  return [llength $splits]
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  if {[split_clock_nets 65.0 35.0] == 0} break
+}
+
+# Balance the leaf nets' latencies with delay stages ahead of the early leaf drivers
+# The tree builder balances each clock gate's pin rather than the registers below it, and its wire model
+# differs from the routed one, which left the registers' arrivals over 100 ps apart. Each round adds at most
+# one stage ahead of every leaf driver whose latest sink is early, then times the tree again.
+proc leaf_drivers {} {
+  set drivers {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        lappend sinks [$iterm getName /]
+      }
+    }
+    if {$driver ne "" && [llength $sinks] > 0} {
+      lappend drivers [list [$driver getInst] $sinks]
+    }
+  }
+  return $drivers
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# Give the registers of a net that also feeds buffers or clock gates a buffer of their own
+# A delay stage ahead of such a net's driver would delay the branches below it too.
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set registers {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      lappend registers $iterm
     } else {
-      lappend sinks $iterm
+      incr others
     }
   }
-  if {$driver eq "" || [llength $sinks] < 2} continue
-  set worst 0.0
-  foreach iterm $sinks {
-    set slew [get_property [get_pins [$iterm getName /]] slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  if {$worst <= 65.0} continue
-  lassign [[$driver getInst] getLocation] driver_x driver_y
-
-  # Feed the new buffers from the level above where the driver is a buffer, so that their sinks keep the
-  # latency of the driver's other sinks
-  set feed_net $clock_net
-  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set feed_net [[[$driver getInst] findITerm A] getNet]
-  }
-  set far {}
-  set far_locations {}
-  foreach iterm $sinks {
+  if {[llength $registers] == 0 || $others == 0} continue
+  set center_x 0.0
+  set center_y 0.0
+  foreach iterm $registers {
     lassign [[$iterm getInst] getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > 30 * $dbu} {
-      lappend far $iterm
-      lappend far_locations [list $x $y]
-    }
+    set center_x [expr {$center_x + $x / double([llength $registers])}]
+    set center_y [expr {$center_y + $y / double([llength $registers])}]
   }
-  # Group the far sinks that lie within 20 um of a group's first sink
-  set groups {}
-  foreach pin $far location $far_locations {
-    lassign $location x y
-    set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i 0] first_x first_y
-      if {abs($x - $first_x) + abs($y - $first_y) <= 20 * $dbu} {
-        set group [lindex $groups $i]
-        lset groups $i [list [lindex $group 0] [concat [lindex $group 1] [list $pin]] \
-          [concat [lindex $group 2] [list $location]]]
-        set placed 1
-        break
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$net getName] \
+    -load_pins [lmap iterm $registers { $iterm getName / }] \
+    -location [list [expr {$center_x / $dbu}] [expr {$center_y / $dbu}]] \
+    -buffer_name clock_leaf_buffer -net_name clock_leaf
+  [[lindex $registers 0] getNet] setSigType CLOCK
+  incr isolated
+}
+puts "cts: $isolated leaf nets given a buffer of their own"
+
+# Delay stages from the smallest, with the delay each adds at SS ahead of a BUFx12f
+set delay_stages {
+  {BUFx2_ASAP7_75t_L 20.0}
+  {HB1xp67_ASAP7_75t_L 39.0}
+  {HB2xp67_ASAP7_75t_L 52.0}
+  {HB3xp67_ASAP7_75t_L 66.0}
+  {HB4xp67_ASAP7_75t_L 79.0}
+}
+set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
+unset_dont_use $delay_cells
+set balance_tolerance 8.0
+
+# List the register and SRAM clock pins below a clock gate
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} {
+        lappend sinks [$iterm getName /]
+      } else {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
       }
     }
-    if {!$placed} {
-      lappend groups [list $location [list $pin] [list $location]]
+  }
+  return $sinks
+}
+
+# List the points to balance, each with its clock input and the sinks it drives
+# The clock gates come first: a delay that all registers below a gate need goes ahead of the gate, so that its
+# clock pin keeps its place relative to those registers and the enable path loses nothing.
+proc balance_points {phase} {
+  set points {}
+  if {$phase eq "gates"} {
+    foreach inst [$::block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} continue
+      if {[clock_source [[$inst findITerm CLK] getNet]] eq "ring_clk"} continue
+      lappend points [list $inst CLK [gate_sinks $inst]]
+    }
+  } else {
+    foreach entry [leaf_drivers] {
+      lassign $entry inst sinks
+      set input_pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      if {[clock_source [[$inst findITerm $input_pin] getNet]] eq "ring_clk"} continue
+      lappend points [list $inst $input_pin $sinks]
     }
   }
+  return $points
+}
 
-  # Buffer each group at its centre, or halfway to a lone sink
-  foreach group $groups {
-    lassign $group first pins locations
-    set count [llength $pins]
-    set center_x 0
-    set center_y 0
-    foreach location $locations {
-      lassign $location x y
-      incr center_x $x
-      incr center_y $y
+set stage_index 0
+set target ""
+foreach phase {gates leaves} {
+  set inserted {}
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+
+    # Time every point, and learn each stage's delay from the points that got one in the round before
+    set points {}
+    foreach point [balance_points $phase] {
+      lassign $point inst input_pin sinks
+      lappend points [list $inst [latest_arrival $sinks] $input_pin]
     }
-    set center_x [expr {$center_x / $count}]
-    set center_y [expr {$center_y / $count}]
-    if {$count == 1} {
-      set center_x [expr {($center_x + $driver_x) / 2}]
-      set center_y [expr {($center_y + $driver_y) / 2}]
+    set latest_of {}
+    foreach point $points {
+      dict set latest_of [[lindex $point 0] getName] [lindex $point 1]
     }
-    set pin_names [lmap iterm $pins { $iterm getName / }]
-    if {$feed_net ne $clock_net} {
-      foreach name $pin_names {
-        disconnect_pin [get_nets [$clock_net getName]] [get_pins $name]
-        connect_pin [get_nets [$feed_net getName]] [get_pins $name]
+    set measured {}
+    foreach entry $inserted {
+      lassign $entry name cell before
+      dict lappend measured $cell [expr {[dict get $latest_of $name] - $before}]
+    }
+    for {set i 0} {$i < [llength $delay_stages]} {incr i} {
+      set cell [lindex $delay_stages $i 0]
+      if {[dict exists $measured $cell]} {
+        set values [dict get $measured $cell]
+        lset delay_stages $i 1 [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       }
     }
-    lappend splits [list [$feed_net getName] $pin_names \
-      [list [expr {double($center_x) / $dbu}] [expr {double($center_y) / $dbu}]]]
-    puts [format "cts: split %s (%.1f ps), %d sinks to clock_split_buffer_%d" [$clock_net getName] $worst \
-      $count [expr {[llength $splits] - 1}]]
+    set latest_values [lmap point $points { lindex $point 1 }]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[lmap point [balance_points leaves] {
+        latest_arrival [lindex $point 2] }]]
+    }
+    puts [format "cts: balance %s round %d, %d points from %.1f to %.1f ps, target %.1f ps, stages %s" $phase \
+      $round [llength $points] [tcl::mathfunc::min {*}$latest_values] [tcl::mathfunc::max {*}$latest_values] $target \
+      [lmap stage $delay_stages { format "%s=%.1f" [lindex [split [lindex $stage 0] _] 0] [lindex $stage 1] }]]
+
+    # Add one stage ahead of each early point, the largest that stays within its deficit
+    set inserted {}
+    foreach point $points {
+      lassign $point inst latest input_pin
+      set deficit [expr {$target - $latest - $balance_tolerance}]
+      if {$deficit <= 0} continue
+      set cell [lindex $delay_stages 0 0]
+      foreach stage $delay_stages {
+        if {[lindex $stage 1] <= $deficit + $balance_tolerance} {
+          set cell [lindex $stage 0]
+        }
+      }
+      set input_net [[$inst findITerm $input_pin] getNet]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -net [$input_net getName] -load_pins [list [$inst getName]/$input_pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_delay_buffer_$stage_index -net_name clock_delay_$stage_index
+      [[$inst findITerm $input_pin] getNet] setSigType CLOCK
+      lappend inserted [list [$inst getName] $cell $latest]
+      incr stage_index
+    }
+    puts "cts: balance $phase round $round added [llength $inserted] stages"
+    if {[llength $inserted] == 0} break
+
+    # Legalize the new stages before timing them, since they start stacked on their drivers
+    detailed_placement -max_displacement {1000 300}
   }
 }
-
-# Insert the split buffers once the moved sinks are timed on their new nets
-estimate_parasitics -placement
-set split_index 0
-foreach split $splits {
-  lassign $split feed_name pin_names location
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net $feed_name -load_pins $pin_names -location $location \
-    -buffer_name clock_split_buffer_$split_index -net_name clock_split_$split_index
-  incr split_index
-}
+set_dont_use $delay_cells
 estimate_parasitics -placement
 
-# Give the registers on free branches the median latency of those behind clock gates
-# The tree builder balances each gate's clock pin rather than the registers below it, which left the free
-# registers up to 50 ps early. A BUFx12f stage adds about 22 ps at SS.
-proc median_latency {kind} {
-  set arrivals {}
-  foreach inst [$::block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set source [clock_source [[$inst findITerm CLK] getNet]]
-    if {$source eq "ring_clk" || ($kind eq "free") != ($source eq "clk")} continue
-    lappend arrivals [get_property [get_pins [[$inst findITerm CLK] getName /]] arrival_max_rise]
-  }
-  set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+# Report the spread of the core clock's sinks
+set arrivals {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set pin [expr {[$master isBlock] ? "clk" : "CLK"}]
+  if {!([$master isBlock] || [string match SDFH* [$master getName]])} continue
+  if {[clock_source [[$inst findITerm $pin] getNet]] eq "ring_clk"} continue
+  lappend arrivals [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
-set gated [median_latency gated]
-set free [median_latency free]
-set stages [expr {int(round(($gated - $free) / 22.0))}]
-puts [format "cts: median latency %.1f ps behind gates, %.1f ps on free branches, %d delay stages" $gated $free \
-  [expr {max($stages, 0)}]]
-set root [[[$block findNet clk_regs] getFirstOutput] getInst]
-lassign [$root getLocation] root_x root_y
-for {set i 0} {$i < $stages} {incr i} {
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [[[$root findITerm A] getNet] getName] \
-    -load_pins [list [$root getName]/A] -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
-    -buffer_name clock_balance_buffer_$i -net_name clock_balance_$i
-}
-detailed_placement -max_displacement {1000 300}
-estimate_parasitics -placement
-puts [format "cts: median latency %.1f ps behind gates, %.1f ps on free branches" [median_latency gated] \
-  [median_latency free]]
+puts [format "cts: core clock sinks from %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+  [tcl::mathfunc::max {*}$arrivals]]
 save_checkpoint 4_1_tree
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival

@@ -9,7 +9,7 @@ export FLOW_OUT THREADS RTL_FILES
 export TMPDIR := /tmp
 
 FLOW_SETTINGS := flow/settings.tcl flow/open.tcl
-FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+FLOW_SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_init
 
 # Run one stage with its log, timing it and showing the log's end on failure

@@ -70,7 +70,6 @@ set block [ord::get_db_block]
 if {$parasitics eq "placement"} {
   puts "check_clocks: PARASITICS=placement, wires are estimated from placement and these are no sign-off figures"
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } elseif {$parasitics eq "extracted"} {
   set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]

@@ -385,6 +385,93 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: core clock sinks from %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
   [tcl::mathfunc::max {*}$arrivals]]
+# Stitch the core scan chains again in the order of the clock leaves
+# Stitched by location before the tree, consecutive flops of a chain often sat on different leaves, and their
+# shift paths then needed hold buffers for the leaves' skew and the derated branches between them: 5,364 of
+# r08's 6,382 hold buffers were on scan inputs. Flops of one leaf now follow each other, and the leaves follow a
+# serpentine through bands of the core. A chain still may not end on a synchronizer's first stage, the stage1
+# register of the two-flop synchronizer wrapper.
+set leaf_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[clock_source $clock_net] eq "ring_clk"} continue
+  dict lappend leaf_flops [$clock_net getName] $inst
+}
+set band_height [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+proc serpentine_key {x y} {
+  set band [expr {$y / $::band_height}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+set keyed {}
+dict for {net_name insts} $leaf_flops {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set ordered {}
+  foreach inst $insts {
+    lassign [$inst getLocation] flop_x flop_y
+    lappend ordered [list {*}[serpentine_key $flop_x $flop_y] $inst]
+  }
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
+  lappend keyed [list {*}[serpentine_key $x $y] $ordered]
+}
+set core_flops {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  lappend core_flops {*}[lindex $entry 2]
+}
+
+set core_chains [expr {$scan_chains - 1}]
+set length [expr {([llength $core_flops] + $core_chains - 1) / $core_chains}]
+set freed {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set insts [lrange $core_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set last [expr {[llength $insts] - 1}]
+  while {[string match *stage1\$* [[lindex $insts $last] getName]] && $last > 0} {
+    set insts [lreplace $insts [expr {$last - 1}] $last [lindex $insts $last] [lindex $insts [expr {$last - 1}]]]
+    incr last -1
+  }
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $insts {
+    set scan_input [$inst findITerm SI]
+    lappend freed [$scan_input getNet]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set output_input [[$block findInst scan_out_buffer_$chain] findITerm A]
+  lappend freed [$output_input getNet]
+  $output_input disconnect
+  $output_input connect $previous
+  puts "cts: scan chain $chain stitched again through [llength $insts] flops"
+}
+
+# Remove the buffers that only fed the old scan inputs
+set removed 0
+set nets $freed
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[llength [$net getBTerms]] > 0} continue
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq ""} continue
+  set inst [$driver getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend nets $input_net
+  incr removed
+}
+puts "cts: $removed buffers of the old scan inputs removed"
+estimate_parasitics -placement
+
 save_checkpoint 4_1_tree
 
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival

@@ -37,8 +37,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair what the routed wires show
-global_route -start_incremental
+# Repair what the routed wires show, then route again
+# The incremental router stopped on run r08's repair with an edge usage of 65535 (GRT-0229) at the grid's
+# north-east corner, so the repair works on the routes as they stand and the design is routed afresh after it.
 repair_design
 
 # Repair setup in functional mode
@@ -57,7 +58,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Legalize with room to move, since repair drops some wire buffers over macros, far from any row
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_repair.rpt
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $out_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # Repair antennas on the global routes

@@ -59,7 +59,8 @@ if {[info exists ::env(CELL_EDIT)]} {
 # Sort the instances
 # Standard cells are those of LEF class CORE, CORE TIEHIGH and CORE TIELOW. Fill and decap (CORE SPACER), taps and
 # row ends (CORE WELLTAP) and any other physical-only class are counted apart. Hold cells are those that hold
-# repair inserted: the resizer names them holdN, and the HB delay cells are barred everywhere else in the flow.
+# repair inserted: the resizer names them holdN, and the HB delay cells serve nowhere else but in the clock tree's
+# balancing stages, which are named clock_delay_buffer and do not count.
 set cell_count 0
 set cell_area 0.0
 set hold_count 0
@@ -83,7 +84,8 @@ foreach inst [$block getInsts] {
   }
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {(^|\.)hold\d+$} [$inst getName]] || [string match HB* $master_name]} {
+  if {[regexp {(^|\.)hold\d+$} [$inst getName]] ||
+      ([string match HB* $master_name] && ![string match clock_delay_buffer* [$inst getName]])} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }

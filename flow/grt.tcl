@@ -38,8 +38,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Repair what the routed wires show, then route again
-# The incremental router stopped on run r08's repair with an edge usage of 65535 (GRT-0229) at the grid's
-# north-east corner, so the repair works on the routes as they stand and the design is routed afresh after it.
+# The incremental router stopped on run r08's repair with an edge usage of 65535 against a limit of 3,400
+# (GRT-0229), so the repair works on the routes as they stand and the design is routed afresh after it.
 repair_design
 
 # Repair setup in functional mode

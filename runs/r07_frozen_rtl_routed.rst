@@ -177,3 +177,17 @@ database.
    :width: 600
 
 The picture shows the routed layout with its rows filled, so the standard-cell area reads as uniform.
+
+After the run
+-------------
+
+The shift constraints of commit d32e8a0 hold both resets high by case analysis, since the tester keeps them
+inactive while the chains shift. ``signoff run signoff/fretwork_roe.toml --only slack -D flow=build/runB`` on this
+layout then passed shift setup, and left shift hold with the functional SRAM write-data miss:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 594 s
+           fail setup/func/SS: -0.13916 ns (at least 0), ... 669 of 21010 endpoints miss, by 12.97 ns in all
+           fail hold/func/FF: -0.010837 ns (at least 0), ... 28 of 20997 endpoints miss, by 0.1293 ns in all
+           fail hold/shift/FF: -0.010837 ns (at least 0), ... 28 of 20997 endpoints miss, by 0.1293 ns in all

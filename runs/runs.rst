@@ -88,3 +88,23 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 1 router violation; DRC passes
      - 9,695 routed
      - r07_frozen_rtl_routed.rst
+   * - r08
+     - 4537327, placement of r07, tree of d32e8a0
+     - clock tree; global-route repair stopped
+     - -64.3 after the tree
+     - -8.0
+     - +0.2 at FF
+     - 0 edges before repair
+     - not run
+     - 10,010 after the tree
+     - r08_balanced_tree.rst
+   * - r09
+     - 4537327, placement of r07, tree of 592a88c
+     - clock tree
+     - -58.4 after the tree
+     - -0.78
+     - +0.8 at FF
+     - not run
+     - not run
+     - 9,563 after the tree
+     - r09_leaf_ordered_scan.rst

@@ -1,0 +1,68 @@
+Run r09: scan chains in clock-leaf order
+=======================================
+
+Run r09 repeats run r08's clock-tree stage on the same placement (run r07's ``3_place.odb``, RTL freeze 4537327)
+with one step added, at commit 592a88c (``make cts FLOW_OUT=build/runD``, 5 threads). After the tree is balanced,
+the eight core scan chains are stitched again: the flops of each clock leaf follow each other, the leaves follow a
+serpentine through bands of the core, the chains keep equal lengths (1,131 flops) and none ends on a synchronizer's
+first stage. The 198 buffers that only fed the old scan inputs are removed. The ring chain is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree stage
+     - r07
+     - r08
+     - r09
+   * - setup before repair
+     - -101.0 ps, 1,939 endpoints, TNS -61.5 ns
+     - -99.4 ps, 2,183 endpoints, TNS -86.2 ns
+     - -111.4 ps, 2,395 endpoints, TNS -135.2 ns
+   * - setup after setup repair
+     - -39.9 ps, 6 endpoints
+     - -35.3 ps, 205 endpoints, TNS -0.97 ns
+     - -35.9 ps, 51 endpoints, TNS -0.30 ns
+   * - hold before repair
+     - -89.3 ps, 3,884 endpoints, TNS -30.6 ns
+     - -73.6 ps, 6,486 endpoints, TNS -53.6 ns
+     - -73.6 ps, 1,807 endpoints, TNS -16.5 ns
+   * - hold buffers (of them on scan inputs)
+     - 3,743 (2,796)
+     - 6,382 (5,364)
+     - 2,183 (739)
+   * - hold share of cell area
+     - 4.05%
+     - 6.46%
+     - 2.27%
+   * - after hold repair
+     - setup -80.0 ps, TNS -0.29 ns, hold +4.6 ps
+     - setup -64.3 ps, TNS -8.0 ns, hold +0.2 ps
+     - setup -58.4 ps, TNS -0.78 ns, hold +0.8 ps
+   * - cells, area
+     - 67,374, 9,372.5 um2
+     - 72,546, 10,009.8 um2
+     - 68,215, 9,562.9 um2
+   * - local density, worst 10 um bin
+     - 77.4%, 32 bins at or over 70%
+     - 84.5%, 66 bins
+     - 78.8%, 45 bins
+   * - stage time
+     - 35 minutes
+     - 102 minutes
+     - 56 minutes
+
+The figures come from the stage logs, from ``scripts/check_cells.tcl`` on each ``4_cts.odb``, and from a count of
+the hold buffers whose chain of hold cells ends on a flop's SI pin. The tree itself is r08's: the own clock check
+with placement estimates at SS reads 32.7 ps of core skew (488.7 to 521.4 ps) and a worst clock edge of 67.3 ps,
+with no clock pin over 80 ps, and 25.6 ps of skew on ``ring_clk``.
+
+Setup before repair is worse than r08's, by 49 ns of TNS, for a cause that was not traced. Setup repair took it
+back to 51 failing endpoints. Hold repair still
+inserts 739 buffers on scan inputs, where a chain passes from one leaf to the next, and 1,140 on functional paths
+between branches. The worst setup paths after the tree are the issue credits and the write-back buffer's drain
+selects, as in r07.
+
+Global routing of r09 started at the end of this record's session with the stage of commit 1a483e3, which repairs
+on the routes as they stand and routes afresh afterwards. Its result is not part of this record.
+
+No picture is kept of this run yet, since nothing past the tree is judged here.

@@ -32,7 +32,16 @@ passed, and failed only on their own stale pending rows, which are now removed. 
 one command; that single command has not yet run from a clean checkout. `signoff/pending` names the misses,
 each with its figure. The largest are setup (-139.2 ps at SS), the clock tree (174 ps of register skew and
 238 ps of clock slew at SS with extracted wires) and data slew after routing. The bench, coverage and mutant
-figures come from the same whole run.
+figures come from the same whole run, and the table below gives r07's figures unless it names another run.
+
+Since r07 the clock-tree stage has changed, and runs r08 and r09 took it on r07's placement to the tree's
+end. The tree is balanced to its latest register with delay stages ahead of the clock gates and the leaf
+drivers, long clock nets get repeaters, and the scan chains are stitched again in clock-leaf order. With
+placement estimates at SS, run r09's tree has 32.7 ps of core skew and a worst clock edge of 67.3 ps (r07's
+tree under the same estimate: 133.1 ps and 168.1 ps), 2,183 hold buffers (2.27% of cell area) and setup at
+-58.4 ps after the tree. Neither run has been routed yet, so no sign-off figure comes from them. In shift mode
+the reset pins are now held inactive by case analysis, and signoff's slack check on r07's routed layout then
+passes shift setup.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,13 +68,20 @@ figures come from the same whole run.
 
 ## What is open
 
-- Every miss of run r07 in `signoff/pending`: setup in func and at the reset pins in shift, hold at the
-  SRAM write data, data slew after routing, the clock tree's slew and skew, the port registers' spread,
-  and local density. Each has its cause in the run record, and the next run's changes are named there.
-- The tree builder balances the 54 clock gates' pins rather than the registers below them, and the
-  post-tree fixes (delay stages at the free tree's root, split leaf nets) are coarse.
-- The centre band at x 110 to 135 um is congested (14 edges of global-routing overflow were left to the
-  detailed router, which ended with one violation).
+- Every miss of run r07 in `signoff/pending`: setup in func, hold at the SRAM write data, data slew after
+  routing, the clock tree's slew and skew, the port registers' spread, local density and one router
+  violation. Each has its cause in the run record.
+- Runs r08 and r09 (the balanced tree) are not routed. Global routing of r08 stopped in the incremental
+  router during repair (GRT-0229); the global-route stage now routes afresh after its repair, which has not
+  yet finished on a run.
+- The balanced tree's sinks arrive about 500 ps after the clock pin, and its branches part near the root, so
+  the 5% derates cost some 45 ps between branches in setup and in hold. A shallower tree is the next change.
+- Local density after the tree is 78.8% in the worst 10 um bin (r09), above the 70% kept for the B0 ECO.
+- No stage repairs the routed database yet. A trial on r07's routed layout, with extracted parasitics,
+  took setup from -123 ps to -38 ps and hold to +5 ps before routing, but its detailed routing of the changed
+  nets did not finish: with the rows filled first, the router's first pass counted over two million
+  violations, and without fill it stopped on pins whose access points other nets' wires now cover (DRT-1231),
+  one pin at each try.
 - Mutants that survive the bench, above the bars: four of them (snapshot take, park write enable, bank
   enable, arm's `!drop`) change no output in any of the twelve runs' traces, one (the wheel's before-now
   compare) only delays a resend as the interface allows, and one (drain-select bit of write-back buffer

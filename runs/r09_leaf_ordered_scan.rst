@@ -62,7 +62,18 @@ inserts 739 buffers on scan inputs, where a chain passes from one leaf to the ne
 between branches. The worst setup paths after the tree are the issue credits and the write-back buffer's drain
 selects, as in r07.
 
-Global routing of r09 started at the end of this record's session with the stage of commit 1a483e3, which repairs
-on the routes as they stand and routes afresh afterwards. Its result is not part of this record.
+Global routing of r09 (``flow/grt.tcl`` of commit 1a483e3, 6 threads) found 67 overflowing edges and 938,354 um of
+wire, against none and 883,599 um for r08, and read setup -220.6 ps and hold -66.3 ps before repair (r08: -170.2
+and -36.2 ps). The chains are the only change from r08, and the wire grew by 55 mm. The likely cause is the order
+itself: inside a leaf the flops follow a serpentine of their own, and the leaves are ordered by their buffers'
+places rather than their flops', so a chain can jump at every leaf boundary. An order that follows the flops'
+positions across leaves is the next change to this step.
 
-No picture is kept of this run yet, since nothing past the tree is judged here.
+REPAIR_RESULT
+
+.. image:: img/r09_tree.png
+   :width: 600
+
+The picture shows r09 after the tree stage (``make picture FLOW_OUT=build/runD PICTURE_DB=build/runD/4_cts.odb``):
+the SRAMs in blue, the keep-out hatched in red, and the standard cells shaded by density, with the densest band
+across the middle where the buses from the banks meet the pipeline.

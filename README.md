@@ -39,7 +39,9 @@ end. The tree is balanced to its latest register with delay stages ahead of the 
 drivers, long clock nets get repeaters, and the scan chains are stitched again in clock-leaf order. With
 placement estimates at SS, run r09's tree has 32.7 ps of core skew and a worst clock edge of 67.3 ps (r07's
 tree under the same estimate: 133.1 ps and 168.1 ps), 2,183 hold buffers (2.27% of cell area) and setup at
--58.4 ps after the tree. Neither run has been routed yet, so no sign-off figure comes from them. In shift mode
+-58.4 ps after the tree. Its chains cost wire, though: global routing of r09 found 67 overflowing edges and
+55 mm more wire than r08's, whose tree alone left none. Neither run has been routed in detail, so no sign-off
+figure comes from them, and `make signoff` would now build this tree rather than r07's. In shift mode
 the reset pins are now held inactive by case analysis, and signoff's slack check on r07's routed layout then
 passes shift setup.
 

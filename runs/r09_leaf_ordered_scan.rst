@@ -69,7 +69,8 @@ itself: inside a leaf the flops follow a serpentine of their own, and the leaves
 places rather than their flops', so a chain can jump at every leaf boundary. An order that follows the flops'
 positions across leaves is the next change to this step.
 
-REPAIR_RESULT
+The repair that follows, now without the incremental router, was still in ``repair_design`` (70,652 nets to
+check, none repaired yet) after 14 minutes when this record was written. Its result is not part of this record.
 
 .. image:: img/r09_tree.png
    :width: 600

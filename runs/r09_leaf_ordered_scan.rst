@@ -70,7 +70,7 @@ places rather than their flops', so a chain can jump at every leaf boundary. An 
 positions across leaves is the next change to this step.
 
 The repair that follows, now without the incremental router, mended 464 slew violations with 1,006 buffers and
-32 resized cells in ``repair_design``, which took about 20 minutes. Setup repair then began at -212.7 ps with 2,079
+32 resized cells in ``repair_design``, which took about 15 minutes. Setup repair then began at -212.7 ps with 2,079
 failing endpoints (TNS -59.6 ns), led by bank 7's write data, and had not ended when this record was written. Its
 result is not part of this record.
 

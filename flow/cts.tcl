@@ -4,6 +4,7 @@ set analysis_corners [list $slow_corner $fast_corner]
 source flow/open.tcl
 open_checkpoint 3_place
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
@@ -30,62 +31,145 @@ proc clock_source {net} {
   }
 }
 
-# Find the clock net of the register nearest to an instance among those clocked from one source
-proc nearest_leaf {target source} {
-  lassign [$target getLocation] target_x target_y
-  set ranked {}
-  foreach inst [$::block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    lassign [$inst getLocation] x y
-    lappend ranked [list [expr {abs($x - $target_x) + abs($y - $target_y)}] $inst]
-  }
-  foreach entry [lsort -integer -index 0 $ranked] {
-    set net [[[lindex $entry 1] findITerm CLK] getNet]
-    if {[clock_source $net] eq $source} {
-      return $net
-    }
-  }
-  utl::error FLW 50 "no register is clocked from $source"
-}
-
 # Keep the platform's clock wire estimate
 # With M5's resistance in its place, the routed tree came out 20 to 60 ps slower at every sink and its long
 # nets had 240 ps edges, while the platform's estimate was within 25 ps of the extracted latencies.
+set dbu [$block getDbUnitsPerMicron]
 
-# Take the SRAM clock pins off the tree
-# The tree builder would balance the SRAMs on a macro tree of their own and clock them far earlier than the
-# registers, which costs hundreds of hold buffers, so they join the register tree after it is built.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_clocks [list $iterm [clock_source [$iterm getNet]]]
+# Build the ring clock's tree with the tree builder
+clock_tree_synthesis -clk_nets ring_clk -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+
+# Build the core clock's tree from a trunk at the core's centre down to local clusters
+# The tree builder gave each clock gate a tree of its own below a tree to the gates, which put the registers eight
+# to ten stages and 500 ps from the clock pin, with the branches parting near the root. Each gate is cloned into
+# local clusters of its registers instead, so that gated and free clusters hang at one depth below a shared trunk
+# and the 5% derate costs only the stages below the point where two registers' branches part.
+set leaf_size 24
+set leaf_reach [expr {round(40 * $dbu)}]
+set gate_cell ICGx5_ASAP7_75t_L
+set tap_size 12
+set buffer_depths {0 2 4 6}
+set depth_cells {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set leaf_cell BUFx6f_ASAP7_75t_L
+set sram_leaf_cell BUFx8_ASAP7_75t_L
+set root_cell BUFx24_ASAP7_75t_L
+
+# Split a list of {x y item} entries at the median of its longer side until no part holds more than a count or
+# spans more than a reach
+proc bisect {entries size {reach ""}} {
+  set xs [lmap entry $entries { lindex $entry 0 }]
+  set ys [lmap entry $entries { lindex $entry 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $entries] <= $size && ($reach eq "" || [llength $entries] == 1 || $width + $height <= $reach)} {
+    return [list $entries]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $entries]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $reach] \
+    [bisect [lrange $sorted $half end] $size $reach]]
+}
+
+proc centroid {entries} {
+  set x 0.0
+  set y 0.0
+  foreach entry $entries {
+    set x [expr {$x + [lindex $entry 0] / double([llength $entries])}]
+    set y [expr {$y + [lindex $entry 1] / double([llength $entries])}]
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+proc place_at {inst location} {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_entry {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y $iterm]
+}
+
+# Take every sink off the core clock net
+set clock_net [[$block findBTerm clk] getNet]
+set free_flops {}
+set gates {}
+set srams {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend srams $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates [$iterm getInst]
+  } else {
+    lappend free_flops [pin_entry $iterm]
+  }
   $iterm disconnect
 }
 
-# Build the tree
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
-set_propagated_clock [all_clocks]
-
-# Clock each SRAM by a buffer of its own at its clock pin, fed from the level above the nearest register leaf
-# Hung straight on a leaf net, the pin sat up to 80 um from the leaf buffer, with 230 ps of slew and 100 ps
-# of extra latency, which the SRAM inputs' 50 ps hold then had to make up in delay cells. The long feed wire
-# is split below like any other.
-set dbu [$block getDbUnitsPerMicron]
-set sram_index 0
-foreach entry $sram_clocks {
-  lassign $entry iterm source
-  set macro [$iterm getInst]
-  set leaf [nearest_leaf $macro $source]
-  set feed $leaf
-  foreach leaf_iterm [$leaf getITerms] {
-    if {[$leaf_iterm isOutputSignal]} {
-      set feed [[[$leaf_iterm getInst] findITerm A] getNet]
+# Clone each clock gate once for every local cluster of its registers
+set leaf_drivers {}
+set cluster_flops [dict create]
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set flops [lmap iterm [$gated_net getITerms] { if {[$iterm isOutputSignal]} continue; pin_entry $iterm }]
+  set clusters [bisect $flops $leaf_size $leaf_reach]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set driver $gate
+      $driver swapMaster [$db findMaster $gate_cell]
+      set net $gated_net
+    } else {
+      set driver [odb::dbInst_create $block [$db findMaster $gate_cell] "[$gate getName]_clone_$index"]
+      foreach pin {ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [new_clock_net "[$gated_net getName]_clone_$index"]
+      [$driver findITerm GCLK] connect $net
+      foreach entry $cluster {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clones
     }
+    place_at $driver [centroid $cluster]
+    lappend leaf_drivers [list {*}[centroid $cluster] [$driver findITerm CLK]]
+    dict set cluster_flops [$driver getName] [lmap entry $cluster { lindex $entry 2 }]
+    incr index
   }
-  $iterm connect $feed
+}
+puts "cts: [llength $gates] clock gates cloned into [expr {[llength $gates] + $clones}]"
 
+# Give each cluster of free registers a leaf buffer
+set leaf_index 0
+foreach cluster [bisect $free_flops $leaf_size $leaf_reach] {
+  set buffer [odb::dbInst_create $block [$db findMaster $leaf_cell] clock_leaf_buffer_$leaf_index]
+  set net [new_clock_net clock_leaf_$leaf_index]
+  [$buffer findITerm Y] connect $net
+  foreach entry $cluster {
+    [lindex $entry 2] connect $net
+  }
+  place_at $buffer [centroid $cluster]
+  lappend leaf_drivers [list {*}[centroid $cluster] [$buffer findITerm A]]
+  dict set cluster_flops [$buffer getName] [lmap entry $cluster { lindex $entry 2 }]
+  incr leaf_index
+}
+puts "cts: [llength $free_flops] free registers in $leaf_index clusters"
+
+# Clock each SRAM by a buffer of its own beside its clock pin
+set sram_index 0
+foreach iterm $srams {
+  set macro [$iterm getInst]
   set pin_box [$iterm getBBox]
   set macro_box [$macro getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -96,13 +180,59 @@ foreach entry $sram_clocks {
   } else {
     set x [expr {[$macro_box xMax] + $margin}]
   }
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$feed getName] -load_pins [list [$macro getName]/clk] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name sram_clock_buffer_$sram_index -net_name sram_clock_$sram_index
-  puts "cts: [$macro getName] clocked from [$feed getName] through sram_clock_buffer_$sram_index"
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_leaf_cell] sram_clock_buffer_$sram_index]
+  set net [new_clock_net sram_clock_$sram_index]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  place_at $buffer [list $x $pin_y]
+  lappend leaf_drivers [list $x $pin_y [$buffer findITerm A]]
   incr sram_index
 }
-repair_clock_nets
+
+# Join the leaf drivers by bisection, with a buffer at each depth that the plan names
+# The taps, the last buffered depth, list their leaf drivers in the order that the scan chains follow.
+set tree_index 0
+set tap_order {}
+set trunk_depths {0 2}
+proc build_tree {entries depth net} {
+  if {$depth in $::buffer_depths} {
+    set cell [lindex $::depth_cells [lsearch $::buffer_depths $depth]]
+    set buffer [odb::dbInst_create $::block [$::db findMaster $cell] clock_tree_buffer_$::tree_index]
+    [$buffer findITerm A] connect $net
+    set net [new_clock_net clock_tree_$::tree_index]
+    [$buffer findITerm Y] connect $net
+    place_at $buffer [centroid $entries]
+    if {$depth in $::trunk_depths} {
+      lappend ::trunk_nets $net
+    }
+    incr ::tree_index
+  }
+  if {[llength $entries] <= $::tap_size || $depth >= [lindex $::buffer_depths end]} {
+    foreach entry $entries {
+      [lindex $entry 2] connect $net
+    }
+    lappend ::tap_order [lmap entry $entries { [[lindex $entry 2] getInst] getName }]
+    return
+  }
+  foreach part [bisect $entries [expr {([llength $entries] + 1) / 2}]] {
+    build_tree $part [expr {$depth + 1}] $net
+  }
+}
+set root [odb::dbInst_create $block [$db findMaster $root_cell] clock_root_buffer]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+place_at $root [list [expr {max([$port_box xMin], [$core xMin])}] [expr {max([$port_box yMin], [$core yMin])}]]
+[$root findITerm A] connect $clock_net
+set trunk_net [new_clock_net clock_trunk]
+[$root findITerm Y] connect $trunk_net
+set trunk_nets [list $trunk_net]
+build_tree $leaf_drivers 0 $trunk_net
+puts "cts: [llength $leaf_drivers] leaf drivers below $tree_index tree buffers and [llength $tap_order] taps"
+
+
+# Legalize the tree's cells near the places chosen for them
+detailed_placement -max_displacement {1000 300}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Buffer the clock nets whose wires are too long for an 80 ps edge
@@ -178,6 +308,22 @@ proc split_clock_nets {limit reach} {
 for {set pass 0} {$pass < 4} {incr pass} {
   if {[split_clock_nets 65.0 35.0] == 0} break
 }
+
+# Route the trunk and the upper branches with double width and spacing, repeaters included
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set nets $trunk_nets
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_repeater* [[$iterm getInst] getName]]} {
+      set repeated [[[$iterm getInst] findITerm Y] getNet]
+      lappend trunk_nets $repeated
+      lappend nets $repeated
+    }
+  }
+}
+puts "cts: [llength $trunk_nets] trunk nets routed with double width and spacing"
 
 # Balance the leaf nets' latencies with delay stages ahead of the early leaf drivers
 # The tree builder balances each clock gate's pin rather than the registers below it, and its wire model
@@ -339,6 +485,11 @@ foreach phase {gates leaves} {
       set target [tcl::mathfunc::max {*}[lmap point [balance_points leaves] {
         latest_arrival [lindex $point 2] }]]
     }
+    if {$round == 0} {
+      foreach point [lrange [lsort -real -decreasing -index 1 $points] 0 4] {
+        puts [format "cts: balance %s, late point %s at %.1f ps" $phase [[lindex $point 0] getName] [lindex $point 1]]
+      }
+    }
     puts [format "cts: balance %s round %d, %d points from %.1f to %.1f ps, target %.1f ps, stages %s" $phase \
       $round [llength $points] [tcl::mathfunc::min {*}$latest_values] [tcl::mathfunc::max {*}$latest_values] $target \
       [lmap stage $delay_stages { format "%s=%.1f" [lindex [split [lindex $stage 0] _] 0] [lindex $stage 1] }]]
@@ -385,39 +536,44 @@ foreach inst [$block getInsts] {
 }
 puts [format "cts: core clock sinks from %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
   [tcl::mathfunc::max {*}$arrivals]]
-# Stitch the core scan chains again in the order of the clock leaves
+# Stitch the core scan chains again in the order of the clock tree's taps
 # Stitched by location before the tree, consecutive flops of a chain often sat on different leaves, and their
-# shift paths then needed hold buffers for the leaves' skew and the derated branches between them: 5,364 of
-# r08's 6,382 hold buffers were on scan inputs. Flops of one leaf now follow each other, and the leaves follow a
-# serpentine through bands of the core. A chain still may not end on a synchronizer's first stage, the stage1
-# register of the two-flop synchronizer wrapper.
-set leaf_flops {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {[clock_source $clock_net] eq "ring_clk"} continue
-  dict lappend leaf_flops [$clock_net getName] $inst
-}
-set band_height [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-proc serpentine_key {x y} {
-  set band [expr {$y / $::band_height}]
-  return [list $band [expr {$band % 2 ? -$x : $x}]]
-}
-set keyed {}
-dict for {net_name insts} $leaf_flops {
-  set driver [[$block findNet $net_name] getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
-  set ordered {}
-  foreach inst $insts {
-    lassign [$inst getLocation] flop_x flop_y
-    lappend ordered [list {*}[serpentine_key $flop_x $flop_y] $inst]
+# shift paths then needed hold buffers for the skew between the leaves (5,364 of run r08's 6,382). Stitched leaf by
+# leaf in the order of the leaf drivers, they cost 55 mm of wire (run r09). The chains now visit the taps in the
+# tree's order, so that a chain crosses only between clusters of one tap or of neighbouring taps, and within a tap
+# they go from each flop to the nearest one left. A chain still may not end on a synchronizer's first stage, the
+# stage1 register of the two-flop synchronizer wrapper.
+proc nearest {entries x y} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach entry $entries {
+    set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
-  lappend keyed [list {*}[serpentine_key $x $y] $ordered]
+  return $best
 }
 set core_flops {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-  lappend core_flops {*}[lindex $entry 2]
+set x 0
+set y 0
+foreach tap $tap_order {
+  set flops {}
+  foreach driver_name $tap {
+    if {![dict exists $cluster_flops $driver_name]} continue
+    foreach iterm [dict get $cluster_flops $driver_name] {
+      lappend flops [pin_entry $iterm]
+    }
+  }
+  while {[llength $flops]} {
+    set index [nearest $flops $x $y]
+    lassign [lindex $flops $index] x y iterm
+    lappend core_flops [$iterm getInst]
+    set flops [lreplace $flops $index $index]
+  }
 }
 
 set core_chains [expr {$scan_chains - 1}]
@@ -490,7 +646,19 @@ unset_case_analysis [get_ports test_mode]
 # let in for this repair only.
 set delay_cells [get_lib_cells HB*_ASAP7_75t_L]
 unset_dont_use $delay_cells
+
+# Ask 20 ps more hold at the SRAM pins
+# With routed wires run r07 missed hold by 10.8 ps at the SRAM write data, where the repair on placement estimates
+# had left 5 ps, so these endpoints get their delay cells now, ahead of routing.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_clock_pins [get_pins [$inst getName]/clk]
+  }
+}
+set_clock_uncertainty -hold 25 $sram_clock_pins
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_clock_uncertainty -hold 5 $sram_clock_pins
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

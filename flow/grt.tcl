@@ -8,18 +8,6 @@ open_checkpoint 4_cts
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
-# Route the clock nets at the default width and spacing
-# With the tree builder's double-spacing rule on the upper clock nets, global routing kept an overflow for
-# 30 rounds and then dropped the rule one net at a time, starting 30 rounds again for each.
-set ndr_nets 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
-  }
-}
-puts "grt: rule removed from $ndr_nets clock nets"
-
 # Route globally on the signal layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Legalize and improve
+set_placement_padding -global -right $detail_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -15,7 +15,7 @@ foreach tie [list $tie_high_cell $tie_low_cell] {
 }
 
 # Place the cells
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -pad_left $global_padding -pad_right $global_padding
 
 # Follow a net back through buffers, inverters and clock gates to the port or cell pin that drives it
 proc source_of {net} {
@@ -141,6 +141,7 @@ if {[llength $unconnected]} {
 }
 
 # Legalize, so that the checks that follow see cells on rows and clear of the keep-out
+set_placement_padding -global -right $detail_padding
 detailed_placement
 check_placement
 

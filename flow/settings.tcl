@@ -38,7 +38,11 @@ set scan_chains 9
 set scan_ring_chain 8
 
 # Placement
+# Padding keeps room beside every cell for the clock tree, repair and the B0 change, which filled the centre band's
+# bins to 79% without it.
 set place_density 0.62
+set global_padding 1
+set detail_padding 1
 set max_slvt_share 0.25
 
 # Routing

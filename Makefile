@@ -12,6 +12,7 @@ include flow/flow.mk
 -include model/model.mk
 include tests/gates/gates.mk
 include scripts/signoff.mk
+include scripts/views.mk
 
 # Lint the RTL
 lint:
@@ -52,6 +53,10 @@ signoff: gds
 
 clean:
 	rm -rf build/*
+
+# Build the hand-off views of one revision from its routed database
+views: $(VIEWS_FILES)
+	@echo "views: $(words $(VIEWS_FILES)) views of $(VIEWS_DB) in $(VIEWS_OUT)"
 
 # Draw the layout picture of a checkpoint
 PICTURE_DB ?= $(FLOW_OUT)/3_place.odb

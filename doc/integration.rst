@@ -28,9 +28,63 @@ The block has two clock inputs, and you may drive them from unrelated sources.
      - 100 MHz (10 ns)
      - Asynchronous to ``clk``. Every crossing is synchronized inside.
 
-Inside the block the core skew is at most 80 ps and the clock transition at most 80 ps. The registers at the ports
-are clocked close to the mean clock arrival, and the Liberty view gives the insertion delay from each clock pin.
-Balance your tree to the block's clock pins with that delay, so that the port budgets keep their meaning at the top.
+The specification limits the core skew and the clock transition inside the block to 80 ps each, and the registers at
+the ports are clocked close to the mean clock arrival. Run r07, from which the A0 views were written, misses both
+limits (173.7 ps of core skew and 237.7 ps of clock transition at SS), and 9 of its 274 port registers are more than
+44.4 ps from the mean arrival.
+
+Clock latency
+-------------
+
+The Liberty views carry the clock latency from each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``,
+the earliest and the latest clock sink with the 5% early and late derates. The table gives the rising edge of run r07,
+with extracted parasitics in the functional mode. The mean is taken over the registers' clock pins alone, midway
+between early and late, and it is the point from which the port budgets count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Mean at the registers (ps)
+   * - ``clk``
+     - SS
+     - 343.2
+     - 524.4
+     - 393.0
+   * - ``clk``
+     - TT
+     - 261.0
+     - 413.8
+     - 301.4
+   * - ``clk``
+     - FF
+     - 214.9
+     - 350.7
+     - 250.0
+   * - ``ring_clk``
+     - SS
+     - 74.1
+     - 85.3
+     - 80.4
+   * - ``ring_clk``
+     - TT
+     - 55.9
+     - 64.9
+     - 61.0
+   * - ``ring_clk``
+     - FF
+     - 45.7
+     - 53.2
+     - 49.9
+
+The views were written with no driving cell on ``clk`` and ``ring_clk``, so the latency counts from an ideal edge at
+the pin, and the delay and transition of your own clock driver come on top. With the sign-off constraints' BUFx2 on
+``clk``, the mean at SS is 28.6 ps later. Balance your tree so that your registers' clock edge meets the block's mean
+register arrival, so that the port budgets keep their meaning at the top.
 
 ``tick`` is a ``clk``-synchronous data input, not a clock. Drive it from the NIC's timebase as a pulse one ``clk``
 cycle wide. The NACK timeout in time is ``NACK_TIMEOUT`` times the tick period. With a 1 us tick, for example, the
@@ -62,15 +116,70 @@ descriptors it holds, but ``desc_ready`` stays low until the ring reset has ende
 Port timing
 ===========
 
-The port budgets are listed with the ports in the interface specification. Each is the part of the path that lies
-outside the block, as an input or output delay counted from the mean clock arrival at the block's registers. Your
-logic must launch inputs so that they arrive within the budget, and capture outputs with no more than the budget left
-for your side.
+Each port budget is the part of the path that lies outside the block, as an input or output delay counted from the
+mean clock arrival at the block's registers. Your logic must launch inputs so that they arrive within the budget, and
+capture outputs with no more than the budget left for your side. The least delay is 0 ps on every port, so a hold
+check at the port counts from the same mean arrival. The interface specification lists the budget of each port, and
+the functional mode's budgets are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 12 13 13
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input
+     - Output
+   * - Descriptors
+     - ``desc_valid``, ``desc_data`` in, ``desc_ready`` out
+     - ``clk``
+     - 355 ps
+     - 355 ps
+   * - Delivery records
+     - ``dlv_ready`` in, ``dlv_valid``, ``dlv_data`` out
+     - ``clk``
+     - 445 ps
+     - 445 ps
+   * - Resend requests
+     - ``rsd_ready`` in, ``rsd_valid``, ``rsd_data`` out
+     - ``clk``
+     - 480 ps
+     - 480 ps
+   * - Timebase
+     - ``tick`` in
+     - ``clk``
+     - 400 ps
+     -
+   * - Register ring
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready`` in, ``ring_in_ready``, ``ring_out_valid``,
+       ``ring_out_data`` out
+     - ``ring_clk``
+     - 2.25 ns
+     - 2.25 ns
+   * - Scan, chains 0 to 7
+     - ``scan_en``, ``scan_in[7:0]`` in, ``scan_out[7:0]`` out
+     - ``clk``
+     - 355.6 ps
+     - 355.6 ps
+   * - Scan, chain 8
+     - ``scan_in[8]`` in, ``scan_out[8]`` out
+     - ``ring_clk``
+     - 2.0 ns
+     - 2.0 ns
+
+The resets have no budget. Each is bounded to one ``clk`` period (888.9 ps) from the pin to its synchronizers, with
+no hold check. In the shift mode every port has a budget of 4.0 ns against its clock, and both resets are held high.
 
 The block was timed with a ``BUFx2_ASAP7_75t_L`` driving each input and a 5 fF load on each output. Drive each input
 with at least that strength, and place the receiving buffer or register close to each output pin, so that the load
 stays within 5 fF. Every port has its own buffer inside the block. ``dlv_data[63]`` and ``rsd_data[63:33]`` are tied
 to 0 inside the block, so you may leave them unconnected.
+
+The Liberty views keep that BUFx2 on the data inputs, so each input's setup and hold arcs include the delay of the
+BUFx2 into the pin. On run r07 at SS, writing the model without it raised the hold arcs by 4 to 9 ps and lowered the
+setup arcs by 5 to 10 ps on the inputs compared (``desc_valid``, ``desc_data[5]``, ``tick``, ``ring_in_valid``).
+Your own timing counts your driver into the pin as well, so keep that much hold margin at the block's inputs.
 
 Sign-off times the block at SS, 0.63 V, 100 C, and hold also at FF, with 5% OCV on cells and nets and 10% on the
 SRAMs. SRAM timing comes from a typical-only model, so every figure that depends on it is an estimate.
@@ -81,51 +190,96 @@ Placement
 Pins
 ----
 
+The block has 387 signal pins, all on the die edge, and the supply pins described under `Power`_. The pins of each
+edge are spread evenly over the span in the table, on the layer's tracks. Coordinates are in um from the die's
+lower-left corner, on a die of 279.504 x 155.520 um.
+
 .. list-table::
    :header-rows: 1
-   :widths: 15 50 35
+   :widths: 10 8 9 17 56
 
    * - Edge
      - Pins
      - Layer
+     - Span (um)
+     - Order
    * - West
-     - ``clk``, ``rst_n``, ``tick``, ``desc_valid``, ``desc_ready``, ``desc_data``
+     - 133
      - M4
+     - y 52.2 to 103.6
+     - From south to north: ``desc_data[0]`` to ``desc_data[63]``, ``tick``, ``rst_n``, ``clk``, ``desc_data[64]``
+       to ``desc_data[127]``, ``desc_ready``, ``desc_valid``.
    * - East
-     - ``dlv_valid``, ``dlv_ready``, ``dlv_data``
+     - 66
      - M4
+     - y 52.4 to 103.4
+     - From south to north: ``dlv_data[63]`` to ``dlv_data[0]``, ``dlv_ready``, ``dlv_valid``.
    * - North
-     - ``rsd_valid``, ``rsd_ready``, ``rsd_data``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - 168
      - M5
+     - x 228.3 to 277.2
+     - From west to east: ``rsd_valid``, ``rsd_ready``, ``rsd_data[0]`` to ``rsd_data[63]``, ``ring_clk``,
+       ``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data[0]`` to ``ring_in_data[47]``,
+       ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data[0]`` to ``ring_out_data[47]``.
    * - South
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 20
      - M5
+     - x 137.6 to 154.7
+     - From west to east: ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[8]``, ``scan_out[0]`` to
+       ``scan_out[8]``.
 
-Place the block so that the receive parser sits to its west, the delivery consumer to its east, and the transmit
-scheduler and the register ring to its north. The LEF abstract gives every pin's position and layer, and the pin
-order does not change between A0 and B0.
+The pin order file, ``doc/pin_order.txt``, lists every signal pin by edge in this order, with its layer and the
+centre of its shape. It is generated from the routed database by ``make pin_order``, and ``make views`` stops when a
+database's pins differ from it. Place the block so that the receive parser sits to its west, the delivery consumer to
+its east, and the transmit scheduler and the register ring to its north. The LEF abstract gives every pin's shape,
+and the pin order does not change between A0 and B0.
 
 Process and voltage monitor keep-out
 ------------------------------------
 
 The block leaves a 24 x 24 um site free for the die's process and voltage monitor, at core coordinates x 155 to 179,
-y 12 to 36, in its south half. Inside that site the block has no cells, no macros and no shapes at all below M5,
-supply rails included. The block's own M5 to M7 signal wires and its M8 and M9 power mesh may cross it.
+y 12 to 36 (die coordinates x 157.16 to 181.16, y 14.16 to 38.16), in its south half. Inside that site the block
+has no cells, no macros and no shapes at all below M5, supply rails included. The block's own M5 to M7 signal wires
+and straps and its M8 and M9 power mesh may cross it.
 
 You place the monitor there, together with its wiring on M1 to M4. The monitor sits on a fixed grid of the die, so
-place the block such that the keep-out lands on a monitor site. The LEF abstract shows the site free of obstructions
-below M5.
+place the block such that the keep-out lands on a monitor site. The LEF abstract covers M1 to M4 over the whole
+block except the site, which it leaves free of obstructions on every layer below M5. On M5 to M7 it gives the block's
+own wires and straps as they are, so you reach the monitor from above, through the free tracks between them. Over
+the site, run r07's shapes take 9.6% of M5, 19.0% of M6 and 4.8% of M7.
 
 Power
 =====
 
 The grid uses M1 and M2 rails, straps on M5 to M7 and meshes on M8 and M9. The M9 straps are the block's supply
-pins, VDD and VSS, and M8 and M9 carry nothing but power. Connect your grid to every M9 strap.
+pins, and M8 and M9 carry nothing but power. Connect your grid to every M9 strap.
 
-The block's static IR drop is held to 2% of the supply on each rail, measured from its M9 pins. That 2% is the block's
-share. The drop in your grid up to those pins adds to it, so budget the chip's grid for the rest. The analysis
-assumes 2.0 mW for each 64 x 256 macro and 1.0 mW for each other macro, 19 mW in all, on top of the logic's power
-from the workload. The measured power and drop are recorded in runs/.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Pin
+     - Layer
+     - Shapes
+   * - ``VDD``
+     - M9
+     - 13 vertical straps, 1.6 um wide and 21.6 um apart, from x 8.56 to x 267.76 (left edges), each from y 2.151 to
+       y 153.369.
+   * - ``VSS``
+     - M9
+     - 13 vertical straps, 1.6 um wide and 21.6 um apart, from x 5.36 to x 264.56 (left edges), each from y 2.151 to
+       y 153.369.
+
+Every cell and macro connects to ``VDD`` and ``VSS`` by global connection. The netlist with supply pins shows each
+connection.
+
+The block's static IR drop is held to 2% of the supply on each rail, measured from its M9 pins. Sign-off feeds each
+rail at all 13 of its M9 straps at once, over their whole length, as ideal sources. Run r07 then showed 1.71% on
+``VDD`` and 1.73% on ``VSS`` (12.0 and 12.1 mV) at TT, the corner of the power analysis. That 2% is the block's
+share. The drop in your grid up to the straps, and along them wherever you feed them at a few points only, adds to
+it, so budget the chip's grid for the rest. The analysis assumes 2.0 mW for each 64 x 256 macro and 1.0 mW for
+each other macro, 19 mW in all, on top of the logic's power from the workload. The measured power and drop are
+recorded in runs/.
 
 Register ring
 =============
@@ -176,35 +330,62 @@ chains.
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins act directly, and the clock gates
 are held open during shift. Hold ``rst_n`` and ``ring_rst_n`` high for the whole shift. The shift constraints assume
-it and do not time the reset pins. The scan ports have budgets of 40% of the shift period, 4.0 ns. The chain lengths come
-from scan insertion and are recorded in runs/. Only the functional and shift modes are timed.
+it and do not time the reset pins. The scan ports have budgets of 40% of their clock's period in both modes, 4.0 ns
+in shift. The chain lengths come from scan insertion and are recorded in runs/. Only the functional and shift modes
+are timed, and the Liberty views model the functional mode alone.
 
 Hand-off views
 ==============
 
-Both revisions are delivered, each with its own sign-off.
+Both revisions are delivered, each with its own sign-off. ``make views`` writes one revision's views from its routed
+database and GDS into a folder of their own, build/views/a0 for A0 from build/flow, and build/views/b0 for B0 with
+``VIEWS_REVISION=b0``, from build/eco. The mode constraints that the views are written from are those of
+constraints/ for A0 and of eco/ for B0. ``VIEWS_FLOW``, ``VIEWS_OUT`` and ``VIEWS_SDC_DIR`` name other folders. The
+target never runs the flow, and it stops at once when the routed database or the GDS is missing. It redoes a view
+only when its inputs or its script change. A whole set took 11 minutes with two threads on run r07.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 28 60
 
    * - View
-     - Use
+     - File
+     - Contents
    * - GDS
-     - Final layout.
+     - ``fretwork_roe.gds``
+     - The flow's final layout, copied. The SRAM cells in it are empty, because the kit has no layout for them.
    * - LEF
-     - Abstract with pins, obstructions and the keep-out site. Equal for A0 and B0.
+     - ``fretwork_roe.lef``
+     - Abstract by ``write_abstract_lef``, with 389 pins (the 387 signal pins, ``VDD`` and ``VSS``), the keep-out
+       site open below M5, M1 to M4 covered elsewhere, and the block's own shapes on M5 to M9 and the implant
+       layers. The recipe stops unless the pins match the ports, the site is free and the size is the die's.
+   * - Pin order
+     - ``fretwork_roe.pins``
+     - Every signal pin by edge, with its layer and centre, equal to ``doc/pin_order.txt``.
    * - Liberty
-     - Timing model of the block for each sign-off corner.
+     - ``fretwork_roe_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing model of the functional mode by ``write_timing_model``, each corner in an OpenROAD session of its
+       own with only that corner's Liberty loaded, with extracted parasitics and the sign-off derates.
    * - Netlist
-     - Final Verilog netlist with scan and the SRAM macros as instances.
+     - ``fretwork_roe.v``, ``fretwork_roe_pg.v``
+     - Final Verilog netlist with scan and the SRAM macros as instances. The first leaves out the fillers, decaps
+       and taps. The second has every cell and the supply pins.
    * - SPEF
-     - Parasitics of the final layout.
+     - ``fretwork_roe_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics of the final layout, extracted with the platform's rules. The platform has one set of rules for
+       every corner, so the three files are one extraction.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes.
+     - ``fretwork_roe_func.sdc``, ``fretwork_roe_shift.sdc``
+     - Constraints of each mode as the views' timing held them at SS, written by ``write_sdc``. The port delays
+       name the register nearest the mean clock arrival as their reference pin. They equal the sign-off
+       constraints except that the clock ports have no driving cell.
+   * - DEF
+     - ``fretwork_roe.def``
+     - Final placement and routing.
 
-``make views`` builds them from a clean checkout into build/views/, with A0 and B0 in their own folders. It runs the
-whole flow first, and the B0 views come from the ECO script applied to A0's routed database.
+The Liberty views rest on the SRAMs' typical-only model, like every timing figure of the block, so they are
+estimates at SS and FF. Run r07 is not signed off. In the views' own sessions its worst setup slack was -139.2 ps at
+SS and its worst hold slack -10.4 ps at FF, inside the block.
 
 B0 revision
 ===========
@@ -228,5 +409,9 @@ routed database. Its limits differ from A0's in two places.
 
 Setup uncertainty (27 ps), clock transition (80 ps), port budgets and setup WNS of at least 0 stay as for A0. The
 logic, macros, pins, keep-out and clock tree are frozen, at most 3% of the instances may move, and B0's netlist must
-be proved equivalent to A0's. B0 therefore fits the same LEF abstract and pin order. Swap the GDS, netlist, SPEF
-and Liberty views when you move to B0, and keep the chip's constraints as they are.
+be proved equivalent to A0's.
+
+B0 therefore keeps A0's pins, pin order, outline and keep-out, and fits the same place in your floorplan. Every view
+of B0 is written again, by the same recipe, from B0's routed database. Swap the whole set when you move to B0, and
+keep the chip's constraints as they are. B0's SDC views carry its hold uncertainty and data transition, and its
+Liberty views are written from those constraints.

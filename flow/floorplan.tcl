@@ -5,7 +5,7 @@ source flow/open.tcl
 read_verilog $out_dir/1_synth.v
 link_design $top_name
 read_constraints constraints/func.sdc
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 # Drop the buffers that logic mapping added, since repair buffers again once cells are placed
 remove_buffers

@@ -47,7 +47,7 @@ proc read_constraints {sdc} {
 proc open_checkpoint {name} {
   read_db $::out_dir/$name.odb
   read_constraints constraints/func.sdc
-  source $::platform_dir/setRC.tcl
+  source flow/rc.tcl
 }
 
 # Write this stage's checkpoint

@@ -69,7 +69,7 @@ set block [ord::get_db_block]
 # Annotate the wires
 if {$parasitics eq "placement"} {
   puts "check_clocks: PARASITICS=placement, wires are estimated from placement and these are no sign-off figures"
-  source $platform_dir/setRC.tcl
+  source flow/rc.tcl
   estimate_parasitics -placement
 } elseif {$parasitics eq "extracted"} {
   set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]

@@ -17,6 +17,7 @@ module fretwork_roe_tb;
   localparam longint RUN_LIMIT_CYCLES = 4000000;
   localparam longint WATCHDOG_CYCLES = 40000;
   localparam int LATENCY_LIMIT = 8;
+  localparam int DELIVERY_DEPTH = 8;
 
   // ports
   logic clk = 1'b0;
@@ -78,6 +79,8 @@ module fretwork_roe_tb;
   int verbose = 0;
   real clk_period_ns = 0.888889;
   real clk_stretch_ns = 0.0;
+  real ring_stretch_ns = 0.0;
+  bit scan_shifting = 1'b0;
   longint cycle = 0;
   longint ring_cycle = 0;
   longint ticks = 0;
@@ -134,7 +137,7 @@ module fretwork_roe_tb;
       ring_clk = 1'b1;
       #(RING_PERIOD_NS / 2.0);
       ring_clk = 1'b0;
-      #(RING_PERIOD_NS / 2.0);
+      #(RING_PERIOD_NS / 2.0 + ring_stretch_ns);
     end
   end
 
@@ -244,6 +247,24 @@ module fretwork_roe_tb;
   longint requests_total = 0;
   longint last_rsd_stall = -1;
   longint rsd_stall_run = 0;
+  longint rsd_empty_ticks = 0;
+  longint rsd_empty_cycle = 0;
+  longint request_entry_ticks[SOURCES];
+  longint request_entry_cycle[SOURCES];
+
+  // Counts after each record since the last core reset, for the counter reads during traffic
+  longint dup_after[$];
+  longint drop_after[$];
+  real last_record_time = -1.0;
+
+  typedef struct {
+    int address;
+    longint value;
+    longint first;
+    longint last;
+  } counter_read_t;
+
+  counter_read_t counter_reads[$];
 
   // measurement window
   bit measuring = 1'b0;
@@ -414,11 +435,20 @@ module fretwork_roe_tb;
       fail($sformatf("resend source %0d PSN 0x%06x, but the base is 0x%06x", source, psn, model.base[source]));
     end
 
-    // one wheel entry per source
-    if (spacing_check && requests_of[source] > 0 && last_rsd_stall < last_request_cycle[source] &&
+    // One wheel entry per source. Without a stall since the earlier request could have entered
+    // the FIFO, both left as they entered.
+    if (spacing_check && requests_of[source] > 0 && last_rsd_stall < request_entry_cycle[source] &&
         ticks - last_request_tick[source] < timeout_floor)
       fail($sformatf("two resend requests for source %0d within %0d ticks", source,
                      ticks - last_request_tick[source]));
+
+    // A request held by rsd_ready entered the FIFO after the FIFO was last seen empty, so two
+    // requests of one source that leave together must still have entered a timeout apart
+    if (spacing_check && requests_of[source] > 0 && ticks - request_entry_ticks[source] < timeout_floor)
+      fail($sformatf("two resend requests for source %0d entered the FIFO at most %0d ticks apart, timeout %0d",
+                     source, ticks - request_entry_ticks[source], timeout_floor));
+    request_entry_ticks[source] = rsd_empty_ticks;
+    request_entry_cycle[source] = rsd_empty_cycle;
     if (requests_of[source] == 0)
       first_request_tick[source] = ticks;
     last_request_tick[source] = ticks;
@@ -571,6 +601,38 @@ module fretwork_roe_tb;
     if (entry.measured && latency > measure_latency)
       measure_latency = latency;
     forget_entry(handle);
+    dup_after.push_back(model.dup_count);
+    drop_after.push_back(model.drop_count);
+    last_record_time = $realtime;
+    settle_counter_reads(1'b0);
+  endfunction
+
+  function automatic longint count_after(int address, longint records);
+    if (records <= 0)
+      return 0;
+    return address == REG_DUP_COUNT_LO ? dup_after[records - 1] : drop_after[records - 1];
+  endfunction
+
+  // A snapshot holds every record that left before its request was taken, and none committed
+  // after the core took it, which is at most a delivery FIFO beyond those that left by the answer
+  function automatic void settle_counter_reads(bit all);
+    longint last;
+    longint low;
+    longint high;
+    for (int i = counter_reads.size() - 1; i >= 0; i--) begin
+      last = counter_reads[i].last;
+      if (last > dup_after.size()) begin
+        if (!all)
+          continue;
+        last = dup_after.size();
+      end
+      low = count_after(counter_reads[i].address, counter_reads[i].first);
+      high = count_after(counter_reads[i].address, last);
+      if (counter_reads[i].value < (low & 32'hFFFFFFFF) || counter_reads[i].value > (high & 32'hFFFFFFFF))
+        fail($sformatf("counter at 0x%02x read %0d during traffic, but the records around the snapshot give %0d to %0d",
+                       counter_reads[i].address, counter_reads[i].value, low, high));
+      counter_reads.delete(i);
+    end
   endfunction
 
   // Core edge monitor
@@ -599,6 +661,9 @@ module fretwork_roe_tb;
       forget_entry(handles[i]);
     model.core_reset();
     pending_requests.delete();
+    dup_after.delete();
+    drop_after.delete();
+    counter_reads.delete();
     for (int s = 0; s < SOURCES; s++) begin
       base_history[s].delete();
       restart_history(s, 0, ticks);
@@ -612,9 +677,15 @@ module fretwork_roe_tb;
   endfunction
 
   bit reset_acted = 1'b0;
+  int desc_wait_run = 0;
+  int desc_wait_longest = 0;
 
   always @(posedge clk) begin
     cycle++;
+    if (!rsd_valid) begin
+      rsd_empty_ticks = ticks;
+      rsd_empty_cycle = cycle;
+    end
     if (tick)
       ticks++;
 
@@ -662,13 +733,17 @@ module fretwork_roe_tb;
       fail("desc_ready high during a ring reset");
 
     // valid and data hold while stalled
+    if (scan_shifting) begin
+      dlv_held = 1'b0;
+      rsd_held = 1'b0;
+    end
     if (rst_n && dlv_held && (!dlv_valid || dlv_data != dlv_held_data))
       fail($sformatf("dlv record 0x%016x withdrawn or changed while dlv_ready was low", dlv_held_data));
     if (rst_n && rsd_held && (!rsd_valid || rsd_data != rsd_held_data))
       fail($sformatf("resend request 0x%016x withdrawn or changed while rsd_ready was low", rsd_held_data));
-    dlv_held = dlv_valid && !dlv_ready;
+    dlv_held = dlv_valid && !dlv_ready && !scan_shifting;
     dlv_held_data = dlv_data;
-    rsd_held = rsd_valid && !rsd_ready;
+    rsd_held = rsd_valid && !rsd_ready && !scan_shifting;
     rsd_held_data = rsd_data;
     if (rsd_valid && !rsd_ready) begin
       last_rsd_stall = cycle;
@@ -679,12 +754,20 @@ module fretwork_roe_tb;
 
     // transfers, judged once the power-on reset has passed the synchronizer and acted, since a netlist
     // starts from random state
-    if (reset_acted && desc_valid && desc_ready)
+    if (reset_acted && !scan_shifting && desc_valid && desc_ready)
       on_accept(desc_data);
-    if (reset_acted && dlv_valid && dlv_ready)
+    if (reset_acted && !scan_shifting && dlv_valid && dlv_ready)
       on_record(dlv_data);
-    if (reset_acted && rsd_valid && rsd_ready)
+    if (reset_acted && !scan_shifting && rsd_valid && rsd_ready)
       on_request(rsd_data);
+
+    // longest hold of an offered descriptor
+    if (desc_valid && !desc_ready)
+      desc_wait_run++;
+    else
+      desc_wait_run = 0;
+    if (desc_wait_run > desc_wait_longest)
+      desc_wait_longest = desc_wait_run;
     if (core_reset_edges >= 5)
       reset_acted = 1'b1;
 
@@ -868,6 +951,9 @@ module fretwork_roe_tb;
   bit ring_held = 1'b0;
   bit ring_ready_since_release = 1'b1;
   logic [47:0] ring_held_data;
+  bit ring_answer_seen = 1'b0;
+  longint ring_taken_records = 0;
+  longint ring_answer_records = 0;
 
   always @(posedge ring_clk) begin
     ring_cycle++;
@@ -889,19 +975,27 @@ module fretwork_roe_tb;
         ring_ready_since_release = 1'b1;
       if (!ring_ready_since_release && ring_cycle - ring_release_cycle > 4)
         fail("ring_in_ready did not rise within 3 ring_clk cycles of ring_rst_n rising");
-      if (ring_held && (!ring_out_valid || ring_out_data != ring_held_data))
+      if (!scan_shifting && ring_held && (!ring_out_valid || ring_out_data != ring_held_data))
         fail($sformatf("ring frame 0x%012x withdrawn or changed while ring_out_ready was low", ring_held_data));
-      if (ring_out_valid && ring_in_ready)
+      if (!scan_shifting && ring_out_valid && ring_in_ready)
         fail("ring_in_ready is high while the node holds a frame");
-      ring_held = ring_out_valid && !ring_out_ready;
+      ring_held = ring_out_valid && !ring_out_ready && !scan_shifting;
       ring_held_data = ring_out_data;
       if (ring_out_valid && ring_out_ready) begin
         ring_received.push_back(ring_out_data);
         ring_out_count++;
         note_progress();
       end
-      if (ring_in_valid && ring_in_ready)
+
+      // records seen when a frame is taken and when its answer appears; a record on a core edge
+      // at the same instant counts as later
+      if (ring_out_valid && !ring_answer_seen)
+        ring_answer_records = dup_after.size();
+      ring_answer_seen = ring_out_valid;
+      if (ring_in_valid && ring_in_ready) begin
+        ring_taken_records = dup_after.size() - (last_record_time == $realtime ? 1 : 0);
         note_progress();
+      end
     end
   end
 
@@ -914,6 +1008,9 @@ module fretwork_roe_tb;
   end
 
   // Send one frame and collect the frame that comes back. Returns 0 when a ring reset lost it.
+  longint exchange_taken_records = 0;
+  longint exchange_answer_records = 0;
+
   task automatic ring_exchange(input logic [47:0] frame, output logic [47:0] response, output bit delivered,
                                input int limit = 4000);
     int count;
@@ -932,6 +1029,7 @@ module fretwork_roe_tb;
     end while (!(ring_in_valid && ring_in_ready && ring_rst_n));
     resets_at_send = ring_resets;
     #(RING_DRIVE_NS);
+    exchange_taken_records = ring_taken_records;
     ring_in_valid = 1'b0;
     count = 0;
     delivered = 1'b0;
@@ -945,6 +1043,7 @@ module fretwork_roe_tb;
         fail($sformatf("no ring response to frame 0x%012x within %0d ring cycles", frame, limit));
     end
     response = ring_received.pop_front();
+    exchange_answer_records = ring_answer_records;
     delivered = 1'b1;
   endtask
 
@@ -1003,6 +1102,8 @@ module fretwork_roe_tb;
   ring_job_t ring_jobs[$];
   logic [47:0] ring_reply_of[int];
   bit ring_delivered_of[int];
+  longint ring_taken_of[int];
+  longint ring_answer_of[int];
   int ring_job_count = 0;
 
   initial begin
@@ -1020,12 +1121,14 @@ module fretwork_roe_tb;
         check_register_response(int'(job.frame[47:44]), int'(job.frame[39:32]), job.frame[31:0], sent_time,
                                 job.frame, reply);
       ring_reply_of[job.id] = reply;
+      ring_taken_of[job.id] = exchange_taken_records;
+      ring_answer_of[job.id] = exchange_answer_records;
       ring_delivered_of[job.id] = delivered;
     end
   end
 
   task automatic ring_call(input logic [47:0] frame, input bit checked, output logic [47:0] reply,
-                           output bit delivered);
+                           output bit delivered, output longint taken_records, output longint answer_records);
     ring_job_t job;
     job.id = ring_job_count;
     job.frame = frame;
@@ -1036,12 +1139,18 @@ module fretwork_roe_tb;
       @(posedge ring_clk);
     reply = ring_reply_of[job.id];
     delivered = ring_delivered_of[job.id];
+    taken_records = ring_taken_of[job.id];
+    answer_records = ring_answer_of[job.id];
     ring_reply_of.delete(job.id);
     ring_delivered_of.delete(job.id);
+    ring_taken_of.delete(job.id);
+    ring_answer_of.delete(job.id);
   endtask
 
   task automatic ring_transfer(input logic [47:0] frame, output logic [47:0] response, output bit delivered);
-    ring_call(frame, 1'b0, response, delivered);
+    longint taken_records;
+    longint answer_records;
+    ring_call(frame, 1'b0, response, delivered, taken_records, answer_records);
   endtask
 
   // register access checked against the model; counter and status values go back to the caller
@@ -1049,7 +1158,9 @@ module fretwork_roe_tb;
                             output logic [31:0] value, output int response);
     logic [47:0] reply;
     bit delivered;
-    ring_call(pack_frame(command, 0, address, data), 1'b1, reply, delivered);
+    longint taken_records;
+    longint answer_records;
+    ring_call(pack_frame(command, 0, address, data), 1'b1, reply, delivered, taken_records, answer_records);
     value = reply[31:0];
     response = delivered ? int'(reply[47:44]) : -1;
   endtask
@@ -1227,6 +1338,7 @@ module fretwork_roe_tb;
   task automatic wait_quiet(int limit = 20000);
     wait_records(limit);
     wait_cycles(16);
+    settle_counter_reads(1'b1);
     if (pending_requests.size() > 0)
       fail($sformatf("resend source %0d PSN 0x%06x was never the base", pending_requests[0].source,
                      pending_requests[0].psn));
@@ -1285,6 +1397,7 @@ module fretwork_roe_tb;
   // check the counters against the records seen, with nothing in flight
   task automatic check_counters();
     logic [31:0] value;
+    settle_counter_reads(1'b1);
     reg_read(REG_DROP_COUNT_LO, value);
     if (value != 32'(model.drop_count))
       fail($sformatf("DROP_COUNT_LO 0x%08x, expected 0x%08x", value, 32'(model.drop_count)));
@@ -1301,16 +1414,28 @@ module fretwork_roe_tb;
              model.dup_count);
   endtask
 
-  // read a counter while traffic runs and hold it between what was seen and what may be committed
+  // Read a counter while traffic runs. The value must equal the count over some prefix of the
+  // record stream, from the records that left before the request was taken to those that can
+  // have been committed when the core took the snapshot. The upper end is judged once those
+  // records have left.
   task automatic check_counter_bounds(int address);
-    logic [31:0] value;
-    longint low;
-    longint high;
-    low = address == REG_DROP_COUNT_LO ? model.drop_count : model.dup_count;
-    reg_read(address, value);
-    high = (address == REG_DROP_COUNT_LO ? model.drop_count : model.dup_count) + outstanding.num() + 64;
-    if (longint'(value) < low || longint'(value) > high)
-      fail($sformatf("counter at 0x%02x reads %0d, expected %0d to %0d", address, value, low, high));
+    logic [47:0] reply;
+    bit delivered;
+    longint taken_records;
+    longint answer_records;
+    counter_read_t read;
+    ring_call(pack_frame(CMD_READ, 0, address, 0), 1'b1, reply, delivered, taken_records, answer_records);
+    if (!delivered)
+      fail($sformatf("counter read at 0x%02x lost", address));
+    read.address = address;
+    read.value = longint'(reply[31:0]);
+    read.first = taken_records;
+    read.last = answer_records + DELIVERY_DEPTH + 1;
+    if (verbose > 0)
+      $display("[%0d] counter 0x%02x reads %0d, records %0d to %0d", cycle, address, read.value, read.first,
+               read.last);
+    counter_reads.push_back(read);
+    settle_counter_reads(1'b0);
   endtask
 
   task automatic check_status_idle();
@@ -1677,6 +1802,26 @@ module fretwork_roe_tb;
     for (int k = 0; k < 6; k++)
       void'(push_desc(source, psn_add(base, 1), 0, STATUS_DUPLICATE, -1, 32, 1'b1));
     wait_records(2000);
+
+    // Bank-conflict storm: a new source of bank 5 every cycle needs a read and a write of that one
+    // bank for each descriptor, so the intake falls to half rate, and the write-back buffer fills
+    // while the reads keep its drains out. The next descriptor of each source then reads the base
+    // back from the bank.
+    $display("[%0d] same_source: bank-conflict storm of 38 new sources in bank 5", cycle);
+    source_range(sources, 213, 38, 8);
+    start = cycle;
+    foreach (sources[i])
+      push_run(sources[i], 1, 0, 0);
+    wait_sent();
+    span = cycle - start;
+    $display("[%0d] same_source: %0d descriptors of the storm taken in %0d cycles", cycle, sources.size(), span);
+    if (span > 2 * sources.size() + 24)
+      fail($sformatf("%0d descriptors to new sources of one bank took %0d cycles, below half rate",
+                     sources.size(), span));
+    wait_records();
+    foreach (sources[i])
+      push_run(sources[i], 1, 0, 0);
+    wait_records();
 
     // Write-back drain hazard: source 9 commits while its next op issues without a bank read, and
     // bank 2 is read in the cycle its write-back entry could drain.
@@ -2171,6 +2316,68 @@ module fretwork_roe_tb;
     wait_quiet();
   endtask
 
+  // Ticks every cycle outrun the wheel whenever it places an entry, so a backlog builds up, and
+  // at the longest timeout every insert then needs a lap. The wheel must still place one insert
+  // after another, pausing only for a slot change or a slot visit, so a burst of hole-opening
+  // arrivals is never held for long.
+  localparam int FAST_TICK_HOLD_LIMIT = 40;
+
+  task automatic nack_fast_timebase();
+    int source;
+    int held;
+    $display("[%0d] nack: tick held high at timeout 127, one hole on each of 320 sources", cycle);
+    set_config(7, 127);
+    tighten_timeout_floor();
+    auto_resend = 1'b1;
+    tick_period = 1;
+    for (int i = 0; i < 320; i++) begin
+      source = (7 * i + 3) % SOURCES;
+      requests_of[source] = 0;
+      void'(push_desc(source, psn_add(model.base[source], 1)));
+    end
+    desc_wait_longest = 0;
+    wait_sent();
+    held = desc_wait_longest;
+    $display("[%0d] nack: longest hold of a descriptor during the burst %0d cycles", cycle, held);
+    if (held > FAST_TICK_HOLD_LIMIT)
+      fail($sformatf("a descriptor waited %0d cycles while the wheel placed inserts with ticks every cycle", held));
+    drain();
+    wait_quiet();
+    tick_period = 16;
+  endtask
+
+  // Open holes are asked for again after every timeout. Requests held by rsd_ready leave together,
+  // and the monitor checks that two of one source cannot have entered the FIFO closer than that.
+  task automatic nack_stalled_spacing();
+    int sources[$];
+    $display("[%0d] nack: open holes on 12 sources asked for again across rsd_ready stalls", cycle);
+    set_config(7, 3);
+    tighten_timeout_floor();
+    tick_period = 8;
+    auto_resend = 1'b0;
+    source_range(sources, 140, 12, 1);
+    foreach (sources[i]) begin
+      requests_of[sources[i]] = 0;
+      void'(push_desc(sources[i], psn_add(model.base[sources[i]], 1)));
+    end
+    wait_records();
+    repeat (24) begin
+      rsd_hold = 1'b1;
+      wait_cycles(random_range(3, 150));
+      rsd_hold = 1'b0;
+      wait_cycles(random_range(1, 60));
+    end
+    foreach (sources[i])
+      if (requests_of[sources[i]] < 3)
+        fail($sformatf("source %0d asked only %0d times for a hole left open", sources[i], requests_of[sources[i]]));
+    foreach (sources[i])
+      void'(push_desc(sources[i], model.base[sources[i]]));
+    wait_records();
+    wait_cycles(8 * 3 * 4);
+    set_config(7, NACK_TIMEOUT_RESET);
+    tick_period = 16;
+  endtask
+
   task automatic test_nack();
     int source;
     int base;
@@ -2247,6 +2454,8 @@ module fretwork_roe_tb;
     drain();
     wait_quiet();
     tick_period = 16;
+    nack_fast_timebase();
+    nack_stalled_spacing();
 
     // resend outputs stalled while many holes come due
     $display("[%0d] nack: rsd_ready held low while 64 sources come due", cycle);
@@ -3046,6 +3255,132 @@ module fretwork_roe_tb;
     join
   endtask
 
+  // Test mode only hands the resets to the pins, so traffic, configuration and counters behave
+  // as in the functional mode. A ring reset alone then reaches ring_in_ready on its first edge.
+  task automatic test_mode_traffic();
+    int sources[$];
+    $display("[%0d] resets: traffic, configuration, counters and a ring reset with test_mode high", cycle);
+    set_config(7, 4);
+    tighten_timeout_floor();
+    tick_period = 8;
+    auto_resend = 1'b1;
+    push_run(7, 20);
+    source_range(sources, 300, 16, 3);
+    fork
+      begin
+        send_random(sources, 600, 3, 20, 10, 2);
+        wait_sent();
+      end
+      begin
+        for (int k = 0; k < 3; k++) begin
+          wait_cycles(random_range(40, 120));
+          check_counter_bounds(k % 2 == 0 ? REG_DUP_COUNT_LO : REG_DROP_COUNT_LO);
+        end
+      end
+    join
+    fork
+      ring_reset_pulse();
+      begin
+        @(posedge ring_clk);
+        #(RING_DRIVE_NS);
+        if (ring_in_ready)
+          fail("ring_in_ready still high one ring_clk edge into a ring reset in test mode");
+      end
+    join
+    resettle();
+    drain();
+    wait_quiet();
+    check_counters();
+    tighten_timeout_floor();
+    test_mode = 1'b0;
+  endtask
+
+  // Scan shift at the RTL: both clocks at the 10 ns shift period, test_mode and scan_en high,
+  // resets held inactive and every handshake idle. The RTL ties scan_out low, while a netlist
+  // carries each chain there, so after a constant fill longer than any chain every bit must
+  // either still be low or show the fill. Both resets in test mode must then clear whatever the
+  // shift left behind.
+  localparam int SHIFT_FILL_CYCLES = 1400;
+
+  task automatic scan_shift_case();
+    logic [8:0] after_fill[2];
+    logic [8:0] seen_high;
+    logic [31:0] value;
+    $display("[%0d] resets: %0d shift cycles at 10 ns with scan_en and test_mode high", cycle,
+             2 * SHIFT_FILL_CYCLES + 100);
+    tick_period = 0;
+    auto_resend = 1'b0;
+    wait_quiet();
+    dlv_hold = 1'b1;
+    rsd_hold = 1'b1;
+    ring_out_hold = 1'b1;
+    wait_cycles(4);
+    scan_shifting = 1'b1;
+    clk_stretch_ns = 10.0 - clk_period_ns;
+    ring_stretch_ns = 10.0 - RING_PERIOD_NS;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    seen_high = '0;
+    for (int fill = 0; fill < 2; fill++) begin
+      scan_in = fill == 0 ? '0 : '1;
+      repeat (SHIFT_FILL_CYCLES) begin
+        @(posedge clk);
+        seen_high = seen_high | scan_out;
+      end
+      after_fill[fill] = scan_out;
+    end
+    repeat (100) begin
+      @(negedge clk);
+      scan_in = 9'(random32());
+    end
+    if (after_fill[0] == '0 && after_fill[1] == '0) begin
+      if (seen_high != '0)
+        fail($sformatf("scan_out bits 0x%03x rose during the shift, but stay low after both fills", seen_high));
+      $display("[%0d] resets: scan_out stayed low, as the RTL ties it", cycle);
+    end
+    else if ((after_fill[0] ^ after_fill[1]) == '1) begin
+      $display("[%0d] resets: every scan_out followed its chain's fill", cycle);
+    end
+    else begin
+      fail($sformatf("scan_out 0x%03x after a fill of zeros and 0x%03x after ones: neither tied low nor a chain",
+                     after_fill[0], after_fill[1]));
+    end
+
+    // leave the shift mode and clear it with both resets in test mode
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_stretch_ns = 0.0;
+    ring_stretch_ns = 0.0;
+    wait_cycles(2);
+    fork
+      both_reset_pulse();
+      begin
+        wait_cycles(6);
+        scan_shifting = 1'b0;
+        dlv_hold = 1'b0;
+        rsd_hold = 1'b0;
+        ring_out_hold = 1'b0;
+      end
+    join
+    settle_after_reset();
+    test_mode = 1'b0;
+
+    // registers at their reset values, counters clear and windows at PSN 0
+    for (int a = 0; a <= 8; a++)
+      reg_read(a, value);
+    check_counters();
+    check_status_idle();
+    for (int s = 0; s < SOURCES; s += 73) begin
+      push_run(s, 3);
+      if (s % 2 == 0) begin
+        void'(push_desc(s, psn_add(tx_next[s], WINDOW + 1), 0, -1, -1, 0, 1'b1));
+        tx_next[s] = psn_add(tx_next[s], WINDOW + 2);
+      end
+    end
+    drain();
+    wait_quiet();
+  endtask
+
   task automatic test_resets();
     int sources[$];
     int kind;
@@ -3164,9 +3499,8 @@ module fretwork_roe_tb;
       end
     join
     settle_after_reset();
-    test_mode = 1'b0;
-    push_run(7, 20);
-    wait_records();
+    test_mode_traffic();
+    scan_shift_case();
 
     set_config(7, NACK_TIMEOUT_RESET);
     wait_quiet();
@@ -3246,6 +3580,8 @@ module fretwork_roe_tb;
       last_request_cycle[s] = 0;
       requests_of[s] = 0;
       request_tick_of[s] = 0;
+      request_entry_ticks[s] = 0;
+      request_entry_cycle[s] = 0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

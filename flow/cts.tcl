@@ -634,6 +634,14 @@ save_checkpoint 4_1_tree
 set clock_tree_built 1
 read_constraints constraints/func.sdc
 
+# Repair slew and wire length with the scan controls free
+# The clones of each clock gate share its enable and test-enable nets, which now reach across the core.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
 # Repair setup in functional mode at the slow corner
 repair_timing -setup -repair_tns 20
 

@@ -8,6 +8,20 @@ open_checkpoint 4_cts
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 
+# Widen the keep-out by a halo on M3 and M4
+# Run r07's router left an M3 spacing violation against the keep-out's north edge, where a wire ended on the
+# obstruction's boundary, so the wires keep a halo's distance. M1 and M2 keep the exact edge, since the cells
+# beside the keep-out have their pins and pin access there.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round(0.2 * $dbu)}]
+lassign [lmap value $keepout_box { expr {round($value * $dbu)} }] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+foreach layer_name {M3 M4} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+    [expr {[$core xMin] + $keepout_x0 - $halo}] [expr {[$core yMin] + $keepout_y0 - $halo}] \
+    [expr {[$core xMin] + $keepout_x1 + $halo}] [expr {[$core yMin] + $keepout_y1 + $halo}]
+}
+
 # Route globally on the signal layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25

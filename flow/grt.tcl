@@ -44,8 +44,9 @@ report_worst_slack -min
 # (GRT-0229), so the repair works on the routes as they stand and the design is routed afresh after it.
 repair_design
 
-# Repair setup in functional mode
-repair_timing -setup -repair_tns 20
+# Leave setup to the repair on the routed database
+# On run r10 setup repair with the global routes' parasitics (from -188 ps, 2,141 endpoints) ran 53 minutes
+# without finishing its first pass, while the same repair on extracted parasitics after routing takes minutes.
 
 # Repair hold with the scan controls free, as after the tree
 unset_case_analysis [get_ports scan_en]

@@ -108,3 +108,23 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - not run
      - 9,563 after the tree
      - r09_leaf_ordered_scan.rst
+   * - r10
+     - 4537327, padded placement of e682128, tree of 408934a, global route of 9b19890
+     - global routing (detailed routing under way)
+     - -55.5 after the tree (platform estimate); -231.5 after global routing (calibrated estimate)
+     - -3.23; -67.1
+     - +3.0 at FF
+     - 0 edges
+     - not run
+     - 9,299 after global routing
+     - r10_shared_trunk.rst
+   * - r11
+     - 4537327, flow of 408934a from the floorplan with the calibrated estimate, global route of 9b19890
+     - global routing
+     - -138.8 after the tree; -166.4 after global routing, before its repair (calibrated estimate)
+     - -158.6 after the tree
+     - +3.6 at FF after the tree
+     - 0 edges
+     - not run
+     - 9,520 after the tree
+     - r11_calibrated_flow.rst

@@ -7,91 +7,114 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r07 after global routing](runs/img/r07_grt.png)
+![Layout of run r10 after the clock tree](runs/img/r10_tree.png)
 
-The picture shows run r07 after global routing: context banks and the park pair in blue in the north
-and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and
-standard cells shaded by density in the centre band. `runs/img/r07_route.png` shows the routed and
-filled layout.
+The picture shows run r10 after the clock-tree stage: context banks and the park pair in blue in the north and
+south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and standard cells
+shaded by density in the centre band. `runs/img/r07_route.png` shows r07's routed and filled layout.
 
 ## Status
 
-The block is **not signed off**.
+The block is **not signed off**. The figures of the last whole sign-off come from run r07 (flow of commit
+8b094a5, RTL freeze 4537327), and its misses stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit 4537327. The scan netlist has 7,532.6 um2 of standard cells
 (9,313 scan flops), which with the 14,214.4 um2 of macros, 53% starting utilization and 1.8:1 give a
-die of 279.504 x 155.520 um and a core of 275.184 x 151.200 um (run r07). Later RTL changes need a
-reason from a report, a review or a failing test. Goals in `signoff/fretwork_roe.toml` hold the
-outline.
+die of 279.504 x 155.520 um (43,468.5 um2) and a core of 275.184 x 151.200 um (run r07). Later RTL changes
+need a reason from a report, a review or a failing test. Goals in `signoff/fretwork_roe.toml` and the locked
+limits hold the outline.
 
-Run r07 took the frozen RTL from synthesis to a routed, filled layout and its GDS with the flow of
-commit 8b094a5, and the whole `signoff` run and every own check then ran on it. The whole run ended in
-102 minutes and wrote `runs/signoff.csv`. Its `rtl` check (the routed netlist against the RTL) and `record`
-passed, and failed only on their own stale pending rows, which are now removed. The stages ran as
-`make gds FLOW_OUT=build/runB`, then the command and the own checks, which is what `make signoff` does in
-one command; that single command has not yet run from a clean checkout. `signoff/pending` names the misses,
-each with its figure. The largest are setup (-139.2 ps at SS), the clock tree (174 ps of register skew and
-238 ps of clock slew at SS with extracted wires) and data slew after routing. The bench, coverage and mutant
-figures come from the same whole run, and the table below gives r07's figures unless it names another run.
+Since r07 the flow has changed in four ways, each judged at the clock-tree stage or at global routing:
 
-Since r07 the clock-tree stage has changed, and runs r08 and r09 took it on r07's placement to the tree's
-end. The tree is balanced to its latest register with delay stages ahead of the clock gates and the leaf
-drivers, long clock nets get repeaters, and the scan chains are stitched again in clock-leaf order. With
-placement estimates at SS, run r09's tree has 32.7 ps of core skew and a worst clock edge of 67.3 ps (r07's
-tree under the same estimate: 133.1 ps and 168.1 ps), 2,183 hold buffers (2.27% of cell area) and setup at
--58.4 ps after the tree. Its chains cost wire, though: global routing of r09 found 67 overflowing edges and
-55 mm more wire than r08's, whose tree alone left none. Neither run has been routed in detail, so no sign-off
-figure comes from them, and `make signoff` would now build this tree rather than r07's. In shift mode
-the reset pins are now held inactive by case analysis, and signoff's slack check on r07's routed layout then
-passes shift setup.
+- **Clock tree.** The core clock's tree is built from a trunk at the core's centre down to 64 taps, with every
+  clock gate cloned into local clusters of its registers, so gated and free registers hang at one depth. On
+  run r10 the core sinks arrive 407.6 to 435.3 ps after the clock pin with placement estimates at SS (27.7 ps of
+  skew), against about 500 ps for the tree builder's tree of r08 and r09, and no clock pin is over 80 ps.
+- **Scan order.** The chains follow the taps of the tree, nearest flop first. Hold buffers on scan inputs fell
+  from 5,364 (r08) and 739 (r09) to 376 (r10), and global routing of r10 and r11 left no overflowing edge.
+- **Density.** Placement pads every cell by one site. The worst 10 um bin after the tree is 65.6% on r10 and
+  70.8% on r11, against 78.8% on r09.
+- **Wire estimate.** `flow/rc.tcl` holds wire values calibrated against r07's extraction. The global-route
+  estimate now misses sign-off by 6.4 ps on average over r07's 100 worst endpoints, where it missed by 44.0 ps
+  (`runs/r07_rc_correlation.rst`).
+
+The calibrated estimate shows that the repairs cannot close setup as the RTL stands. With it, run r11 ends the
+tree stage at -138.8 ps (TNS -158.6 ns) and global routing at -177.8 ps. The leading classes are the delivery
+record from the commit register to the delivery queue at the east edge, the window's bypass and find-first-zero
+paths, the issue stage's lookups and the write-back buffer's drains to the banks. Run r10's layout (tree stage
+with the platform estimate) was being routed in detail when these figures were written.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, whole sign-off of r07 |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, function run at ca3acd9 |
 | Descriptor-to-record latency | at most 8 cycles | 6 | same run |
-| Bench runs | all pass | 12 of 12 on the RTL; on the synthesized and routed netlists from three random starts and from all ones | same run |
-| Coverage | 90% of lines and of branches | 99.4% of lines, 99.3% of branches, 3 points excluded with reasons | same run |
+| Bench runs | all pass | 12 of 12 on the RTL | same run; netlists in the whole sign-off of r07 |
+| Coverage | 90% of lines and of branches | 99.42% of lines, 99.35% of branches, 3 points excluded with reasons | same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 caught | same run |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -139.2 ps, 669 endpoints (func); -4.455 ns from the reset pins at the 10 ns scan period (shift) | whole sign-off of r07, extracted |
-| Hold at FF, 5 ps uncertainty | >= 0 ps | -10.8 ps, 28 SRAM write-data endpoints (func); -30.0 ps from `ring_rst_n` (shift) | same run |
-| Max transition, data | 150 ps | 447.7 ps, 938 pins over at SS | same run |
-| Max transition, clock | 80 ps | 237.7 ps at SS, 54 of 13,419 tree pins over | own clock check on r07, extracted |
-| Core skew | 80 ps | 173.7 ps at SS, 149.5 ps at TT | same |
-| Port registers near the mean arrival | within 44.4 ps | 71.8 ps at SS, 9 of 274 over | whole sign-off of r07 |
-| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` judged in the whole run | same run |
-| SLVT share of cells | at most 25% | 3.8% | own cell check on r07 |
-| Hold buffers | under 8% of cell area | 6.28% (6,065 cells) | same |
-| Local placement density | below about 70% (B0 provision) | 79.0% worst, 53 of 242 bins at or over 70% | same |
-| Static IR drop per rail | 2% | 1.71% on VDD, 1.73% on VSS (12.0 and 12.1 mV), fed over the 13 M9 pin shapes of each rail | whole sign-off of r07 |
-| Power, workload at 1.125 GHz | recorded | 51.5 mW in all: 16.8 mW in standard cells, 34.8 mW in the SRAMs by their Liberty | same run |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -139.2 ps, 669 endpoints (func, extracted, r07); -177.8 ps with the calibrated global-route estimate (r11) | whole sign-off of r07; r11 global-route stage |
+| Hold at FF, 5 ps uncertainty | >= 0 ps | -10.8 ps, 28 SRAM write-data endpoints (func, r07); +3.0 ps with the global-route estimate (r10) | same; r10 global-route stage |
+| Max transition, data | 150 ps | 447.7 ps, 938 pins over at SS (r07, no repair after routing) | whole sign-off of r07 |
+| Max transition, clock | 80 ps | 237.7 ps at SS (r07, extracted); 78.3 ps worst with placement estimates (r11) | own clock check |
+| Core skew | 80 ps | 173.7 ps at SS (r07, extracted); 24.7 ps with placement estimates (r11) | own clock check |
+| Port registers near the mean arrival | within 44.4 ps | 71.8 ps at SS, 9 of 274 over (r07) | whole sign-off of r07 |
+| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` judged in the whole run | same |
+| SLVT share of cells | at most 25% | 2.81% (r10 after global routing) | own cell check |
+| Hold buffers | under 8% of cell area | 1.67% (1,573 cells, r10 after global routing); 1.11% (r11 after the tree) | own cell check |
+| Local placement density | below about 70% (B0 provision) | 66.8% worst, no bin at or over 70% (r10 after global routing) | own cell check |
+| Static IR drop per rail | 2% | 1.71% on VDD, 1.73% on VSS (r07) | whole sign-off of r07 |
+| Power, workload at 1.125 GHz | recorded | 51.5 mW in all, 34.8 mW of it in the SRAMs by their Liberty (r07) | whole sign-off of r07 |
 | Starting utilization | 53% | 53.00% | run r07 |
-| Outline | 1.8:1, long side east-west | 279.504 x 155.520 um die (1.797:1) | run r07 |
-| Size | about 50,000 cells, 11 macros | 51,674 synthesized instances (buffers removed), 70,298 routed, 11 macros | run r07 |
+| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | run r07 |
+| Size | about 50,000 cells, 11 macros | 51,674 synthesized instances (buffers removed), 66,725 placed after global routing (r10), 11 macros | runs r07, r10 |
 
 ## What is open
 
-- Every miss of run r07 in `signoff/pending`: setup in func, hold at the SRAM write data, data slew after
-  routing, the clock tree's slew and skew, the port registers' spread, local density and one router
-  violation. Each has its cause in the run record.
-- Runs r08 and r09 (the balanced tree) are not routed. Global routing of r08 stopped in the incremental
-  router during repair (GRT-0229); the global-route stage now routes afresh after its repair, which has not
-  yet finished on a run.
-- The balanced tree's sinks arrive about 500 ps after the clock pin, and its branches part near the root, so
-  the 5% derates cost some 45 ps between branches in setup and in hold. A shallower tree is the next change.
-- Local density after the tree is 78.8% in the worst 10 um bin (r09), above the 70% kept for the B0 ECO.
-- No stage repairs the routed database yet. A trial on r07's routed layout, with extracted parasitics,
-  took setup from -123 ps to -38 ps and hold to +5 ps before routing, but its detailed routing of the changed
-  nets did not finish: with the rows filled first, the router's first pass counted over two million
-  violations, and without fill it stopped on pins whose access points other nets' wires now cover (DRT-1231),
-  one pin at each try.
-- Mutants that survive the bench, above the bars: four of them (snapshot take, park write enable, bank
-  enable, arm's `!drop`) change no output in any of the twelve runs' traces, one (the wheel's before-now
-  compare) only delays a resend as the interface allows, and one (drain-select bit of write-back buffer
-  entry 11) needs twelve entries in use, which the bench does not reach.
-- The B0 hold and slew ECO and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
+- Setup. No layout since r07 has been signed off. The calibrated estimate puts the current flow's miss at
+  about -140 to -180 ps, led by the structural paths named above, which need changes at their source.
+- The misses of r07 in `signoff/pending`: hold at the SRAM write data, data slew after routing, the clock
+  tree's extracted slew and skew, the port registers' spread, local density and one router violation. The new
+  tree, the density and the keep-out's routing halo address the last four, but no routed and extracted layout
+  shows it yet.
+- Clock latency is about 410 to 440 ps with placement estimates, above the 300 ps aimed at. The tree needs
+  about 1,700 delay stages to balance, because its bisection does not equalize wire lengths to the taps.
+- No stage yet repairs the routed database in the committed flow.
+- The B0 hold and slew change and the hand-off views of a signed-off revision. `make views` builds the views of
+  any routed database (tried on r07).
+- Mutants that survive the bench, above the bars: six. Five are equivalent, argued below, and one only delays a
+  resend as the interface allows.
+- The write-back buffer never holds more than 11 of its 12 entries, which the equivalence argument for the
+  drain-select mutant shows. The specification says 12.
 - Known weaknesses of the design as built are stated in the specification: the walker takes two to
   three cycles an entry, the write-back drains are more conservative than needed, a recirculated
   operation waits while its source is in RD, EX or FZ, and the wheel caps its tick backlog at 125.
+
+### Surviving mutants
+
+The bench's probes, in a scratch build, confirmed that none of the conditions below occurs in any of the twelve runs.
+
+- **Drain-select bit of write-back entry 11 (equivalent).** Every operation takes a buffer credit at issue, and a
+  credit returns when a commit coalesces or an entry drains, so free credits, valid entries and operations in RD,
+  EX, FZ and WB always sum to 12. A commit takes the lowest free entry, so entry 11 needs entries 0 to 10 valid,
+  no free credit and the committing operation alone in flight. Then nothing issued and no credit returned in the
+  two cycles before, and with no free credit no issue candidate holds a bank back from draining. At least nine
+  entries were valid two cycles before, one of them was chosen and drained a cycle later, and its credit
+  returned, which contradicts the empty credit pool. Entry 11 is never valid, so its select bit never matters.
+- **Snapshot taken without the synchronized request (equivalent).** The ring node reads the snapshot registers
+  only on the first ring edge where the synchronized acknowledge is high. Extra takes happen only while the
+  acknowledge is low, and the acknowledge stays high from the real take until after the ring node has captured,
+  so every capture sees the same value. Either reset blocks both takes and clears the acknowledge.
+- **Park memory 0 write enable stuck at 1 (equivalent).** It adds a write of the relink entry to each walker
+  read, and the read still returns the old word. The walker then frees the entry or relinks it, which writes the
+  whole entry back, and a freed entry is written in full when next allocated, so no overwritten word is read.
+- **Bank 1 enable stuck at 1 (equivalent).** It adds idle reads of bank 1, whose output RD registers only on the
+  edge after an issue that read it, and the extra read changes it on that same edge. An operation issued without
+  a read takes its context from the commit in WB, the write-back buffer or EX's bypass, never from the bank word.
+- **A dropped arrival may arm its timer (equivalent).** Every operation that can open a hole arms whenever it
+  leaves one, and a timer check disarms only when there is no hole, so a source with a hole is always armed and
+  the extra arm never fires.
+- **The wheel's before-now compare (not caught, not equivalent).** It can only move an insert from slot 102 to a
+  later slot under a tick backlog, which delays a resend by about one slot. The interface allows resends to be
+  late by the backlog, so no check written from the interface sees it.
 
 ## Using the repository
 
@@ -106,6 +129,8 @@ passes shift setup.
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
+| `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |
+| `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |
 | `make picture` | the layout picture of a checkpoint |
 
 The project needs the machine's `signoff` command, which is its sign-off, and Yosys, OpenROAD,

@@ -770,23 +770,26 @@ Core clock skew is at most 80 ps. Clock transition is at most 80 ps everywhere a
 The registers at the ports are clocked close to the mean arrival, because the port budgets count from it. SLVT cells
 are at most 25% of the cells, and LVT is unrestricted. Hold buffers take less than 8% of the standard-cell area.
 
-The tree of ``clk`` is built for the registers and the 54 clock gates alone, with BUFx8 and BUFx12f buffers, and its
-wires are timed with the platform's clock-wire estimate, which came within about 25 ps of the extracted latencies.
-The SRAM clock pins are taken off the net before the tree is built, because the tree builder would otherwise balance
-them on a tree of their own and clock them far earlier than the registers. Each SRAM then gets a BUFx8 of its own
-beside its clock pin, fed from the clock buffer one level above the nearest register leaf.
+The tree of ``clk`` is built by the flow's own tree stage rather than the tree builder, which gave each clock gate
+a tree of its own below a tree to the gates and left the registers eight to ten stages from the clock pin. The
+registers of each clock gate are split by bisection into clusters of at most 24 within 40 um, and each cluster is
+clocked by a clone of its gate (ICGx5), which shares the gate's enable and test enable. The free registers get a
+BUFx6f per cluster, and each SRAM a BUFx8 beside its clock pin. The 754 leaf drivers of run r10 are then joined by
+bisection with BUFx16f and BUFx12f buffers at every second level, down to 64 taps. A BUFx24 at the clock pin drives
+the trunk to the buffer at the centre. The trunk and the first two levels below it are routed with double width and
+spacing on M4 to M7. The ring clock's tree is built by the tree builder. Wires are timed with the calibrated
+estimate of the flow, whose clock values came within a few picoseconds of r07's extracted latencies.
 
-Three steps follow the tree builder. Every clock net whose edge is slower than 65 ps at SS gets a BUFx12f repeater
-halfway towards each group of sinks more than 35 um from its driver, until no net is slower. The registers on a net
-that also feeds buffers or clock gates get a buffer of their own, so that a delay ahead of a leaf delays that leaf
-alone. Then the latencies are balanced to the latest register: delay stages (BUFx2 and the HB1 to HB4 delay cells)
-go first ahead of each clock gate, by the delay that all registers below it need, and then ahead of each leaf driver
-for what is left. Each round times the tree, learns each stage's delay and legalizes the new cells. In run r08, with
-placement estimates at SS, this left 30.3 ps between the earliest and the latest register or SRAM and a worst clock
-edge of 67.3 ps.
+Two steps follow. Every clock net whose edge is slower than 65 ps at SS gets a BUFx12f repeater halfway towards each
+group of sinks more than 35 um from its driver, until no net is slower. Then the latencies are balanced to the
+latest register: delay stages (BUFx2 and the HB1 to HB4 delay cells) go ahead of each clock gate and each leaf
+driver, and each round times the tree, learns each stage's delay and legalizes the new cells. In run r11, with
+placement estimates at SS, this left 24.7 ps between the earliest and the latest register (418.3 to 443.0 ps) and
+a worst clock edge of 78.3 ps. The scan chains are stitched after balancing in the order of the taps, nearest
+flop first, so that consecutive flops share a tap or neighbouring taps.
 
-A clock gate's enable is timed against a clock edge that arrives about 100 ps before the registers' edge, since the
-gate sits above its own branch of the tree. Every enable therefore comes from registers or from short logic: a queue
+A clock gate's enable is timed against a clock edge that arrives one gate delay, 50 to 60 ps, before the registers'
+edge, since the gate drives its cluster. Every enable therefore comes from registers or from short logic: a queue
 entry's gate opens whenever the entry is the free one at the write pointer, and the push only decides whether the entry is then held.
 
 Power and IR drop

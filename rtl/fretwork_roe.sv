@@ -196,7 +196,6 @@ module fretwork_roe #(
   logic [5:0]        lookup_hits;
   logic [2:0]        issue_bank;
   logic [7:0]        candidate_banks;
-  logic [5:0]        candidate_waiting;
   logic              read_enable;
   logic [5:0]        read_row;
   logic              rd_valid;
@@ -238,10 +237,11 @@ module fretwork_roe #(
   context_t          buffer_context;
   logic [WINDOW-1:0] buffer_bitmap;
   logic [CONTEXT_BITS-1:0] bank_data;
-  logic [1:0]        write_valid;
-  logic [1:0][1:0]   write_bank;
-  logic [1:0][5:0]   write_row;
-  logic [1:0][CONTEXT_BITS-1:0] write_data;
+  logic [1:0]        drain_valid;
+  logic [1:0][1:0]   drain_bank;
+  logic [1:0][5:0]   drain_row;
+  logic [1:0][CONTEXT_BITS-1:0] drain_word;
+  logic [1:0]        stage_landed;
   logic              record_push;
   logic [1:0]        record_status;
   psn_t              record_psn;
@@ -310,7 +310,6 @@ module fretwork_roe #(
     .lookup_sources  (lookup_sources),
     .lookup_hits     (lookup_hits),
     .issue_bank      (issue_bank),
-    .candidate_waiting (candidate_waiting),
     .candidate_banks (candidate_banks),
     .read_enable     (read_enable),
     .read_row        (read_row),
@@ -323,6 +322,8 @@ module fretwork_roe #(
   // Context banks
   roe_ctx_banks u_ctx_banks (
     .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .sweep       (sweep && !sweep_count[6]),
     .sweep_row   (sweep_count[5:0]),
     .read_enable (read_enable),
@@ -331,10 +332,11 @@ module fretwork_roe #(
     .candidate_banks (candidate_banks),
     .data_bank   (rd_op.packet.source[2:0]),
     .read_data   (bank_data),
-    .write_valid (write_valid),
-    .write_bank  (write_bank),
-    .write_row   (write_row),
-    .write_data  (write_data)
+    .drain_valid (drain_valid),
+    .drain_bank  (drain_bank),
+    .drain_row   (drain_row),
+    .drain_word  (drain_word),
+    .stage_landed (stage_landed)
   );
 
   // Write-back buffer
@@ -355,14 +357,12 @@ module fretwork_roe #(
     .commit_context (commit_context),
     .commit_bitmap  (commit_bitmap),
     .freed          (buffer_freed),
-    .candidate_waiting (candidate_waiting),
     .candidate_banks (candidate_banks),
-    .rd_valid       (rd_valid),
-    .rd_source      (rd_source),
-    .write_valid    (write_valid),
-    .write_bank     (write_bank),
-    .write_row      (write_row),
-    .write_data     (write_data)
+    .drain_valid    (drain_valid),
+    .drain_bank     (drain_bank),
+    .drain_row      (drain_row),
+    .drain_word     (drain_word),
+    .stage_landed   (stage_landed)
   );
 
   // Read stage

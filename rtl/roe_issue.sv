@@ -54,7 +54,6 @@ module roe_issue
   output source_t [5:0] lookup_sources,
   input  logic [5:0]    lookup_hits,
   output logic [2:0]    issue_bank,
-  output logic [5:0]    candidate_waiting,
   output logic [7:0]    candidate_banks,
   output logic          read_enable,
   output logic [5:0]    read_row,
@@ -111,6 +110,7 @@ module roe_issue
   // write-back does not use it or the queue entry leaves. Returns other than the write-back
   // buffer's are registered and land a cycle late, which only leaves a credit idle for that cycle
   logic       issue_fire;
+  logic [5:0] candidate_waiting;
   op_t        issued;
   logic [5:0] ready;
   logic [5:0] grant;

@@ -26,17 +26,15 @@ module roe_wb_buffer
   input  logic [WINDOW-1:0]    commit_bitmap,
   output logic [1:0]           freed,
 
-  // Operations that hold an entry back
-  input  logic [5:0]           candidate_waiting,
+  // Banks that a waiting issue candidate may read
   input  logic [7:0]           candidate_banks,
-  input  logic                 rd_valid,
-  input  source_t              rd_source,
 
-  // Row write buses
-  output logic [1:0]           write_valid,
-  output logic [1:0][1:0]      write_bank,
-  output logic [1:0][5:0]      write_row,
-  output logic [1:0][CONTEXT_BITS-1:0] write_data
+  // Drain offers to the write-staging registers at the macro rows
+  output logic [1:0]           drain_valid,
+  output logic [1:0][1:0]      drain_bank,
+  output logic [1:0][5:0]      drain_row,
+  output logic [1:0][CONTEXT_BITS-1:0] drain_word,
+  input  logic [1:0]           stage_landed
 );
 
   logic [WB_ENTRIES-1:0]            entry_valid;
@@ -56,18 +54,13 @@ module roe_wb_buffer
   end
 
   logic [WB_ENTRIES-1:0] candidate_match [6];
-  logic [WB_ENTRIES-1:0] candidate_held;
 
   always_comb begin
-    candidate_held = '0;
     for (int k = 0; k < 6; k++) begin
       for (int i = 0; i < WB_ENTRIES; i++) begin
         candidate_match[k][i] = entry_valid[i] && entry_source[i] == issue_sources[k];
       end
       issue_hits[k] = candidate_match[k] != '0;
-      if (candidate_waiting[k]) begin
-        candidate_held = candidate_held | candidate_match[k];
-      end
     end
   end
   assign read_hit = read_match != '0;
@@ -109,118 +102,59 @@ module roe_wb_buffer
     end
   end
 
-  // Drain the entry chosen last cycle for each row, unless an issue candidate may read its bank
-  // now. The choice already skipped the sources that are now in RD and EX, so the word on each
-  // bus comes straight from registered selects
+  // Offer each row's chosen entry to the row's write-staging register, which always takes it. The
+  // entry stays valid here until its write lands, so issue and RD keep finding it and never read a
+  // bank word older than the staged one
   localparam int GAP_BITS = gap_bits(WINDOW);
 
-  logic [1:0]                 drain_valid;
-  logic [WB_ENTRIES-1:0]      drain_select [2];
-  source_t                    drain_source [2];
-  logic [1:0]                 drain_go;
-  logic [WB_ENTRIES-1:0]      drained;
-  logic [WB_ENTRIES-1:0]      commit_write_last;
+  logic [1:0]            choice_valid;
+  logic [WB_ENTRIES-1:0] choice_select [2];
 
-  for (genvar r = 0; r < 2; r++) begin : g_drain_source
-    roe_select #(
-      .ENTRIES (WB_ENTRIES),
-      .WIDTH   (9)
-    ) u_source_select (
-      .select (drain_select[r]),
-      .words  (entry_sources),
-      .value  (drain_source[r])
-    );
-  end
+  assign drain_valid = choice_valid;
 
-  always_comb begin
-    drained = '0;
-    for (int r = 0; r < 2; r++) begin
-      drain_go[r] = drain_valid[r] && !candidate_banks[drain_source[r][2:0]];
-      if (drain_go[r]) begin
-        drained = drained | drain_select[r];
-      end
-    end
-  end
-
-  // Count the entries freed this cycle: drained ones not written again, and a coalesced commit
-  always_comb begin
-    freed = 2'(commit_valid && commit_match != '0);
-    for (int i = 0; i < WB_ENTRIES; i++) begin
-      freed = freed + 2'(drained[i] && !commit_write[i]);
-    end
-  end
-
-  // Keep each entry's park gap for the bank word. A short gap field saturates, and it is formed
-  // a cycle after the commit, which is why an entry written this cycle is not chosen
-  logic [WB_ENTRIES-1:0][GAP_BITS-1:0] entry_gap;
-
-  if (GAP_BITS < 24) begin : g_short_gap
-    context_t          written;
-    psn_t              written_gap;
-    logic [GAP_BITS-1:0] saturated;
-    logic [WB_ENTRIES-1:0][$bits(context_t)-1:0] entry_values;
-
-    for (genvar i = 0; i < WB_ENTRIES; i++) begin : g_value
-      assign entry_values[i] = entry_context[i];
-    end
-
-    roe_select #(
-      .ENTRIES (WB_ENTRIES),
-      .WIDTH   ($bits(context_t))
-    ) u_written_select (
-      .select (commit_write_last),
-      .words  (entry_values),
-      .value  (written)
-    );
-
-    assign written_gap = written.fields.trigger - written.base;
-
-    always_comb begin
-      if (written_gap[23]) begin
-        saturated = '0;
-      end else if (written_gap[22:GAP_BITS] != '0) begin
-        saturated = '1;
-      end else begin
-        saturated = written_gap[GAP_BITS-1:0];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < WB_ENTRIES; i++) begin
-        if (commit_write_last[i]) begin
-          entry_gap[i] <= saturated;
-        end
-      end
-    end
-  end else begin : g_full_gap
-    for (genvar i = 0; i < WB_ENTRIES; i++) begin : g_value
-      assign entry_gap[i] = entry_context[i].fields.trigger;
-    end
-  end
-
-  // Place each row's entry on its bus
-  for (genvar r = 0; r < 2; r++) begin : g_bus
+  for (genvar r = 0; r < 2; r++) begin : g_offer
     context_t            selected;
     logic [WINDOW-1:0]   selected_bitmap;
+    source_t             selected_source;
     logic [GAP_BITS-1:0] selected_gap;
 
     roe_select #(
       .ENTRIES (WB_ENTRIES),
       .WIDTH   (WORD_BITS)
-    ) u_drain_select (
-      .select (drain_select[r]),
+    ) u_word_select (
+      .select (choice_select[r]),
       .words  (entry_words),
       .value  ({selected, selected_bitmap})
     );
 
     roe_select #(
       .ENTRIES (WB_ENTRIES),
-      .WIDTH   (GAP_BITS)
-    ) u_gap_select (
-      .select (drain_select[r]),
-      .words  (entry_gap),
-      .value  (selected_gap)
+      .WIDTH   (9)
+    ) u_source_select (
+      .select (choice_select[r]),
+      .words  (entry_sources),
+      .value  (selected_source)
     );
+
+    // Keep the park trigger in the bank word as its distance from the base, saturating when the
+    // field is short. A trigger behind the base is stored as 0, which means reached
+    if (GAP_BITS < 24) begin : g_short_gap
+      psn_t distance;
+
+      assign distance = selected.fields.trigger - selected.base;
+
+      always_comb begin
+        if (distance[23]) begin
+          selected_gap = '0;
+        end else if (distance[22:GAP_BITS] != '0) begin
+          selected_gap = '1;
+        end else begin
+          selected_gap = distance[GAP_BITS-1:0];
+        end
+      end
+    end else begin : g_full_gap
+      assign selected_gap = selected.fields.trigger;
+    end
 
     roe_context_pack #(
       .WINDOW (WINDOW)
@@ -228,18 +162,61 @@ module roe_wb_buffer
       .value  (selected),
       .bitmap (selected_bitmap),
       .gap    (selected_gap),
-      .word   (write_data[r])
+      .word   (drain_word[r])
     );
 
-    assign write_valid[r] = drain_go[r];
-    assign write_bank[r] = drain_source[r][1:0];
-    assign write_row[r] = drain_source[r][8:3];
+    assign drain_bank[r] = selected_source[1:0];
+    assign drain_row[r] = selected_source[8:3];
   end
 
-  // Choose next cycle's drain for each row from a rotating start. Skip the entry draining now,
-  // the source now in RD, which will be in EX, the sources of the waiting issue
-  // candidates, one of which will be in RD, an entry written now, and the banks those candidates
-  // may read
+  // Track the entry held in each staging register, and whether a commit has rewritten it since
+  // it was taken. A rewritten entry stays valid when the older word lands, and so does an entry
+  // whose write was replaced by a new offer
+  logic [WB_ENTRIES-1:0] staged_entry [2];
+  logic [1:0]            staged_current;
+  logic [WB_ENTRIES-1:0] landed;
+
+  always_comb begin
+    landed = '0;
+    for (int r = 0; r < 2; r++) begin
+      if (stage_landed[r] && staged_current[r]) begin
+        landed = landed | staged_entry[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_current <= '0;
+      for (int r = 0; r < 2; r++) begin
+        staged_entry[r] <= '0;
+      end
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (choice_valid[r]) begin
+          staged_entry[r] <= choice_select[r];
+          staged_current[r] <= (commit_write & choice_select[r]) == '0;
+        end else if (stage_landed[r]) begin
+          staged_entry[r] <= '0;
+          staged_current[r] <= 1'b0;
+        end else if ((commit_write & staged_entry[r]) != '0) begin
+          staged_current[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Count the entries freed this cycle: landed ones not written again, and a coalesced commit
+  always_comb begin
+    freed = 2'(commit_valid && commit_match != '0);
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      freed = freed + 2'(landed[i] && !commit_write[i]);
+    end
+  end
+
+  // Choose next cycle's offer for each row from a rotating start, counting an entry written now
+  // with its new source. Skip the entries in the staging register and on offer now, and the banks
+  // that a waiting issue candidate may read, whose writes would only wait in the staging register
   logic [3:0]            rotation;
   logic [WB_ENTRIES-1:0] from_rotation;
   logic [WB_ENTRIES-1:0] eligible [2];
@@ -255,7 +232,7 @@ module roe_wb_buffer
     end
     for (int r = 0; r < 2; r++) begin
       for (int i = 0; i < WB_ENTRIES; i++) begin
-        eligible[r][i] = entry_valid[i] && entry_source[i][2] == 1'(r) && !(drain_go[r] && drain_select[r][i]) && !(rd_valid && rd_source == entry_source[i]) && !candidate_held[i] && !commit_write[i] && !candidate_banks[entry_source[i][2:0]];
+        eligible[r][i] = (entry_valid[i] && !commit_write[i] && entry_source[i][2] == 1'(r) || commit_write[i] && commit_source[2] == 1'(r)) && !staged_entry[r][i] && !(choice_valid[r] && choice_select[r][i]);
       end
     end
   end
@@ -290,19 +267,17 @@ module roe_wb_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      drain_valid <= '0;
+      choice_valid <= '0;
       rotation <= '0;
-      commit_write_last <= '0;
       for (int r = 0; r < 2; r++) begin
-        drain_select[r] <= '0;
+        choice_select[r] <= '0;
       end
     end else begin
-      entry_valid <= entry_valid & ~drained | commit_write;
+      entry_valid <= entry_valid & ~landed | commit_write;
       rotation <= rotation == 4'(WB_ENTRIES - 1) ? '0 : rotation + 1'b1;
-      commit_write_last <= commit_write;
       for (int r = 0; r < 2; r++) begin
-        drain_valid[r] <= upper_found[r] || lower_found[r];
-        drain_select[r] <= chosen[r];
+        choice_valid[r] <= upper_found[r] || lower_found[r];
+        choice_select[r] <= chosen[r];
       end
     end
   end

@@ -233,6 +233,7 @@ module fretwork_roe #(
   source_t           commit_source;
   context_t          commit_context;
   logic [WINDOW-1:0] commit_bitmap;
+  logic              buffer_needed;
   logic              buffer_hit;
   context_t          buffer_context;
   logic [WINDOW-1:0] buffer_bitmap;
@@ -349,6 +350,7 @@ module fretwork_roe #(
     .issue_sources  (lookup_sources),
     .issue_hits     (lookup_hits),
     .read_source    (rd_source),
+    .read_needed    (buffer_needed),
     .read_hit       (buffer_hit),
     .read_context   (buffer_context),
     .read_bitmap    (buffer_bitmap),
@@ -378,6 +380,7 @@ module fretwork_roe #(
     .commit_source    (commit_source),
     .commit_context   (commit_context),
     .commit_bitmap    (commit_bitmap),
+    .buffer_needed    (buffer_needed),
     .buffer_hit       (buffer_hit),
     .buffer_context   (buffer_context),
     .buffer_bitmap    (buffer_bitmap),

@@ -13,8 +13,9 @@ module roe_wb_buffer
   input  source_t [5:0]        issue_sources,
   output logic [5:0]           issue_hits,
 
-  // Lookup from the read stage
+  // Lookup from the read stage, which needs the entry only when no newer copy is ahead of it
   input  source_t              read_source,
+  input  logic                 read_needed,
   output logic                 read_hit,
   output context_t             read_context,
   output logic [WINDOW-1:0]    read_bitmap,
@@ -76,15 +77,6 @@ module roe_wb_buffer
     assign entry_sources[i * 9 +: 9] = entry_source[i];
   end
 
-  roe_select #(
-    .ENTRIES (WB_ENTRIES),
-    .WIDTH   (WORD_BITS)
-  ) u_read_select (
-    .select (read_match),
-    .words  (entry_words),
-    .value  ({read_context, read_bitmap})
-  );
-
   // Coalesce a commit into its source's entry, else take the first free entry
   logic [WB_ENTRIES-1:0] free_first;
   logic [WB_ENTRIES-1:0] commit_write;
@@ -109,12 +101,22 @@ module roe_wb_buffer
 
   logic [1:0]            choice_valid;
   logic [WB_ENTRIES-1:0] choice_select [2];
+  logic                  read_takes;
+  logic [WB_ENTRIES-1:0] word_select [2];
+  context_t              selected [2];
+  logic [WINDOW-1:0]     selected_bitmap [2];
 
-  assign drain_valid = choice_valid;
+  // Share the north row's select with RD, which seldom needs a buffer copy. In a cycle in which it
+  // does, the north offer is withdrawn and chosen again
+  assign read_takes = read_needed && read_hit;
+  assign word_select[0] = read_takes ? read_match : choice_select[0];
+  assign word_select[1] = choice_select[1];
+  assign drain_valid[0] = choice_valid[0] && !read_takes;
+  assign drain_valid[1] = choice_valid[1];
+  assign read_context = selected[0];
+  assign read_bitmap = selected_bitmap[0];
 
   for (genvar r = 0; r < 2; r++) begin : g_offer
-    context_t            selected;
-    logic [WINDOW-1:0]   selected_bitmap;
     source_t             selected_source;
     logic [GAP_BITS-1:0] selected_gap;
 
@@ -122,9 +124,9 @@ module roe_wb_buffer
       .ENTRIES (WB_ENTRIES),
       .WIDTH   (WORD_BITS)
     ) u_word_select (
-      .select (choice_select[r]),
+      .select (word_select[r]),
       .words  (entry_words),
-      .value  ({selected, selected_bitmap})
+      .value  ({selected[r], selected_bitmap[r]})
     );
 
     roe_select #(
@@ -141,7 +143,7 @@ module roe_wb_buffer
     if (GAP_BITS < 24) begin : g_short_gap
       psn_t distance;
 
-      assign distance = selected.fields.trigger - selected.base;
+      assign distance = selected[r].fields.trigger - selected[r].base;
 
       always_comb begin
         if (distance[23]) begin
@@ -153,14 +155,14 @@ module roe_wb_buffer
         end
       end
     end else begin : g_full_gap
-      assign selected_gap = selected.fields.trigger;
+      assign selected_gap = selected[r].fields.trigger;
     end
 
     roe_context_pack #(
       .WINDOW (WINDOW)
     ) u_pack (
-      .value  (selected),
-      .bitmap (selected_bitmap),
+      .value  (selected[r]),
+      .bitmap (selected_bitmap[r]),
       .gap    (selected_gap),
       .word   (drain_word[r])
     );
@@ -193,7 +195,7 @@ module roe_wb_buffer
       end
     end else begin
       for (int r = 0; r < 2; r++) begin
-        if (choice_valid[r]) begin
+        if (drain_valid[r]) begin
           staged_entry[r] <= choice_select[r];
           staged_current[r] <= (commit_write & choice_select[r]) == '0;
         end else if (stage_landed[r]) begin

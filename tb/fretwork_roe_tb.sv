@@ -1693,6 +1693,39 @@ module fretwork_roe_tb;
     end
     wait_records();
 
+    // Staged writes: source 11 (bank 3, north row) or 15 (bank 7, south row) commits, new sources
+    // of its bank read the bank while its write waits in the row's staging register, and the
+    // source issues again before, while or after the write is staged. The new sources' entries
+    // then drain to that bank back to back while fillers keep to the other row. The last PSN of
+    // each source is sent again at the end and must be a duplicate from the landed bank word.
+    $display("[%0d] same_source: staged writes against reads of their bank, spacing 1 to 10", cycle);
+    sources.delete();
+    for (int row = 0; row < 2; row++) begin
+      source = row == 0 ? 11 : 15;
+      sources.push_back(source);
+      for (int spacing = 1; spacing <= 10; spacing++) begin
+        push_run(source, 1, 0, 0);
+        for (int k = 1; k < spacing; k++) begin
+          sources.push_back(source % 8 + 8 * random_range(2, 63));
+          push_run(sources[$], 1, 0, 0);
+        end
+        push_run(source, 1, 0, 0);
+        for (int k = 0; k < 6; k++) begin
+          sources.push_back(source % 8 + 8 * random_range(2, 63));
+          push_run(sources[$], 1, 0, 0);
+        end
+        for (int k = 0; k < 6; k++)
+          push_run((source + 4) % 8 + 8 * random_range(0, 63), 1, 0, 0);
+      end
+    end
+    wait_records();
+    wait_cycles(32);
+    foreach (sources[i]) begin
+      base = tx_next[sources[i]];
+      void'(push_desc(sources[i], psn_add(base, -1), 0, STATUS_DUPLICATE, psn_add(base, -1), 0, 1'b1));
+    end
+    wait_records();
+
     // random traffic over few sources, every record checked against the model
     $display("[%0d] same_source: random traffic over four sources", cycle);
     tick_period = 16;

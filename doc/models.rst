@@ -18,9 +18,9 @@ You need the ``rumur`` package (``apt-get install rumur``). Then run::
 
     make model
 
-This generates the checkers under ``build/model/``, compiles them with ``cc -O2 -mcx16``, runs each on four
-threads and prints one line per run. The target fails when a checker reports an error or runs longer than five
-minutes. Each run leaves its log, with any counterexample, in ``build/model/RUN.log``.
+This generates the checkers under ``build/model/``, compiles them with ``cc -O2 -mcx16``, runs each on four threads,
+or on ``MODEL_THREADS`` if you set it, and prints one line per run. The target fails when a checker reports an error
+or runs longer than five minutes. Each run leaves its log, with any counterexample, in ``build/model/RUN.log``.
 
 To see each faulty rule caught, run::
 
@@ -53,11 +53,16 @@ Every step is atomic. The checks are:
 Pipeline model
 --------------
 
-``model/murphi/roe_pipeline.m`` has two sources on one bank, so that they share the bank's read port and write
-bus. One rule is one clock cycle. In each cycle the environment chooses whether a descriptor is presented and of
-which source, whether a write-back entry may drain, whether issue is stalled for lack of an output credit, whether
-a wheel slot comes due, and whether a source init is written. Each source sends a fixed script of PSNs, so the
-model explores every timing and interleaving of the scripts but not other orders.
+``model/murphi/roe_pipeline.m`` has two sources on one bank, so that they share the bank's read port, write bus and
+write-staging register. One rule is one clock cycle. In each cycle the environment chooses whether a descriptor is
+presented and of which source, which write-back entry, if any, is offered to the staging register, whether issue is
+stalled for lack of an output credit, whether a wheel slot comes due, and whether a source init is written. The staged
+write lands in every cycle in which the bank is not read and no operation of its source issues, except that in
+scenarios 1 and 2 the environment may also hold it once, as a waiting candidate of its bank would. Its entry stays in
+the write-back buffer until it lands, and stays after that if a commit has rewritten it. An offer replaces a staged
+write that did not land. RD takes its copy from the write-back buffer, after the commit of that cycle and before a
+landing. Each source sends a fixed script of PSNs, so the model explores every timing and interleaving of the scripts
+but not other orders.
 
 The checks are:
 
@@ -67,6 +72,8 @@ The checks are:
 * Every park entry has exactly one owner, including a reattach operation in flight, and the gap is never late.
 * A source has at most one wheel entry, and a timer check only reaches an armed source.
 * EX always finds a version, and the op behind never holds an older new base than the op ahead.
+* The newest stored context, taken from the write-back buffer, then the staging register, then the bank, equals
+  the reference after every cycle.
 * An op never recirculates without a re-entry credit, an in-order stream never recirculates, and no op
   recirculates more than twice.
 * A recirculated op at the head of the re-entry queue is passed over at most six times.
@@ -112,7 +119,7 @@ The checks are:
 Results
 -------
 
-.. list-table:: Committed models (four threads)
+.. list-table:: Committed models, ``MODEL_THREADS=2 make model``
    :header-rows: 1
 
    * - Run
@@ -128,15 +135,17 @@ Results
    * - ``roe_messages_two_sources``
      - two sources of 4 PSNs, one copy of a PSN in flight
      - 3,379,348
-     - 110 s
+     - 143 s
      - no error
    * - ``roe_pipeline``
-     - scenarios 1 to 7, W = 4, 4 park entries, 5 re-entry slots, 1 detached-chain slot
-     - 239,144
-     - 52 s
+     - scenarios 1 to 7, W = 4, 4 park entries, 5 re-entry slots, 1 detached-chain slot, one staging register
+     - 596,378
+     - 253 s
      - no error
 
-Counting generation and compilation, ``make model`` takes a little over three minutes.
+Counting generation and compilation, ``make model`` took seven minutes on two threads. Before the staging register
+was added, the pipeline model had 239,144 states and took 52 s on four threads. On two threads it now comes within
+a minute of the five-minute limit, so a further scenario needs the model cut down elsewhere.
 
 Each row below restores one faulty rule. Cycle numbers are the cycles in which an op is at IS (it is in WB four
 cycles later), and W = 4.
@@ -160,9 +169,19 @@ cycles later), and W = 4.
    * - WB takes park head, gap and timer state from the version
      - source armed twice
      - PSN 4 and 5 at IS 1 and 2, both parked: both arm, and the second push loses the first entry.
-   * - A write-back entry drains while an op of its source is in IS, RD or EX
+   * - A staged write lands while an op of its source is at IS
      - no context version at EX
-     - PSN 0 at IS 1, PSN 1 at IS 5 (hit on op 0 in WB, no bank read), drain in cycle 6.
+     - PSN 0 at IS 1 commits in cycle 5 and is offered in cycle 6. PSN 1 at IS 7 finds the entry and skips the bank
+       read, and the staged write lands in cycle 7, so RD finds no copy in cycle 8.
+   * - An entry leaves the write-back buffer when it is offered to the staging register
+     - committed context differs from the reference
+     - Source 0 sends PSN 0 at IS 1 and source 1 PSN 0 at IS 2. Source 0's entry is offered in cycle 6 and leaves
+       the buffer. In cycle 7 its staged write is held, and source 1's offer replaces it, so source 0's base of 1
+       is lost.
+   * - A staged write frees its entry even when a commit has rewritten it
+     - committed context differs from the reference
+     - PSN 0 at IS 1 and PSN 1 at IS 3. The entry is offered in cycle 6 while PSN 1 commits into it, and the older
+       word lands in cycle 7 and frees the entry, which leaves base 1 in the bank against base 2 in the reference.
    * - No re-entry credit at issue, re-entry queue of 2
      - re-entry queue full at recirculation
      - 4, 5, 1, 3, 0, 2, 6 at IS 1, 2, 3, 4, 5, 7, 8. The walker pushes 5 and 4 in cycles 11 and 12 while issue
@@ -215,7 +234,10 @@ The models rely on these rules, which the architecture's text leaves open:
 * An op takes a re-entry credit at issue when an op of its source is in RD or EX, because only such an op can
   take a lagging version.
 * WB lowers the gap by the new base minus the base of the commit it takes the park and timer fields from.
-* A write-back entry can drain in the cycle in which its source commits, and the entry then keeps the new context.
+* A write-back entry can be offered to the staging register in the cycle in which its source commits. The older word
+  is staged, and the entry then stays with the new context after the write lands.
+* An entry leaves the write-back buffer only when its staged write lands, and a write does not land while an op of
+  its source issues. An op in RD takes its copy before a landing in the same cycle.
 * The walker takes a detached chain in the cycle after the detach and holds its remainder until the reattach
   operation issues.
 
@@ -230,8 +252,12 @@ The RTL takes these rules up in a few other forms, which the models do not conta
 * Recirculated ops have their own queue, apart from the walker's re-entries, and every op that classifies takes a
   credit for it at issue.
 * A recirculated op also waits while its source has an op in RD.
-* A write-back entry also stays while its source belongs to any waiting issue candidate. The model lets an entry
-  drain in any cycle the rule allows, or never, so this stricter choice lies within what it covers.
+* A staged write lands only in a cycle in which no waiting issue candidate may read its bank, which is a subset of
+  the cycles in which the model may land it. The RTL can hold a write for several such cycles, and the model holds
+  it at most once, and only in scenarios 1 and 2, apart from the cycles in which the bank is read.
+* The north row shares its entry select with RD and withdraws its offer in a cycle in which RD needs a copy from
+  the buffer. Offers in the model are free choices of the environment, so a withdrawn offer lies within what it
+  covers.
 * The walker takes two or three cycles for each entry and holds its remainder until the reattach op commits.
 
 What the models leave out
@@ -240,8 +266,8 @@ What the models leave out
 The message model has no timing and no pipeline, no source init, no register ring and no enables. The sender
 sees the delivered-through PSN directly.
 
-The pipeline model has one bank and one write bus, and a write-back buffer with one entry per source that never
-fills. Output FIFO credits are the stall input. A wheel slot comes due when the environment chooses, so slots,
-staging and lap bits are not modelled, and neither is the content of a resend request. Park memory port conflicts,
-the free-entry prefetch and drops for a full park buffer are left out (the park buffer is sized so it never
-fills), and the intake holds one descriptor. Orders other than the seven scripts are not explored.
+The pipeline model has one bank and one write bus with its staging register, and a write-back buffer with one entry
+per source that never fills. Output FIFO credits are the stall input. A wheel slot comes due when the environment
+chooses, so slots, staging and lap bits are not modelled, and neither is the content of a resend request. Park memory
+port conflicts, the free-entry prefetch and drops for a full park buffer are left out (the park buffer is sized so it
+never fills), and the intake holds one descriptor. Orders other than the seven scripts are not explored.

@@ -21,6 +21,8 @@ model-switches:
 	$(MODEL_RUN) pipeline_wb_version roe_pipeline error SCENARIO_FIRST=2 SCENARIO_LAST=2 FAULT_WB_VERSION=true
 	$(MODEL_RUN) pipeline_wb_forward roe_pipeline error SCENARIO_FIRST=3 SCENARIO_LAST=3 FAULT_WB_FORWARD=true
 	$(MODEL_RUN) pipeline_drain roe_pipeline error SCENARIO_FIRST=1 SCENARIO_LAST=1 FAULT_DRAIN=true
+	$(MODEL_RUN) pipeline_stage_free roe_pipeline error SCENARIO_FIRST=1 SCENARIO_LAST=1 FAULT_STAGE_FREE=true
+	$(MODEL_RUN) pipeline_stage_rewrite roe_pipeline error SCENARIO_FIRST=1 SCENARIO_LAST=1 FAULT_STAGE_REWRITE=true
 	$(MODEL_RUN) pipeline_no_credit roe_pipeline error SCENARIO_FIRST=6 SCENARIO_LAST=6 FAULT_NO_CREDIT=true REENTRY_SLOTS=2
 	$(MODEL_RUN) pipeline_two_slots roe_pipeline pass SCENARIO_FIRST=6 SCENARIO_LAST=6 REENTRY_SLOTS=2
 	$(MODEL_RUN) pipeline_reenter_all roe_pipeline error SCENARIO_FIRST=3 SCENARIO_LAST=3 FAULT_REENTER_ALL=true

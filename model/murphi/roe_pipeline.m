@@ -22,6 +22,8 @@ const
   FAULT_COMMIT_MASK: false;
   FAULT_WB_FORWARD: false;
   FAULT_DRAIN: false;
+  FAULT_STAGE_FREE: false;
+  FAULT_STAGE_REWRITE: false;
   FAULT_NO_CREDIT: false;
   FAULT_REENTER_ALL: false;
   FAULT_INIT_ANYTIME: false;
@@ -67,6 +69,14 @@ type
     context: context_t;
   end;
 
+  stage_t: record
+    valid: boolean;
+    source: source_t;
+    context: context_t;
+    current: boolean;
+    held: boolean;
+  end;
+
   commit_t: record
     valid: boolean;
     source: source_t;
@@ -92,8 +102,8 @@ type
     epoch: epoch_t;
     passes: pass_t;
     credit: boolean;
-    hit: boolean;
-    bank: context_t;
+    copied: boolean;
+    copy: context_t;
     version: context_t;
     merged: bitmap_t;
     outcome: outcome_t;
@@ -160,6 +170,7 @@ var
 
   bank: array [source_t] of context_t;
   buffer: array [source_t] of buffer_entry_t;
+  stage: stage_t;
   park: array [entry_t] of park_entry_t;
   detached: array [detach_slot_t] of chain_t;
   detached_fill: detach_fill_t;
@@ -289,28 +300,39 @@ begin
   return holds(rd, s) | holds(ex, s) | holds(fz, s) | holds(wb, s);
 end;
 
-function newest_head(s: source_t): link_t;
+-- Newest stored context: write-back buffer, then a staged write, then the bank
+function newest(s: source_t): context_t;
 begin
   if buffer[s].valid then
-    return buffer[s].context.head;
+    return buffer[s].context;
+  elsif stage.valid & stage.source = s then
+    return stage.context;
   end;
-  return bank[s].head;
+  return bank[s];
+end;
+
+function newest_head(s: source_t): link_t;
+var
+  c: context_t;
+begin
+  c := newest(s);
+  return c.head;
 end;
 
 function newest_gap(s: source_t): gap_t;
+var
+  c: context_t;
 begin
-  if buffer[s].valid then
-    return buffer[s].context.gap;
-  end;
-  return bank[s].gap;
+  c := newest(s);
+  return c.gap;
 end;
 
 function newest_base(s: source_t): psn_t;
+var
+  c: context_t;
 begin
-  if buffer[s].valid then
-    return buffer[s].context.base;
-  end;
-  return bank[s].base;
+  c := newest(s);
+  return c.base;
 end;
 
 -- Scenario 7 fires a timer only to retry a refused detach
@@ -327,14 +349,18 @@ begin
   return sc != 7;
 end;
 
-function matches_reference(s: source_t): boolean;
+-- A staged write may be held once where two sources or one stream share the staging register
+function allows_hold(sc: scenario_t): boolean;
 begin
-  if buffer[s].valid then
-    return buffer[s].context.bitmap = golden[s].bitmap & buffer[s].context.base = golden[s].base
-           & buffer[s].context.base_index = golden[s].base_index;
-  end;
-  return bank[s].bitmap = golden[s].bitmap & bank[s].base = golden[s].base
-         & bank[s].base_index = golden[s].base_index;
+  return sc = 1 | sc = 2;
+end;
+
+function matches_reference(s: source_t): boolean;
+var
+  c: context_t;
+begin
+  c := newest(s);
+  return c.bitmap = golden[s].bitmap & c.base = golden[s].base & c.base_index = golden[s].base_index;
 end;
 
 function queued_for(s: source_t): boolean;
@@ -686,10 +712,10 @@ begin
     reentry_credits := reentry_credits + 1;
   end;
 
-  -- Source lookup, bank read only on a miss
-  issued.hit := in_flight(s) | buffer[s].valid;
-  if !issued.hit then
-    issued.bank := bank[s];
+  -- Source lookup, bank read only on a miss. A staged write is found through its write-back entry
+  issued.copied := !(in_flight(s) | buffer[s].valid);
+  if issued.copied then
+    issued.copy := bank[s];
     bank_read := true;
   end;
 end;
@@ -730,14 +756,12 @@ begin
       v.base := wb.new_base;
       v.base_index := wb.new_index;
     end;
-  elsif buffer[s].valid then
-    v := buffer[s].context;
-  elsif !o.hit then
-    v := o.bank;
+  elsif o.copied then
+    v := o.copy;
   else
     error "no context version at EX";
   end;
-  undefine o.bank;
+  undefine o.copy;
 
   -- Init starts the new window here so that ops behind it bypass the new one
   if o.kind = INIT then
@@ -983,6 +1007,9 @@ begin
 
   buffer[s].valid := true;
   buffer[s].context := c;
+  if stage.valid & stage.source = s then
+    stage.current := false;
+  end;
   last2 := last1;
   last1.valid := true;
   last1.source := s;
@@ -1107,6 +1134,8 @@ ruleset sc: scenario_t do
       end;
       golden[s].through := PSN_SPACE - 1;
     end;
+    undefine stage;
+    stage.valid := false;
     undefine intake;
     intake.valid := false;
     clear_op(rd);
@@ -1136,14 +1165,17 @@ ruleset sc: scenario_t do
 end;
 
 -- Run one clock cycle, with the neighbours' choices as parameters
-ruleset present: 0..SOURCES + 1; drain: 0..SOURCES; stall: boolean; expire: 0..SOURCES; request: boolean do
+ruleset present: 0..SOURCES + 1; drain: 0..SOURCES; hold: boolean; stall: boolean; expire: 0..SOURCES;
+        request: boolean do
   rule "cycle"
     (present = 0 | (present <= SOURCES
                     & presented[present - 1] < script_length(scenario, present - 1)
                     & (script_epoch(scenario, present - 1, presented[present - 1]) = 1
                        -> init_state[present - 1] != INIT_NONE & init_state[present - 1] != INIT_REQUESTED))
                  | (present = SOURCES + 1 & allows_extra(scenario) & presented[0] > 0))
-    & (drain = 0 | (allows_drain(scenario) & buffer[drain - 1].valid))
+    & (drain = 0 | (allows_drain(scenario) & buffer[drain - 1].valid
+                    & !(stage.valid & stage.source = drain - 1)))
+    & (!hold | (allows_hold(scenario) & stage.valid & !stage.held))
     & (!stall | allows_stall(scenario))
     & (expire = 0 | (allows_timer(scenario, expire - 1) & wheel[expire - 1]))
     & (!request | (has_init(scenario, 0) & init_state[0] = INIT_NONE
@@ -1154,6 +1186,8 @@ ruleset present: 0..SOURCES + 1; drain: 0..SOURCES; stall: boolean; expire: 0..S
     issued: op_t;
     next_fz: op_t;
     next_wb: op_t;
+    offered: context_t;
+    committed: boolean;
     s: source_t;
   begin
     -- IS, EX and FZ read the registers as they stand
@@ -1171,14 +1205,12 @@ ruleset present: 0..SOURCES + 1; drain: 0..SOURCES; stall: boolean; expire: 0..S
       clear_op(next_wb);
     end;
 
-    -- Drain one write-back entry to a bank that is not being read
-    if drain > 0 & !bank_read then
-      s := drain - 1;
-      if FAULT_DRAIN | !(holds(issued, s) | holds(rd, s) | holds(ex, s)) then
-        bank[s] := buffer[s].context;
-        undefine buffer[s];
-        buffer[s].valid := false;
-      end;
+    -- The offered entry is staged as it stands before this cycle's commit
+    undefine offered;
+    committed := false;
+    if drain > 0 then
+      offered := buffer[drain - 1].context;
+      committed := holds(wb, drain - 1);
     end;
 
     -- Walker and WB
@@ -1189,6 +1221,42 @@ ruleset present: 0..SOURCES + 1; drain: 0..SOURCES; stall: boolean; expire: 0..S
       last2 := last1;
       undefine last1;
       last1.valid := false;
+    end;
+
+    -- RD takes its copy from the write-back buffer, which already holds this cycle's commit
+    if rd.valid & !rd.copied & buffer[rd.source].valid then
+      rd.copied := true;
+      rd.copy := buffer[rd.source].context;
+    end;
+
+    -- Land the staged write when the bank is not read and no op of its source issues, or hold it
+    -- once, as a waiting candidate of its bank would. The entry leaves the write-back buffer unless
+    -- a commit has rewritten it since it was staged
+    if hold & !bank_read then
+      stage.held := true;
+    elsif stage.valid & !bank_read & (FAULT_DRAIN | !holds(issued, stage.source)) then
+      s := stage.source;
+      bank[s] := stage.context;
+      if stage.current | FAULT_STAGE_REWRITE then
+        undefine buffer[s];
+        buffer[s].valid := false;
+      end;
+      undefine stage;
+      stage.valid := false;
+    end;
+
+    -- Stage the offered entry, in place of a write that did not land
+    if drain > 0 then
+      s := drain - 1;
+      stage.valid := true;
+      stage.source := s;
+      stage.context := offered;
+      stage.current := !committed;
+      stage.held := false;
+      if FAULT_STAGE_FREE & !committed then
+        undefine buffer[s];
+        buffer[s].valid := false;
+      end;
     end;
 
     -- Advance the stages

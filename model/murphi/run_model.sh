@@ -18,7 +18,7 @@ build=$root/build/model
 seconds=300
 
 # A faulty rule is checked on one thread, so its trace is the shortest and the same on every run
-threads=4
+threads=${MODEL_THREADS:-4}
 if [ "$expect" = error ]; then
     threads=1
 fi

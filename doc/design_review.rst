@@ -195,3 +195,30 @@ added here.
        arms the source again only if the new window has a hole.
      - ``make model`` (roe_pipeline), ``test=init``
      - ``make model`` and ``test=init`` pass at 0aaa602.
+
+Write staging at the macro rows
+-------------------------------
+
+In the sign-off of run r07 the worst setup path ran from the write-back buffer's drain select to the write data of
+bank 7 (``u_ctx_bank7``, pin ``wd_in``) and missed by 139.2 ps at SS. The change launches each macro row's write bus
+from a write-staging register. The write-back buffer keeps each entry until its staged write lands, a staged write
+lands only when no waiting issue candidate may read its bank, and the north row shares its entry select with RD. The
+specification describes it in the section Write-back buffer. This later change to the architecture gets the same
+review as the plan, and its findings go in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * -
+     - The change awaits its review.
+     -
+     -
+     -
+     -

@@ -49,7 +49,8 @@ Units
      - Picks one operation a cycle, takes its credits, looks its source up in flight and in the write-back buffer,
        and starts a bank read only on a miss.
    * - ``roe_ctx_banks``
-     - The eight context banks, the read select in each bank pair's channel, and one write bus for each macro row.
+     - The eight context banks, the read select in each bank pair's channel, and one write bus for each macro row,
+       which starts from the row's write-staging register.
    * - ``roe_read``
      - The RD stage. Picks the newest stored copy of the context, from the commit in WB, the write-back buffer or
        the bank.
@@ -59,7 +60,8 @@ Units
      - The WB stage. Writes the context back, emits the record, parks or recirculates, detaches a chain, arms the
        timer, asks for a resend and raises the counter events.
    * - ``roe_wb_buffer``
-     - Twelve-entry write-back buffer, coalesced by source, with its drain choice.
+     - Twelve-entry write-back buffer, coalesced by source, with its drain choice and the record of which entry
+       each staging register holds.
    * - ``roe_park``
      - Park macros, free-entry map with one prefetched free entry, detached-chain queue, chain walker, walker
        re-entry queue and recirculation queue.
@@ -133,7 +135,7 @@ at WB, and gets the credit back when WB does not use it or when the entry it fil
    * - Write-back buffer
      - 12
      - every operation
-     - the commit coalesces, or its entry drains
+     - the commit coalesces, or the staged write of its entry lands
    * - Delivery FIFO
      - 8
      - every operation that ends in a record
@@ -233,15 +235,58 @@ Write-back buffer
 -----------------
 
 The write-back buffer has 12 entries. Five are in use by operations between IS and WB, which take a slot at issue, and
-seven hold committed contexts. Entries are coalesced by source. Each macro row has its own write bus, which drains at
-most one entry a cycle. The drain for each row is chosen a cycle ahead, from a rotating start.
+seven hold committed contexts. Entries are coalesced by source. Each macro row has its own write bus, which writes at
+most one entry a cycle.
 
-An entry must not drain while an operation of its source is in IS, RD or EX. Such an operation found the entry at
-issue and skipped the bank read, so a drain in between would leave it with no version. The design is stricter. It
-skips entries of the source in RD and of every waiting issue candidate, and entries written in the cycle of the
-choice, and it drains to no bank that a waiting candidate could read. The cost is drain chances lost while candidates
-wait on many banks. When the buffer has no free slot nothing can issue, so every entry may drain then. A commit of the
-same source in the drain cycle keeps the entry valid with the new context, and the bank receives the older word.
+Each row's bus starts from a write-staging register. In the sign-off of run r07 the worst setup path ran from the
+write-back buffer's drain select through the 12-to-1 select of the entry and about 270 um of row bus to the write data
+of bank 7 (``u_ctx_bank7``, pin ``wd_in``), and missed by 139.2 ps at SS with extracted parasitics. The staging
+register splits that path in two. The drain choice and the selected entry, packed into the bank word, are registered
+for the row, and the write lands from the register one cycle or more later. No logic lies between the register and
+the macro pins, so the placer is free to set the register close to the row.
+
+A drain of one row takes these steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Step
+   * - C - 1
+     - The row's next entry is chosen from a rotating start among its valid entries, including one that a commit
+       writes in this cycle. The entry in the staging register and the entry on offer are skipped.
+   * - C
+     - The chosen entry is offered. Its context is selected, its park trigger becomes the saturating gap of the bank
+       word, and the staging register takes the word, bank and row at the end of the cycle. An offer replaces a
+       staged write that has not landed.
+   * - C + 1 or later
+     - The staged write lands in the first cycle in which no waiting issue candidate may read its bank. At the end
+       of that cycle the entry leaves the buffer and its credit returns, unless a commit has rewritten it since the
+       offer.
+
+The entry stays valid in the buffer until its write lands. Issue and RD therefore keep finding the newest context in
+the buffer, never the bank word that the staged write is about to replace, and the staging register needs no lookup
+of its own. An entry must not leave while an operation of its source is in IS, because such an operation found it
+at issue and skipped the bank read. The landing rule covers this, since every operation that may issue is a waiting
+candidate, and it also leaves the single port to the read. An operation of the source that issued earlier takes its
+copy in RD, at the latest in the landing cycle. One that issues after the landing misses in the buffer and reads
+the new bank word.
+
+A commit of the same source while its entry is staged rewrites the entry. The older word still lands, and the entry
+stays valid with the new context until a later drain. A staged write that cannot land gives way to the row's next
+offer, and its entry stays valid and is chosen again, so a bank that candidates keep busy never holds up the rest of
+the row. When the buffer has no free slot nothing can issue, so every staged write may land then.
+
+The north row shares its 12-to-1 select with RD. RD needs a copy from the buffer only when its source has an entry
+and no operation of the source is in EX, FZ or WB. Otherwise RD takes the commit in WB, or EX takes its version from
+the operation ahead. In a cycle in which RD needs the copy, the north offer is withdrawn and chosen again. Sharing
+the select saves more area than the two staging registers add, so the scan netlist still fits the outline fixed at
+RTL freeze.
+
+After a core reset no entry is valid and nothing is offered, so each staging register loads the zero word, which the
+sweep then writes into every context. A core reset also clears the valid bit of each staging register, and a write
+that has not landed is lost with the rest of the pipeline, before the sweep clears every context.
 
 Recirculation
 -------------
@@ -410,8 +455,9 @@ The block accepts one descriptor per cycle, 1,125 M/s at 1.125 GHz. Minimum-size
 595 Mpps, so the margin at line rate is about 1.9 times.
 
 The rate holds for in-order traffic from all 512 sources in random order without backpressure. Two mechanisms carry
-it. First, the bypass and the write-back buffer let one source issue every cycle. Second, the two write buses drain
-one entry a cycle each to banks that are not being read, so the buffer does not fill under random traffic.
+it. First, the bypass and the write-back buffer let one source issue every cycle. Second, each of the two row buses
+lands one staged write a cycle on a bank that no waiting candidate may read, and a write that must wait gives way to
+the next offer of its row, so the buffer does not fill under random traffic.
 
 The latency from descriptor to record is 6 cycles without contention, against a limit of 8. The limit leaves no room
 for an extra stage to absorb the bank-to-pipeline wire, so that wire is budgeted inside RD (see `Timing budgets`_).
@@ -426,6 +472,9 @@ Some traffic runs slower, and this is allowed:
 * Waiting recirculated operations and waiting inserts hold credits, and they can leave too few for one classifying
   operation a cycle (see `Issue`_).
 * A recirculated operation holds back the intake while the head of the intake belongs to its source.
+* The north row drains nothing in a cycle in which RD takes a copy from the write-back buffer (see
+  `Write-back buffer`_). Traffic in which most operations find their source's entry there, with no operation of the
+  source ahead, can fill the buffer with north-row entries.
 
 Window width
 ============
@@ -639,7 +688,8 @@ Placement
 
 The macros keep orientations R0, MX, MY or R180, because their pins are horizontal M4 shapes on one side edge. In each
 bank pair the two macros face each other with their pins across a channel of 87.0 - 2 x 33.25 = 20.5 um. The channel
-holds the pair's two-to-one read select and the write-bus buffers. The park pair's channel is 42.0 - 2 x 16.72 =
+holds the pair's two-to-one read select and the write-bus buffers, which the row's write-staging register drives.
+The park pair's channel is 42.0 - 2 x 16.72 =
 8.6 um, which carries its 64-bit buses. The 4 um gaps between pairs, and between the macro rows and the centre band,
 are two 2 um halos.
 
@@ -788,6 +838,9 @@ edge of 67.3 ps.
 A clock gate's enable is timed against a clock edge that arrives about 100 ps before the registers' edge, since the
 gate sits above its own branch of the tree. Every enable therefore comes from registers or from short logic: a queue
 entry's gate opens whenever the entry is the free one at the write pointer, and the push only decides whether the entry is then held.
+The gate of a write-staging register opens unless a staged write must wait with no offer behind it. That enable
+comes from the banks of the waiting issue candidates, a few gates behind the candidate registers, which is the same
+signal that already gates the bank's write enable.
 
 Power and IR drop
 -----------------
@@ -801,10 +854,10 @@ Model checking
 
 The block's main job is ordering and replay, so the message protocol and the pipeline are model-checked in Murphi, and
 ``make model`` runs both models. The message model covers sender, lossy and reordering network, window, park and
-resend. The pipeline model runs the stages cycle by cycle with the write-back buffer, the bypasses and the park
-queues. What the models cover, what they leave out and what their writing decided are described in
-`Murphi models <models.html>`_. They found three faults that the design review had not, which the design adopts and
-the design review lists as P1, M1 and P2.
+resend. The pipeline model runs the stages cycle by cycle with the write-back buffer, a row's write-staging register,
+the bypasses and the park queues. What the models cover, what they leave out and what their writing decided are
+described in `Murphi models <models.html>`_. They found three faults that the design review had not, which the design
+adopts and the design review lists as P1, M1 and P2.
 
 B0 provisions
 =============

@@ -48,8 +48,8 @@ module roe_ctx_banks
       end
     end
 
-    // Load the word unless a write waits with no offer behind it. With no offer the word is zero,
-    // which is what the sweep after a core reset writes
+    // Load the word unless a write waits with no offer behind it. After a core reset nothing is
+    // selected, so the word is zero, which is what the sweep writes
     roe_clock_gate u_gate (
       .clk         (clk),
       .enable      (!stage_hold[r]),

@@ -257,9 +257,9 @@ A drain of one row takes these steps:
      - The row's next entry is chosen from a rotating start among its valid entries, including one that a commit
        writes in this cycle. The entry in the staging register and the entry on offer are skipped.
    * - C
-     - The chosen entry is offered. Its context is selected, its park trigger becomes the saturating gap of the bank
-       word, and the staging register takes the word, bank and row at the end of the cycle. An offer replaces a
-       staged write that has not landed.
+     - The chosen entry is offered. Its context and its park gap are selected and packed into the bank word, and
+       the staging register takes the word, bank and row at the end of the cycle. An offer replaces a staged write
+       that has not landed.
    * - C + 1 or later
      - The staged write lands in the first cycle in which no waiting issue candidate may read its bank. At the end
        of that cycle the entry leaves the buffer and its credit returns, unless a commit has rewritten it since the
@@ -278,9 +278,17 @@ stays valid with the new context until a later drain. A staged write that cannot
 offer, and its entry stays valid and is chosen again, so a bank that candidates keep busy never holds up the rest of
 the row. When the buffer has no free slot nothing can issue, so every staged write may land then.
 
+The buffer keeps each entry's park gap, the saturating distance of the trigger from the base that the bank word
+stores, in a register of its own. The gap is formed in the cycle after each commit from registered copies of the
+committed trigger and base, and an offer in that cycle takes it straight from that subtraction. The subtraction
+therefore stays off the path from the choice to the staging register.
+
 The north row shares its 12-to-1 select with RD. RD needs a copy from the buffer only when its source has an entry
 and no operation of the source is in EX, FZ or WB. Otherwise RD takes the commit in WB, or EX takes its version from
-the operation ahead. In a cycle in which RD needs the copy, the north offer is withdrawn and chosen again. Sharing
+the operation ahead. Issue knows this one cycle ahead, from the lookup of the operation it grants and the same-source
+operations in RD, EX, FZ and WB, and the buffer registers the entry that RD will copy. That is the entry that the
+lookup found, or the one that the commit in WB writes in the same cycle. In a cycle in which RD takes the copy, the
+north offer is withdrawn and chosen again. Both the select and the offer are then controlled from registers. Sharing
 the select saves more area than the two staging registers add, so the scan netlist still fits the outline fixed at
 RTL freeze.
 

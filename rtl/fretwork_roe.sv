@@ -194,13 +194,15 @@ module fretwork_roe #(
   logic [2:0]        detach_count;
   source_t [5:0]     lookup_sources;
   logic [5:0]        lookup_hits;
+  logic [5:0]        lookup_granted;
+  logic [5:0]        lookup_ahead;
+  logic [5:0]        lookup_in_wb;
   logic [2:0]        issue_bank;
   logic [7:0]        candidate_banks;
   logic              read_enable;
   logic [5:0]        read_row;
   logic              rd_valid;
   op_t               rd_op;
-  source_t           rd_source;
   logic              ex_valid;
   op_t               ex_op;
   context_t          ex_stored;
@@ -233,7 +235,6 @@ module fretwork_roe #(
   source_t           commit_source;
   context_t          commit_context;
   logic [WINDOW-1:0] commit_bitmap;
-  logic              buffer_needed;
   logic              buffer_hit;
   context_t          buffer_context;
   logic [WINDOW-1:0] buffer_bitmap;
@@ -310,13 +311,15 @@ module fretwork_roe #(
     .wb_op           (wb_op),
     .lookup_sources  (lookup_sources),
     .lookup_hits     (lookup_hits),
+    .lookup_granted  (lookup_granted),
+    .lookup_ahead    (lookup_ahead),
+    .lookup_in_wb    (lookup_in_wb),
     .issue_bank      (issue_bank),
     .candidate_banks (candidate_banks),
     .read_enable     (read_enable),
     .read_row        (read_row),
     .rd_valid        (rd_valid),
     .rd_op           (rd_op),
-    .rd_source       (rd_source),
     .detach_allowed  (detach_allowed)
   );
 
@@ -349,8 +352,9 @@ module fretwork_roe #(
     .test_enable    (scan_en),
     .issue_sources  (lookup_sources),
     .issue_hits     (lookup_hits),
-    .read_source    (rd_source),
-    .read_needed    (buffer_needed),
+    .issue_granted  (lookup_granted),
+    .issue_ahead    (lookup_ahead),
+    .issue_in_wb    (lookup_in_wb),
     .read_hit       (buffer_hit),
     .read_context   (buffer_context),
     .read_bitmap    (buffer_bitmap),
@@ -380,7 +384,6 @@ module fretwork_roe #(
     .commit_source    (commit_source),
     .commit_context   (commit_context),
     .commit_bitmap    (commit_bitmap),
-    .buffer_needed    (buffer_needed),
     .buffer_hit       (buffer_hit),
     .buffer_context   (buffer_context),
     .buffer_bitmap    (buffer_bitmap),

@@ -50,9 +50,13 @@ module roe_issue
   input  logic          wb_valid,
   input  op_t           wb_op,
 
-  // Write-back buffer lookups and bank read
+  // Write-back buffer lookups, the granted candidate and the same-source ops ahead of each, and
+  // the bank read
   output source_t [5:0] lookup_sources,
   input  logic [5:0]    lookup_hits,
+  output logic [5:0]    lookup_granted,
+  output logic [5:0]    lookup_ahead,
+  output logic [5:0]    lookup_in_wb,
   output logic [2:0]    issue_bank,
   output logic [7:0]    candidate_banks,
   output logic          read_enable,
@@ -61,7 +65,6 @@ module roe_issue
   // Read stage
   output logic          rd_valid,
   output op_t           rd_op,
-  output source_t       rd_source,
   output logic          detach_allowed
 );
 
@@ -202,6 +205,7 @@ module roe_issue
       in_fz[k] = fz_valid && fz_op.packet.source == candidate[k].packet.source;
       in_wb[k] = wb_valid && wb_op.packet.source == candidate[k].packet.source;
       lookup_sources[k] = candidate[k].packet.source;
+      lookup_ahead[k] = in_rd[k] || in_ex[k] || in_fz[k];
     end
   end
 
@@ -285,6 +289,8 @@ module roe_issue
     end
   end
 
+  assign lookup_granted = grant;
+  assign lookup_in_wb = in_wb;
   assign recirc_pop = grant[RECIRC];
   assign reentry_pop = grant[REENTRY];
   assign reattach_take = grant[REATTACH];
@@ -333,11 +339,8 @@ module roe_issue
     end
   end
 
-  // Keep a second copy of the source for the lookups in the read stage and the write-back buffer,
-  // which share out the load of its compares
   always_ff @(posedge clk) begin
     rd_op <= issued;
-    rd_source <= issued.packet.source;
   end
 
 endmodule

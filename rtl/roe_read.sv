@@ -18,7 +18,6 @@ module roe_read
   input  source_t                 commit_source,
   input  context_t                commit_context,
   input  logic [WINDOW-1:0]       commit_bitmap,
-  output logic                    buffer_needed,
   input  logic                    buffer_hit,
   input  context_t                buffer_context,
   input  logic [WINDOW-1:0]       buffer_bitmap,
@@ -54,15 +53,8 @@ module roe_read
     .bitmap  (bank_bitmap)
   );
 
-  // Take the commit in WB, then the write-back buffer, then the bank. EX takes the version from a
-  // same-source op ahead in EX or FZ instead, so the buffer copy is needed only without one
-  logic ahead_hit;
-  logic two_hit;
-
+  // Take the commit in WB, then the write-back buffer, then the bank
   assign commit_hit = commit_valid && commit_source == rd_op.packet.source;
-  assign ahead_hit = ex_ahead_valid && ex_ahead_source == rd_op.packet.source;
-  assign two_hit = fz_ahead_valid && fz_ahead_source == rd_op.packet.source;
-  assign buffer_needed = rd_valid && !commit_hit && !ahead_hit && !two_hit;
   assign stored = commit_hit ? commit_context : buffer_hit ? buffer_context : bank_context;
   assign stored_bitmap = commit_hit ? commit_bitmap : buffer_hit ? buffer_bitmap : bank_bitmap;
 
@@ -89,8 +81,8 @@ module roe_read
     ex_stored <= stored;
     ex_stored_bitmap <= stored_bitmap;
     ex_from_bank <= !commit_hit && !buffer_hit;
-    ex_hit_ahead <= ahead_hit;
-    ex_hit_two <= two_hit;
+    ex_hit_ahead <= ex_ahead_valid && ex_ahead_source == rd_op.packet.source;
+    ex_hit_two <= fz_ahead_valid && fz_ahead_source == rd_op.packet.source;
   end
 
 endmodule

@@ -9,13 +9,14 @@ module roe_wb_buffer
   input  logic                 rst_n,
   input  logic                 test_enable,
 
-  // Lookups for the issue candidates
+  // Lookups for the issue candidates, the granted one, and the same-source ops ahead of each
   input  source_t [5:0]        issue_sources,
   output logic [5:0]           issue_hits,
+  input  logic [5:0]           issue_granted,
+  input  logic [5:0]           issue_ahead,
+  input  logic [5:0]           issue_in_wb,
 
-  // Lookup from the read stage, which needs the entry only when no newer copy is ahead of it
-  input  source_t              read_source,
-  input  logic                 read_needed,
+  // Copy for the read stage
   output logic                 read_hit,
   output context_t             read_context,
   output logic [WINDOW-1:0]    read_bitmap,
@@ -44,12 +45,10 @@ module roe_wb_buffer
   logic [WINDOW-1:0]                entry_bitmap [WB_ENTRIES];
 
   // Look sources up
-  logic [WB_ENTRIES-1:0] read_match;
   logic [WB_ENTRIES-1:0] commit_match;
 
   always_comb begin
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      read_match[i] = entry_valid[i] && entry_source[i] == read_source;
       commit_match[i] = entry_valid[i] && entry_source[i] == commit_source;
     end
   end
@@ -64,7 +63,6 @@ module roe_wb_buffer
       issue_hits[k] = candidate_match[k] != '0;
     end
   end
-  assign read_hit = read_match != '0;
 
   // Lay the entries side by side for the selects
   localparam int WORD_BITS = $bits(context_t) + WINDOW;
@@ -94,22 +92,110 @@ module roe_wb_buffer
     end
   end
 
+  // Register the entry that RD will copy, one cycle ahead. The granted op needs the copy when no
+  // op of its source is in RD, EX or FZ, which would hand it a newer version, and it copies the
+  // entry that it found or the one that the commit in WB writes now. The entry cannot leave before
+  // RD, because a write does not land while an op of its bank waits to issue
+  logic [WB_ENTRIES-1:0] read_select_next;
+  logic [WB_ENTRIES-1:0] read_select;
+  logic                  read_takes;
+  logic [1:0]            choice_valid;
+  logic [WB_ENTRIES-1:0] choice_select [2];
+
+  always_comb begin
+    read_select_next = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (issue_granted[k] && !issue_ahead[k]) begin
+        read_select_next = read_select_next | (issue_in_wb[k] ? commit_write : candidate_match[k]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_takes <= 1'b0;
+    end else begin
+      read_takes <= read_select_next != '0;
+    end
+    read_select <= read_select_next;
+  end
+
+  assign read_hit = read_takes;
+
+  // Keep each entry's park gap for the bank word. A short gap field saturates, and it is formed in
+  // the cycle after the commit from registered copies of the committed trigger and base, so an offer
+  // in that cycle takes the new gap straight from the subtraction
+  localparam int GAP_BITS = gap_bits(WINDOW);
+
+  logic [WB_ENTRIES-1:0] written_last;
+  logic [GAP_BITS-1:0]   offer_gap [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written_last <= '0;
+    end else begin
+      written_last <= commit_write;
+    end
+  end
+
+  if (GAP_BITS < 24) begin : g_short_gap
+    psn_t                                 written_trigger;
+    psn_t                                 written_base;
+    psn_t                                 distance;
+    logic [GAP_BITS-1:0]                  written_gap;
+    logic [WB_ENTRIES-1:0][GAP_BITS-1:0] entry_gap;
+
+    always_ff @(posedge clk) begin
+      written_trigger <= commit_context.fields.trigger;
+      written_base <= commit_context.base;
+    end
+
+    assign distance = written_trigger - written_base;
+
+    always_comb begin
+      if (distance[23]) begin
+        written_gap = '0;
+      end else if (distance[22:GAP_BITS] != '0) begin
+        written_gap = '1;
+      end else begin
+        written_gap = distance[GAP_BITS-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < WB_ENTRIES; i++) begin
+        if (written_last[i]) begin
+          entry_gap[i] <= written_gap;
+        end
+      end
+    end
+
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      logic [GAP_BITS-1:0] stored_gap;
+
+      roe_select #(
+        .ENTRIES (WB_ENTRIES),
+        .WIDTH   (GAP_BITS)
+      ) u_gap_select (
+        .select (choice_select[r]),
+        .words  (entry_gap),
+        .value  (stored_gap)
+      );
+
+      assign offer_gap[r] = (choice_select[r] & written_last) != '0 ? written_gap : stored_gap;
+    end
+  end
+
   // Offer each row's chosen entry to the row's write-staging register, which always takes it. The
   // entry stays valid here until its write lands, so issue and RD keep finding it and never read a
   // bank word older than the staged one
-  localparam int GAP_BITS = gap_bits(WINDOW);
-
-  logic [1:0]            choice_valid;
-  logic [WB_ENTRIES-1:0] choice_select [2];
-  logic                  read_takes;
   logic [WB_ENTRIES-1:0] word_select [2];
   context_t              selected [2];
   logic [WINDOW-1:0]     selected_bitmap [2];
 
   // Share the north row's select with RD, which seldom needs a buffer copy. In a cycle in which it
   // does, the north offer is withdrawn and chosen again
-  assign read_takes = read_needed && read_hit;
-  assign word_select[0] = read_takes ? read_match : choice_select[0];
+  assign word_select[0] = read_takes ? read_select : choice_select[0];
   assign word_select[1] = choice_select[1];
   assign drain_valid[0] = choice_valid[0] && !read_takes;
   assign drain_valid[1] = choice_valid[1];
@@ -118,7 +204,6 @@ module roe_wb_buffer
 
   for (genvar r = 0; r < 2; r++) begin : g_offer
     source_t             selected_source;
-    logic [GAP_BITS-1:0] selected_gap;
 
     roe_select #(
       .ENTRIES (WB_ENTRIES),
@@ -138,24 +223,9 @@ module roe_wb_buffer
       .value  (selected_source)
     );
 
-    // Keep the park trigger in the bank word as its distance from the base, saturating when the
-    // field is short. A trigger behind the base is stored as 0, which means reached
-    if (GAP_BITS < 24) begin : g_short_gap
-      psn_t distance;
-
-      assign distance = selected[r].fields.trigger - selected[r].base;
-
-      always_comb begin
-        if (distance[23]) begin
-          selected_gap = '0;
-        end else if (distance[22:GAP_BITS] != '0) begin
-          selected_gap = '1;
-        end else begin
-          selected_gap = distance[GAP_BITS-1:0];
-        end
-      end
-    end else begin : g_full_gap
-      assign selected_gap = selected[r].fields.trigger;
+    // A full-width field holds the trigger itself
+    if (GAP_BITS >= 24) begin : g_full_gap
+      assign offer_gap[r] = selected[r].fields.trigger;
     end
 
     roe_context_pack #(
@@ -163,7 +233,7 @@ module roe_wb_buffer
     ) u_pack (
       .value  (selected[r]),
       .bitmap (selected_bitmap[r]),
-      .gap    (selected_gap),
+      .gap    (offer_gap[r]),
       .word   (drain_word[r])
     );
 

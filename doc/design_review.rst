@@ -195,3 +195,95 @@ added here.
        arms the source again only if the new window has a hole.
      - ``make model`` (roe_pipeline), ``test=init``
      - ``make model`` and ``test=init`` pass at 0aaa602.
+
+Write staging at the macro rows
+-------------------------------
+
+In the sign-off of run r07 the worst setup path ran from the write-back buffer's drain select to the write data of
+bank 7 (``u_ctx_bank7``, pin ``wd_in``) and missed by 139.2 ps at SS. The change launches each macro row's write bus
+from a write-staging register. The write-back buffer keeps each entry until its staged write lands, a staged write
+lands only when no waiting issue candidate may read its bank, and the north row shares its entry select with RD. The
+specification describes it in the section Write-back buffer. This later change to the architecture gets the same
+review as the plan, against the requirements, the specification and the change alone, with concrete cases worked
+through it. The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - Hold at the macro write-data pins. The staging register drives ``wd_in`` with no logic between, where the
+       select and the pack used to give the path delay. It must cover the macro's 50 ps hold, its derate, the hold
+       uncertainty (10 ps in B0) and up to about 30 ps of SRAM clock lateness, on up to 512 bits a row, in channels
+       of 20.5 um.
+     - risk
+     - Hold repair with the SRAM pins' extra margin of the tree stage, counted in the hold-buffer share
+     - FF hold report on ``wd_in`` of a routed layout, at 5 ps and at 10 ps uncertainty
+     - open, no layout of this RTL yet
+   * - W2
+     - Long paths on the staging register's gate enable and on the landing signal. The enable starts at the issue
+       candidates' registers (intake at the west edge, wheel at the north-east), crosses to the macro row through an
+       8-to-1 select and meets a gate clocked ahead of its registers. The landing signal returns to the buffer's
+       valid bits and credit count in the same cycle.
+     - risk
+     - A copy of the landing decision formed inside the buffer, if the reports show them tight
+     - Setup report on the gate enable, ``buffer_credits`` and ``entry_valid`` after routing
+     - open
+   * - W3
+     - Few-flow traffic on the north row. Each copy that RD takes from the buffer withdraws the north row's offer,
+       and repeating north sources mixed with new ones then fill the buffer and stall issue. A cycle model gave 0.85,
+       0.75 and 0.74 descriptors a cycle for three such patterns against 0.96, 0.89 and 0.87 before, and 1.00 for
+       random sources in both.
+     - risk
+     - None needed for the requirement, since every case stays above the 0.53 a cycle of minimum-size frames and
+       the specification lets such traffic run slower
+     - A bench run of these patterns measuring rate and buffer occupancy
+     - open, not in the bench
+   * - W4
+     - The comment on the offer choice says that it skips banks a waiting candidate may read, and the code does
+       not. The landing rule keeps the design correct, but such offers are wasted.
+     - note
+     - Correct the comment, or add the term to the choice
+     - Reading
+     - open
+   * - W5
+     - The zero word after reset needs the core reset held for at least two cycles. The first reset cycle writes the
+       word staged before the reset into row 0 of every bank, and later cycles overwrite it with zero.
+     - note
+     - State the two-cycle need in the specification, well inside the 40 ns minimum reset
+     - ``test=resets``
+     - open in the specification; the bench's resets are longer
+   * - W6
+     - Two sentences of the specification are too broad. Only the write data has no logic after the staging register,
+       since ``ce``, ``we`` and ``addr`` still have some, and "no free slot" should read "no credit".
+     - note
+     - Correct the wording
+     - Reading
+     - open
+   * - W7
+     - Whether sharing the north select with RD saves more area than the two staging registers add.
+     - question
+     - Answered by synthesis: 7,652.3 um2 of scan netlist with separate selects, 7,521.6 um2 with the shared one,
+       against 7,532.6 um2 before the change
+     - ``make synth``, floorplan log
+     - answered
+   * - W8
+     - Whether the pipeline model covers the read copy predicted at issue, the north row's withdrawn offer, a landing
+       blocked by a candidate that cannot issue, and both rows at once.
+     - question
+     - The model holds a staged write at most once and only in its first two scenarios, and the RTL can hold it
+       longer, so the answer is partly
+     - ``make model`` (roe_pipeline)
+     - open
+
+Cases worked through without a fault: a read between issue and RD with a landing in between, every way an
+operation of the same source can be ahead, a same-source commit at the offer, at the landing and while the write
+is held, a staged write replaced before it lands, credits when a landing and a coalescing commit fall in one cycle,
+the credits-at-zero way out of a full buffer, half rate on a single bank, the park gap, core and ring resets, two
+rows and two banks at once, and the latency, still 6 cycles.

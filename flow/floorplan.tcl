@@ -34,20 +34,14 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization + $keepout
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, keep-out %.1f um2, core %.1f um2" \
   $cell_area $macro_area $keepout_area $core_area]
 
-# Size the core so that the die, margin included, keeps the aspect ratio
-foreach lib [$db getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} break
+# Take the outline frozen at RTL freeze, and stop if the netlist no longer fits it at the starting utilization
+lassign $frozen_die die_width die_height
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
+if {$core_width * $core_height < $core_area - 0.005 * ($core_area - $keepout_area)} {
+  utl::error FLW 60 [format "the netlist needs a core of %.1f um2, more than the frozen outline's %.1f um2" \
+    $core_area [expr {$core_width * $core_height}]]
 }
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set margin_excess [expr {2.0 * $core_margin * ($aspect_ratio - 1.0)}]
-set discriminant [expr {$margin_excess ** 2 + 4.0 * $aspect_ratio * $core_area}]
-set core_height [expr {(sqrt($discriminant) - $margin_excess) / (2.0 * $aspect_ratio)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round(($core_area / $core_height) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $core_margin}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
 
 # Make the die, core rows and routing tracks
 initialize_floorplan -site $site_name \

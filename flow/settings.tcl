@@ -25,6 +25,8 @@ set synth_keep_modules {roe_prefix_and roe_first_one roe_select}
 set target_utilization 0.53
 set aspect_ratio 1.8
 set core_margin 2.16
+# Die of RTL freeze 4537327, from its 7,532.6 um2 scan netlist at 53% and 1.8:1
+set frozen_die {279.504 155.520}
 set keepout_box {155 12 179 36}
 set keepout_layers {M1 M2 M3 M4}
 set macro_halo 2.0

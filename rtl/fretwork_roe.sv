@@ -194,14 +194,15 @@ module fretwork_roe #(
   logic [2:0]        detach_count;
   source_t [5:0]     lookup_sources;
   logic [5:0]        lookup_hits;
+  logic [5:0]        lookup_granted;
+  logic [5:0]        lookup_ahead;
+  logic [5:0]        lookup_in_wb;
   logic [2:0]        issue_bank;
   logic [7:0]        candidate_banks;
-  logic [5:0]        candidate_waiting;
   logic              read_enable;
   logic [5:0]        read_row;
   logic              rd_valid;
   op_t               rd_op;
-  source_t           rd_source;
   logic              ex_valid;
   op_t               ex_op;
   context_t          ex_stored;
@@ -238,10 +239,11 @@ module fretwork_roe #(
   context_t          buffer_context;
   logic [WINDOW-1:0] buffer_bitmap;
   logic [CONTEXT_BITS-1:0] bank_data;
-  logic [1:0]        write_valid;
-  logic [1:0][1:0]   write_bank;
-  logic [1:0][5:0]   write_row;
-  logic [1:0][CONTEXT_BITS-1:0] write_data;
+  logic [1:0]        drain_valid;
+  logic [1:0][1:0]   drain_bank;
+  logic [1:0][5:0]   drain_row;
+  logic [1:0][CONTEXT_BITS-1:0] drain_word;
+  logic [1:0]        stage_landed;
   logic              record_push;
   logic [1:0]        record_status;
   psn_t              record_psn;
@@ -309,20 +311,23 @@ module fretwork_roe #(
     .wb_op           (wb_op),
     .lookup_sources  (lookup_sources),
     .lookup_hits     (lookup_hits),
+    .lookup_granted  (lookup_granted),
+    .lookup_ahead    (lookup_ahead),
+    .lookup_in_wb    (lookup_in_wb),
     .issue_bank      (issue_bank),
-    .candidate_waiting (candidate_waiting),
     .candidate_banks (candidate_banks),
     .read_enable     (read_enable),
     .read_row        (read_row),
     .rd_valid        (rd_valid),
     .rd_op           (rd_op),
-    .rd_source       (rd_source),
     .detach_allowed  (detach_allowed)
   );
 
   // Context banks
   roe_ctx_banks u_ctx_banks (
     .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (scan_en),
     .sweep       (sweep && !sweep_count[6]),
     .sweep_row   (sweep_count[5:0]),
     .read_enable (read_enable),
@@ -331,10 +336,11 @@ module fretwork_roe #(
     .candidate_banks (candidate_banks),
     .data_bank   (rd_op.packet.source[2:0]),
     .read_data   (bank_data),
-    .write_valid (write_valid),
-    .write_bank  (write_bank),
-    .write_row   (write_row),
-    .write_data  (write_data)
+    .drain_valid (drain_valid),
+    .drain_bank  (drain_bank),
+    .drain_row   (drain_row),
+    .drain_word  (drain_word),
+    .stage_landed (stage_landed)
   );
 
   // Write-back buffer
@@ -346,7 +352,9 @@ module fretwork_roe #(
     .test_enable    (scan_en),
     .issue_sources  (lookup_sources),
     .issue_hits     (lookup_hits),
-    .read_source    (rd_source),
+    .issue_granted  (lookup_granted),
+    .issue_ahead    (lookup_ahead),
+    .issue_in_wb    (lookup_in_wb),
     .read_hit       (buffer_hit),
     .read_context   (buffer_context),
     .read_bitmap    (buffer_bitmap),
@@ -355,14 +363,12 @@ module fretwork_roe #(
     .commit_context (commit_context),
     .commit_bitmap  (commit_bitmap),
     .freed          (buffer_freed),
-    .candidate_waiting (candidate_waiting),
     .candidate_banks (candidate_banks),
-    .rd_valid       (rd_valid),
-    .rd_source      (rd_source),
-    .write_valid    (write_valid),
-    .write_bank     (write_bank),
-    .write_row      (write_row),
-    .write_data     (write_data)
+    .drain_valid    (drain_valid),
+    .drain_bank     (drain_bank),
+    .drain_row      (drain_row),
+    .drain_word     (drain_word),
+    .stage_landed   (stage_landed)
   );
 
   // Read stage

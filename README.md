@@ -16,13 +16,15 @@ shaded by density in the centre band. `runs/img/r07_route.png` shows r07's route
 ## Status
 
 The block is **not signed off**. The figures of the last whole sign-off come from run r07 (flow of commit
-8b094a5, RTL freeze 4537327), and its misses stand in `signoff/pending`.
+8b094a5, RTL of freeze 4537327), and its misses stand in `signoff/pending`.
 
-**RTL freeze** is declared at commit 4537327. The scan netlist has 7,532.6 um2 of standard cells
-(9,313 scan flops), which with the 14,214.4 um2 of macros, 53% starting utilization and 1.8:1 give a
-die of 279.504 x 155.520 um (43,468.5 um2) and a core of 275.184 x 151.200 um (run r07). Later RTL changes
-need a reason from a report, a review or a failing test. Goals in `signoff/fretwork_roe.toml` and the locked
-limits hold the outline.
+**RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
+for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
+standard cells, which with the 14,214.4 um2 of macros fill the outline of the first freeze (4537327, 7,532.6 um2) to
+52.97%. The outline stays 279.504 x 155.520 um (43,468.5 um2) with a core of 275.184 x 151.200 um, and the
+floorplan stage now takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
+Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline. Runs r07 to r11 are of the first
+freeze's RTL; no layout of the staged writes has been built yet.
 
 Since r07 the flow has changed in four ways, each judged at the clock-tree stage or at global routing:
 
@@ -46,11 +48,11 @@ with the platform estimate) was being routed in detail when these figures were w
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, function run at ca3acd9 |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, function run at ca2bd44 |
 | Descriptor-to-record latency | at most 8 cycles | 6 | same run |
 | Bench runs | all pass | 12 of 12 on the RTL | same run; netlists in the whole sign-off of r07 |
-| Coverage | 90% of lines and of branches | 99.42% of lines, 99.35% of branches, 3 points excluded with reasons | same run |
-| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 and 18 of 20 caught | same run |
+| Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | same run |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | same run |
 | Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -139.2 ps, 669 endpoints (func, extracted, r07); -177.8 ps with the calibrated global-route estimate (r11) | whole sign-off of r07; r11 global-route stage |
 | Hold at FF, 5 ps uncertainty | >= 0 ps | -10.8 ps, 28 SRAM write-data endpoints (func, r07); +3.0 ps with the global-route estimate (r10) | same; r10 global-route stage |
 | Max transition, data | 150 ps | 447.7 ps, 938 pins over at SS (r07, no repair after routing) | whole sign-off of r07 |
@@ -80,25 +82,22 @@ with the platform estimate) was being routed in detail when these figures were w
 - No stage yet repairs the routed database in the committed flow.
 - The B0 hold and slew change and the hand-off views of a signed-off revision. `make views` builds the views of
   any routed database (tried on r07).
-- Mutants that survive the bench, above the bars: six. Five are equivalent, argued below, and one only delays a
-  resend as the interface allows.
-- The write-back buffer never holds more than 11 of its 12 entries, which the equivalence argument for the
-  drain-select mutant shows. The specification says 12.
+- Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
+  and one only delays a resend as the interface allows.
+- The review of the staged row writes left three risks open: hold at the SRAM write data, which now comes
+  straight from the staging registers, the staging gate's enable and the landing signal as long paths, and
+  slower few-flow traffic on the north row (`doc/design_review.rst`).
+- With the RTL of the first freeze the write-back buffer never holds more than 11 of its 12 entries, as the
+  credit count shows (below). The specification says 12.
 - Known weaknesses of the design as built are stated in the specification: the walker takes two to
   three cycles an entry, the write-back drains are more conservative than needed, a recirculated
   operation waits while its source is in RD, EX or FZ, and the wheel caps its tick backlog at 125.
 
 ### Surviving mutants
 
-The bench's probes, in a scratch build, confirmed that none of the conditions below occurs in any of the twelve runs.
+The arguments were worked on the RTL, and the bench's probes, in a scratch build of the first freeze's RTL,
+confirmed that none of the conditions below occurs in any of the twelve runs.
 
-- **Drain-select bit of write-back entry 11 (equivalent).** Every operation takes a buffer credit at issue, and a
-  credit returns when a commit coalesces or an entry drains, so free credits, valid entries and operations in RD,
-  EX, FZ and WB always sum to 12. A commit takes the lowest free entry, so entry 11 needs entries 0 to 10 valid,
-  no free credit and the committing operation alone in flight. Then nothing issued and no credit returned in the
-  two cycles before, and with no free credit no issue candidate holds a bank back from draining. At least nine
-  entries were valid two cycles before, one of them was chosen and drained a cycle later, and its credit
-  returned, which contradicts the empty credit pool. Entry 11 is never valid, so its select bit never matters.
 - **Snapshot taken without the synchronized request (equivalent).** The ring node reads the snapshot registers
   only on the first ring edge where the synchronized acknowledge is high. Extra takes happen only while the
   acknowledge is low, and the acknowledge stays high from the real take until after the ring node has captured,
@@ -106,15 +105,23 @@ The bench's probes, in a scratch build, confirmed that none of the conditions be
 - **Park memory 0 write enable stuck at 1 (equivalent).** It adds a write of the relink entry to each walker
   read, and the read still returns the old word. The walker then frees the entry or relinks it, which writes the
   whole entry back, and a freed entry is written in full when next allocated, so no overwritten word is read.
-- **Bank 1 enable stuck at 1 (equivalent).** It adds idle reads of bank 1, whose output RD registers only on the
-  edge after an issue that read it, and the extra read changes it on that same edge. An operation issued without
-  a read takes its context from the commit in WB, the write-back buffer or EX's bypass, never from the bank word.
+- **Bank enable stuck at 1 (equivalent).** It adds reads of idle banks, and a bank that writes is enabled anyway.
+  RD registers a bank's output only on the edge after an issue that read it, and the extra read changes it on
+  that same edge. An operation issued without a read takes its context from the commit in WB, the write-back
+  buffer or EX's bypass, never from the bank word.
 - **A dropped arrival may arm its timer (equivalent).** Every operation that can open a hole arms whenever it
   leaves one, and a timer check disarms only when there is no hole, so a source with a hole is always armed and
   the extra arm never fires.
 - **The wheel's before-now compare (not caught, not equivalent).** It can only move an insert from slot 102 to a
   later slot under a tick backlog, which delays a resend by about one slot. The interface allows resends to be
   late by the backlog, so no check written from the interface sees it.
+
+The first freeze's draw also left the drain-select bit of write-back entry 11, which is equivalent there. Every
+operation takes a buffer credit at issue and a credit returns when a commit coalesces or an entry drains, so free
+credits, valid entries and operations in RD, EX, FZ and WB always sum to 12. A commit takes the lowest free entry,
+so entry 11 needs entries 0 to 10 valid, no free credit and the committing operation alone in flight. Then nothing
+issued and no credit returned in the two cycles before, no issue candidate held a bank back from draining, and one
+of the nine or more valid entries drained a cycle later and returned its credit, which contradicts the empty pool.
 
 ## Using the repository
 

@@ -8,7 +8,7 @@ export FLOW_OUT THREADS RTL_FILES
 # Yosys's ABC hangs when the temporary folder's path is long
 export TMPDIR := /tmp
 
-FLOW_SETTINGS := flow/settings.tcl flow/open.tcl
+FLOW_SETTINGS := flow/settings.tcl flow/open.tcl flow/rc.tcl
 FLOW_SDC := constraints/func.sdc
 OPENROAD := openroad -exit -no_init
 
@@ -29,7 +29,7 @@ define run_stage
 endef
 
 .PHONY: synth floorplan place_global place cts grt route gds ci_place check_constraints check_floorplan \
-	check_floorplan_bad_input clean_flow
+	check_floorplan_bad_input clean_flow repair eco check_frozen_macros check_frozen_macros_bad_input
 
 # Synthesis
 synth: $(FLOW_OUT)/1_synth.v
@@ -70,6 +70,14 @@ route: $(FLOW_OUT)/5_route.odb
 $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb flow/route.tcl
 	$(call run_stage,5_route,$(OPENROAD) flow/route.tcl)
 
+# Repair on the routed database, with the parasitics extracted from it
+repair: $(FLOW_OUT)/5_2_repair.odb
+$(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/5_route.odb scripts/extract_parasitics.tcl
+	$(call run_stage,5_route_extract,ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_parasitics.tcl)
+$(FLOW_OUT)/5_2_repair.odb: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef flow/repair_routed.tcl $(FLOW_SETTINGS) \
+	$(FLOW_SDC)
+	$(call run_stage,5_2_repair,$(OPENROAD) flow/repair_routed.tcl)
+
 # Stream the GDS from the routed DEF with the platform's KLayout technology
 # The technology's LEF paths count from the DEF's folder, so the file is written there. The SRAMs are
 # abstracts with no layout in the kit, so their cells stay empty.
@@ -87,6 +95,57 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/klayout.lyt
 	    -rd in_def=$(FLOW_OUT)/5_route.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# B0 hold and slew ECO on A0's routed database
+# The stages write their logs under the ECO's folder, which the A0 stages before them must not inherit.
+ECO_OUT ?= build/eco
+ECO_START ?= $(FLOW_OUT)/5_route
+ECO_SDC := eco/func.sdc eco/shift.sdc
+eco: $(ECO_OUT)/b0_route.odb $(ECO_OUT)/6_final.gds
+$(ECO_OUT)/a0_route.spef: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/a0_route.spef: $(ECO_START).odb scripts/extract_parasitics.tcl
+	$(call run_stage,a0_route_extract,ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_parasitics.tcl)
+
+# Repair slew, setup and hold under B0's constraints, adding and resizing cells only
+# A 10% slew margin leaves room for the wires of the new buffers, which the repair does not see.
+$(ECO_OUT)/b0_route.odb: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_route.odb: $(ECO_START).odb $(ECO_OUT)/a0_route.spef flow/repair_routed.tcl $(FLOW_SETTINGS) \
+	$(ECO_SDC) $(FLOW_SDC)
+	$(call run_stage,b0_route,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_OUT)/a0_route.spef \
+	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
+	    $(OPENROAD) flow/repair_routed.tcl)
+
+$(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(GDS_LEFS) --reference-dir $(ECO_OUT)
+$(ECO_OUT)/6_final.gds: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/b0_route.odb $(ECO_OUT)/klayout.lyt
+	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fretwork_roe \
+	    -rd in_def=$(ECO_OUT)/b0_route.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd out_file=$@ -rd tech_file=$(ECO_OUT)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py)
+
+# B0's macros and keep-out against A0's database
+FROZEN_DB ?= $(ECO_OUT)/b0_route.odb
+check_frozen_macros: $(ECO_START).odb $(FROZEN_DB)
+	START_DB=$(ECO_START).odb ODB=$(FROZEN_DB) $(OPENROAD) scripts/check_frozen_macros.tcl
+
+# The check must fail on a moved macro and on a cell and a wire in the keep-out
+check_frozen_macros_bad_input: $(ECO_START).odb $(FROZEN_DB)
+	@mkdir -p $(ECO_OUT)/logs
+	@log=$(ECO_OUT)/logs/check_frozen_macros_bad_input.log; \
+	if FROZEN_EDIT=tests/cases/frozen_macro_moved.tcl START_DB=$(ECO_START).odb ODB=$(FROZEN_DB) \
+	    $(OPENROAD) scripts/check_frozen_macros.tcl > $$log 2>&1; then \
+	    echo "check_frozen_macros: a moved macro and a filled keep-out passed"; exit 1; \
+	fi; \
+	grep -E '^check_frozen_macros: FAIL' $$log; \
+	grep -q 'FAIL macros' $$log && grep -q 'FAIL keepout_cells' $$log && grep -q 'FAIL keepout_wires' $$log || exit 1
+	@log=$(ECO_OUT)/logs/check_frozen_macros_no_database.log; \
+	if START_DB=$(ECO_START).odb ODB=$(ECO_OUT)/missing.odb $(OPENROAD) scripts/check_frozen_macros.tcl > $$log 2>&1; then \
+	    echo "check_frozen_macros: a missing database passed"; exit 1; \
+	fi; \
+	grep 'FAIL database' $$log
+	@echo "check_frozen_macros: failed at macros, keep-out cells and wires, and database, as it must"
 
 # Check both modes' constraints on one checkpoint
 define check_modes

@@ -79,9 +79,14 @@ with the platform estimate) was being routed in detail when these figures were w
   shows it yet.
 - Clock latency is about 410 to 440 ps with placement estimates, above the 300 ps aimed at. The tree needs
   about 1,700 delay stages to balance, because its bisection does not equalize wire lengths to the taps.
-- No stage yet repairs the routed database in the committed flow.
-- The B0 hold and slew change and the hand-off views of a signed-off revision. `make views` builds the views of
-  any routed database (tried on r07).
+- The repair stage on the routed database (`make repair`) and the B0 change that reuses it (`make eco`) run up to
+  detailed routing. On r07 the repair took setup from -123.1 to -34.4 ps and hold from -24.5 to +5.0 ps before
+  routing (636 cells added, 389 resized, 64 moved), and B0 took hold to +5.0 ps under its 10 ps uncertainty with
+  1,433 buffers (1,968 cells added, 132 moved, within the 2,108 allowed). The router's first pass over the changed
+  nets did not finish inside 20 GB on this shared machine, so neither stage has a routed result, and neither has
+  been signed off. B0's setup cannot pass while A0's does not.
+- The hand-off views of a signed-off revision. `make views` builds the views of any routed database (tried on
+  r07); B0's views wait for a routed B0.
 - Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
   and one only delays a resend as the interface allows.
 - The review of the staged row writes left three risks open: hold at the SRAM write data, which now comes
@@ -136,6 +141,9 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 | `make place`, `make cts`, `make route`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
+| `make repair` | repair slew, setup and hold on the routed database with its extracted parasitics, and route the changed nets again (`5_2_repair`) |
+| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`; `signoff/fretwork_roe_b0.toml` judges it |
+| `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |
 | `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |
 | `make picture` | the layout picture of a checkpoint |

@@ -43,8 +43,9 @@ Since r07 the flow has changed in four ways, each judged at the clock-tree stage
 The calibrated estimate shows that the repairs cannot close setup as the RTL stands. With it, run r11 ends the
 tree stage at -138.8 ps (TNS -158.6 ns) and global routing at -177.8 ps. The leading classes are the delivery
 record from the commit register to the delivery queue at the east edge, the window's bypass and find-first-zero
-paths, the issue stage's lookups and the write-back buffer's drains to the banks. Run r10's layout (tree stage
-with the platform estimate) was being routed in detail when these figures were written.
+paths, the issue stage's lookups and the write-back buffer's drains to the banks. Detailed routing of run r10's layout
+(tree stage with the platform estimate) had reached its fourteenth pass with 16 violations, and no extraction,
+when this was written.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|

@@ -106,9 +106,9 @@ minutes: slew repair mended 404 nets with 706 buffers, hold repair added 57 buff
 legalization left no overflow. Setup then read -231.5 ps, TNS -67.1 ns, and hold +3.0 ps. The cells were 66,725
 of 9,298.5 um2, the hold share 1.67% (1,573 cells), and the worst 10 um bin 66.8%, with none at or over 70%.
 
-Detailed routing of ``build/runE2`` (``flow/route.tcl`` of 9b19890, 7 threads, fill placed first) counted 23,705
-violations in its first pass, 8,155 after the second and 6,778 after the third, then fell to 74 after the sixth and
-16 after the fourteenth, with the router at 28.7 GB. That is where it stood when this record was written. No
+Detailed routing of ``build/runE2`` (``flow/route.tcl`` of 9b19890, 7 threads, fill placed first) counted 35,648
+violations after its first pass, 8,155 after the second, 6,778 after the third and 525 after the fourth, then
+fell to 16 after the fourteenth, with the router at 28.7 GB. That is where it stood when this record was written. No
 extraction, sign-off check or own check has run on it.
 
 What is open after the tree

@@ -90,16 +90,16 @@ gds: $(FLOW_OUT)/6_final.gds
 $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(GDS_LEFS) --reference-dir $(FLOW_OUT)
-$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_2_repair.odb $(FLOW_OUT)/klayout.lyt
 	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fretwork_roe \
-	    -rd in_def=$(FLOW_OUT)/5_route.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd in_def=$(FLOW_OUT)/5_2_repair.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
 # B0 hold and slew ECO on A0's routed database
 # The stages write their logs under the ECO's folder, which the A0 stages before them must not inherit.
 ECO_OUT ?= build/eco
-ECO_START ?= $(FLOW_OUT)/5_route
+ECO_START ?= $(FLOW_OUT)/5_2_repair
 ECO_SDC := eco/func.sdc eco/shift.sdc
 eco: $(ECO_OUT)/b0_route.odb $(ECO_OUT)/6_final.gds
 $(ECO_OUT)/a0_route.spef: private FLOW_OUT := $(ECO_OUT)

@@ -1,7 +1,7 @@
 # Parasitic extraction of the routed design
 source flow/settings.tcl
 set_thread_count $threads
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_route.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_2_repair.odb"}]
 set spef $::env(SPEF)
 set rules $platform_dir/rcx_patterns.rules
 

@@ -1,7 +1,7 @@
 # Own sign-off checks on the routed design
 
 CHECK_OUT ?= build/checks
-CHECK_DB ?= $(FLOW_OUT)/5_route.odb
+CHECK_DB ?= $(FLOW_OUT)/5_2_repair.odb
 CHECK_SPEF ?= $(CHECK_OUT)/$(notdir $(basename $(CHECK_DB))).spef
 CHECK_CORNERS ?= SS TT FF
 CHECK_MODES ?= func shift

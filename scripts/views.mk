@@ -3,7 +3,7 @@
 VIEWS_REVISION ?= a0
 VIEWS_FLOW ?= $(if $(filter b0,$(VIEWS_REVISION)),build/eco,$(FLOW_OUT))
 VIEWS_OUT ?= build/views/$(VIEWS_REVISION)
-VIEWS_DB ?= $(VIEWS_FLOW)/$(if $(filter b0,$(VIEWS_REVISION)),b0_route,5_route).odb
+VIEWS_DB ?= $(VIEWS_FLOW)/$(if $(filter b0,$(VIEWS_REVISION)),b0_route,5_2_repair).odb
 VIEWS_GDS ?= $(VIEWS_FLOW)/6_final.gds
 VIEWS_SDC_DIR ?= $(if $(filter b0,$(VIEWS_REVISION)),eco,constraints)
 # B0's constraints read A0's, so the views depend on both

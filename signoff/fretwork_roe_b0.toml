@@ -12,7 +12,7 @@ eco = "build/eco"
 
 # B0 is proved against A0's routed netlist and judged on its own database
 [files]
-synth = "$flow/5_route.v"
+synth = "$flow/5_2_repair.v"
 odb = "$eco/b0_route.odb"
 def = "$eco/b0_route.def"
 gds = "$eco/6_final.gds"
@@ -28,7 +28,7 @@ uncertainty_ns = [0.010, 0.027]
 
 # Everything but added and resized cells stays as A0 left it
 [frozen]
-start = "$flow/5_route.odb"
+start = "$flow/5_2_repair.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 
 # At most 3% of A0's 70,298 standard cells may move

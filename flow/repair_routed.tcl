@@ -32,6 +32,24 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 progress "opened $start_db"
 
+# Rename each net that has an instance's name
+# insert_buffer numbers buffers and nets from separate counts, and the tree stage gives its repeaters and their
+# nets one prefix, so a repeater and a net can share a name. A Verilog netlist keeps both in one namespace.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $instance_names $name]} continue
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [dict exists $instance_names $new_name]} {
+    append new_name _
+  }
+  $net rename $new_name
+  puts "repair: net $name renamed $new_name, since an instance has its name"
+}
+
 # Tighten the repair's own targets when asked
 # Both are in ps. They apply in this session only, to leave room for the wires that the router adds.
 set hold_uncertainty [parameter REPAIR_HOLD_UNCERTAINTY ""]

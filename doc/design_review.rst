@@ -258,14 +258,14 @@ through it. The findings follow.
      - note
      - State the two-cycle need in the specification, well inside the 40 ns minimum reset
      - ``test=resets``
-     - open in the specification; the bench's resets are longer
+     - stated in the specification (write-back buffer, reset); the bench's resets are longer
    * - W6
      - Two sentences of the specification are too broad. Only the write data has no logic after the staging register,
        since ``ce``, ``we`` and ``addr`` still have some, and "no free slot" should read "no credit".
      - note
      - Correct the wording
      - Reading
-     - open
+     - corrected in the specification
    * - W7
      - Whether sharing the north select with RD saves more area than the two staging registers add.
      - question

@@ -243,7 +243,8 @@ write-back buffer's drain select through the 12-to-1 select of the entry and abo
 of bank 7 (``u_ctx_bank7``, pin ``wd_in``), and missed by 139.2 ps at SS with extracted parasitics. The staging
 register splits that path in two. The drain choice and the selected entry, packed into the bank word, are registered
 for the row, and the write lands from the register one cycle or more later. No logic lies between the register and
-the macro pins, so the placer is free to set the register close to the row.
+the macro's write data, so the placer is free to set the register close to the row. The enable, write enable and
+address still pass a little logic after their registers.
 
 A drain of one row takes these steps:
 
@@ -276,7 +277,7 @@ the new bank word.
 A commit of the same source while its entry is staged rewrites the entry. The older word still lands, and the entry
 stays valid with the new context until a later drain. A staged write that cannot land gives way to the row's next
 offer, and its entry stays valid and is chosen again, so a bank that candidates keep busy never holds up the rest of
-the row. When the buffer has no free slot nothing can issue, so every staged write may land then.
+the row. When no buffer credit is free nothing can issue, so every staged write may land then.
 
 The buffer keeps each entry's park gap, the saturating distance of the trigger from the base that the bank word
 stores, in a register of its own. The gap is formed in the cycle after each commit from registered copies of the
@@ -294,7 +295,10 @@ RTL freeze.
 
 After a core reset no entry is valid and nothing is offered, so each staging register loads the zero word, which the
 sweep then writes into every context. A core reset also clears the valid bit of each staging register, and a write
-that has not landed is lost with the rest of the pipeline, before the sweep clears every context.
+that has not landed is lost with the rest of the pipeline, before the sweep clears every context. The zero word
+needs the core reset held for at least two cycles, since the first reset cycle still writes the word staged before
+the reset into row 0 of each bank, and later cycles overwrite it with zero. The minimum reset below covers this many
+times over.
 
 Recirculation
 -------------

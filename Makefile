@@ -36,20 +36,37 @@ width:
 ci:
 	scripts/ci.sh
 
-# Rebuild everything to GDS, run the whole sign-off, then the own checks and their bad-input cases
-# Every step runs even when one before it fails, so that one pass lists every miss.
+# Rebuild everything to GDS, run the whole sign-off, then the own checks and their bad-input cases, for A0 and then
+# for the B0 change on A0's database
+# Every step runs even when one before it fails, so that one pass lists every miss of both revisions.
+B0_CONFIG := signoff/fretwork_roe_b0.toml
 OWN_CHECKS := check_clocks check_cells gates_four_state gates_scan_flush \
 	check_clocks_bad_input check_cells_bad_input gates_four_state_bad_input gates_scan_flush_bad_input
+B0_CHECKS := check_frozen_macros check_frozen_macros_bad_input
+B0_OWN_CHECKS := check_clocks check_cells
 signoff: gds
 	@failed=""; \
 	mkdir -p build/signoff; \
 	signoff run $(CONFIG) --out build/signoff/full -j $(THREADS) 2>&1 | tee build/signoff/full.log; \
-	grep -q '^SIGNOFF PASS' build/signoff/full.log || failed="$$failed signoff"; \
+	grep -q '^SIGNOFF PASS' build/signoff/full.log || failed="$$failed a0:signoff"; \
 	for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed a0:$$check"; \
 	done; \
+	if $(MAKE) --no-print-directory eco; then \
+	    signoff run $(B0_CONFIG) --out build/signoff/b0 -j $(THREADS) 2>&1 | tee build/signoff/b0.log; \
+	    grep -q '^SIGNOFF PASS' build/signoff/b0.log || failed="$$failed b0:signoff"; \
+	    for check in $(B0_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check || failed="$$failed b0:$$check"; \
+	    done; \
+	    for check in $(B0_OWN_CHECKS); do \
+	        $(MAKE) --no-print-directory $$check CHECK_DB=$(ECO_OUT)/b0_route.odb CHECK_OUT=build/checks_b0 || \
+	            failed="$$failed b0:$$check"; \
+	    done; \
+	else \
+	    failed="$$failed b0:eco"; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: SIGNOFF PASS and every own check passed"
+	echo "signoff: SIGNOFF PASS for A0 and B0, and every own check passed"
 
 clean:
 	rm -rf build/*

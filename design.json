@@ -80,8 +80,7 @@
       "+test=ring",
       "+test=init",
       "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +passes=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,8 +46,8 @@ added here.
        one chain twice and two hole-opening arrivals arm one source twice.
      - high
      - WB forwards park head, park trigger and timer state from its own last two commits when the source matches.
-     - ``test=park``, ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model``
-       (roe_pipeline)
+     - ``test=park``, ``test=same_source``, ``test=random,seed=1,passes=2`` (seeds 1 and 2),
+       ``make model`` (roe_pipeline)
      - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 4
      - Operation X of source 9 (bank 1) commits in cycle 4, and operation Y of source 9 issues in the same cycle
@@ -55,7 +55,7 @@ added here.
        version and commits a wrong context.
      - high
      - A write-back buffer entry does not drain while an operation of its source is in IS, RD or EX.
-     - ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model`` (roe_pipeline)
+     - ``test=same_source``, ``test=random,seed=1,passes=2`` (seeds 1 and 2), ``make model`` (roe_pipeline)
      - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 5
      - Random in-order traffic from all 512 sources. With one drain a cycle on a single bus and 8 entries, 5 of them

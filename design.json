@@ -80,6 +80,7 @@
       "+test=ring",
       "+test=init",
       "+test=resets",
+      "+test=few_flow",
       "+test=random +seed=1 +passes=2"
     ]
   },

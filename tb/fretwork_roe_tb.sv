@@ -3597,6 +3597,178 @@ module fretwork_roe_tb;
     check_park_capacity(random_range(0, 511));
   endtask
 
+  // few_flow: a few repeating sources of one macro row mixed with new ones, against random sources
+
+  localparam int FEW_FLOW_WARMUP = 200;
+  localparam int FEW_FLOW_WINDOW = 2000;
+  localparam int NEW_SLOT = -1;
+  localparam int ANY_SLOT = -2;
+  localparam int NORTH = 0;
+  localparam int SOUTH = 1;
+
+  // 595 Mpps of minimum-size frames at 1.125 GHz, rounded up
+  localparam int FEW_FLOW_FLOOR_PER_KCYCLE = 530;
+
+  bit few_flow_measuring = 1'b0;
+  longint few_flow_stalls = 0;
+  int few_flow_peak = -1;
+
+  // count offered descriptors that wait
+  always @(posedge clk) begin
+    if (few_flow_measuring && desc_valid && !desc_ready)
+      few_flow_stalls++;
+  end
+
+`ifdef ROE_BUFFER_PROBE
+  // Read the write-back buffer's entry-valid bits inside the design. Only an RTL build with this
+  // define does so, because sign-off builds the same bench on netlists, which lack the hierarchy
+  always @(posedge clk) begin
+    if (few_flow_measuring && $countones(dut.u_wb_buffer.entry_valid) > few_flow_peak)
+      few_flow_peak = $countones(dut.u_wb_buffer.entry_valid);
+  end
+`endif
+
+  // The bank is source[2:0], and banks 0 to 3 form the north macro row, whose drains share their
+  // entry select with RD. A source is therefore in the north row when source[2] is clear (0 to 3,
+  // 8 to 11 and so on, 256 in all) and in the south row otherwise
+  function automatic int macro_row(int source);
+    return int'(source[2]);
+  endfunction
+
+  // Queue one pattern. Slot k of each round sends the next PSN of repeating source slots[k], a
+  // new source of the row from a shuffled list, or any source at random. With swap set, each
+  // repeating source sends its PSNs in swapped pairs, so every other one leaves a bit above the base
+  function automatic void push_few_flow(int slots[$], int repeating[$], int row, bit swap, int count);
+    int fresh[$];
+    bit pair_open[$];
+    int next_fresh;
+    int slot;
+    int source;
+    int psn;
+    int j;
+    int swap_entry;
+
+    // keep the repeating sources to the row
+    foreach (repeating[r])
+      if (macro_row(repeating[r]) != row)
+        fail($sformatf("repeating source %0d is not in macro row %0d", repeating[r], row));
+
+    // shuffle the row's other sources
+    for (int s = 0; s < SOURCES; s++)
+      if (macro_row(s) == row && !(s inside {repeating}))
+        fresh.push_back(s);
+    for (int i = fresh.size() - 1; i > 0; i--) begin
+      j = random_range(0, i);
+      swap_entry = fresh[i];
+      fresh[i] = fresh[j];
+      fresh[j] = swap_entry;
+    end
+    foreach (repeating[r])
+      pair_open.push_back(1'b0);
+    next_fresh = 0;
+
+    // queue the rounds
+    for (int i = 0; i < count; i++) begin
+      slot = slots[i % slots.size()];
+      if (slot >= 0) begin
+        source = repeating[slot];
+        psn = tx_next[source];
+        if (!swap) begin
+          void'(push_desc(source, psn, 0, STATUS_ACCEPTED, psn));
+        end
+        else if (!pair_open[slot]) begin
+          void'(push_desc(source, psn_add(psn, 1), 0, STATUS_ACCEPTED, psn_add(psn, -1)));
+          pair_open[slot] = 1'b1;
+        end
+        else begin
+          void'(push_desc(source, psn_add(psn, -2), 0, STATUS_ACCEPTED, psn_add(psn, -1)));
+          pair_open[slot] = 1'b0;
+        end
+      end
+      else begin
+        if (slot == NEW_SLOT) begin
+          source = fresh[next_fresh];
+          next_fresh = (next_fresh + 1) % fresh.size();
+        end
+        else begin
+          source = random_range(0, SOURCES - 1);
+        end
+        psn = tx_next[source];
+        void'(push_desc(source, psn, 0, STATUS_ACCEPTED, psn));
+      end
+    end
+
+    // close the pairs left open
+    foreach (repeating[r])
+      if (pair_open[r])
+        void'(push_desc(repeating[r], psn_add(tx_next[repeating[r]], -2), 0, STATUS_ACCEPTED,
+                        psn_add(tx_next[repeating[r]], -1)));
+  endfunction
+
+  // Offer a pattern every cycle, measure it after the warm-up, and check every record
+  task automatic run_few_flow(string name, int slots[$], int repeating[$], int row, bit swap);
+    longint first_accepted;
+    longint first_records;
+    longint accepted;
+    longint delivered;
+    string peak;
+
+    // queue the pattern and let it warm up
+    push_few_flow(slots, repeating, row, swap, FEW_FLOW_WARMUP + FEW_FLOW_WINDOW + 64);
+    first_accepted = accepted_total;
+    while (accepted_total < first_accepted + FEW_FLOW_WARMUP)
+      @(posedge clk);
+    @(posedge clk);
+    #(DRIVE_NS);
+
+    // count transfers over the window
+    first_accepted = accepted_total;
+    first_records = records_total;
+    few_flow_stalls = 0;
+    few_flow_peak = -1;
+    few_flow_measuring = 1'b1;
+    repeat (FEW_FLOW_WINDOW) @(posedge clk);
+    #(DRIVE_NS);
+    few_flow_measuring = 1'b0;
+    accepted = accepted_total - first_accepted;
+    delivered = records_total - first_records;
+
+    // report the pattern, then judge its rate and records
+    peak = few_flow_peak < 0 ? "not probed" : $sformatf("%0d of %0d", few_flow_peak, roe_pkg::WB_ENTRIES);
+    $display("[%0d] few_flow: %-40s %0.3f accepted, %0.3f delivered a cycle, %0d stalled cycles, buffer peak %s",
+             cycle, name, real'(accepted) / FEW_FLOW_WINDOW, real'(delivered) / FEW_FLOW_WINDOW, few_flow_stalls,
+             peak);
+    if (accepted * 1000 < FEW_FLOW_FLOOR_PER_KCYCLE * FEW_FLOW_WINDOW)
+      fail($sformatf("%s: %0d descriptors accepted in %0d cycles, below %0d per 1,000 cycles", name, accepted,
+                     FEW_FLOW_WINDOW, FEW_FLOW_FLOOR_PER_KCYCLE));
+    wait_records();
+    wait_cycles(32);
+  endtask
+
+  task automatic test_few_flow();
+    tick_period = 0;
+    $display("[%0d] few_flow: %0d cycles measured after %0d descriptors of warm-up, floor %0d per 1,000 cycles",
+             cycle, FEW_FLOW_WINDOW, FEW_FLOW_WARMUP, FEW_FLOW_FLOOR_PER_KCYCLE);
+
+    // measure random sources, then north-row patterns
+    run_few_flow("random sources", '{ANY_SLOT}, '{}, NORTH, 1'b0);
+    run_few_flow("north, 3 repeating, 1 new in 4", '{0, 1, 2, NEW_SLOT}, '{8, 17, 42}, NORTH, 1'b0);
+    run_few_flow("north, 2 repeating swapped, 1 new in 2", '{0, NEW_SLOT, 1, NEW_SLOT}, '{8, 17}, NORTH, 1'b1);
+    run_few_flow("north, 7 repeating, 1 new in 8", '{0, 1, 2, 3, 4, 5, 6, NEW_SLOT}, '{8, 17, 42, 51, 58, 59, 64},
+                 NORTH, 1'b0);
+    run_few_flow("north, 10 repeating", '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, '{8, 17, 42, 51, 56, 57, 66, 67, 72, 81},
+                 NORTH, 1'b0);
+    run_few_flow("north, new sources only", '{NEW_SLOT}, '{}, NORTH, 1'b0);
+
+    // Run the repeating patterns on the south row as well. RD never withdraws a south offer, so the
+    // difference is what the shared north select costs
+    run_few_flow("south, 7 repeating, 1 new in 8", '{0, 1, 2, 3, 4, 5, 6, NEW_SLOT}, '{12, 21, 46, 55, 60, 69, 78},
+                 SOUTH, 1'b0);
+    run_few_flow("south, 10 repeating", '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, '{12, 21, 46, 55, 60, 69, 78, 79, 84, 93},
+                 SOUTH, 1'b0);
+    check_counters();
+  endtask
+
   // Run control
 
   initial begin
@@ -3646,7 +3818,7 @@ module fretwork_roe_tb;
     $display("[%0d] %s: out of reset", cycle, test_name);
 
     if (!(test_name inside {"workload", "reorder", "same_source", "park", "wrap", "nack", "backpressure", "ring",
-                            "init", "resets", "random"}))
+                            "init", "resets", "random", "few_flow"}))
       fail($sformatf("unknown test %s", test_name));
     bench_running = 1'b1;
   end
@@ -3737,6 +3909,14 @@ module fretwork_roe_tb;
     wait (bench_running);
     if (test_name == "resets") begin
       test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_running);
+    if (test_name == "few_flow") begin
+      test_few_flow();
       finish_run();
     end
   end

@@ -243,8 +243,9 @@ through it. The findings follow.
      - risk
      - None needed for the requirement, since every case stays above the 0.53 a cycle of minimum-size frames and
        the specification lets such traffic run slower
-     - A bench run of these patterns measuring rate and buffer occupancy
-     - open, not in the bench
+     - ``test=few_flow``, with the buffer occupancy from an RTL build that defines ``ROE_BUFFER_PROBE``
+     - ``test=few_flow`` passes at de91746. The north patterns take 0.67 to 0.82 descriptors a cycle with up to
+       10 of 12 entries valid, random sources 1.00, and the south twins 1.00 and 0.86.
    * - W4
      - The comment on the offer choice says that it skips banks a waiting candidate may read, and the code does
        not. The landing rule keeps the design correct, but such offers are wasted.

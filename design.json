@@ -80,8 +80,8 @@
       "+test=ring",
       "+test=init",
       "+test=resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=few_flow",
+      "+test=random +seed=1 +passes=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -46,8 +46,8 @@ added here.
        one chain twice and two hole-opening arrivals arm one source twice.
      - high
      - WB forwards park head, park trigger and timer state from its own last two commits when the source matches.
-     - ``test=park``, ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model``
-       (roe_pipeline)
+     - ``test=park``, ``test=same_source``, ``test=random,seed=1,passes=2`` (seeds 1 and 2),
+       ``make model`` (roe_pipeline)
      - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 4
      - Operation X of source 9 (bank 1) commits in cycle 4, and operation Y of source 9 issues in the same cycle
@@ -55,7 +55,7 @@ added here.
        version and commits a wrong context.
      - high
      - A write-back buffer entry does not drain while an operation of its source is in IS, RD or EX.
-     - ``test=same_source``, ``test=random,seed=1``, ``test=random,seed=2``, ``make model`` (roe_pipeline)
+     - ``test=same_source``, ``test=random,seed=1,passes=2`` (seeds 1 and 2), ``make model`` (roe_pipeline)
      - Bench runs pass at 0aaa602 and at the RTL freeze (4537327), and ``make model`` passes.
    * - 5
      - Random in-order traffic from all 512 sources. With one drain a cycle on a single bus and 8 entries, 5 of them
@@ -243,8 +243,9 @@ through it. The findings follow.
      - risk
      - None needed for the requirement, since every case stays above the 0.53 a cycle of minimum-size frames and
        the specification lets such traffic run slower
-     - A bench run of these patterns measuring rate and buffer occupancy
-     - open, not in the bench
+     - ``test=few_flow``, with the buffer occupancy from an RTL build that defines ``ROE_BUFFER_PROBE``
+     - ``test=few_flow`` passes at de91746. The north patterns take 0.67 to 0.82 descriptors a cycle with up to
+       10 of 12 entries valid, random sources 1.00, and the south twins 1.00 and 0.86.
    * - W4
      - The comment on the offer choice says that it skips banks a waiting candidate may read, and the code does
        not. The landing rule keeps the design correct, but such offers are wasted.

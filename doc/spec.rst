@@ -836,9 +836,11 @@ The tree of ``clk`` is built by the flow's own tree stage rather than the tree b
 a tree of its own below a tree to the gates and left the registers eight to ten stages from the clock pin. The
 registers of each clock gate are split by bisection into clusters of at most 24 within 40 um, and each cluster is
 clocked by a clone of its gate (ICGx5), which shares the gate's enable and test enable. The free registers get a
-BUFx6f per cluster, and each SRAM a BUFx8 beside its clock pin. The 754 leaf drivers of run r10 are then joined by
-bisection with BUFx16f and BUFx12f buffers at every second level, down to 64 taps. A BUFx24 at the clock pin drives
-the trunk to the buffer at the centre. The trunk and the first two levels below it are routed with double width and
+BUFx8 per cluster, whose delay matches a clone's, and each SRAM a BUFx8 beside its clock pin. The 754 leaf drivers of
+run r10 are then joined by bisection with BUFx16f and BUFx12f buffers at every second level, down to 64 taps. A
+BUFx24 at the clock pin drives the trunk to the buffer at the centre. The clones, the tree's buffers and its
+repeaters are SLVT cells, because a register's clock passes eight of them, and they are too few to weigh in the SLVT
+share. The SRAM buffers stay LVT. The trunk and the first two levels below it are routed with double width and
 spacing on M4 to M7. The ring clock's tree is built by the tree builder. Wires are timed with the calibrated
 estimate of the flow, whose clock values came within a few picoseconds of r07's extracted latencies.
 

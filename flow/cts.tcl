@@ -47,13 +47,21 @@ clock_tree_synthesis -clk_nets ring_clk -root_buf BUFx12f_ASAP7_75t_L \
 # and the 5% derate costs only the stages below the point where two registers' branches part.
 set leaf_size 24
 set leaf_reach [expr {round(40 * $dbu)}]
-set gate_cell ICGx5_ASAP7_75t_L
 set tap_size 12
 set buffer_depths {0 2 4 6}
-set depth_cells {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set leaf_cell BUFx6f_ASAP7_75t_L
+
+# Take the tree's cells from SLVT
+# Every register's clock passes eight of these stages, and at SS each SLVT stage is 6 to 9 ps faster than its LVT
+# twin, so the tree's few hundred cells buy about 50 ps of latency for little of the SLVT share. The free registers'
+# leaf buffer is a BUFx8, whose delay at a cluster's load is that of a gate clone, so that the free clusters need no
+# delay stage for the clone's slower edge. The SRAM buffer stays LVT, since an SRAM's single clock pin is a lighter
+# load than a cluster.
+set gate_cell ICGx5_ASAP7_75t_SL
+set depth_cells {BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set leaf_cell BUFx8_ASAP7_75t_SL
 set sram_leaf_cell BUFx8_ASAP7_75t_L
-set root_cell BUFx24_ASAP7_75t_L
+set root_cell BUFx24_ASAP7_75t_SL
+set repeater_cell BUFx12f_ASAP7_75t_SL
 
 # Split a list of {x y item} entries at the median of its longer side until no part holds more than a count or
 # spans more than a reach
@@ -297,7 +305,7 @@ proc split_clock_nets {limit reach} {
   }
   foreach split $splits {
     lassign $split net_name pins location worst
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name -load_pins [lmap iterm $pins { $iterm getName / }] \
+    insert_buffer -buffer_cell $::repeater_cell -net $net_name -load_pins [lmap iterm $pins { $iterm getName / }] \
       -location $location -buffer_name clock_repeater -net_name clock_repeater
     [[lindex $pins 0] getNet] setSigType CLOCK
     puts [format "cts: %s (%.1f ps), %d sinks behind a repeater at %.1f %.1f" $net_name $worst [llength $pins] \

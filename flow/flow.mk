@@ -112,6 +112,7 @@ $(ECO_OUT)/b0_route.odb: private FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route.odb: $(ECO_START).odb $(ECO_OUT)/a0_route.spef flow/repair_routed.tcl $(FLOW_SETTINGS) \
 	$(ECO_SDC) $(FLOW_SDC)
 	$(call run_stage,b0_route,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_OUT)/a0_route.spef \
+	    REPAIR_START_DRC=$(dir $(ECO_START))reports/$(notdir $(ECO_START))_drc.rpt \
 	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
 	    $(OPENROAD) flow/repair_routed.tcl)
 

@@ -229,6 +229,27 @@ dict for {net_name pins} $pins_after {
   }
   lappend rerouted $net_name
 }
+
+# Route again each net that the start's router left with a violation
+# Its wires are otherwise held as they are, and the violation with them.
+set start_drc [parameter REPAIR_START_DRC [file join [file dirname $start_db] reports route_drc.rpt]]
+if {[file exists $start_drc]} {
+  set channel [open $start_drc]
+  set violation_nets {}
+  foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    lappend violation_nets $net_name
+  }
+  close $channel
+  foreach net_name [lsort -unique $violation_nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || $net_name in $rerouted} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net_name
+    puts "repair: $net_name routed again for a violation in $start_drc"
+  }
+}
 progress "[llength $rerouted] nets to route again"
 
 # Route the changed nets globally, with the layers and adjustments of the global-routing stage

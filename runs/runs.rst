@@ -128,3 +128,13 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - not run
      - 9,520 after the tree
      - r11_calibrated_flow.rst
+   * - r12
+     - ca2bd44, flow of 8025ccf to global routing, 590b8b0 for routing and repair
+     - repair on the routed database (rerouting under way)
+     - -14.8 after the tree; -50.6 after global routing (calibrated estimate); -101.7 extracted; +0.06 after repair, before rerouting
+     - -0.21 after the tree; -14.75 extracted
+     - +5.0 at FF after repair, before rerouting
+     - 0 edges
+     - 1 after detailed routing
+     - 9,552 after global routing
+     - r12_staged_writes_routed.rst

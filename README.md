@@ -7,92 +7,102 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r10 after the clock tree](runs/img/r10_tree.png)
+![Layout of run r12 after detailed routing](runs/img/r12_route.png)
 
-The picture shows run r10 after the clock-tree stage: context banks and the park pair in blue in the north and
-south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and standard cells
-shaded by density in the centre band. `runs/img/r07_route.png` shows r07's routed and filled layout.
+The picture shows run r12 after detailed routing and fill: the context banks and the park pair in blue in the north
+and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled
+in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
 
 ## Status
 
 The block is **not signed off**. The figures of the last whole sign-off come from run r07 (flow of commit
-8b094a5, RTL of freeze 4537327), and its misses stand in `signoff/pending`.
+8b094a5, RTL of freeze 4537327), and its misses stand in `signoff/pending`. The latest layout is run r12
+(`runs/r12_staged_writes_routed.rst`), the first of the RTL of freeze ca2bd44, built to global routing with the
+flow of commit 8025ccf and routed and repaired with that of commit 590b8b0. Its sign-off had not run when these
+figures were written.
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
 standard cells, which with the 14,214.4 um2 of macros fill the outline of the first freeze (4537327, 7,532.6 um2) to
 52.97%. The outline stays 279.504 x 155.520 um (43,468.5 um2) with a core of 275.184 x 151.200 um, and the
-floorplan stage now takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
-Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline. Runs r07 to r11 are of the first
-freeze's RTL; no layout of the staged writes has been built yet.
+floorplan stage takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
+Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
 
-Since r07 the flow has changed in four ways, each judged at the clock-tree stage or at global routing:
+Run r12 shows setup within reach of the repairs. Placement repair ends at +0.06 ps with ideal clocks (r11, of the
+first freeze: -122.96 ps), the tree stage at -14.8 ps, global routing at -50.6 ps with the calibrated estimate, and
+the routed layout at -101.7 ps with extracted wires. The repair on the routed database then took all 811 failing
+endpoints to +0.06 ps at SS and hold to +5.0 ps at SS and FF, before routing the 1,650 nets that it changed. That
+routing holds every other net's wires fixed, and it stood at about 200 violations after 45 of its passes when
+these figures were written, so a layout that is both repaired and clean has not been shown. The logic checks of
+sign-off (`size`, `structure`, `equiv`, `crossings`, `gatesim`) pass on r12's repaired netlist.
+
+Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on r12:
 
 - **Clock tree.** The core clock's tree is built from a trunk at the core's centre down to 64 taps, with every
-  clock gate cloned into local clusters of its registers, so gated and free registers hang at one depth. On
-  run r10 the core sinks arrive 407.6 to 435.3 ps after the clock pin with placement estimates at SS (27.7 ps of
-  skew), against about 500 ps for the tree builder's tree of r08 and r09, and no clock pin is over 80 ps.
+  clock gate cloned into local clusters of its registers, so gated and free registers hang at one depth. On r12
+  the core sinks arrive 410.0 to 439.8 ps after the clock pin with placement estimates at SS (29.8 ps of skew),
+  against about 500 ps for the tree builder's tree of r08 and r09, and no tree pin is over 80 ps. Since r12 the
+  tree's gates, buffers and repeaters are SLVT cells, which on r12's placement brings the sinks to 360.0 to
+  390.5 ps (tree stage only, commit 8818129).
 - **Scan order.** The chains follow the taps of the tree, nearest flop first. Hold buffers on scan inputs fell
-  from 5,364 (r08) and 739 (r09) to 376 (r10), and global routing of r10 and r11 left no overflowing edge.
-- **Density.** Placement pads every cell by one site. The worst 10 um bin after the tree is 65.6% on r10 and
-  70.8% on r11, against 78.8% on r09.
-- **Wire estimate.** `flow/rc.tcl` holds wire values calibrated against r07's extraction. The global-route
-  estimate now misses sign-off by 6.4 ps on average over r07's 100 worst endpoints, where it missed by 44.0 ps
-  (`runs/r07_rc_correlation.rst`).
-
-The calibrated estimate shows that the repairs cannot close setup as the RTL stands. With it, run r11 ends the
-tree stage at -138.8 ps (TNS -158.6 ns) and global routing at -177.8 ps. The leading classes are the delivery
-record from the commit register to the delivery queue at the east edge, the window's bypass and find-first-zero
-paths, the issue stage's lookups and the write-back buffer's drains to the banks. Detailed routing of run r10's layout
-(tree stage with the platform estimate) had reached its fourteenth pass with 16 violations, and no extraction,
-when this was written.
+  from 5,364 (r08) and 739 (r09) to 376 (r10), and global routing of r10, r11 and r12 left no overflowing edge.
+- **Density.** Placement pads every cell by one site. The worst 10 um bin after the tree was 65.6% on r10 and
+  70.8% on r11. On r12 one bin beside the north row's staging register reads 90.4% after global routing, from
+  148 wire buffers on the row's write bus.
+- **Wire estimate.** `flow/rc.tcl` holds wire values calibrated against r07's extraction, within 6.4 ps on
+  average over r07's 100 worst endpoints (`runs/r07_rc_correlation.rst`). On r12 the extracted wires read 51 ps
+  worse than the global-route estimate at the worst endpoint.
+- **Repair on the routed database.** `flow/repair_routed.tcl` is A0's last stage (`5_2_repair`), and the GDS, the
+  sign-off files, the own checks and the B0 change start from its database.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, function run at ca2bd44 |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, function run at 6451353 |
 | Descriptor-to-record latency | at most 8 cycles | 6 | same run |
-| Bench runs | all pass | 12 of 12 on the RTL | same run; netlists in the whole sign-off of r07 |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12's synthesized and repaired netlists | same run; `gatesim` on r12 |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | same run |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -139.2 ps, 669 endpoints (func, extracted, r07); -177.8 ps with the calibrated global-route estimate (r11) | whole sign-off of r07; r11 global-route stage |
-| Hold at FF, 5 ps uncertainty | >= 0 ps | -10.8 ps, 28 SRAM write-data endpoints (func, r07); +3.0 ps with the global-route estimate (r10) | same; r10 global-route stage |
-| Max transition, data | 150 ps | 447.7 ps, 938 pins over at SS (r07, no repair after routing) | whole sign-off of r07 |
-| Max transition, clock | 80 ps | 237.7 ps at SS (r07, extracted); 78.3 ps worst with placement estimates (r11) | own clock check |
-| Core skew | 80 ps | 173.7 ps at SS (r07, extracted); 24.7 ps with placement estimates (r11) | own clock check |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -101.7 ps before repair, +0.06 ps after it and before its rerouting (r12, extracted, repair's own timer); -139.2 ps in r07's sign-off | r12 repair stage; whole sign-off of r07 |
+| Hold at FF, 5 ps uncertainty | >= 0 ps | -5.5 ps before repair, +5.0 ps after it (r12, same conditions); -10.8 ps in r07's sign-off | same |
+| Max transition, data | 150 ps | 707 pins over at SS (worst 422.6 ps) before repair, which inserted 288 buffers on 318 nets (r12); 938 pins over in r07 | same |
+| Max transition, clock | 80 ps | 69.7 ps worst tree pin at SS, placement estimate (r12 tree); 237.7 ps in r07, extracted | own clock check |
+| Core skew | 80 ps | 29.8 ps at SS, 24.5 ps at TT, placement estimate (r12 tree); 173.7 ps in r07, extracted | own clock check |
 | Port registers near the mean arrival | within 44.4 ps | 71.8 ps at SS, 9 of 274 over (r07) | whole sign-off of r07 |
-| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` judged in the whole run | same |
-| SLVT share of cells | at most 25% | 2.81% (r10 after global routing) | own cell check |
-| Hold buffers | under 8% of cell area | 1.67% (1,573 cells, r10 after global routing); 1.11% (r11 after the tree) | own cell check |
-| Local placement density | below about 70% (B0 provision) | 66.8% worst, no bin at or over 70% (r10 after global routing) | own cell check |
+| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` judged in the whole run | whole sign-off of r07 |
+| SLVT share of cells | at most 25% | 2.40% (r12 after global routing) | own cell check |
+| Hold buffers | under 8% of cell area | 1.86% (1,811 cells, r12 after global routing) | own cell check |
+| Local placement density | below about 70% (B0 provision) | 90.4% worst, 3 bins at or over 70% (r12 after global routing) | own cell check |
 | Static IR drop per rail | 2% | 1.71% on VDD, 1.73% on VSS (r07) | whole sign-off of r07 |
 | Power, workload at 1.125 GHz | recorded | 51.5 mW in all, 34.8 mW of it in the SRAMs by their Liberty (r07) | whole sign-off of r07 |
-| Starting utilization | 53% | 53.00% | run r07 |
-| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | run r07 |
-| Size | about 50,000 cells, 11 macros | 51,674 synthesized instances (buffers removed), 66,725 placed after global routing (r10), 11 macros | runs r07, r10 |
+| Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | floorplan of r12 |
+| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | runs r07 to r12 |
+| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size` on r12), 68,496 placed after global routing (r12), 11 macros | r12 |
 
 ## What is open
 
-- Setup. No layout since r07 has been signed off. The calibrated estimate puts the current flow's miss at
-  about -140 to -180 ps, led by the structural paths named above, which need changes at their source.
-- The misses of r07 in `signoff/pending`: hold at the SRAM write data, data slew after routing, the clock
-  tree's extracted slew and skew, the port registers' spread, local density and one router violation. The new
-  tree, the density and the keep-out's routing halo address the last four, but no routed and extracted layout
-  shows it yet.
-- Clock latency is about 410 to 440 ps with placement estimates, above the 300 ps aimed at. The tree needs
-  about 1,700 delay stages to balance, because its bisection does not equalize wire lengths to the taps.
-- The repair stage on the routed database (`make repair`) and the B0 change that reuses it (`make eco`) run up to
-  detailed routing. On r07 the repair took setup from -123.1 to -34.4 ps and hold from -24.5 to +5.0 ps before
-  routing (636 cells added, 389 resized, 64 moved), and B0 took hold to +5.0 ps under its 10 ps uncertainty with
-  1,433 buffers (1,968 cells added, 132 moved, within the 2,108 allowed). The router's first pass over the changed
-  nets did not finish inside 20 GB on this shared machine, so neither stage has a routed result, and neither has
-  been signed off. B0's setup cannot pass while A0's does not.
+- A0 sign-off. No layout since r07 has been signed off. Run r12's repair reached setup +0.06 ps and hold +5.0 ps on
+  its own timer before routing the changed nets, and that routing, with every other net held fixed, was not
+  converging (about 200 violations after 45 passes). Detailed routing before the repair left one M3 short on the
+  south edge of the keep-out's routing halo; the repair stage now routes again each net that the router left with
+  a violation, which r12 has not used yet.
+- The misses of r07 in `signoff/pending`, until a whole sign-off of a newer layout replaces them.
+- Clock latency is about 410 to 440 ps on r12 and 360 to 390 ps with the SLVT tree cells, above the 300 ps aimed
+  at. Balancing needs about 1,650 delay stages, because the bisection does not equalize wire lengths to the taps;
+  two trials of an H-tree placement of the tree's buffers were slower and were not kept.
+- Local density: one bin at 90.4% on r12, where repair buffers the north row's write bus beside its staging
+  register.
+- The B0 change (`make eco`) and B0's sign-off wait for a clean A0. On r07 (before routing) B0 took hold to
+  +5.0 ps under its 10 ps uncertainty with 1,433 buffers and moved 132 cells of the 2,108 allowed.
 - The hand-off views of a signed-off revision. `make views` builds the views of any routed database (tried on
-  r07); B0's views wait for a routed B0.
+  r07).
 - Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
   and one only delays a resend as the interface allows.
-- The review of the staged row writes left three risks open: hold at the SRAM write data, which now comes
-  straight from the staging registers, the staging gate's enable and the landing signal as long paths, and
-  slower few-flow traffic on the north row (`doc/design_review.rst`).
+- The review of the staged row writes left two risks open: hold at the SRAM write data, which comes straight from
+  the staging registers (r12 needed 1,724 hold buffers at the tree stage against 1,057 on r11), and the staging
+  gate's enable and the landing signal as long paths (`doc/design_review.rst`). Few-flow traffic on the north row
+  runs at 0.666 to 0.820 descriptors a cycle in the bench (`test=few_flow`), above the 0.53 of minimum-size
+  frames. New sources all in one bank run at 0.500 a cycle, which the specification allows, and which lies below
+  the rate of minimum-size frames.
 - With the RTL of the first freeze the write-back buffer never holds more than 11 of its 12 entries, as the
   credit count shows (below). The specification says 12.
 - Known weaknesses of the design as built are stated in the specification: the walker takes two to
@@ -134,15 +144,15 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, run by `.ci/run`: bench, coverage and mutants under `signoff`, the flow through global placement with both modes' constraint checks, the early sign-off on the placed database, and the floorplan and scan check with its bad-input case |
-| `make signoff` | the whole flow from a clean checkout to GDS in `build/flow/`, the whole `signoff` run, then every own check and its bad-input case (several hours) |
+| `make signoff` | A0: the whole flow from a clean checkout to GDS in `build/flow/`, the whole `signoff` run, then every own check and its bad-input case; B0: the change into `build/eco/`, its whole `signoff` run, the frozen-macro check with its bad-input case and the clock and cell checks; each revision with its own verdict (several hours) |
 | `make bench` | the twelve bench runs under `signoff` |
 | `make function` | bench, coverage and mutants under `signoff` |
 | `make model` | both Murphi models (needs Debian's `rumur`; not run in CI) |
 | `make width` | the PSN-wrap case at W = 96 and 192 |
-| `make place`, `make cts`, `make route`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it |
+| `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the repaired database |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
-| `make repair` | repair slew, setup and hold on the routed database with its extracted parasitics, and route the changed nets again (`5_2_repair`) |
+| `make repair` | A0's last stage: repair slew, setup and hold on the routed database with its extracted parasitics, and route the changed nets and any net the router left with a violation (`5_2_repair`) |
 | `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |

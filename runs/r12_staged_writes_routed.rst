@@ -108,9 +108,9 @@ Logic checks
 ------------
 
 Sign-off's logic checks, run on the repaired netlist before its rerouting (the netlist the routing leaves as it
-is), passed: ``size`` (55,572 synthesized cells), ``structure``, ``equiv``, ``crossings`` and ``gatesim`` (24 of 24
-bench runs on the synthesized and the repaired netlists). On the tree stage's netlist ``rtl`` passed in 30 minutes,
-against 100 minutes on r07. The first try of that check stopped on a net and a repeater of the tree that shared a
+is), passed: ``size`` (55,572 synthesized cells), ``structure``, ``equiv``, ``crossings``, ``gatesim`` (24 of 24
+bench runs on the synthesized and the repaired netlists) and ``rtl`` (56 minutes at 3 jobs beside the router). On
+the tree stage's netlist ``rtl`` passed in 30 minutes at 4 jobs, against 100 minutes on r07. The first try of that check stopped on a net and a repeater of the tree that shared a
 name (``clock_repeater32411``), which a Verilog netlist cannot hold. The repair stage now renames such nets.
 
 .. image:: img/r12_route.png

@@ -34,7 +34,7 @@ the routed layout at -101.7 ps with extracted wires. The repair on the routed da
 endpoints to +0.06 ps at SS and hold to +5.0 ps at SS and FF, before routing the 1,650 nets that it changed. That
 routing holds every other net's wires fixed, and it stood at about 200 violations after 45 of its passes when
 these figures were written, so a layout that is both repaired and clean has not been shown. The logic checks of
-sign-off (`size`, `structure`, `equiv`, `crossings`, `gatesim`) pass on r12's repaired netlist.
+sign-off (`size`, `structure`, `equiv`, `rtl`, `crossings`, `gatesim`) pass on r12's repaired netlist.
 
 Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on r12:
 

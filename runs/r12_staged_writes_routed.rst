@@ -100,7 +100,7 @@ Slew repair inserted 288 buffers on 318 nets. Setup repair took all 811 failing 
 at SS, by 342 resizes, 8 clones and 78 pin swaps, and hold repair added 141 buffers for +5.0 ps at both corners.
 
 The changed nets are routed with every other net's wires held fixed as special wires. The router went from 5,908
-violations after its first pass to 148 after its seventeenth, and then stayed between about 150 and 250, mostly
+violations after its first pass to 148 after its seventeenth, and then stayed between about 150 and 250 (229 after the 52nd of its 64 passes, when this record was written), mostly
 M2 shorts and end-of-line spacing against the held wires, which it may not move. A repair that keeps every other
 wire fixed cannot clear those, so this way of routing does not give a clean layout on r12.
 

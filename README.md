@@ -32,7 +32,7 @@ Run r12 shows setup within reach of the repairs. Placement repair ends at +0.06 
 first freeze: -122.96 ps), the tree stage at -14.8 ps, global routing at -50.6 ps with the calibrated estimate, and
 the routed layout at -101.7 ps with extracted wires. The repair on the routed database then took all 811 failing
 endpoints to +0.06 ps at SS and hold to +5.0 ps at SS and FF, before routing the 1,650 nets that it changed. That
-routing holds every other net's wires fixed, and it stood at about 200 violations after 45 of its passes when
+routing holds every other net's wires fixed, and it stood at 229 violations after 52 of its 64 passes when
 these figures were written, so a layout that is both repaired and clean has not been shown. The logic checks of
 sign-off (`size`, `structure`, `equiv`, `rtl`, `crossings`, `gatesim`) pass on r12's repaired netlist.
 
@@ -82,7 +82,7 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 
 - A0 sign-off. No layout since r07 has been signed off. Run r12's repair reached setup +0.06 ps and hold +5.0 ps on
   its own timer before routing the changed nets, and that routing, with every other net held fixed, was not
-  converging (about 200 violations after 45 passes). Detailed routing before the repair left one M3 short on the
+  converging (229 violations after 52 of its 64 passes). Detailed routing before the repair left one M3 short on the
   south edge of the keep-out's routing halo; the repair stage now routes again each net that the router left with
   a violation, which r12 has not used yet.
 - The misses of r07 in `signoff/pending`, until a whole sign-off of a newer layout replaces them.

@@ -74,9 +74,13 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb flow/route.tcl
 repair: $(FLOW_OUT)/5_2_repair.odb
 $(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/5_route.odb scripts/extract_parasitics.tcl
 	$(call run_stage,5_route_extract,ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_parasitics.tcl)
-$(FLOW_OUT)/5_2_repair.odb: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef flow/repair_routed.tcl $(FLOW_SETTINGS) \
-	$(FLOW_SDC)
-	$(call run_stage,5_2_repair,$(OPENROAD) flow/repair_routed.tcl)
+# The first half repairs and legalizes, the second routes the changed nets and fills, each with its checkpoint.
+REPAIR_SCRIPTS := flow/repair_common.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_OUT)/5_2_repair_placed.odb: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef flow/repair_routed.tcl \
+	$(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_repair_placed,$(OPENROAD) flow/repair_routed.tcl)
+$(FLOW_OUT)/5_2_repair.odb: $(FLOW_OUT)/5_2_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_repair,$(OPENROAD) flow/repair_route.tcl)
 
 # Stream the GDS from the routed DEF with the platform's KLayout technology
 # The technology's LEF paths count from the DEF's folder, so the file is written there. The SRAMs are
@@ -108,13 +112,16 @@ $(ECO_OUT)/a0_route.spef: $(ECO_START).odb scripts/extract_parasitics.tcl
 
 # Repair slew, setup and hold under B0's constraints, adding and resizing cells only
 # A 10% slew margin leaves room for the wires of the new buffers, which the repair does not see.
-$(ECO_OUT)/b0_route.odb: private FLOW_OUT := $(ECO_OUT)
-$(ECO_OUT)/b0_route.odb: $(ECO_START).odb $(ECO_OUT)/a0_route.spef flow/repair_routed.tcl $(FLOW_SETTINGS) \
-	$(ECO_SDC) $(FLOW_SDC)
-	$(call run_stage,b0_route,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_OUT)/a0_route.spef \
+$(ECO_OUT)/b0_route_placed.odb: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb $(ECO_OUT)/a0_route.spef flow/repair_routed.tcl $(REPAIR_SCRIPTS) \
+	$(ECO_SDC)
+	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_OUT)/a0_route.spef \
 	    REPAIR_START_DRC=$(dir $(ECO_START))reports/$(notdir $(ECO_START))_drc.rpt \
 	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
 	    $(OPENROAD) flow/repair_routed.tcl)
+$(ECO_OUT)/b0_route.odb: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_route.odb: $(ECO_OUT)/b0_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc $(OPENROAD) flow/repair_route.tcl)
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -1,0 +1,164 @@
+# Repair on the routed database, second half: route the nets whose wires the first half took off, put the start's
+# fill back and fill the rest, save, and extract the result. It opens the first half's checkpoint in a session of its
+# own, so that routing can be run again without repeating the repair.
+source flow/settings.tcl
+set analysis_corners [list $slow_corner $fast_corner]
+set clock_tree_built 1
+source flow/open.tcl
+source flow/repair_common.tcl
+
+set result_name [parameter REPAIR_RESULT 5_2_repair]
+file mkdir $out_dir/reports
+read_db $out_dir/${result_name}_placed.odb
+foreach sdc [parameter REPAIR_SDC constraints/func.sdc] {
+  read_constraints $sdc
+}
+source flow/rc.tcl
+set block [ord::get_db_block]
+progress "opened $out_dir/${result_name}_placed.odb"
+
+# Read the start's fill cells
+set fill_cells {}
+set channel [open $out_dir/${result_name}_fill.txt]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[llength $line] != 6} {
+    utl::error FLW 62 "$out_dir/${result_name}_fill.txt: unreadable line '$line'"
+  }
+  lappend fill_cells $line
+}
+close $channel
+
+# List the nets that have no wires, which the first half left to route
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  lappend rerouted [$net getName]
+}
+progress "[llength $rerouted] nets to route, [llength $fill_cells] fill cells to put back"
+
+repair_global_setup
+# Route the changed nets in detail among the wires of every other net
+# The router keeps the other nets' wires but may rip them up where it needs room, as in its own passes; holding them
+# fixed left it unable to clear the last violations beside the new cells. Routing on top of the old wires it builds
+# pin access afresh and can stop on a pin of an untouched net that then has no access point (DRT-1231), one pin
+# at each try: that net's wires go too, and the router starts again.
+proc route_changed_nets {} {
+  set route_args [list -output_drc $::out_dir/reports/${::result_name}_drc.rpt -verbose 1]
+  set attempts [parameter REPAIR_ROUTE_ATTEMPTS 12]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0 || $attempt >= $attempts} {
+      utl::error FLW 60 "detailed routing stopped in try $attempt: $message"
+    }
+    set unguided 0
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 61 "detailed routing stopped at $pin, whose instance is not in the design"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[llength [$net getGuides]] == 0} {
+        set unguided 1
+      }
+      lappend ::rerouted [$net getName]
+      progress "try $attempt stopped at $pin, which has no access point, so [$net getName] is routed again"
+    }
+    # A net without guides from the global router can't be routed in detail
+    if {$unguided} {
+      global_route {*}$::global_args
+    }
+  }
+  progress "routed in $attempt tries"
+}
+route_changed_nets
+
+# Count the router's violations
+set violations 0
+if {[file exists $out_dir/reports/${result_name}_drc.rpt]} {
+  set channel [open $out_dir/reports/${result_name}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+check_antennas -report_file $out_dir/reports/${result_name}_antenna.rpt
+
+# Put the start's fill back wherever no cell took its place
+# The router works on rows without fill, since with new fill placed first its first pass counted over two
+# million violations. The old wires were routed around this fill, and the new ones keep to M2 and above.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spans [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend spans $y [list [$box xMin] [$box xMax]]
+  }
+}
+set row_lefts [dict create]
+set row_spans [dict create]
+dict for {y list} $spans {
+  set sorted [lsort -integer -index 0 $list]
+  dict set row_spans $y $sorted
+  dict set row_lefts $y [lmap span $sorted {lindex $span 0}]
+}
+set library_db [ord::get_db]
+set restored 0
+foreach entry $fill_cells {
+  lassign $entry name master_name x y orient status
+  set master [$library_db findMaster $master_name]
+  set right [expr {$x + [$master getWidth]}]
+  set free 1
+  if {[dict exists $row_spans $y]} {
+    # The last cell that starts left of the fill's right edge is the only one that can overlap it, since cells in
+    # a row don't overlap each other; a cell taller than a row is listed in each of its rows.
+    set index [lsearch -sorted -integer -bisect [dict get $row_lefts $y] [expr {$right - 1}]]
+    if {$index >= 0 && [lindex [dict get $row_spans $y] $index 1] > $x} {
+      set free 0
+    }
+  }
+  if {!$free} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+global_connect
+check_placement -verbose
+progress "$restored of [llength $fill_cells] fill cells put back"
+puts "repair: [llength [lsort -unique $rerouted]] nets routed again, $violations router violations"
+
+# Fill the rows that the repair left open
+# Plain fillers only, since decaps added in new places after routing can break spacing to the wires.
+set fillers {}
+foreach vt $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix ${result_name}_fill_ $fillers
+global_connect
+check_placement -verbose
+
+# Save
+save_checkpoint $result_name
+write_def $out_dir/$result_name.def
+write_verilog $out_dir/$result_name.v
+progress "saved $out_dir/$result_name.odb"
+
+# Extract the repaired wires and report again
+# Extraction drops the router's patches from the wires in memory, so it comes after the save.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/$result_name.spef
+file delete $top_name.totCap
+foreach corner $analysis_corners {
+  read_spef -corner $corner $out_dir/$result_name.spef
+}
+report_corners after
+progress "done"

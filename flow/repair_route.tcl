@@ -45,6 +45,10 @@ repair_global_setup
 # at each try: that net's wires go too, and the router starts again.
 proc route_changed_nets {} {
   set route_args [list -output_drc $::out_dir/reports/${::result_name}_drc.rpt -verbose 1]
+  set end_iteration [parameter REPAIR_ROUTE_END_ITER ""]
+  if {$end_iteration ne ""} {
+    lappend route_args -droute_end_iter $end_iteration
+  }
   set attempts [parameter REPAIR_ROUTE_ATTEMPTS 12]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin

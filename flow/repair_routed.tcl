@@ -51,7 +51,11 @@ if {$max_transition ne ""} {
 }
 
 # Annotate both corners with the extracted wires
-# The platform has one set of extraction rules, so both corners read the same SPEF.
+# The placement estimate goes first, so that every net the repair changes is estimated again; with the SPEF
+# alone, changed and new nets carry no wire at all (EST-0027), and the repair's own slack was 122 ps better than
+# the extraction after routing on run r12. The platform has one set of extraction rules, so both corners read the
+# same SPEF.
+estimate_parasitics -placement
 set start_spef [parameter REPAIR_SPEF [file rootname $start_db].spef]
 foreach corner $analysis_corners {
   read_spef -corner $corner $start_spef

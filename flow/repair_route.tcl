@@ -38,6 +38,58 @@ foreach net [$block getNets] {
 progress "[llength $rerouted] nets to route, [llength $fill_cells] fill cells to put back"
 
 repair_global_setup
+
+# Hold the clock nets' wires as fixed special wires
+# The router rips up and reroutes neighbours of the changed nets, the tree's nets too, and on run r12 it left two of
+# them open (clock_tree_43 and a repeater's net, seen by sign-off's LVS) without counting a violation. A special
+# wire is a fixed shape that it neither moves nor connects. Its guides go, since the router checks a special net's
+# guides against its pins too (DRT-0218), and each net gets its own wire back after routing.
+proc hold_net {net} {
+  set wire [$net getWire]
+  $wire detach
+  set special [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $net clearGuides
+  $net setSpecial
+  set ::held_wires([$net getName]) $wire
+}
+proc release_net {net} {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  set wire $::held_wires([$net getName])
+  unset ::held_wires([$net getName])
+  return $wire
+}
+set rerouted_names [dict create]
+foreach net_name $rerouted {
+  dict set rerouted_names $net_name 1
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[dict exists $rerouted_names [$net getName]]} continue
+  hold_net $net
+}
+progress "[array size held_wires] clock nets held as fixed wires"
+
 # Route the changed nets in detail among the wires of every other net
 # The router keeps the other nets' wires but may rip them up where it needs room, as in its own passes; holding them
 # fixed left it unable to clear the last violations beside the new cells. Routing on top of the old wires it builds
@@ -67,7 +119,9 @@ proc route_changed_nets {} {
         utl::error FLW 61 "detailed routing stopped at $pin, whose instance is not in the design"
       }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
+      if {[info exists ::held_wires([$net getName])]} {
+        odb::dbWire_destroy [release_net $net]
+      } elseif {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       if {[llength [$net getGuides]] == 0} {
@@ -84,6 +138,12 @@ proc route_changed_nets {} {
   progress "routed in $attempt tries"
 }
 route_changed_nets
+
+# Give the held clock nets their wires back
+foreach net_name [array names held_wires] {
+  set net [$block findNet $net_name]
+  [release_net $net] attach $net
+}
 
 # Count the router's violations
 set violations 0

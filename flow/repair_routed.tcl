@@ -51,11 +51,8 @@ if {$max_transition ne ""} {
 }
 
 # Annotate both corners with the extracted wires
-# The placement estimate goes first, so that every net the repair changes is estimated again; with the SPEF
-# alone, changed and new nets carry no wire at all (EST-0027), and the repair's own slack was 122 ps better than
-# the extraction after routing on run r12. The platform has one set of extraction rules, so both corners read the
-# same SPEF.
-estimate_parasitics -placement
+# The platform has one set of extraction rules, so both corners read the same SPEF. Nets that the repair creates or
+# changes then carry no wire (EST-0027), since the placement estimate can't be loaded beside the SPEF (EST-0104).
 set start_spef [parameter REPAIR_SPEF [file rootname $start_db].spef]
 foreach corner $analysis_corners {
   read_spef -corner $corner $start_spef
@@ -202,25 +199,32 @@ dict for {net_name pins} $pins_after {
   lappend rerouted $net_name
 }
 
-# Route again each net that the start's router left with a violation
-# Its wires are otherwise held as they are, and the violation with them.
+# Route again each net that the start's router left with a violation, and each net named in REPAIR_REROUTE_NETS
+# (an open that sign-off's LVS found, for example). Their wires are otherwise kept as they are, with the fault.
 set start_drc [parameter REPAIR_START_DRC [file join [file dirname $start_db] reports route_drc.rpt]]
+set again [parameter REPAIR_REROUTE_NETS ""]
 if {[file exists $start_drc]} {
   set channel [open $start_drc]
-  set violation_nets {}
   foreach {match net_name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-    lappend violation_nets $net_name
+    lappend again $net_name
   }
   close $channel
-  foreach net_name [lsort -unique $violation_nets] {
-    set net [$block findNet $net_name]
-    if {$net eq "NULL" || $net_name in $rerouted} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+}
+foreach net_name [lsort -unique $again] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    if {$net_name in [parameter REPAIR_REROUTE_NETS ""]} {
+      utl::error FLW 63 "net $net_name, to be routed again, is not in the design"
     }
-    lappend rerouted $net_name
-    puts "repair: $net_name routed again for a violation in $start_drc"
+    utl::warn FLW 64 "net $net_name of $start_drc is not in the design"
+    continue
   }
+  if {$net_name in $rerouted} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $net_name
+  puts "repair: $net_name routed again"
 }
 progress "[llength $rerouted] nets to route again"
 

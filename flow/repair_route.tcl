@@ -188,6 +188,12 @@ foreach entry $fill_cells {
     }
   }
   if {!$free} continue
+
+  # Give a name that starts with a digit a letter first, as Verilog needs
+  # Fill of an earlier repair's start was named after its result (5_2_repair_fill_*).
+  if {![regexp {^[A-Za-z_]} $name]} {
+    set name fill_$name
+  }
   set inst [odb::dbInst_create $block $master $name]
   $inst setOrient $orient
   $inst setLocation $x $y
@@ -205,7 +211,7 @@ set fillers {}
 foreach vt $vt_tags {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
-filler_placement -prefix ${result_name}_fill_ $fillers
+filler_placement -prefix fill_${result_name}_ $fillers
 global_connect
 check_placement -verbose
 

@@ -69,16 +69,34 @@ proc hold_net {net} {
   $net clearGuides
   $net setSpecial
   set ::held_wires([$net getName]) $wire
+
+  # Take the pins off the net while it is held
+  # With them on a special net, the router crashed while writing their access points back (dbITerm::setAccessPoint).
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins $iterm
+    dict set ::held_pins [$iterm getName /] [$net getName]
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  set ::held_iterms([$net getName]) $pins
 }
 proc release_net {net} {
   foreach special [$net getSWires] {
     odb::dbSWire_destroy $special
   }
   $net clearSpecial
+  foreach iterm $::held_iterms([$net getName]) {
+    $iterm connect $net
+    dict unset ::held_pins [$iterm getName /]
+  }
+  unset ::held_iterms([$net getName])
   set wire $::held_wires([$net getName])
   unset ::held_wires([$net getName])
   return $wire
 }
+set held_pins [dict create]
 set rerouted_names [dict create]
 foreach net_name $rerouted {
   dict set rerouted_names $net_name 1
@@ -119,6 +137,9 @@ proc route_changed_nets {} {
         utl::error FLW 61 "detailed routing stopped at $pin, whose instance is not in the design"
       }
       set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[dict exists $::held_pins $pin]} {
+        set net [$::block findNet [dict get $::held_pins $pin]]
+      }
       if {[info exists ::held_wires([$net getName])]} {
         odb::dbWire_destroy [release_net $net]
       } elseif {[$net getWire] ne "NULL"} {

@@ -31,10 +31,10 @@ uncertainty_ns = [0.010, 0.027]
 start = "$flow/5_2_repair.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 
-# At most 3% of A0's 70,298 standard cells may move
+# At most 3% of A0's 68,933 standard cells (run r12) may move
 [[goal]]
 figure = "cells_moved"
-max = 2108
+max = 2067
 
 # Outline as in A0
 [[goal]]

@@ -99,10 +99,77 @@ The extracted wires read 51 ps worse than the global-route estimate of the same 
 Slew repair inserted 288 buffers on 318 nets. Setup repair took all 811 failing endpoints from -101.6 to +0.06 ps
 at SS, by 342 resizes, 8 clones and 78 pin swaps, and hold repair added 141 buffers for +5.0 ps at both corners.
 
-The changed nets are routed with every other net's wires held fixed as special wires. The router went from 5,908
-violations after its first pass to 148 after its seventeenth, and then stayed between about 150 and 250 (229 after the 52nd of its 64 passes, when this record was written), mostly
-M2 shorts and end-of-line spacing against the held wires, which it may not move. A repair that keeps every other
-wire fixed cannot clear those, so this way of routing does not give a clean layout on r12.
+The first try routed the changed nets with every other net's wires held fixed as special wires. The router went
+from 5,908 violations after its first pass to 148 after its seventeenth, and then stayed between about 150 and 250,
+mostly M2 shorts and end-of-line spacing against the held wires, which it may not move. That try was ended after
+52 of its 64 passes.
+
+The second try (flow of commit eeee353, from the same legalized checkpoint ``5_2_repair_placed``) let the router
+move the other nets' wires. It took 143 minutes at 12 threads and ended with two violations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13733.     (first pass)
+   [INFO DRT-0199]   Number of violations = 780.       (second pass)
+   [INFO DRT-0199]   Number of violations = 16.        (sixth pass, then 7 to 21 up to the 53rd)
+   repair: 1650 nets routed again, 2 router violations
+   repair: after at SS: setup -121.7 ps (TNS -21.08 ns), hold 10.2 ps, 272 pins over the slew limit (worst 331.3 ps)
+   repair: after at FF: setup 205.4 ps (TNS 0.00 ns), hold -15.7 ps, 165 pins over the slew limit (worst 274.0 ps)
+
+Both violations are M3 shorts with the keep-out's routing halo, at (173.484, 13.960) um on its south edge and at
+(166.572, 38.209) um on its north edge. The first is on net24051, the net that the route before the repair left
+there and that the repair routed again. Of the 70,895 nets that both databases hold, 2,203 have different wires
+(1,650 changed by the repair and about 550 neighbours). The router's first pass still visits the whole die, so
+this routing costs about as much as the first one.
+
+The repair's +0.06 ps did not survive, for two reasons found afterwards. With only the SPEF loaded, every net
+that the repair creates or changes carries no wire in its view (``EST-0027``, wire-load fallback), and the
+placement estimate cannot be loaded beside the SPEF (``EST-0104``). The router also moved two nets of the clock
+tree next to changed nets and left them open (below), and the repair stage now holds the clock nets fixed.
+
+Whole sign-off
+--------------
+
+The whole sign-off ran on the database of the second routing try (``signoff run signoff/fretwork_roe.toml -D
+flow=build/runG -j 7 --record``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on r12
+   * - size, placement, design, structure, crossings, equiv, grid, corners, power, macros, ir, exceptions,
+       constrained, sdc, bench, coverage, gatesim, mutants
+     - pass
+   * - clocks (tree slew, register clock pins at TT, port registers near the mean arrival)
+     - pass, so the pending row of r07 goes
+   * - slack
+     - setup -76.9 ps in func at SS (135 endpoints, TNS -3.07 ns, ``u_window.fz_onehot`` to ``commit_context``),
+       hold -1.9 ps at FF (one endpoint, ``u_window.fz_below`` to ``commit_bitmap``)
+   * - electrical
+     - data slew over 150 ps on 135 pins at SS (worst 317.7 ps), 52 at TT and 39 at FF
+   * - lvs, parasitics
+     - two open tree nets, ``clock_tree_43`` and ``clock_repeater32411_net``
+   * - routing
+     - the same opens, 174 M4 and 26 M5 spacing faults, 169 of them between a signal wire and a tree net, four
+       minimum-area faults on the open nets, and the two M3 shorts on the halo
+   * - drc
+     - 16 M4.W.3 markers near (158.9, 70.0) um
+
+.. code-block:: text
+
+   fail opens: 2 of 71335 nets open: clock_tree_43 (clock_tree_buffer_54/A on M1 at 192.753 62.990 um does not
+     reach clock_tree_buffer_43/Y), clock_repeater32411_net (clock_repeater32421/Y on M1 at 182.882 90.486 um does
+     not reach clock_tree_buffer_65/A)
+   fail setup/func/SS: -0.076919 ns (at least 0), u_window.fz_onehot[97]$_DFF_P_/QN to commit_context[31]$_DFF_P_/D;
+     135 of 22682 endpoints miss, by 3.065 ns in all
+
+The route before the repair passes ``lvs`` (``--only lvs`` on ``5_route`` and its GDS), so the opens come from the
+repair's routing, which moved tree nets beside the changed ones. The own checks read the same layout:
+``check_cells`` hold buffers 2.00% of cell area, SLVT 3.09% of cells, worst bin 93.2% (4 bins at or over 70%);
+``check_clocks`` core skew 93.7 ps at SS (356.9 to 450.6 ps), 79.7 ps at TT and 72.4 ps at FF, and 124.5 ps of
+slew at ``clock_repeater32412/A`` at SS, behind the open repeater net. The gate simulations did not compile, since
+the repair's fill was named ``5_2_repair_fill_*``, which Verilog refuses.
 
 Logic checks
 ------------

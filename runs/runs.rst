@@ -129,12 +129,22 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 9,520 after the tree
      - r11_calibrated_flow.rst
    * - r12
-     - ca2bd44, flow of 8025ccf to global routing, 590b8b0 for routing and repair
-     - repair on the routed database (rerouting under way)
-     - -14.8 after the tree; -50.6 after global routing (calibrated estimate); -101.7 extracted; +0.06 after repair, before rerouting
-     - -0.21 after the tree; -14.75 extracted
-     - +5.0 at FF after repair, before rerouting
+     - ca2bd44, flow of 8025ccf to global routing, 590b8b0 for routing and repair, eeee353 for the repair's routing
+     - repair on the routed database, routed again; whole sign-off
+     - -14.8 after the tree; -50.6 after global routing (calibrated estimate); -101.7 extracted; -76.9 in sign-off after the repair
+     - -0.21 after the tree; -14.75 extracted; -3.07 in sign-off
+     - -1.9 at FF in sign-off
      - 0 edges
-     - 1 after detailed routing
-     - 9,552 after global routing
+     - 1 after detailed routing; 2 after the repair's routing, which also left two open tree nets and 200 spacing faults that sign-off found
+     - 9,594 final
      - r12_staged_writes_routed.rst
+   * - r13
+     - ca2bd44, r12's placement, tree and global routing of eeee353 (SLVT tree cells)
+     - global routing
+     - -12.6 after the tree; -52.2 after global routing (calibrated estimate)
+     - -0.11 after the tree; -2.03 after global routing
+     - -2.3 at FF after global routing
+     - 0 edges
+     - not run
+     - 9,530 after global routing
+     - r13_slvt_tree.rst

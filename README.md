@@ -15,11 +15,10 @@ in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the s
 
 ## Status
 
-The block is **not signed off**. The figures of the last whole sign-off come from run r07 (flow of commit
-8b094a5, RTL of freeze 4537327), and its misses stand in `signoff/pending`. The latest layout is run r12
-(`runs/r12_staged_writes_routed.rst`), the first of the RTL of freeze ca2bd44, built to global routing with the
-flow of commit 8025ccf and routed and repaired with that of commit 590b8b0. Its sign-off had not run when these
-figures were written.
+The block is **not signed off**. The last whole sign-off is of run r12 (`runs/r12_staged_writes_routed.rst`), the
+first layout of the RTL of freeze ca2bd44, built to global routing with the flow of commit 8025ccf, routed and
+repaired with that of 590b8b0 and routed again after the repair with that of eeee353. Its misses stand in
+`signoff/pending`.
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
@@ -28,13 +27,13 @@ standard cells, which with the 14,214.4 um2 of macros fill the outline of the fi
 floorplan stage takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
 Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
 
-Run r12 shows setup within reach of the repairs. Placement repair ends at +0.06 ps with ideal clocks (r11, of the
-first freeze: -122.96 ps), the tree stage at -14.8 ps, global routing at -50.6 ps with the calibrated estimate, and
-the routed layout at -101.7 ps with extracted wires. The repair on the routed database then took all 811 failing
-endpoints to +0.06 ps at SS and hold to +5.0 ps at SS and FF, before routing the 1,650 nets that it changed. That
-routing holds every other net's wires fixed, and it stood at 229 violations after 52 of its 64 passes when
-these figures were written, so a layout that is both repaired and clean has not been shown. The logic checks of
-sign-off (`size`, `structure`, `equiv`, `rtl`, `crossings`, `gatesim`) pass on r12's repaired netlist.
+On r12 sign-off passes the logic, the bench on both netlists, coverage, mutants, crossings, the power grid, IR drop,
+power, the constraints and the clocks (tree slew, register clock pins and port registers, with extracted wires).
+It fails on setup (-76.9 ps at SS, 135 endpoints), hold (-1.9 ps at FF, one endpoint), data slew (135 pins over
+150 ps at SS), two open clock nets with their spacing and area faults, two M3 shorts on the keep-out's routing halo
+and 16 M4 width markers. The repair had read +0.06 ps on its own timer, since nets that it creates or changes carry
+no wire there, and the routing after it moved tree nets and left two of them open. The repair stage now holds the
+clock nets fixed while it routes.
 
 Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on r12:
 
@@ -50,47 +49,60 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   70.8% on r11. On r12 one bin beside the north row's staging register reads 90.4% after global routing, from
   148 wire buffers on the row's write bus.
 - **Wire estimate.** `flow/rc.tcl` holds wire values calibrated against r07's extraction, within 6.4 ps on
-  average over r07's 100 worst endpoints (`runs/r07_rc_correlation.rst`). On r12 the extracted wires read 51 ps
-  worse than the global-route estimate at the worst endpoint.
-- **Repair on the routed database.** `flow/repair_routed.tcl` is A0's last stage (`5_2_repair`), and the GDS, the
-  sign-off files, the own checks and the B0 change start from its database.
+  average over r07's 100 worst endpoints (`runs/r07_rc_correlation.rst`). On r12 the global-route estimate reads
+  41.6 ps optimistic on average over the extraction's 100 worst endpoints, from the vias that the detailed router
+  adds to the data nets, and a proposed set of layer and via values brings that to +5.2 ps
+  (`runs/r12_rc_correlation.rst`). The proposed set is not in the flow yet.
+- **Repair on the routed database.** A0's last stage comes in two halves, each with its checkpoint.
+  `flow/repair_routed.tcl` repairs slew, setup and hold on the extracted wires, legalizes the new and resized cells
+  with every other cell locked, and takes the wires off each changed net (`5_2_repair_placed`).
+  `flow/repair_route.tcl` routes those nets among the wires of every other net, which the router may move, puts the
+  fill back and extracts the result (`5_2_repair`). The GDS, the sign-off files, the own checks and the B0 change
+  start from its database.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, function run at 6451353 |
 | Descriptor-to-record latency | at most 8 cycles | 6 | same run |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12's synthesized and repaired netlists | same run; `gatesim` on r12 |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12's synthesized and final netlists | same run; `gatesim` in the whole sign-off of r12 |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | same run |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -101.7 ps before repair, +0.06 ps after it and before its rerouting (r12, extracted, repair's own timer); -139.2 ps in r07's sign-off | r12 repair stage; whole sign-off of r07 |
-| Hold at FF, 5 ps uncertainty | >= 0 ps | -5.5 ps before repair, +5.0 ps after it (r12, same conditions); -10.8 ps in r07's sign-off | same |
-| Max transition, data | 150 ps | 707 pins over at SS (worst 422.6 ps) before repair, which inserted 288 buffers on 318 nets (r12); 938 pins over in r07 | same |
-| Max transition, clock | 80 ps | 69.7 ps worst tree pin at SS, placement estimate (r12 tree); 237.7 ps in r07, extracted | own clock check |
-| Core skew | 80 ps | 29.8 ps at SS, 24.5 ps at TT, placement estimate (r12 tree); 173.7 ps in r07, extracted | own clock check |
-| Port registers near the mean arrival | within 44.4 ps | 71.8 ps at SS, 9 of 274 over (r07) | whole sign-off of r07 |
-| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` judged in the whole run | whole sign-off of r07 |
-| SLVT share of cells | at most 25% | 2.40% (r12 after global routing) | own cell check |
-| Hold buffers | under 8% of cell area | 1.86% (1,811 cells, r12 after global routing) | own cell check |
-| Local placement density | below about 70% (B0 provision) | 90.4% worst, 3 bins at or over 70% (r12 after global routing) | own cell check |
-| Static IR drop per rail | 2% | 1.71% on VDD, 1.73% on VSS (r07) | whole sign-off of r07 |
-| Power, workload at 1.125 GHz | recorded | 51.5 mW in all, 34.8 mW of it in the SRAMs by their Liberty (r07) | whole sign-off of r07 |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -76.9 ps in func, 135 endpoints, TNS -3.07 ns (r12); the repair read +0.06 ps on its own timer | whole sign-off of r12 |
+| Hold at FF and SS, 5 ps uncertainty | >= 0 ps | -1.9 ps at FF, one endpoint (r12) | whole sign-off of r12 |
+| Max transition, data | 150 ps | 135 pins over at SS (worst 317.7 ps), 52 at TT, 39 at FF (r12) | whole sign-off of r12 |
+| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 124.5 ps at one repeater input behind an open tree net, 4 of 14,764 tree pins over (own check, SS); 49.4 ps at register clock pins at TT (`clocks`) | own clock check and whole sign-off of r12 |
+| Core skew | 80 ps | 93.7 ps at SS, 79.7 ps at TT, 72.4 ps at FF over register and SRAM clock pins, with the two open tree nets (own check); 67.4 ps in `clocks` | own clock check and whole sign-off of r12 |
+| Port registers near the mean arrival | within 44.4 ps | 30.8 ps at SS, 0 of 274 over; mean core arrival 344.9 ps at SS | whole sign-off of r12 |
+| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | whole sign-off of r12 |
+| SLVT share of cells | at most 25% | 3.09% (r12 final) | own cell check |
+| Hold buffers | under 8% of cell area | 2.00% (1,952 cells, r12 final) | own cell check |
+| Local placement density | below about 70% (B0 provision) | 93.2% worst, 4 bins at or over 70% (r12 final) | own cell check |
+| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS (r12) | whole sign-off of r12 |
+| Power, workload at 1.125 GHz | recorded | 73.5 mW (r12; the SRAMs by their Liberty only) | whole sign-off of r12 |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | floorplan of r12 |
 | Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | runs r07 to r12 |
-| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size` on r12), 68,496 placed after global routing (r12), 11 macros | r12 |
+| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size` on r12), 68,933 standard cells in r12's final database, 11 macros | r12 |
 
 ## What is open
 
-- A0 sign-off. No layout since r07 has been signed off. Run r12's repair reached setup +0.06 ps and hold +5.0 ps on
-  its own timer before routing the changed nets, and that routing, with every other net held fixed, was not
-  converging (229 violations after 52 of its 64 passes). Detailed routing before the repair left one M3 short on the
-  south edge of the keep-out's routing halo; the repair stage now routes again each net that the router left with
-  a violation, which r12 has not used yet.
-- The misses of r07 in `signoff/pending`, until a whole sign-off of a newer layout replaces them.
-- Clock latency is about 410 to 440 ps on r12 and 360 to 390 ps with the SLVT tree cells, above the 300 ps aimed
-  at. Balancing needs about 1,650 delay stages, because the bisection does not equalize wire lengths to the taps;
-  two trials of an H-tree placement of the tree's buffers were slower and were not kept.
-- Local density: one bin at 90.4% on r12, where repair buffers the north row's write bus beside its staging
-  register.
+- A0 sign-off. r12's whole sign-off fails on setup (-76.9 ps), hold (-1.9 ps), data slew (135 pins), the routing
+  faults that its repair's rerouting left (two open tree nets, 200 spacing faults against tree nets, 16 M4 width
+  markers) and two M3 shorts on the keep-out's routing halo (`signoff/pending`).
+- The repair on the routed database is blind to the wires of the nets it changes: with the SPEF loaded those carry
+  no wire (`EST-0027`), and the resizer refuses the placement estimate beside the SPEF (`EST-0104`). Its +0.06 ps
+  came out as -76.9 ps after routing. Repairing on the calibrated global-route estimate, or a second round on the
+  new extraction, has not been tried.
+- The repair's routing costs about as much as the first detailed routing (about 40 minutes to the first pass's end
+  at 12 threads), since its first pass visits the whole die.
+- The keep-out's M3 halo moves the router's last short to its own edges (two on r12). Keeping cells back from the
+  keep-out, so that no pin needs access under the halo, has not been tried.
+- Clock latency is 344.9 ps on average at the port registers at SS on r12 (extracted), above the 300 ps aimed at.
+  The SLVT tree cells bring the sinks to 360.0 to 390.5 ps at the tree stage (r13, on r12's placement), against
+  410.0 to 439.8 ps for r12.
+- Local density: 93.2% in one bin on r12, beside the north row's staging register, where placement's repair
+  drops 116 BUFx12 and BUFx12f buffers of the row's write bus over the north macros and legalization moves them to
+  the rows below. Padding every cell over a macro by 4 or 12 sites while legalizing left the bin at 84.4% and
+  81.2% after placement, against 86.0% without (setup -36.2 and -58.2 ps against -45.2 ps), so it was not kept.
 - The B0 change (`make eco`) and B0's sign-off wait for a clean A0. On r07 (before routing) B0 took hold to
   +5.0 ps under its 10 ps uncertainty with 1,433 buffers and moved 132 cells of the 2,108 allowed.
 - The hand-off views of a signed-off revision. `make views` builds the views of any routed database (tried on
@@ -152,7 +164,7 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 | `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the repaired database |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
-| `make repair` | A0's last stage: repair slew, setup and hold on the routed database with its extracted parasitics, and route the changed nets and any net the router left with a violation (`5_2_repair`) |
+| `make repair` | A0's last stage: repair slew, setup and hold on the routed database with its extracted parasitics (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`) |
 | `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |

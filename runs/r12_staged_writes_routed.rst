@@ -171,6 +171,54 @@ repair's routing, which moved tree nets beside the changed ones. The own checks 
 slew at ``clock_repeater32412/A`` at SS, behind the open repeater net. The gate simulations did not compile, since
 the repair's fill was named ``5_2_repair_fill_*``, which Verilog refuses.
 
+The repair stage as make now runs it (r12b)
+-------------------------------------------
+
+The repair ran again from r12's routed database with the flow of commit e5a2948, which holds every clock net's wires
+fixed while it routes and names the fill so that Verilog accepts it (``build/runG5``). The first half is unchanged
+and gave the same 437 added, 261 resized and 32 moved cells, with 1,651 nets to route. The second half held 2,650
+clock nets and routed the rest in 36 minutes at 14 threads, to no violation after its seventh pass. A first try
+with the held nets' pins left on them crashed at the end of routing, while the router wrote their access points
+back (``dbITerm::setAccessPoint``). The repair stage now takes those pins off while it routes.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13274.    (first pass, 24 minutes)
+   [INFO DRT-0199]   Number of violations = 12.       (fourth pass)
+   repair: 1651 nets routed again, 0 router violations
+   repair: after at SS: setup -99.9 ps (TNS -10.07 ns), hold 12.9 ps, 233 pins over the slew limit (worst 278.2 ps)
+   repair: after at FF: setup 182.4 ps (TNS 0.00 ns), hold 4.5 ps, 138 pins over the slew limit (worst 269.9 ps)
+
+Sign-off ran ``--only parasitics,lvs,routing,slack,electrical,clocks`` on it (``build/signoff/r12b_timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r12
+     - r12b
+   * - setup in func at SS
+     - -76.9 ps, 135 endpoints, TNS -3.07 ns
+     - -61.6 ps, 37 endpoints, TNS -0.50 ns (``lookup_sources`` to ``u_issue.buffer_credits``)
+   * - hold at FF
+     - -1.9 ps
+     - pass
+   * - data slew over 150 ps at SS, TT, FF
+     - 135, 52, 39 pins
+     - 108, 47, 39 pins (worst 233.0 ps)
+   * - lvs, parasitics
+     - two open tree nets
+     - pass
+   * - routing
+     - two opens, 200 spacing faults against tree nets, 4 minimum-area faults, two M3 shorts on the halo
+     - no open and no short; 85 corner-spacing faults on M2 to M4 and 3 M4 end-of-line faults, each between a signal wire and a held clock net
+   * - clocks
+     - pass
+     - pass
+
+The own checks on r12b: ``check_cells`` as on r12 (the same cells), the four-state and scan-flush gate simulations
+and the four-state bad-input case pass; the scan-flush bad-input case had not finished when this record was written.
+
 Logic checks
 ------------
 
@@ -187,7 +235,8 @@ The picture shows r12 after detailed routing and fill, before the repair.
 What was not run, and what the next run changes
 -----------------------------------------------
 
-The whole sign-off, the own clock check on extracted wires and the B0 change were not run on r12. The next run
-takes the SLVT tree cells of commit 8818129 (sinks 360.0 to 390.5 ps on r12's placement, tree stage only), spreads
-the repair buffers of the north row's write bus, and routes the repair's changed nets so that the router may move
-the wires around them, as the first detailed routing does.
+The B0 change was not run on r12, and on r12b neither the whole sign-off (``drc``, ``rtl`` and the rest) nor the
+own clock check had finished when this record was written. The next detailed routing starts from r13's global
+routes (SLVT tree cells). It needs a repair that sees the wires of the nets it changes (the calibrated global-route
+estimate of ``runs/r12_rc_correlation.rst``, or a second round on the new extraction), a last routing pass that
+judges corner spacing against the held clock nets, and cells kept back from the keep-out's edges.

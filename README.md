@@ -7,11 +7,12 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r12 after detailed routing](runs/img/r12_route.png)
+![Layout of run r12b after its repair and routing](runs/img/r12b_repair.png)
 
-The picture shows run r12 after detailed routing and fill: the context banks and the park pair in blue in the north
-and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled
-in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
+The picture shows run r12b after the repair on the routed database and its routing: the context banks and the park
+pair in blue in the north and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in
+red, and the rows filled in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard
+cells shaded by density.
 
 ## Status
 
@@ -32,8 +33,14 @@ power, the constraints and the clocks (tree slew, register clock pins and port r
 It fails on setup (-76.9 ps at SS, 135 endpoints), hold (-1.9 ps at FF, one endpoint), data slew (135 pins over
 150 ps at SS), two open clock nets with their spacing and area faults, two M3 shorts on the keep-out's routing halo
 and 16 M4 width markers. The repair had read +0.06 ps on its own timer, since nets that it creates or changes carry
-no wire there, and the routing after it moved tree nets and left two of them open. The repair stage now holds the
-clock nets fixed while it routes.
+no wire there, and the routing after it moved tree nets and left two of them open.
+
+The repair stage now holds the clock nets fixed while it routes. Run again that way on r12's routed database
+(r12b, flow of commit e5a2948), its routing ended with no violation, and sign-off's timing, LVS and clock checks on
+it read setup -61.6 ps (37 endpoints, TNS -0.50 ns), hold +4.8 ps, data slew over on 108 pins at SS, clocks and LVS
+passing and parasitics complete. Its routing check still finds 88 spacing faults, 85 of them corner spacing on M2
+to M4, each between a new signal wire and a held clock net, which the router does not judge against the held
+wires.
 
 Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on r12:
 
@@ -56,8 +63,8 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 - **Repair on the routed database.** A0's last stage comes in two halves, each with its checkpoint.
   `flow/repair_routed.tcl` repairs slew, setup and hold on the extracted wires, legalizes the new and resized cells
   with every other cell locked, and takes the wires off each changed net (`5_2_repair_placed`).
-  `flow/repair_route.tcl` routes those nets among the wires of every other net, which the router may move, puts the
-  fill back and extracts the result (`5_2_repair`). The GDS, the sign-off files, the own checks and the B0 change
+  `flow/repair_route.tcl` routes those nets among the wires of every other net, which the router may move, while
+  the clock nets' wires are held fixed, then puts the fill back and extracts the result (`5_2_repair`). The GDS, the sign-off files, the own checks and the B0 change
   start from its database.
 
 | Target (specification) | Limit | Measured | Source |
@@ -67,9 +74,9 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 | Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12's synthesized and final netlists | same run; `gatesim` in the whole sign-off of r12 |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | same run |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | same run |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -76.9 ps in func, 135 endpoints, TNS -3.07 ns (r12); the repair read +0.06 ps on its own timer | whole sign-off of r12 |
-| Hold at FF and SS, 5 ps uncertainty | >= 0 ps | -1.9 ps at FF, one endpoint (r12) | whole sign-off of r12 |
-| Max transition, data | 150 ps | 135 pins over at SS (worst 317.7 ps), 52 at TT, 39 at FF (r12) | whole sign-off of r12 |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -61.6 ps in func, 37 endpoints, TNS -0.50 ns (r12b); -76.9 ps, 135 endpoints (r12) | sign-off `slack` on r12b; whole sign-off of r12 |
+| Hold at FF and SS, 5 ps uncertainty | >= 0 ps | +4.8 ps (r12b); -1.9 ps at FF, one endpoint (r12) | same |
+| Max transition, data | 150 ps | 108 pins over at SS (worst 233.0 ps), 47 at TT, 39 at FF (r12b); 135, 52 and 39 (r12) | sign-off `electrical` on r12b and r12 |
 | Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 124.5 ps at one repeater input behind an open tree net, 4 of 14,764 tree pins over (own check, SS); 49.4 ps at register clock pins at TT (`clocks`) | own clock check and whole sign-off of r12 |
 | Core skew | 80 ps | 93.7 ps at SS, 79.7 ps at TT, 72.4 ps at FF over register and SRAM clock pins, with the two open tree nets (own check); 67.4 ps in `clocks` | own clock check and whole sign-off of r12 |
 | Port registers near the mean arrival | within 44.4 ps | 30.8 ps at SS, 0 of 274 over; mean core arrival 344.9 ps at SS | whole sign-off of r12 |
@@ -87,7 +94,9 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 
 - A0 sign-off. r12's whole sign-off fails on setup (-76.9 ps), hold (-1.9 ps), data slew (135 pins), the routing
   faults that its repair's rerouting left (two open tree nets, 200 spacing faults against tree nets, 16 M4 width
-  markers) and two M3 shorts on the keep-out's routing halo (`signoff/pending`).
+  markers) and two M3 shorts on the keep-out's routing halo (`signoff/pending`). On r12b, with the clock nets held,
+  setup (-61.6 ps), data slew (108 pins) and 88 spacing faults against the held clock nets remain in the checks
+  that ran; `drc` and the rest of the whole run were not run on r12b.
 - The repair on the routed database is blind to the wires of the nets it changes: with the SPEF loaded those carry
   no wire (`EST-0027`), and the resizer refuses the placement estimate beside the SPEF (`EST-0104`). Its +0.06 ps
   came out as -76.9 ps after routing. Repairing on the calibrated global-route estimate, or a second round on the

@@ -217,7 +217,7 @@ Sign-off ran ``--only parasitics,lvs,routing,slack,electrical,clocks`` on it (``
      - pass
 
 The own checks on r12b: ``check_cells`` as on r12 (the same cells), the four-state and scan-flush gate simulations
-and the four-state bad-input case pass; the scan-flush bad-input case had not finished when this record was written.
+and both bad-input cases pass.
 
 Logic checks
 ------------

@@ -217,7 +217,8 @@ Sign-off ran ``--only parasitics,lvs,routing,slack,electrical,clocks`` on it (``
      - pass
 
 The own checks on r12b: ``check_cells`` as on r12 (the same cells), the four-state and scan-flush gate simulations
-and both bad-input cases pass.
+and both bad-input cases pass, and so does ``check_clocks``: core skew 51.6 ps at SS (354.2 to 405.8 ps), 41.9 ps at
+TT and 36.9 ps at FF, worst tree pin 69.8 ps at SS.
 
 Logic checks
 ------------
@@ -235,8 +236,7 @@ The picture shows r12 after detailed routing and fill, before the repair.
 What was not run, and what the next run changes
 -----------------------------------------------
 
-The B0 change was not run on r12, and on r12b neither the whole sign-off (``drc``, ``rtl`` and the rest) nor the
-own clock check had finished when this record was written. The next detailed routing starts from r13's global
+The B0 change was not run on r12, and the whole sign-off (``drc``, ``rtl`` and the rest) was not run on r12b. The next detailed routing starts from r13's global
 routes (SLVT tree cells). It needs a repair that sees the wires of the nets it changes (the calibrated global-route
 estimate of ``runs/r12_rc_correlation.rst``, or a second round on the new extraction), a last routing pass that
 judges corner spacing against the held clock nets, and cells kept back from the keep-out's edges.

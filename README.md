@@ -79,8 +79,8 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 | Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -61.6 ps in func, 37 endpoints, TNS -0.50 ns (r12b); -76.9 ps, 135 endpoints (r12) | sign-off `slack` on r12b; whole sign-off of r12 |
 | Hold at FF and SS, 5 ps uncertainty | >= 0 ps | +4.8 ps (r12b); -1.9 ps at FF, one endpoint (r12) | same |
 | Max transition, data | 150 ps | 108 pins over at SS (worst 233.0 ps), 47 at TT, 39 at FF (r12b); 135, 52 and 39 (r12) | sign-off `electrical` on r12b and r12 |
-| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 124.5 ps at one repeater input behind an open tree net, 4 of 14,764 tree pins over (own check, SS); 49.4 ps at register clock pins at TT (`clocks`) | own clock check and whole sign-off of r12 |
-| Core skew | 80 ps | 93.7 ps at SS, 79.7 ps at TT, 72.4 ps at FF over register and SRAM clock pins, with the two open tree nets (own check); 67.4 ps in `clocks` | own clock check and whole sign-off of r12 |
+| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 69.8 ps worst of 14,764 tree pins at SS, extracted (r12b); 49.4 ps at register clock pins at TT (`clocks`, r12; `clocks` passes on r12b) | own clock check on r12b; sign-off on r12 and r12b |
+| Core skew | 80 ps | 51.6 ps at SS (354.2 to 405.8 ps), 41.9 ps at TT, 36.9 ps at FF over register and SRAM clock pins, extracted (r12b) | own clock check on r12b |
 | Port registers near the mean arrival | within 44.4 ps | 30.8 ps at SS, 0 of 274 over; mean core arrival 344.9 ps at SS | whole sign-off of r12 |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | whole sign-off of r12 |
 | SLVT share of cells | at most 25% | 3.09% (r12 final) | own cell check |
@@ -98,7 +98,8 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   faults that its repair's rerouting left (two open tree nets, 200 spacing faults against tree nets, 16 M4 width
   markers) and two M3 shorts on the keep-out's routing halo (`signoff/pending`). On r12b, with the clock nets held,
   setup (-61.6 ps), data slew (108 pins) and 88 spacing faults against the held clock nets remain in the checks
-  that ran; `drc` and the rest of the whole run were not run on r12b.
+  that ran, while the own clock check passes (skew 51.6 ps at SS, tree slew 69.8 ps); `drc` and the rest of the
+  whole run were not run on r12b.
 - The repair on the routed database is blind to the wires of the nets it changes: with the SPEF loaded those carry
   no wire (`EST-0027`), and the resizer refuses the placement estimate beside the SPEF (`EST-0104`). Its +0.06 ps
   came out as -76.9 ps after routing. Repairing on the calibrated global-route estimate, or a second round on the

@@ -21,7 +21,7 @@ first layout of the RTL of freeze ca2bd44, built to global routing with the flow
 repaired with that of 590b8b0 and routed again after the repair with that of eeee353. Its misses stand in
 `signoff/pending`, updated where run r12b (the repair stage of commit e5a2948 on r12's routed database) measured
 them again. Layout figures below come from r12, r12b and r13 as each row says, function figures from commit
-6451353, and the text as a whole describes commit 10a92f3.
+6451353. The flow that r12b ran is that of commit ac02e9a, which later commits leave unchanged.
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of

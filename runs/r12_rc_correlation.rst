@@ -7,6 +7,67 @@ stage's own repair, and the same layout after detailed routing read -101.7 ps fr
 endpoints. On r12 they miss by 41.6 ps. This record finds where the two views part and proposes values that bring
 the estimate back within about 10 ps. The proposed values are not in ``flow/rc.tcl``.
 
+Correction: the extraction's resistance per cut
+-----------------------------------------------
+
+The extraction that this record compares against is not sign-off's. ``flow/rc.tcl`` sets the V2 and V3 resistance
+to two and three times the platform's with ``set_layer_rc -via``, which writes into the technology of the session,
+and each stage's checkpoint carries it on. ``scripts/extract_parasitics.tcl`` and the repair stage then extracted
+every routed V2 at 34.4 ohm and every V3 at 51.6 ohm, where the platform's ``setRC.tcl`` and sign-off's extraction
+take 17.2 ohm. On run r12b the flow's extraction gave each signal net 1.42 times the resistance of sign-off's
+(median over 69,127 nets, same capacitance), and the flow read setup -99.9 ps where sign-off read -61.6 ps. The
+"vias carry it" finding below is that setting seen again, and the proposed values would have doubled it. They are
+withdrawn. ``flow/extract.tcl`` now sets each cut to the platform's resistance before extracting, and the flow's
+timer on that extraction of r12b reads -61.55 ps, TNS -0.504 ns and 37 failing endpoints, as sign-off's ``slack``
+does.
+
+Measured again against an extraction of r12's routed database with the platform's cut resistance, the global-route
+estimate of ``flow/rc.tcl`` is within the 10 ps aimed at on average:
+
+.. list-table:: Estimate against the extraction with the platform's cuts, r12, the extraction's 100 worst endpoints
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``flow/rc.tcl``
+     - platform ``setRC.tcl``
+   * - slack error, mean
+     - +6.5
+     - +30.0
+   * - slack error, mean absolute
+     - 10.8
+     - 30.0
+   * - slack error, worst
+     - +28.0
+     - +63.1
+   * - slack error, spread
+     - 10.8
+     - 14.5
+   * - wire delay error, mean
+     - -5.1
+     - -17.4
+   * - launch and capture clock error, mean
+     - +13.7, +18.7
+     - -3.3, +5.9
+
+The extraction reads -69.6 ps (TNS -1.60 ns, 137 endpoints) on r12's routed database, against -101.7 ps with the
+raised cuts. The estimate puts every register clock pin 19.4 ps late on average (spread 5.5 ps), which cancels
+between launch and capture; its clock nets carry 1.34 times the extracted resistance. The commands, with outputs in
+``build/hrc12b``:
+
+.. code-block:: text
+
+   # extraction with the platform's cut resistance (the steps of flow/extract.tcl), and its timing
+   THREADS=2 VIEW=extracted ODB=build/runG/5_route.odb SPEF=<that SPEF> OUT=build/hrc12b \
+       nice -n 15 openroad -exit -no_init scripts/rc_correlation.tcl
+   THREADS=2 VIEW=estimate GRT=1 ODB=build/runG/5_1_grt.odb ENDPOINTS=build/hrc12b/extracted_endpoints.txt \
+       RC="flow/rc.tcl $FLOW_HOME/platforms/asap7/setRC.tcl" OUT=build/hrc12b \
+       nice -n 15 openroad -exit -no_init scripts/rc_correlation.tcl
+   SPEF=<that SPEF> python3 scripts/rc_compare.py build/hrc12b extracted estimate
+
+On r12b's own layout the estimate read -29.3 ps against sign-off's -61.6 ps, so single layouts can part by more
+than the r12 average; the worst path there runs through a fanout-8 net of 27.6 fF. The sections below are the
+record as first written, against the raised cuts.
+
 What ran
 --------
 

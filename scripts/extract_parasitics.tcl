@@ -1,7 +1,7 @@
 # Parasitic extraction of the routed design
 source flow/settings.tcl
 set_thread_count $threads
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_2_repair.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_3_vt.odb"}]
 set spef $::env(SPEF)
 set rules $platform_dir/rcx_patterns.rules
 
@@ -37,11 +37,8 @@ if {[llength $unrouted] > 0 || $routed == 0} {
 }
 puts "extract_parasitics: $routed signal nets routed"
 
-# Extract with the platform's rules, which hold one process corner
+# Extract with the platform's rules, which hold one process corner, and its resistance per cut
+source flow/extract.tcl
 puts "extract_parasitics: extracting with $rules"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules
-file mkdir [file dirname $spef]
-write_spef $spef
-file delete $top_name.totCap
+extract_wires $spef
 puts "extract_parasitics: wrote $spef"

@@ -59,7 +59,7 @@ signoff: gds
 	        $(MAKE) --no-print-directory $$check || failed="$$failed b0:$$check"; \
 	    done; \
 	    for check in $(B0_OWN_CHECKS); do \
-	        $(MAKE) --no-print-directory $$check CHECK_DB=$(ECO_OUT)/b0_route.odb CHECK_OUT=build/checks_b0 || \
+	        $(MAKE) --no-print-directory $$check CHECK_DB=$(ECO_OUT)/b0_vt.odb CHECK_OUT=build/checks_b0 || \
 	            failed="$$failed b0:$$check"; \
 	    done; \
 	else \

@@ -28,7 +28,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place_global place cts grt route gds ci_place check_constraints check_floorplan \
+.PHONY: synth floorplan place_global place cts grt route vt gds ci_place check_constraints check_floorplan \
 	check_floorplan_bad_input clean_flow repair eco check_frozen_macros check_frozen_macros_bad_input
 
 # Synthesis
@@ -72,15 +72,20 @@ $(FLOW_OUT)/5_route.odb: $(FLOW_OUT)/5_1_grt.odb flow/route.tcl
 
 # Repair on the routed database, with the parasitics extracted from it
 repair: $(FLOW_OUT)/5_2_repair.odb
-$(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/5_route.odb scripts/extract_parasitics.tcl
+$(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/5_route.odb scripts/extract_parasitics.tcl flow/extract.tcl
 	$(call run_stage,5_route_extract,ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_parasitics.tcl)
 # The first half repairs and legalizes, the second routes the changed nets and fills, each with its checkpoint.
-REPAIR_SCRIPTS := flow/repair_common.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+REPAIR_SCRIPTS := flow/repair_common.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 $(FLOW_OUT)/5_2_repair_placed.odb: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef flow/repair_routed.tcl \
 	$(REPAIR_SCRIPTS)
 	$(call run_stage,5_2_repair_placed,$(OPENROAD) flow/repair_routed.tcl)
 $(FLOW_OUT)/5_2_repair.odb: $(FLOW_OUT)/5_2_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
 	$(call run_stage,5_2_repair,$(OPENROAD) flow/repair_route.tcl)
+# Swap the LVT cells of paths that still miss setup for their SLVT twins, on the extracted wires, which stay as
+# they are
+vt: $(FLOW_OUT)/5_3_vt.odb
+$(FLOW_OUT)/5_3_vt.odb: $(FLOW_OUT)/5_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_3_vt,$(OPENROAD) flow/vt_swap.tcl)
 
 # Stream the GDS from the routed DEF with the platform's KLayout technology
 # The technology's LEF paths count from the DEF's folder, so the file is written there. The SRAMs are
@@ -94,47 +99,54 @@ gds: $(FLOW_OUT)/6_final.gds
 $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(GDS_LEFS) --reference-dir $(FLOW_OUT)
-$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_2_repair.odb $(FLOW_OUT)/klayout.lyt
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_3_vt.odb $(FLOW_OUT)/klayout.lyt
 	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fretwork_roe \
-	    -rd in_def=$(FLOW_OUT)/5_2_repair.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd in_def=$(FLOW_OUT)/5_3_vt.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
 # B0 hold and slew ECO on A0's routed database
 # The stages write their logs under the ECO's folder, which the A0 stages before them must not inherit.
 ECO_OUT ?= build/eco
-ECO_START ?= $(FLOW_OUT)/5_2_repair
+# Both are taken as the file is read, since the ECO's stages give FLOW_OUT another value in their recipes. A0's
+# last stage swaps cells only, so its router report is that of the repair's routing.
+ifndef ECO_START
+ECO_START := $(FLOW_OUT)/5_3_vt
+endif
+ifndef ECO_START_DRC
+ECO_START_DRC := $(dir $(ECO_START))reports/5_2_repair_drc.rpt
+endif
 ECO_SDC := eco/func.sdc eco/shift.sdc
-eco: $(ECO_OUT)/b0_route.odb $(ECO_OUT)/6_final.gds
-$(ECO_OUT)/a0_route.spef: private FLOW_OUT := $(ECO_OUT)
-$(ECO_OUT)/a0_route.spef: $(ECO_START).odb scripts/extract_parasitics.tcl
-	$(call run_stage,a0_route_extract,ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_parasitics.tcl)
-
-# Repair slew, setup and hold under B0's constraints, adding and resizing cells only
-# A 10% slew margin leaves room for the wires of the new buffers, which the repair does not see.
+eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds
+# Repair slew, setup and hold under B0's constraints, adding and resizing cells only, on the global-route estimate of
+# every net, which also sees the wires of the nets that the repair changes
+# A 10% slew margin leaves room for the estimate's error on single nets.
 $(ECO_OUT)/b0_route_placed.odb: private FLOW_OUT := $(ECO_OUT)
-$(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb $(ECO_OUT)/a0_route.spef flow/repair_routed.tcl $(REPAIR_SCRIPTS) \
-	$(ECO_SDC)
-	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_OUT)/a0_route.spef \
-	    REPAIR_START_DRC=$(dir $(ECO_START))reports/$(notdir $(ECO_START))_drc.rpt \
+$(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_PARASITICS=global_route \
+	    REPAIR_START_DRC=$(ECO_START_DRC) \
 	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
 	    $(OPENROAD) flow/repair_routed.tcl)
 $(ECO_OUT)/b0_route.odb: private FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route.odb: $(ECO_OUT)/b0_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc $(OPENROAD) flow/repair_route.tcl)
+# Swap for setup under B0's constraints, as A0's last stage does
+$(ECO_OUT)/b0_vt.odb: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_vt,VT_START=b0_route VT_RESULT=b0_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(GDS_LEFS) --reference-dir $(ECO_OUT)
 $(ECO_OUT)/6_final.gds: private FLOW_OUT := $(ECO_OUT)
-$(ECO_OUT)/6_final.gds: $(ECO_OUT)/b0_route.odb $(ECO_OUT)/klayout.lyt
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/klayout.lyt
 	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fretwork_roe \
-	    -rd in_def=$(ECO_OUT)/b0_route.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd in_def=$(ECO_OUT)/b0_vt.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
 	    -rd out_file=$@ -rd tech_file=$(ECO_OUT)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)
 
 # B0's macros and keep-out against A0's database
-FROZEN_DB ?= $(ECO_OUT)/b0_route.odb
+FROZEN_DB ?= $(ECO_OUT)/b0_vt.odb
 check_frozen_macros: $(ECO_START).odb $(FROZEN_DB)
 	START_DB=$(ECO_START).odb ODB=$(FROZEN_DB) $(OPENROAD) scripts/check_frozen_macros.tcl
 

@@ -101,12 +101,22 @@ set rerouted_names [dict create]
 foreach net_name $rerouted {
   dict set rerouted_names $net_name 1
 }
+# REPAIR_HOLD_NETS = ndr holds only the tree's trunk nets, which carry its non-default rule. On run r12b, which held
+# every clock net, the router left 83 corner-spacing faults between signal wires and held leaf nets, which it
+# doesn't judge against a special wire; the leaf nets have the platform's own rule, so the router can route beside
+# them as among its own nets. clock holds every clock net, and none holds no net.
+set hold_nets [parameter REPAIR_HOLD_NETS ndr]
+if {$hold_nets ni {ndr clock none}} {
+  utl::error FLW 66 "REPAIR_HOLD_NETS is $hold_nets, not ndr, clock or none"
+}
 foreach net [$block getNets] {
+  if {$hold_nets eq "none"} break
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {$hold_nets eq "ndr" && [$net getNonDefaultRule] eq "NULL"} continue
   if {[dict exists $rerouted_names [$net getName]]} continue
   hold_net $net
 }
-progress "[array size held_wires] clock nets held as fixed wires"
+progress "[array size held_wires] clock nets held as fixed wires ($hold_nets)"
 
 # Route the changed nets in detail among the wires of every other net
 # The router keeps the other nets' wires but may rip them up where it needs room, as in its own passes; holding them
@@ -244,10 +254,8 @@ progress "saved $out_dir/$result_name.odb"
 
 # Extract the repaired wires and report again
 # Extraction drops the router's patches from the wires in memory, so it comes after the save.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/$result_name.spef
-file delete $top_name.totCap
+source flow/extract.tcl
+extract_wires $out_dir/$result_name.spef
 foreach corner $analysis_corners {
   read_spef -corner $corner $out_dir/$result_name.spef
 }

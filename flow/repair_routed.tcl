@@ -50,16 +50,6 @@ if {$max_transition ne ""} {
   set_max_transition -data_path $max_transition [all_clocks]
 }
 
-# Annotate both corners with the extracted wires
-# The platform has one set of extraction rules, so both corners read the same SPEF. Nets that the repair creates or
-# changes then carry no wire (EST-0027), since the placement estimate can't be loaded beside the SPEF (EST-0104).
-set start_spef [parameter REPAIR_SPEF [file rootname $start_db].spef]
-foreach corner $analysis_corners {
-  read_spef -corner $corner $start_spef
-}
-
-report_corners before
-progress "read $start_spef"
 
 # List each signal net's pins with their cells' master, place and orientation
 # A net whose list changes in the repair is routed again.
@@ -94,6 +84,42 @@ progress "[dict size $start_cells] cells and [llength $fill_cells] fill cells no
 
 # Free the rows
 remove_fillers
+
+# Annotate both corners with the wires
+# This comes after the fill is taken out, since the resizer refused the global-route estimate once the fill cells
+# had gone after it (EST-0104).
+# With REPAIR_PARASITICS = spef, both corners read the extraction of the start (the platform has one set of
+# extraction rules). Nets that the repair creates or changes then carry no wire (EST-0027), since the placement
+# estimate can't be loaded beside the SPEF (EST-0104), and the repair reads them too fast. With global_route, every
+# signal net's detailed wire is set aside, all nets are routed globally with the global-route stage's layers and
+# adjustments, and the repair works on the calibrated global-route estimate of flow/rc.tcl, which routes each net that
+# it changes again. The wires go back on the nets that keep their pins.
+set parasitics_source [parameter REPAIR_PARASITICS spef]
+set detached_wires [dict create]
+if {$parasitics_source eq "spef"} {
+  set start_spef [parameter REPAIR_SPEF [file rootname $start_db].spef]
+  foreach corner $analysis_corners {
+    read_spef -corner $corner $start_spef
+  }
+  progress "read $start_spef"
+} elseif {$parasitics_source eq "global_route"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $wire detach
+    dict set detached_wires [$net getName] $wire
+  }
+  progress "[dict size $detached_wires] detailed wires set aside"
+  repair_global_setup
+  global_route {*}$global_args
+  estimate_parasitics -global_routing
+  progress "routed globally"
+} else {
+  utl::error FLW 65 "REPAIR_PARASITICS is $parasitics_source, not spef or global_route"
+}
+
+report_corners before
 
 # Keep the clock nets out of the repair
 # The timer applies the data transition limit to some clock-tree pins (the split buffers' inputs), and
@@ -197,6 +223,26 @@ dict for {net_name pins} $pins_after {
     odb::dbWire_destroy [$net getWire]
   }
   lappend rerouted $net_name
+}
+
+# Give the set-aside wires back to the nets that keep their pins
+# A net that the repair removed or changed gets none, and its wire is deleted.
+set returned 0
+set changed_names [dict create]
+foreach net_name $rerouted {
+  dict set changed_names $net_name 1
+}
+dict for {net_name wire} $detached_wires {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && ![dict exists $changed_names $net_name]} {
+    $wire attach $net
+    incr returned
+  } else {
+    odb::dbWire_destroy $wire
+  }
+}
+if {[dict size $detached_wires] > 0} {
+  progress "$returned of [dict size $detached_wires] wires given back"
 }
 
 # Route again each net that the start's router left with a violation, and each net named in REPAIR_REROUTE_NETS

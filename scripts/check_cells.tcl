@@ -1,6 +1,6 @@
 # Cell mix and density check
 source flow/settings.tcl
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_2_repair.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_3_vt.odb"}]
 
 # Limits in percent
 set max_hold_share 8.0

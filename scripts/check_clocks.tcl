@@ -2,7 +2,7 @@
 source flow/settings.tcl
 source $platform_dir/liberty_suppressions.tcl
 set_thread_count $threads
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_2_repair.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/flow/5_3_vt.odb"}]
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]

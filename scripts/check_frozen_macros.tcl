@@ -1,7 +1,7 @@
 # Macro and keep-out check of the ECO
 source flow/settings.tcl
-set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/flow/5_2_repair.odb"}]
-set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/eco/b0_route.odb"}]
+set start_db [expr {[info exists ::env(START_DB)] ? $::env(START_DB) : "build/flow/5_3_vt.odb"}]
+set database [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/eco/b0_vt.odb"}]
 
 set passed 0
 set failed 0

@@ -1,7 +1,7 @@
 # Own sign-off checks on the routed design
 
 CHECK_OUT ?= build/checks
-CHECK_DB ?= $(FLOW_OUT)/5_2_repair.odb
+CHECK_DB ?= $(FLOW_OUT)/5_3_vt.odb
 CHECK_SPEF ?= $(CHECK_OUT)/$(notdir $(basename $(CHECK_DB))).spef
 CHECK_CORNERS ?= SS TT FF
 CHECK_MODES ?= func shift
@@ -12,7 +12,7 @@ CHECK_OPENROAD := openroad -exit -no_init
 .PHONY: check_clocks check_cells check_clocks_bad_input check_cells_bad_input
 
 # Extract once for every corner, since the platform has one set of extraction rules
-$(CHECK_SPEF): $(CHECK_DB) scripts/extract_parasitics.tcl
+$(CHECK_SPEF): $(CHECK_DB) scripts/extract_parasitics.tcl flow/extract.tcl
 	@mkdir -p $(CHECK_OUT)/logs
 	@echo "check_clocks: extracting $(CHECK_DB)"
 	@ODB=$(CHECK_DB) SPEF=$@ $(CHECK_OPENROAD) scripts/extract_parasitics.tcl \

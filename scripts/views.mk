@@ -3,7 +3,7 @@
 VIEWS_REVISION ?= a0
 VIEWS_FLOW ?= $(if $(filter b0,$(VIEWS_REVISION)),build/eco,$(FLOW_OUT))
 VIEWS_OUT ?= build/views/$(VIEWS_REVISION)
-VIEWS_DB ?= $(VIEWS_FLOW)/$(if $(filter b0,$(VIEWS_REVISION)),b0_route,5_2_repair).odb
+VIEWS_DB ?= $(VIEWS_FLOW)/$(if $(filter b0,$(VIEWS_REVISION)),b0_vt,5_3_vt).odb
 VIEWS_GDS ?= $(VIEWS_FLOW)/6_final.gds
 VIEWS_SDC_DIR ?= $(if $(filter b0,$(VIEWS_REVISION)),eco,constraints)
 # B0's constraints read A0's, so the views depend on both
@@ -75,7 +75,7 @@ $(VIEW).v $(VIEW)_pg.v $(VIEW).def &: $(VIEWS_WORK)/inputs.txt scripts/views_net
 	    $(VIEWS_OPENROAD) scripts/views_netlist.tcl)
 
 # Extract once with the platform's rules, which hold one process corner, and name the result for each corner
-$(VIEWS_WORK)/extracted.spef: $(VIEWS_WORK)/inputs.txt scripts/extract_parasitics.tcl
+$(VIEWS_WORK)/extracted.spef: $(VIEWS_WORK)/inputs.txt scripts/extract_parasitics.tcl flow/extract.tcl
 	$(call views_step,extract,THREADS=$(THREADS) ODB=$(VIEWS_DB) SPEF=$@ \
 	    $(VIEWS_OPENROAD) scripts/extract_parasitics.tcl)
 $(VIEW)_%.spef: $(VIEWS_WORK)/extracted.spef

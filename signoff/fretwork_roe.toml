@@ -10,8 +10,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/1_synth.v"
-odb = "$flow/5_2_repair.odb"
-def = "$flow/5_2_repair.def"
+odb = "$flow/5_3_vt.odb"
+def = "$flow/5_3_vt.def"
 gds = "$flow/6_final.gds"
 
 # Power from the bench's workload, fed over the M9 supply pins

@@ -12,9 +12,9 @@ eco = "build/eco"
 
 # B0 is proved against A0's routed netlist and judged on its own database
 [files]
-synth = "$flow/5_2_repair.v"
-odb = "$eco/b0_route.odb"
-def = "$eco/b0_route.def"
+synth = "$flow/5_3_vt.v"
+odb = "$eco/b0_vt.odb"
+def = "$eco/b0_vt.def"
 gds = "$eco/6_final.gds"
 
 # Hold uncertainty of the B0 stepping, setup as in A0
@@ -28,7 +28,7 @@ uncertainty_ns = [0.010, 0.027]
 
 # Everything but added and resized cells stays as A0 left it
 [frozen]
-start = "$flow/5_2_repair.odb"
+start = "$flow/5_3_vt.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 
 # At most 3% of A0's 68,933 standard cells (run r12) may move

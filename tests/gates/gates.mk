@@ -1,7 +1,7 @@
 # Gate-level simulations
 
 FLOW_OUT ?= build/flow
-NETLIST ?= $(FLOW_OUT)/5_2_repair.v
+NETLIST ?= $(FLOW_OUT)/5_3_vt.v
 GATES_OUT ?= build/gates
 
 .PHONY: gates gates_four_state gates_scan_flush gates_four_state_bad_input gates_scan_flush_bad_input

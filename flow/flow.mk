@@ -121,24 +121,24 @@ eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds
 # Repair slew, setup and hold under B0's constraints, adding and resizing cells only, on the global-route estimate of
 # every net, which also sees the wires of the nets that the repair changes
 # A 10% slew margin leaves room for the estimate's error on single nets.
-$(ECO_OUT)/b0_route_placed.odb: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_route_placed.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_PARASITICS=global_route \
 	    REPAIR_START_DRC=$(ECO_START_DRC) \
 	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
 	    $(OPENROAD) flow/repair_routed.tcl)
-$(ECO_OUT)/b0_route.odb: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_route.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route.odb: $(ECO_OUT)/b0_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc $(OPENROAD) flow/repair_route.tcl)
 # Swap for setup under B0's constraints, as A0's last stage does
-$(ECO_OUT)/b0_vt.odb: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_vt.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_vt,VT_START=b0_route VT_RESULT=b0_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	    --lef-files $(GDS_LEFS) --reference-dir $(ECO_OUT)
-$(ECO_OUT)/6_final.gds: private FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/6_final.gds: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/klayout.lyt
 	$(call run_stage,6_gds,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=fretwork_roe \
 	    -rd in_def=$(ECO_OUT)/b0_vt.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \

@@ -317,8 +317,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {[split_clock_nets 65.0 35.0] == 0} break
 }
 
-# Route the trunk and the upper branches with double width and spacing, repeaters included
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the trunk and the upper branches with double spacing, repeaters included
+# The width stays the minimum: no layer's width table holds twice it, and sign-off's deck marked the double-width
+# pieces of r12 and r12c on M4 (M4.W.3).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set nets $trunk_nets
 while {[llength $nets]} {
   set nets [lassign $nets net]
@@ -331,7 +333,7 @@ while {[llength $nets]} {
     }
   }
 }
-puts "cts: [llength $trunk_nets] trunk nets routed with double width and spacing"
+puts "cts: [llength $trunk_nets] trunk nets routed with double spacing"
 
 # Balance the leaf nets' latencies with delay stages ahead of the early leaf drivers
 # The tree builder balances each clock gate's pin rather than the registers below it, and its wire model

@@ -46,3 +46,31 @@ proc repair_global_setup {} {
   set ::global_args [list -congestion_iterations 10 -allow_congestion \
     -congestion_report_file $::out_dir/reports/${::result_name}_congestion.rpt]
 }
+
+# Give the clock trunk's non-default rule the minimum width on every layer, and list the nets that carry it
+# The tree stage's rule of r12 doubled the width on M4 to M7. No layer's width table holds twice its minimum, the
+# router doesn't check the table for a rule's wires, and sign-off's deck marks such pieces on M4 (M4.W.3, 16
+# markers on r12 and r12c). The rule keeps its double spacing.
+proc narrow_trunk_rules {} {
+  set nets {}
+  foreach rule [$::block getNonDefaultRules] {
+    set changed 0
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING"} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      if {[$layer_rule getWidth] != [$layer getWidth]} {
+        puts "repair: rule [$rule getName] on [$layer getName]: width [$layer_rule getWidth] to [$layer getWidth] dbu"
+        $layer_rule setWidth [$layer getWidth]
+        set changed 1
+      }
+    }
+    if {!$changed} continue
+    foreach net [$::block getNets] {
+      if {[$net getNonDefaultRule] eq $rule} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}

@@ -272,6 +272,18 @@ foreach net_name [lsort -unique $again] {
   lappend rerouted $net_name
   puts "repair: $net_name routed again"
 }
+# Narrow the clock trunk's rule to the layers' minimum width and route its nets again, when asked
+# Run r12d did this on a tree built with the double-width rule of r12, which sign-off's deck marks (M4.W.3).
+if {[parameter REPAIR_NARROW_TRUNKS 0]} {
+  foreach net [narrow_trunk_rules] {
+    if {[$net getName] in $rerouted} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+    puts "repair: [$net getName] routed again with the narrowed rule"
+  }
+}
 progress "[llength $rerouted] nets to route again"
 
 # Route the changed nets globally, with the layers and adjustments of the global-routing stage

@@ -118,13 +118,14 @@ ECO_START_DRC := $(dir $(ECO_START))reports/5_2_repair_drc.rpt
 endif
 ECO_SDC := eco/func.sdc eco/shift.sdc
 eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds
-# Repair slew, setup and hold under B0's constraints, adding and resizing cells only, on the global-route estimate of
-# every net, which also sees the wires of the nets that the repair changes
-# A 10% slew margin leaves room for the estimate's error on single nets.
+# Repair slew, setup and hold under B0's constraints, adding and resizing cells only, on A0's extraction, which holds
+# the wires of every net that the router laid (the global-route estimate missed their detours on run r12c's B0)
+# The resizer reads the design's transition limit, so REPAIR_MAX_TRANSITION gives it B0's 100 ps, and a 10% slew
+# margin leaves room for the wires of the new buffers, which it doesn't see.
 $(ECO_OUT)/b0_route_placed.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
-	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_PARASITICS=global_route \
-	    REPAIR_START_DRC=$(ECO_START_DRC) \
+	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_START).spef \
+	    REPAIR_START_DRC=$(ECO_START_DRC) REPAIR_MAX_TRANSITION=100 \
 	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
 	    $(OPENROAD) flow/repair_routed.tcl)
 $(ECO_OUT)/b0_route.odb: private override FLOW_OUT := $(ECO_OUT)

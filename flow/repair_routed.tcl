@@ -45,9 +45,11 @@ set hold_uncertainty [parameter REPAIR_HOLD_UNCERTAINTY ""]
 if {$hold_uncertainty ne ""} {
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 }
+# The resizer's slew repair reads the design's limit, not a clock's data-path limit, so both are set.
 set max_transition [parameter REPAIR_MAX_TRANSITION ""]
 if {$max_transition ne ""} {
   set_max_transition -data_path $max_transition [all_clocks]
+  set_max_transition $max_transition [current_design]
 }
 
 

@@ -148,3 +148,13 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - not run
      - 9,530 after global routing
      - r13_slvt_tree.rst
+   * - r12c
+     - ca2bd44, r12b's final; repair on the global-route estimate and threshold swap of 909053a
+     - second repair round, routing, threshold swap; whole sign-off
+     - -29.3 before the repair (estimate); -60.2 extracted after routing; +0.014 in sign-off after the swap
+     - 0.00 in sign-off
+     - +5.0 at FF in sign-off
+     - not run (global routing of the changed nets only)
+     - 0 after the repair's routing; sign-off: 1 corner-spacing fault against a held trunk net, 16 M4.W.3 on the trunk's double-width wires
+     - 9,645 final
+     - r12c_second_round.rst

@@ -28,9 +28,12 @@ puts "views: keep-out at $keepout_box (dbu) on [join $keepout_layers {, }]"
 # Drop the routing blockages over the keep-out
 # They keep the block's own router out of the monitor site. In the abstract they would tell the top's router
 # that the site is taken, where the top places the monitor and wires it on the same layers.
+# The global-route stage's halo on M3 and M4, 0.2 um wider than the keep-out, covers it too and goes as well; the
+# covers below reach the keep-out's edge.
+lassign $keepout_box kx0 ky0 kx1 ky1
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout_box} {
+  if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
     odb::dbObstruction_destroy $obstruction
   }
 }

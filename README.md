@@ -7,21 +7,20 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r12b after its repair and routing](runs/img/r12b_repair.png)
+![Layout of run r12c, A0's best layout](runs/img/r12c_vt.png)
 
-The picture shows run r12b after the repair on the routed database and its routing: the context banks and the park
-pair in blue in the north and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in
-red, and the rows filled in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard
-cells shaded by density.
+The picture shows run r12c, the best A0 layout so far: the context banks and the park pair in blue in the north
+and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled
+in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off is of run r12 (`runs/r12_staged_writes_routed.rst`), the
-first layout of the RTL of freeze ca2bd44, built to global routing with the flow of commit 8025ccf, routed and
-repaired with that of 590b8b0 and routed again after the repair with that of eeee353. Its misses stand in
-`signoff/pending`, updated where run r12b (the repair stage of commit e5a2948 on r12's routed database) measured
-them again. Layout figures below come from r12, r12b and r13 as each row says, function figures from commit
-6451353. The flow that r12b ran is that of commit ac02e9a, which later commits leave unchanged.
+The block is **not signed off**. The last whole sign-off is of run r12c (`runs/r12c_second_round.rst`): r12's
+layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed and repaired with the flows of
+590b8b0 and eeee353), repaired a second time with the clock nets held (r12b, flow of ac02e9a), and a third time
+with the flow of commit 909053a: slew and hold on the global-route estimate, routing with only the trunk held, and
+the threshold swap on the extraction. Its misses stand in `signoff/pending`. Function figures come from commit
+6451353, and B0's from its first pass on r12c (build/eco6, flow of commit 909053a with the B0 stages of bfd8150).
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
@@ -30,93 +29,96 @@ standard cells, which with the 14,214.4 um2 of macros fill the outline of the fi
 floorplan stage takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
 Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
 
-On r12 sign-off passes the logic, the bench on both netlists, coverage, mutants, crossings, the power grid, IR drop,
-power, the constraints and the clocks (tree slew, register clock pins and port registers, with extracted wires).
-It fails on setup (-76.9 ps at SS, 135 endpoints), hold (-1.9 ps at FF, one endpoint), data slew (135 pins over
-150 ps at SS), two open clock nets with their spacing and area faults, two M3 shorts on the keep-out's routing halo
-and 16 M4 width markers. The repair had read +0.06 ps on its own timer, since nets that it creates or changes carry
-no wire there, and the routing after it moved tree nets and left two of them open.
+On r12c sign-off passes 24 checks: setup (+0.014 ps at SS) and hold (+5.0 ps at FF), the logic, the bench on both
+netlists, coverage, mutants, crossings, LVS, parasitics, the power grid, IR drop, power, the constraints and the
+clocks. It misses data slew (108 pins over 150 ps at SS, on long nets that the router detoured), one M3
+corner-spacing fault against a held trunk net, and 16 M4 width markers on the trunk's double-width wires, which no
+layer's width table allows. The own cell check fails on local density (93.5% in one bin).
 
-The repair stage now holds the clock nets fixed while it routes. Run again that way on r12's routed database
-(r12b, flow of commit e5a2948), its routing ended with no violation, and sign-off's timing, LVS and clock checks on
-it read setup -61.6 ps (37 endpoints, TNS -0.50 ns), hold +4.8 ps, data slew over on 108 pins at SS, clocks and LVS
-passing and parasitics complete. Its routing check still finds 88 spacing faults, 85 of them corner spacing on M2
-to M4, each between a new signal wire and a held clock net, which the router does not judge against the held
-wires.
+B0's first pass on r12c signs off hold under its 10 ps uncertainty, keeps every frozen item, and misses setup by
+1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's transition
+limit, which B0's constraints leave at 150 ps. A second pass with the resizer given 100 ps is under way.
 
-Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on r12:
+Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on a routed run:
 
 - **Clock tree.** The core clock's tree is built from a trunk at the core's centre down to 64 taps, with every
   clock gate cloned into local clusters of its registers, so gated and free registers hang at one depth. On r12
   the core sinks arrive 410.0 to 439.8 ps after the clock pin with placement estimates at SS (29.8 ps of skew),
   against about 500 ps for the tree builder's tree of r08 and r09, and no tree pin is over 80 ps. Since r12 the
   tree's gates, buffers and repeaters are SLVT cells, which on r12's placement brings the sinks to 360.0 to
-  390.5 ps (tree stage only, commit 8818129).
+  390.5 ps (tree stage only, commit 8818129). Since commit a70b79d the trunk's rule keeps the minimum width with
+  double spacing; r12's tree was built with double width.
 - **Scan order.** The chains follow the taps of the tree, nearest flop first. Hold buffers on scan inputs fell
   from 5,364 (r08) and 739 (r09) to 376 (r10), and global routing of r10, r11 and r12 left no overflowing edge.
 - **Density.** Placement pads every cell by one site. The worst 10 um bin after the tree was 65.6% on r10 and
   70.8% on r11. On r12 one bin beside the north row's staging register reads 90.4% after global routing, from
   148 wire buffers on the row's write bus.
-- **Wire estimate.** `flow/rc.tcl` holds wire values calibrated against r07's extraction, within 6.4 ps on
-  average over r07's 100 worst endpoints (`runs/r07_rc_correlation.rst`). On r12 the global-route estimate reads
-  41.6 ps optimistic on average over the extraction's 100 worst endpoints, from the vias that the detailed router
-  adds to the data nets, and a proposed set of layer and via values brings that to +5.2 ps
-  (`runs/r12_rc_correlation.rst`). The proposed set is not in the flow yet.
-- **Repair on the routed database.** A0's last stage comes in two halves, each with its checkpoint.
-  `flow/repair_routed.tcl` repairs slew, setup and hold on the extracted wires, legalizes the new and resized cells
-  with every other cell locked, and takes the wires off each changed net (`5_2_repair_placed`).
-  `flow/repair_route.tcl` routes those nets among the wires of every other net, which the router may move, while
-  the clock nets' wires are held fixed, then puts the fill back and extracts the result (`5_2_repair`). The GDS, the sign-off files, the own checks and the B0 change
-  start from its database.
+- **Wire estimate and extraction.** `flow/rc.tcl` holds wire values calibrated against r07's extraction. On r12
+  its global-route estimate is +6.5 ps optimistic on average over the 100 worst endpoints of an extraction with
+  the platform's cut resistance (mean absolute 10.8 ps, worst +28.0 ps). `flow/extract.tcl` now sets that cut
+  resistance before every flow extraction: `flow/rc.tcl` raises V2 and V3 for the estimate, the checkpoints carried
+  the raised values, and the flow's extraction had read 1.42 times sign-off's resistance. With the fix the flow's
+  timer equals sign-off's on r12b (-61.55 ps, 37 endpoints). `runs/r12_rc_correlation.rst` holds both comparisons;
+  the via values that it first proposed are withdrawn.
+- **Repair on the routed database.** A0's repair comes in two halves, each with its checkpoint.
+  `flow/repair_routed.tcl` repairs slew, setup and hold either on the extraction (`REPAIR_PARASITICS=spef`) or on
+  the global-route estimate of every net with the detailed wires set aside (`global_route`), legalizes the new and
+  resized cells with every other cell locked, and takes the wires off each changed net (`5_2_repair_placed`).
+  `flow/repair_route.tcl` routes those nets among the wires of every other net while the trunk nets are held
+  fixed, puts the fill back and extracts the result (`5_2_repair`).
+- **Threshold swap.** `flow/vt_swap.tcl` (`5_3_vt`, A0's last stage) swaps the LVT cells of every path that still
+  misses setup for their SLVT twins on the extracted wires, and takes back any swap that breaks hold. No wire
+  moves. On r12c it took setup from -60.2 ps to +0.014 ps with 261 swaps. The GDS, the sign-off files, the own
+  checks and the B0 change start from its database.
 
-| Target (specification) | Limit | Measured | Source |
-|---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench `test=workload`, function run at 6451353 |
-| Descriptor-to-record latency | at most 8 cycles | 6 | same run |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12's synthesized and final netlists | same run; `gatesim` in the whole sign-off of r12 |
-| Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | same run |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | same run |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | -61.6 ps in func, 37 endpoints, TNS -0.50 ns (r12b); -76.9 ps, 135 endpoints (r12) | sign-off `slack` on r12b; whole sign-off of r12 |
-| Hold at FF and SS, 5 ps uncertainty | >= 0 ps | +4.8 ps (r12b); -1.9 ps at FF, one endpoint (r12) | same |
-| Max transition, data | 150 ps | 108 pins over at SS (worst 233.0 ps), 47 at TT, 39 at FF (r12b); 135, 52 and 39 (r12) | sign-off `electrical` on r12b and r12 |
-| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 69.8 ps worst of 14,764 tree pins at SS, extracted (r12b); 49.4 ps at register clock pins at TT (`clocks`, r12; `clocks` passes on r12b) | own clock check on r12b; sign-off on r12 and r12b |
-| Core skew | 80 ps | 51.6 ps at SS (354.2 to 405.8 ps), 41.9 ps at TT, 36.9 ps at FF over register and SRAM clock pins, extracted (r12b) | own clock check on r12b |
-| Port registers near the mean arrival | within 44.4 ps | 30.8 ps at SS, 0 of 274 over; mean core arrival 344.9 ps at SS | whole sign-off of r12 |
-| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | whole sign-off of r12 |
-| SLVT share of cells | at most 25% | 3.09% (r12 final) | own cell check |
-| Hold buffers | under 8% of cell area | 2.00% (1,952 cells, r12 final) | own cell check |
-| Local placement density | below about 70% (B0 provision) | 93.2% worst, 4 bins at or over 70% (r12 final) | own cell check |
-| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS (r12) | whole sign-off of r12 |
-| Power, workload at 1.125 GHz | recorded | 73.5 mW (r12; the SRAMs by their Liberty only) | whole sign-off of r12 |
-| Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | floorplan of r12 |
-| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | runs r07 to r12 |
-| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size` on r12), 68,933 standard cells in r12's final database, 11 macros | r12 |
+| Target (specification) | Limit | A0 (r12c unless named) | B0 (first pass on r12c) | Source |
+|---|---|---|---|---|
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | 1,000 | bench `test=workload`, function run at 6451353; whole sign-offs of r12c and of B0 |
+| Descriptor-to-record latency | at most 8 cycles | 6 | 6 | same |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12c's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12c; `bench` in B0's |
+| Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | as A0 | function run at 6451353 |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +0.014 ps in func, 0 endpoints | -1.8 ps, 3 endpoints | sign-off `slack` |
+| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.0 ps at FF | met | sign-off `slack` |
+| Max transition, data | 150 ps (A0), 100 ps (B0) | 108 pins over at SS (worst 233.6 ps), 46 at TT, 37 at FF | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
+| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 49.0 ps at register clock pins at TT | `clocks` passes | own clock check on r12c; sign-off `clocks` |
+| Core skew | 80 ps | 47.9 ps at SS (336.9 to 384.8 ps) over register and SRAM clock pins, extracted | tree frozen from A0 | own clock check on r12c |
+| Port registers near the mean arrival | within 44.4 ps | 21.3 ps at SS, 0 of 274 over; mean arrival 335.1 ps at SS | `clocks` passes | sign-off `clocks` |
+| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
+| SLVT share of cells | at most 25% | 3.45% (2,390 of 69,235) | not yet counted | own cell check on r12c |
+| Hold buffers | under 8% of cell area | 2.03% (1,983 cells) | not yet counted | own cell check on r12c |
+| Local placement density | below about 70% (B0 provision) | 93.5% worst, 4 bins at or over 70% | not yet counted | own cell check on r12c |
+| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | not yet read | whole sign-off of r12c |
+| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | not yet read | whole sign-off of r12c |
+| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree | | `frozen` passes (6 of 6) | B0 sign-off |
+| Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
+| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12c |
+| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,235 standard cells in r12c's final database, 11 macros | | r12c |
 
 ## What is open
 
-- A0 sign-off. r12's whole sign-off fails on setup (-76.9 ps), hold (-1.9 ps), data slew (135 pins), the routing
-  faults that its repair's rerouting left (two open tree nets, 200 spacing faults against tree nets, 16 M4 width
-  markers) and two M3 shorts on the keep-out's routing halo (`signoff/pending`). On r12b, with the clock nets held,
-  setup (-61.6 ps), data slew (108 pins) and 88 spacing faults against the held clock nets remain in the checks
-  that ran, while the own clock check passes (skew 51.6 ps at SS, tree slew 69.8 ps); `drc` and the rest of the
-  whole run were not run on r12b.
-- The repair on the routed database is blind to the wires of the nets it changes: with the SPEF loaded those carry
-  no wire (`EST-0027`), and the resizer refuses the placement estimate beside the SPEF (`EST-0104`). Its +0.06 ps
-  came out as -76.9 ps after routing. Repairing on the calibrated global-route estimate, or a second round on the
-  new extraction, has not been tried.
-- The repair's routing costs about as much as the first detailed routing (about 40 minutes to the first pass's end
-  at 12 threads), since its first pass visits the whole die.
-- The keep-out's M3 halo moves the router's last short to its own edges (two on r12). Keeping cells back from the
-  keep-out, so that no pin needs access under the halo, has not been tried.
-- Clock latency is 344.9 ps on average at the port registers at SS on r12 (extracted), above the 300 ps aimed at.
+- A0 sign-off. r12c misses data slew (108 pins), one routing fault against a held trunk net and 16 M4.W.3 markers
+  on the trunk's double-width wires (`signoff/pending`). The slew misses sit on long nets that the router detoured,
+  which the repair on the global-route estimate does not see; r12d repairs them on r12c's extraction and routes
+  the trunk again with the narrowed rule.
+- The repair on the extraction still reads nets that it creates or changes without wires (`EST-0027`), so its
+  slew and setup figures for those nets are optimistic; the threshold swap afterwards works on exact wires but can
+  only speed cells up, not rebuffer.
+- The repair's routing costs about as much as the first detailed routing (about 35 minutes at 14 threads and 31 GB
+  for r12c), since its first pass visits the whole die. Two routers side by side do not fit in 48 GB.
+- The keep-out's M3 halo moved the router's last short to its own edges on r12 (two shorts); r12c has none there.
+  Keeping cells back from the keep-out has not been tried.
+- Clock latency is 335.1 ps on average at the port registers at SS on r12c (extracted), above the 300 ps aimed at.
   The SLVT tree cells bring the sinks to 360.0 to 390.5 ps at the tree stage (r13, on r12's placement), against
   410.0 to 439.8 ps for r12.
-- Local density: 93.2% in one bin on r12, beside the north row's staging register, where placement's repair
+- Local density: 93.5% in one bin on r12c, beside the north row's staging register, where placement's repair
   drops 116 BUFx12 and BUFx12f buffers of the row's write bus over the north macros and legalization moves them to
   the rows below. Padding every cell over a macro by 4 or 12 sites while legalizing left the bin at 84.4% and
   81.2% after placement, against 86.0% without (setup -36.2 and -58.2 ps against -45.2 ps), so it was not kept.
-- The B0 change (`make eco`) and B0's sign-off wait for a clean A0. On r07 (before routing) B0 took hold to
-  +5.0 ps under its 10 ps uncertainty with 1,433 buffers and moved 132 cells of the 2,108 allowed.
+- The flow from a clean checkout (`make signoff`) runs one repair round and the swap; r12c's figures come from
+  three rounds on r12's layout, so a clean build is not yet shown to reach them.
+- B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup; the second pass gives the resizer
+  B0's limit. B0's own checks (frozen macros, cells, clocks) have not been run on it.
 - The hand-off views of a signed-off revision. `make views` builds the views of any routed database (tried on
   r07).
 - Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
@@ -173,10 +175,10 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 | `make function` | bench, coverage and mutants under `signoff` |
 | `make model` | both Murphi models (needs Debian's `rumur`; not run in CI) |
 | `make width` | the PSN-wrap case at W = 96 and 192 |
-| `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the repaired database |
+| `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make vt`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the swapped database (`5_3_vt`) |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
-| `make repair` | A0's last stage: repair slew, setup and hold on the routed database with its extracted parasitics (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`) |
+| `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_3_vt`, A0's final) |
 | `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |

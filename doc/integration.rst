@@ -29,17 +29,18 @@ The block has two clock inputs, and you may drive them from unrelated sources.
      - Asynchronous to ``clk``. Every crossing is synchronized inside.
 
 The specification limits the core skew and the clock transition inside the block to 80 ps each, and the registers at
-the ports are clocked close to the mean clock arrival. Run r07, from which the A0 views were written, misses both
-limits (173.7 ps of core skew and 237.7 ps of clock transition at SS), and 9 of its 274 port registers are more than
-44.4 ps from the mean arrival.
+the ports are clocked close to the mean clock arrival. Run r12c, from which the A0 views are written, meets all
+three with extracted wires: 47.9 ps of core skew and 67.1 ps at the worst tree pin at SS, and its 274 port registers
+within 21.3 ps of the mean arrival. It is not signed off (see the last section).
 
 Clock latency
 -------------
 
 The Liberty views carry the clock latency from each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``,
-the earliest and the latest clock sink with the 5% early and late derates. The table gives the rising edge of run r07,
-with extracted parasitics in the functional mode. The mean is taken over the registers' clock pins alone, midway
-between early and late, and it is the point from which the port budgets count.
+the earliest and the latest clock sink with the 5% early and late derates. The table gives the rising edge of run
+r12c, with extracted parasitics in the functional mode, as ``make views`` wrote it into ``build/views/a0``. The mean
+is taken over the registers' clock pins alone, midway between early and late, and it is the point from which the
+port budgets count.
 
 .. list-table::
    :header-rows: 1
@@ -52,38 +53,39 @@ between early and late, and it is the point from which the port budgets count.
      - Mean at the registers (ps)
    * - ``clk``
      - SS
-     - 343.2
-     - 524.4
-     - 393.0
+     - 291.7
+     - 353.6
+     - 323.4
    * - ``clk``
      - TT
-     - 261.0
-     - 413.8
-     - 301.4
+     - 223.2
+     - 268.3
+     - 246.2
    * - ``clk``
      - FF
-     - 214.9
-     - 350.7
-     - 250.0
+     - 184.7
+     - 220.9
+     - 202.8
    * - ``ring_clk``
      - SS
-     - 74.1
-     - 85.3
-     - 80.4
+     - 77.4
+     - 103.3
+     - 95.6
    * - ``ring_clk``
      - TT
-     - 55.9
-     - 64.9
-     - 61.0
+     - 59.0
+     - 78.4
+     - 72.6
    * - ``ring_clk``
      - FF
-     - 45.7
-     - 53.2
-     - 49.9
+     - 48.5
+     - 64.0
+     - 59.4
 
 The views were written with no driving cell on ``clk`` and ``ring_clk``, so the latency counts from an ideal edge at
 the pin, and the delay and transition of your own clock driver come on top. With the sign-off constraints' BUFx2 on
-``clk``, the mean at SS is 28.6 ps later. Balance your tree so that your registers' clock edge meets the block's mean
+``clk``, the mean at SS was 28.6 ps later on run r07; it was not measured again on r12c. Balance your tree so
+that your registers' clock edge meets the block's mean
 register arrival, so that the port budgets keep their meaning at the top.
 
 ``tick`` is a ``clk``-synchronous data input, not a clock. Drive it from the NIC's timebase as a pulse one ``clk``
@@ -274,8 +276,8 @@ Every cell and macro connects to ``VDD`` and ``VSS`` by global connection. The n
 connection.
 
 The block's static IR drop is held to 2% of the supply on each rail, measured from its M9 pins. Sign-off feeds each
-rail at all 13 of its M9 straps at once, over their whole length, as ideal sources. Run r07 then showed 1.71% on
-``VDD`` and 1.73% on ``VSS`` (12.0 and 12.1 mV) at TT, the corner of the power analysis. That 2% is the block's
+rail at all 13 of its M9 straps at once, over their whole length, as ideal sources. Run r12c then showed 1.69% on
+``VDD`` and 1.70% on ``VSS`` (11.8 and 11.9 mV, both at the wheel macro) at TT, the corner of the power analysis. That 2% is the block's
 share. The drop in your grid up to the straps, and along them wherever you feed them at a few points only, adds to
 it, so budget the chip's grid for the rest. The analysis assumes 2.0 mW for each 64 x 256 macro and 1.0 mW for
 each other macro, 19 mW in all, on top of the logic's power from the workload. The measured power and drop are
@@ -342,7 +344,8 @@ database and GDS into a folder of their own, build/views/a0 for A0 from build/fl
 ``VIEWS_REVISION=b0``, from build/eco. The mode constraints that the views are written from are those of
 constraints/ for A0 and of eco/ for B0. ``VIEWS_FLOW``, ``VIEWS_OUT`` and ``VIEWS_SDC_DIR`` name other folders. The
 target never runs the flow, and it stops at once when the routed database or the GDS is missing. It redoes a view
-only when its inputs or its script change. A whole set took 11 minutes with two threads on run r07.
+only when its inputs or its script change. A whole set took 11 minutes with two threads on run r07, and 26 minutes on r12c beside two
+routing runs.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +387,10 @@ only when its inputs or its script change. A whole set took 11 minutes with two 
      - Final placement and routing.
 
 The Liberty views rest on the SRAMs' typical-only model, like every timing figure of the block, so they are
-estimates at SS and FF. Run r07 is not signed off. In the views' own sessions its worst setup slack was -139.2 ps at
-SS and its worst hold slack -10.4 ps at FF, inside the block.
+estimates at SS and FF. Run r12c is not signed off: sign-off passes its setup (+0.014 ps at SS) and hold (+5.0 ps at
+FF), and misses data slew on 108 pins, one routing fault and 16 M4 width markers (README, ``signoff/pending``). In
+the views' own sessions its worst setup slack was 0.0 ps at SS and its worst hold slack +5.0 ps at FF, inside the
+block.
 
 B0 revision
 ===========

@@ -37,7 +37,14 @@ leave at A0's 150 ps, and not a clock's data-path limit. The repair stage now se
 ``REPAIR_MAX_TRANSITION``, and ``make eco`` gives it 100 ps.
 
 Sign-off of pass 1 (``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runG6 -D eco=build/eco6 --out
-build/signoff/b0_r12c -j 7``): hold is met at every corner under the 10 ps uncertainty, ``frozen`` passes (ports,
-logic, pins, pin order, outline and clock tree as A0 left them), and ``equiv`` proves B0 against A0's final netlist.
-Setup misses by 1.8 ps at SS (3 endpoints, ``lookup_sources[9]`` to ``u_issue.buffer_credits[3]``), and data slew
-over 100 ps stands on 2,311 pins at SS, 371 at TT and 269 at FF.
+build/signoff/b0_r12c -j 7``) ran 26 checks before the kernel ended it for memory at 93 minutes, beside two routing
+runs; its out-of-memory score had been raised so that it, and not a router, would go first. ``routing``, ``rtl`` and
+``goals`` (with ``cells_moved``) did not finish, and the run gave no verdict. Of the checks that ended:
+
+- pass: lock, placement, structure, size, design, equiv (B0 against A0's final netlist), grid, parasitics, corners,
+  frozen (ports, logic, pins, pin order, outline and clock tree as A0 left them), crossings, bench (16 of 16),
+  LVS, coverage, exceptions, constrained, clocks, sdc, power, macros, IR drop, gatesim (24 of 24), mutants;
+- slack: hold met at every corner under the 10 ps uncertainty; setup -1.8 ps at SS (3 endpoints,
+  ``lookup_sources[9]`` to ``u_issue.buffer_credits[3]``);
+- electrical: data slew over 100 ps on 2,311 pins at SS, 371 at TT and 269 at FF;
+- drc: A0's 16 M4.W.3 markers on the frozen trunk and its one M3.S.6, unchanged.

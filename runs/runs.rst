@@ -158,3 +158,13 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 after the repair's routing; sign-off: 1 corner-spacing fault against a held trunk net, 16 M4.W.3 on the trunk's double-width wires
      - 9,645 final
      - r12c_second_round.rst
+   * - r12d
+     - ca2bd44, r12c's final; slew and hold on r12c's extraction, trunk rule narrowed, flow of 909053a and a70b79d
+     - third repair round, routing, threshold swap; sign-off's layout checks
+     - +0.0 before; -73.5 extracted after routing; -26.1 after the swap (flow timer)
+     - -0.03 after the swap
+     - -0.8 at FF
+     - not run (global routing of the changed nets only)
+     - 0 after the repair's routing; sign-off routing clean, LVS passes
+     - not counted
+     - r12d_third_round.rst

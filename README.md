@@ -35,9 +35,10 @@ clocks. It misses data slew (108 pins over 150 ps at SS, on long nets that the r
 corner-spacing fault against a held trunk net, and 16 M4 width markers on the trunk's double-width wires, which no
 layer's width table allows. The own cell check fails on local density (93.5% in one bin).
 
-B0's first pass on r12c signs off hold under its 10 ps uncertainty, keeps every frozen item, and misses setup by
-1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's transition
-limit, which B0's constraints leave at 150 ps. A second pass with the resizer given 100 ps is under way.
+B0's first pass on r12c meets hold under its 10 ps uncertainty in sign-off, keeps every frozen item, and misses
+setup by 1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's
+transition limit, which B0's constraints leave at 150 ps. That sign-off run was ended by the kernel for memory
+after 26 checks, before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`). A second pass gives the resizer 100 ps.
 
 Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on a routed run:
 
@@ -73,11 +74,11 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 
 | Target (specification) | Limit | A0 (r12c unless named) | B0 (first pass on r12c) | Source |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | 1,000 | bench `test=workload`, function run at 6451353; whole sign-offs of r12c and of B0 |
-| Descriptor-to-record latency | at most 8 cycles | 6 | 6 | same |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12c; B0's sign-off |
+| Descriptor-to-record latency | at most 8 cycles | 6 | bench passes (figure not read) | same |
 | Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12c's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12c; `bench` in B0's |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | as A0 | function run at 6451353 |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | `mutants` passes | function run at 6451353; B0's sign-off |
 | Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +0.014 ps in func, 0 endpoints | -1.8 ps, 3 endpoints | sign-off `slack` |
 | Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.0 ps at FF | met | sign-off `slack` |
 | Max transition, data | 150 ps (A0), 100 ps (B0) | 108 pins over at SS (worst 233.6 ps), 46 at TT, 37 at FF | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
@@ -88,8 +89,8 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 | SLVT share of cells | at most 25% | 3.45% (2,390 of 69,235) | not yet counted | own cell check on r12c |
 | Hold buffers | under 8% of cell area | 2.03% (1,983 cells) | not yet counted | own cell check on r12c |
 | Local placement density | below about 70% (B0 provision) | 93.5% worst, 4 bins at or over 70% | not yet counted | own cell check on r12c |
-| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | not yet read | whole sign-off of r12c |
-| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | not yet read | whole sign-off of r12c |
+| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12c; B0's sign-off |
+| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12c; B0's sign-off |
 | Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree | | `frozen` passes (6 of 6) | B0 sign-off |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
 | Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12c |
@@ -98,9 +99,14 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 ## What is open
 
 - A0 sign-off. r12c misses data slew (108 pins), one routing fault against a held trunk net and 16 M4.W.3 markers
-  on the trunk's double-width wires (`signoff/pending`). The slew misses sit on long nets that the router detoured,
-  which the repair on the global-route estimate does not see; r12d repairs them on r12c's extraction and routes
-  the trunk again with the narrowed rule.
+  on the trunk's double-width wires (`signoff/pending`). The slew misses sit on long nets that the router detoured
+  out of the crowded centre band, which the repair on the global-route estimate does not see. Run r12d
+  (`runs/r12d_third_round.rst`) repaired them on r12c's extraction and routed the trunk again at minimum width:
+  its routing check is clean and LVS passes, but the new wire buffers were detoured too (99 pins over, worst
+  288.2 ps), and the narrow trunk's resistance moved the clock so that setup reads -26.1 ps and hold -0.8 ps. The
+  slew class is judged to belong at placement, with the centre band's density.
+- The tree stage's trunk rule now keeps the minimum width (commit a70b79d), which no complete run has built a
+  tree with yet; r12d shows what the narrow wires cost a tree balanced for double width.
 - The repair on the extraction still reads nets that it creates or changes without wires (`EST-0027`), so its
   slew and setup figures for those nets are optimistic; the threshold swap afterwards works on exact wires but can
   only speed cells up, not rebuffer.

@@ -48,3 +48,60 @@ runs; its out-of-memory score had been raised so that it, and not a router, woul
   ``lookup_sources[9]`` to ``u_issue.buffer_credits[3]``);
 - electrical: data slew over 100 ps on 2,311 pins at SS, 371 at TT and 269 at FF;
 - drc: A0's 16 M4.W.3 markers on the frozen trunk and its one M3.S.6, unchanged.
+
+Pass 2 (``build/runG8``, stage scripts of commit c99d0ca, on pass 1's final ``b0_vt``)
+--------------------------------------------------------------------------------------
+
+The first half read pass 1's extraction (``REPAIR_PARASITICS=spef``), with ``REPAIR_MAX_TRANSITION=100``, which now
+sets the design's limit as well, slew margin 10%, steps slew and hold. The routing waited for r12d's router, since
+two routers don't fit in memory together.
+
+.. code-block:: text
+
+   repair: before at SS: setup -1.8 ps (TNS -0.00 ns), hold 13.3 ps, 2389 pins over the slew limit (worst 230.1 ps)
+   repair: before at FF: setup 178.4 ps (TNS 0.00 ns), hold 0.5 ps, 334 pins over the slew limit (worst 197.0 ps)
+   [INFO RSZ-0034] Found 1604 slew violations.
+   [INFO RSZ-0038] Inserted 2052 buffers in 1411 nets.
+   [INFO RSZ-0032] Inserted 493 hold buffers.
+   repair: 2545 cells added, 420 resized, 183 moved, 0 removed
+   repair: 5098 nets to route again (5.3 min)
+   [INFO DRT-0199]   Number of violations = 31844.         (first pass)
+   repair: 5098 nets routed again, 0 router violations   (56.6 min at 14 threads)
+   repair: after at SS: setup -97.1 ps (TNS -4.82 ns), hold 7.2 ps, 988 pins over the slew limit (worst 249.9 ps)
+   repair: after at FF: setup 177.0 ps (TNS 0.00 ns), hold -3.5 ps, 180 pins over the slew limit (worst 214.6 ps)
+   vt_swap: 885 cells swapped to SLVT, 0 kept for hold
+   repair: after at SS: setup -47.0 ps (TNS -0.46 ns), hold 7.2 ps, 982 pins over the slew limit (worst 249.8 ps)
+   repair: after at FF: setup 177.0 ps (TNS 0.00 ns), hold -3.5 ps, 179 pins over the slew limit (worst 214.8 ps)
+
+The flow's timer on its own extraction equalled sign-off's on r12b and r12c; sign-off was not run on pass 2.
+
+.. list-table:: B0 against its targets, flow timer at the end of each pass
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Pass 1
+     - Pass 2
+   * - setup at SS
+     - >= 0
+     - -1.8 ps (sign-off: -1.8 ps)
+     - -47.0 ps, TNS -0.46 ns
+   * - hold at FF, 10 ps uncertainty
+     - >= 0
+     - +0.5 ps (sign-off: met)
+     - -3.5 ps
+   * - data slew over 100 ps at SS, FF
+     - none
+     - 2,311 and 269 pins (sign-off)
+     - 982 and 179 pins
+   * - cells added, resized, moved against A0
+     - moved at most 2,067
+     - 1,724, 45, 7
+     - 4,269, 465, at most 190 of A0's cells (sums of both passes; pass 2 counts against pass 1)
+
+Pass 2 cut the slew misses by more than half and broke setup and hold: its 2,052 buffers and the nets between them
+were read without wires, the router detoured part of them through the crowded centre band, and the threshold swap
+found no LVT cell left on 25 of the paths that miss. B0, like A0's slew class, needs room in the centre band that
+only placement can give, and a repair that reads the wires of the nets it creates; neither exists yet. Pass 1 stays
+B0's best result. B0's own checks (frozen macros with its bad-input case, cells, clocks) were not run on either
+pass, and no B0 views were built.

@@ -168,3 +168,23 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 after the repair's routing; sign-off routing clean, LVS passes
      - not counted
      - r12d_third_round.rst
+   * - B0 on r12c, pass 1
+     - r12c's final; B0 change of bfd8150 (global-route estimate, design limit left at 150 ps)
+     - hold and slew change, routing, threshold swap; sign-off ended for memory after 26 checks
+     - -15.5 extracted after routing; -1.8 after the swap and in sign-off
+     - -0.00
+     - +0.5 at FF with 10 ps uncertainty (sign-off: met)
+     - not run
+     - 0 after the repair's routing
+     - not counted
+     - b0_r12c.rst
+   * - B0 on r12c, pass 2
+     - pass 1's final; stage scripts of c99d0ca (pass 1's extraction, resizer given 100 ps)
+     - second slew and hold pass, routing, threshold swap
+     - -97.1 extracted after routing; -47.0 after the swap (flow timer)
+     - -0.46 after the swap
+     - -3.5 at FF
+     - not run
+     - 0 after the repair's routing
+     - not counted
+     - b0_r12c.rst

@@ -38,7 +38,9 @@ layer's width table allows. The own cell check fails on local density (93.5% in 
 B0's first pass on r12c meets hold under its 10 ps uncertainty in sign-off, keeps every frozen item, and misses
 setup by 1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's
 transition limit, which B0's constraints leave at 150 ps. That sign-off run was ended by the kernel for memory
-after 26 checks, before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`). A second pass gives the resizer 100 ps.
+after 26 checks, before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`). A second pass with the resizer given
+100 ps cut the slew misses to 982 pins at SS but left setup at -47.0 ps and hold at -3.5 ps (flow timer), so pass 1
+stays B0's best.
 
 Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on a routed run:
 
@@ -123,10 +125,12 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   81.2% after placement, against 86.0% without (setup -36.2 and -58.2 ps against -45.2 ps), so it was not kept.
 - The flow from a clean checkout (`make signoff`) runs one repair round and the swap; r12c's figures come from
   three rounds on r12's layout, so a clean build is not yet shown to reach them.
-- B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup; the second pass gives the resizer
-  B0's limit. B0's own checks (frozen macros, cells, clocks) have not been run on it.
-- The hand-off views of a signed-off revision. `make views` builds the views of any routed database (tried on
-  r07).
+- B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup. The second pass shows that
+  buffering two thousand nets on the routed database breaks setup and hold, for the reasons of A0's slew class.
+  B0's own checks (frozen macros, cells, clocks) and its views have not been run on either pass.
+- Views. `make views VIEWS_FLOW=build/runG6` built all 14 A0 views of r12c into `build/views/a0` (its abstract
+  check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). No revision is signed off,
+  so none is a hand-off set.
 - Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
   and one only delays a resend as the interface allows.
 - The review of the staged row writes left two risks open: hold at the SRAM write data, which comes straight from
@@ -170,6 +174,11 @@ credits, valid entries and operations in RD, EX, FZ and WB always sum to 12. A c
 so entry 11 needs entries 0 to 10 valid, no free credit and the committing operation alone in flight. Then nothing
 issued and no credit returned in the two cycles before, no issue candidate held a bank back from draining, and one
 of the nine or more valid entries drained a cycle later and returned its credit, which contradicts the empty pool.
+
+## Release
+
+No release. 1.0 waits for `SIGNOFF PASS` of A0 and B0 from one `make signoff`; the best figures so far are those
+of r12c (A0) and of B0's first pass on it, above.
 
 ## Using the repository
 

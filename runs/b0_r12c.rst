@@ -103,5 +103,11 @@ Pass 2 cut the slew misses by more than half and broke setup and hold: its 2,052
 were read without wires, the router detoured part of them through the crowded centre band, and the threshold swap
 found no LVT cell left on 25 of the paths that miss. B0, like A0's slew class, needs room in the centre band that
 only placement can give, and a repair that reads the wires of the nets it creates; neither exists yet. Pass 1 stays
-B0's best result. B0's own checks (frozen macros with its bad-input case, cells, clocks) were not run on either
-pass, and no B0 views were built.
+B0's best result.
+
+Own checks on pass 1 (``make check_frozen_macros``, its bad-input case and ``check_cells`` on ``build/eco6/b0_vt.odb``
+against ``build/runG6/5_3_vt.odb``): the 11 macros stand in A0's places and the keep-out holds no instance and no
+shape below M5 (pass); the bad-input case fails on the moved macro, the cell and the wire in the keep-out and the
+missing database, as it must; the hold buffers take 3.52% of the cell area (3,464 cells) and SLVT cells 3.45% of
+70,959 (pass); the worst 10 um bin reads 93.6% with 6 bins at or over 70% (fail). ``check_clocks`` was not run on
+B0, nor any check on pass 2, and no B0 views were built.

@@ -88,12 +88,12 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 | Core skew | 80 ps | 47.9 ps at SS (336.9 to 384.8 ps) over register and SRAM clock pins, extracted | tree frozen from A0 | own clock check on r12c |
 | Port registers near the mean arrival | within 44.4 ps | 21.3 ps at SS, 0 of 274 over; mean arrival 335.1 ps at SS | `clocks` passes | sign-off `clocks` |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
-| SLVT share of cells | at most 25% | 3.45% (2,390 of 69,235) | not yet counted | own cell check on r12c |
-| Hold buffers | under 8% of cell area | 2.03% (1,983 cells) | not yet counted | own cell check on r12c |
-| Local placement density | below about 70% (B0 provision) | 93.5% worst, 4 bins at or over 70% | not yet counted | own cell check on r12c |
+| SLVT share of cells | at most 25% | 3.45% (2,390 of 69,235) | 3.45% (2,446 of 70,959) | own cell check |
+| Hold buffers | under 8% of cell area | 2.03% (1,983 cells) | 3.52% (3,464 cells) | own cell check |
+| Local placement density | below about 70% (B0 provision) | 93.5% worst, 4 bins at or over 70% | 93.6% worst, 6 bins at or over 70% | own cell check |
 | Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12c; B0's sign-off |
 | Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12c; B0's sign-off |
-| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree | | `frozen` passes (6 of 6) | B0 sign-off |
+| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6); own frozen-macro check passes | B0 sign-off; own check |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
 | Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12c |
 | Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,235 standard cells in r12c's final database, 11 macros | | r12c |
@@ -127,7 +127,8 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   three rounds on r12's layout, so a clean build is not yet shown to reach them.
 - B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup. The second pass shows that
   buffering two thousand nets on the routed database breaks setup and hold, for the reasons of A0's slew class.
-  B0's own checks (frozen macros, cells, clocks) and its views have not been run on either pass.
+  On pass 1 the frozen-macro check and its bad-input case pass, hold buffers take 3.52% of the cell area and
+  SLVT cells 3.45%, and the worst bin reads 93.6%; `check_clocks` and B0's views were not run.
 - Views. `make views VIEWS_FLOW=build/runG6` built all 14 A0 views of r12c into `build/views/a0` (its abstract
   check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). No revision is signed off,
   so none is a hand-off set.

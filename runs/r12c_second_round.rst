@@ -117,8 +117,9 @@ its nets again, which run r12d tries.
 
 Own checks (``post.sh`` in ``build/runG6``, ``CHECK_OUT=build/checks_r12c``): ``check_cells`` fails on local
 density (93.5% in the bin at 129.9 89.9 um, 4 of 242 bins at or over 70%) and passes the hold share (2.03%, 1,983
-cells) and SLVT share (3.45% of 69,235 cells); ``check_clocks`` on its own extraction reads core skew 47.9 ps at
-SS (336.9 to 384.8 ps) with the worst tree pin at 67.1 ps.
+cells) and SLVT share (3.45% of 69,235 cells); ``check_clocks`` on its own extraction passes with core skew 47.9 ps at
+SS (336.9 to 384.8 ps) and the worst tree pin at 67.1 ps; the gate-level four-state run (1,470 samples, none unknown)
+and the scan flush (9 chains, 12,330 bits) pass; and each of the four checks' bad-input cases fails where it must.
 
 Layout
 ------

@@ -85,7 +85,7 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 | Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.0 ps at FF | met | sign-off `slack` |
 | Max transition, data | 150 ps (A0), 100 ps (B0) | 108 pins over at SS (worst 233.6 ps), 46 at TT, 37 at FF | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
 | Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 49.0 ps at register clock pins at TT | `clocks` passes | own clock check on r12c; sign-off `clocks` |
-| Core skew | 80 ps | 47.9 ps at SS (336.9 to 384.8 ps) over register and SRAM clock pins, extracted | tree frozen from A0 | own clock check on r12c |
+| Core skew | 80 ps | 47.9 ps at SS (336.9 to 384.8 ps), 33.8 ps at TT, 28.0 ps at FF over register and SRAM clock pins, extracted | tree frozen from A0 | own clock check on r12c |
 | Port registers near the mean arrival | within 44.4 ps | 21.3 ps at SS, 0 of 274 over; mean arrival 335.1 ps at SS | `clocks` passes | sign-off `clocks` |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
 | SLVT share of cells | at most 25% | 3.45% (2,390 of 69,235) | 3.45% (2,446 of 70,959) | own cell check |

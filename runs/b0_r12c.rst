@@ -7,8 +7,11 @@ The B0 change ran on A0's best layout, run r12c (``build/runG6/5_3_vt.odb``), in
 routes only the nets it changes, with the trunk nets held. Both passes ran the stage scripts as ``make eco`` does,
 with the parameters below. Every figure comes from the stage logs unless the line names another source.
 
-Pass 1 (``make eco`` of commit bfd8150, outputs in ``build/runG6`` under ``b0_*`` names)
+Pass 1 (``make eco`` of commit 909053a, outputs in ``build/runG6`` under ``b0_*`` names)
 ------------------------------------------------------------------------------------
+
+``make eco`` was given ``FLOW_OUT`` on its command line, which overrode the ECO stages' own folder, so they wrote
+into A0's (fixed in commit bfd8150); ``build/eco6`` links to those files.
 
 The first half repaired on the global-route estimate of every net (``REPAIR_PARASITICS=global_route``), slew margin
 10%, steps slew, setup and hold.

@@ -169,7 +169,7 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - not counted
      - r12d_third_round.rst
    * - B0 on r12c, pass 1
-     - r12c's final; B0 change of bfd8150 (global-route estimate, design limit left at 150 ps)
+     - r12c's final; B0 change of 909053a (global-route estimate, design limit left at 150 ps)
      - hold and slew change, routing, threshold swap; sign-off ended for memory after 26 checks
      - -15.5 extracted after routing; -1.8 after the swap and in sign-off
      - -0.00

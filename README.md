@@ -20,7 +20,7 @@ layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed 
 590b8b0 and eeee353), repaired a second time with the clock nets held (r12b, flow of ac02e9a), and a third time
 with the flow of commit 909053a: slew and hold on the global-route estimate, routing with only the trunk held, and
 the threshold swap on the extraction. Its misses stand in `signoff/pending`. Function figures come from commit
-6451353, and B0's from its first pass on r12c (build/eco6, flow of commit 909053a with the B0 stages of bfd8150).
+6451353, and B0's from its first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of

@@ -112,5 +112,6 @@ Own checks on pass 1 (``make check_frozen_macros``, its bad-input case and ``che
 against ``build/runG6/5_3_vt.odb``): the 11 macros stand in A0's places and the keep-out holds no instance and no
 shape below M5 (pass); the bad-input case fails on the moved macro, the cell and the wire in the keep-out and the
 missing database, as it must; the hold buffers take 3.52% of the cell area (3,464 cells) and SLVT cells 3.45% of
-70,959 (pass); the worst 10 um bin reads 93.6% with 6 bins at or over 70% (fail). ``check_clocks`` was not run on
-B0, nor any check on pass 2, and no B0 views were built.
+70,959 (pass); the worst 10 um bin reads 93.6% with 6 bins at or over 70% (fail). ``check_clocks`` passes on pass 1
+(core skew 48.0 ps at SS, 34.1 at TT, 28.4 at FF; worst tree pin 66.9 ps at SS), and its clock figures match A0's,
+whose tree B0 keeps. No check ran on pass 2, and no B0 views were built.

@@ -85,7 +85,7 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 | Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.0 ps at FF | met | sign-off `slack` |
 | Max transition, data | 150 ps (A0), 100 ps (B0) | 108 pins over at SS (worst 233.6 ps), 46 at TT, 37 at FF | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
 | Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 49.0 ps at register clock pins at TT | `clocks` passes | own clock check on r12c; sign-off `clocks` |
-| Core skew | 80 ps | 47.9 ps at SS (336.9 to 384.8 ps), 33.8 ps at TT, 28.0 ps at FF over register and SRAM clock pins, extracted | tree frozen from A0 | own clock check on r12c |
+| Core skew | 80 ps | 47.9 ps at SS (336.9 to 384.8 ps), 33.8 ps at TT, 28.0 ps at FF over register and SRAM clock pins, extracted | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
 | Port registers near the mean arrival | within 44.4 ps | 21.3 ps at SS, 0 of 274 over; mean arrival 335.1 ps at SS | `clocks` passes | sign-off `clocks` |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
 | SLVT share of cells | at most 25% | 3.45% (2,390 of 69,235) | 3.45% (2,446 of 70,959) | own cell check |
@@ -128,7 +128,8 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 - B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup. The second pass shows that
   buffering two thousand nets on the routed database breaks setup and hold, for the reasons of A0's slew class.
   On pass 1 the frozen-macro check and its bad-input case pass, hold buffers take 3.52% of the cell area and
-  SLVT cells 3.45%, and the worst bin reads 93.6%; `check_clocks` and B0's views were not run.
+  SLVT cells 3.45%, the worst bin reads 93.6%, and `check_clocks` passes (skew 48.0 ps at SS); B0's views were
+  not built.
 - Views. `make views VIEWS_FLOW=build/runG6` built all 14 A0 views of r12c into `build/views/a0` (its abstract
   check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). No revision is signed off,
   so none is a hand-off set.

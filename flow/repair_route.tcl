@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 }
 progress "[llength $rerouted] nets to route, [llength $fill_cells] fill cells to put back"
 
-repair_global_setup
+repair_global_setup reroute
 
 # Hold the clock nets' wires as fixed special wires
 # The router rips up and reroutes neighbours of the changed nets, the tree's nets too, and on run r12 it left two of

@@ -143,6 +143,26 @@ if {[parameter REPAIR_KEEP_CELLS 0]} {
   set keep_args {-skip_buffer_removal -skip_pin_swap}
 }
 
+# Size up the drivers of nets over the slew limit, with their wires kept, before any buffer is added
+# The target lies below the limit to leave room for the new routes of the resized cells' nets, and the
+# constraints' limit (REPAIR_SLEW_LIMIT, in ps) is set again afterwards.
+if {"resize" in $repairs} {
+  set resize_target [parameter REPAIR_RESIZE_TARGET 130]
+  set slew_limit [parameter REPAIR_SLEW_LIMIT [expr {$max_transition ne "" ? $max_transition : 150}]]
+  set_max_transition -data_path $resize_target [all_clocks]
+  set_max_transition $resize_target [current_design]
+  set resized_drivers [resize_slew_drivers $resize_target [parameter REPAIR_RESIZE_ROUNDS 8]]
+  set_max_transition -data_path $slew_limit [all_clocks]
+  set_max_transition $slew_limit [current_design]
+  set channel [open $out_dir/reports/${result_name}_resized.txt w]
+  dict for {name master} $resized_drivers {
+    puts $channel "$name $master [[[$block findInst $name] getMaster] getName]"
+  }
+  close $channel
+  progress "[dict size $resized_drivers] drivers sized up for slew"
+  report_corners resized
+}
+
 # Repair slew, capacitance and fanout on the extracted wires
 if {"slew" in $repairs} {
   repair_design -slew_margin [parameter REPAIR_SLEW_MARGIN 0]
@@ -150,10 +170,18 @@ if {"slew" in $repairs} {
 }
 
 # Repair setup in functional mode
+# With REPAIR_SETUP_SIZING = 1 the resizer only sizes and swaps cells: a buffer that it adds on the extraction
+# drives a net with no wire in its view (EST-0027), which reads fast. On r12e's first pass such a BUFx2
+# (wire38140, added by the slew step) drove 14.6 fF after routing and put the worst path at -47.2 ps.
+set sizing_args {}
+if {[parameter REPAIR_SETUP_SIZING 0]} {
+  set sizing_args {-skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap}
+}
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin [parameter REPAIR_SETUP_MARGIN 0] -repair_tns [parameter REPAIR_TNS 100] \
-    {*}$keep_args
+    {*}$keep_args {*}$sizing_args
   progress "setup repaired"
+  report_corners setup
 }
 
 # Repair hold at both corners with the scan controls free, as after the tree
@@ -274,6 +302,15 @@ foreach net_name [lsort -unique $again] {
   lappend rerouted $net_name
   puts "repair: $net_name routed again"
 }
+# Give the clock trunk's rule the minimum width on the layers of REPAIR_TRUNK_LAYERS, in place
+# Each wire keeps its centre line and only loses width, so its spacing to every neighbour grows, and no net is routed
+# again. On r12c this takes the eight short double-width M4 pieces of the trunk, which sign-off's deck marks
+# (M4.W.3: no even multiple of the minimum width), to the minimum, while M5 to M7 keep their double width.
+set trunk_layers [parameter REPAIR_TRUNK_LAYERS ""]
+if {$trunk_layers ne ""} {
+  narrow_trunk_rules $trunk_layers
+}
+
 # Narrow the clock trunk's rule to the layers' minimum width and route its nets again, when asked
 # Run r12d did this on a tree built with the double-width rule of r12, which sign-off's deck marks (M4.W.3).
 if {[parameter REPAIR_NARROW_TRUNKS 0]} {
@@ -288,11 +325,11 @@ if {[parameter REPAIR_NARROW_TRUNKS 0]} {
 }
 progress "[llength $rerouted] nets to route again"
 
-# Route the changed nets globally, with the layers and adjustments of the global-routing stage
+# Route the changed nets globally, with the global-routing stage's layers and the adjustment for routing again
 # The global router leaves every net that keeps its detailed wires as it is. Its incremental mode would
 # keep the changed nets' old guides in the database, which the detailed router reads, and those miss the
 # new and moved pins (DRT-0218).
-repair_global_setup
+repair_global_setup reroute
 global_route {*}$global_args
 
 # Save, with the start's fill cells, which the second half puts back where the rows are still free

@@ -76,16 +76,20 @@ $(FLOW_OUT)/5_route.spef: $(FLOW_OUT)/5_route.odb scripts/extract_parasitics.tcl
 	$(call run_stage,5_route_extract,ODB=$< SPEF=$@ $(OPENROAD) scripts/extract_parasitics.tcl)
 # The first half repairs and legalizes, the second routes the changed nets and fills, each with its checkpoint.
 REPAIR_SCRIPTS := flow/repair_common.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+# Drivers are sized up to 125 ps on their extracted wires first, buffers go only on nets that no size serves
+# (slew margin 15%), and setup is repaired by sizing alone, as on runs r12e and r12f.
+A0_REPAIR := REPAIR_STEPS="resize slew setup hold" REPAIR_RESIZE_TARGET=125 REPAIR_SLEW_MARGIN=15 \
+	REPAIR_SETUP_SIZING=1 REPAIR_SETUP_MARGIN=5
 $(FLOW_OUT)/5_2_repair_placed.odb: $(FLOW_OUT)/5_route.odb $(FLOW_OUT)/5_route.spef flow/repair_routed.tcl \
 	$(REPAIR_SCRIPTS)
-	$(call run_stage,5_2_repair_placed,$(OPENROAD) flow/repair_routed.tcl)
+	$(call run_stage,5_2_repair_placed,$(A0_REPAIR) $(OPENROAD) flow/repair_routed.tcl)
 $(FLOW_OUT)/5_2_repair.odb: $(FLOW_OUT)/5_2_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
 	$(call run_stage,5_2_repair,$(OPENROAD) flow/repair_route.tcl)
 # Swap the LVT cells of paths that still miss setup for their SLVT twins, on the extracted wires, which stay as
-# they are
+# they are, and then the clock cells of a launch register's own branch where no data cell is left
 vt: $(FLOW_OUT)/5_3_vt.odb
 $(FLOW_OUT)/5_3_vt.odb: $(FLOW_OUT)/5_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
-	$(call run_stage,5_3_vt,$(OPENROAD) flow/vt_swap.tcl)
+	$(call run_stage,5_3_vt,VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
 
 # Stream the GDS from the routed DEF with the platform's KLayout technology
 # The technology's LEF paths count from the DEF's folder, so the file is written there. The SRAMs are
@@ -121,17 +125,19 @@ eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds
 # Repair slew, setup and hold under B0's constraints, adding and resizing cells only, on A0's extraction, which holds
 # the wires of every net that the router laid (the global-route estimate missed their detours on run r12c's B0)
 # The resizer reads the design's transition limit, so REPAIR_MAX_TRANSITION gives it B0's 100 ps, and a 10% slew
-# margin leaves room for the wires of the new buffers, which it doesn't see.
+# margin leaves room for the wires of the new buffers, which it doesn't see. Drivers are sized up first, to 90 ps on
+# their kept wires, so that only the nets that no size serves get buffers.
 $(ECO_OUT)/b0_route_placed.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_START).spef \
 	    REPAIR_START_DRC=$(ECO_START_DRC) REPAIR_MAX_TRANSITION=100 \
+	    REPAIR_STEPS="resize slew setup hold" REPAIR_RESIZE_TARGET=90 REPAIR_SETUP_SIZING=1 \
 	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
 	    $(OPENROAD) flow/repair_routed.tcl)
 $(ECO_OUT)/b0_route.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route.odb: $(ECO_OUT)/b0_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc $(OPENROAD) flow/repair_route.tcl)
-# Swap for setup under B0's constraints, as A0's last stage does
+# Swap for setup under B0's constraints, as A0's last stage does, but data cells only: the clock tree is frozen
 $(ECO_OUT)/b0_vt.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_vt,VT_START=b0_route VT_RESULT=b0_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)

@@ -109,11 +109,20 @@ set hold_nets [parameter REPAIR_HOLD_NETS ndr]
 if {$hold_nets ni {ndr clock none}} {
   utl::error FLW 66 "REPAIR_HOLD_NETS is $hold_nets, not ndr, clock or none"
 }
+# Nets named in REPAIR_FREE_NETS keep their wires but are not held, so that the router judges its new wires against
+# them, and mends them, as among its own nets: the router doesn't judge corner spacing against a special wire, and
+# on r12e it left the held ``clock_tree_64`` 20 nm corner to corner from ``_29454_`` again.
+set free_nets [parameter REPAIR_FREE_NETS ""]
+foreach net_name $free_nets {
+  if {[$block findNet $net_name] eq "NULL"} {
+    utl::error FLW 69 "net $net_name of REPAIR_FREE_NETS is not in the design"
+  }
+}
 foreach net [$block getNets] {
   if {$hold_nets eq "none"} break
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
   if {$hold_nets eq "ndr" && [$net getNonDefaultRule] eq "NULL"} continue
-  if {[dict exists $rerouted_names [$net getName]]} continue
+  if {[dict exists $rerouted_names [$net getName]] || [$net getName] in $free_nets} continue
   hold_net $net
 }
 progress "[array size held_wires] clock nets held as fixed wires ($hold_nets)"

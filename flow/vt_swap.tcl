@@ -147,7 +147,107 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   if {[take_back_hold] == 0} break
 }
 
+# Launch earlier where no data cell is left to swap (VT_LAUNCH_CLOCK = 1)
+# For each endpoint still under the margin, the clock cells that drive the launch register alone or a small local
+# branch of it (output fanout up to VT_LAUNCH_FANOUT, walking up from the register until a wider branch point) swap
+# to SLVT, which moves that branch's clock edge earlier. The capture side is left as it is. The swap is kept only if
+# the worst setup slack at SS improves and no hold path at SS or FF falls under the floor (scan controls free), since
+# the branch's own capture paths lose what its launch paths gain.
+proc launch_branch_cells {start_name} {
+  set cells {}
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $start_name]]]
+  if {$inst eq "NULL" || $inst eq ""} {
+    return {}
+  }
+  set clock_iterm ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_iterm $iterm
+    }
+  }
+  if {$clock_iterm eq ""} {
+    return {}
+  }
+  set net [$clock_iterm getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads > $::launch_fanout} break
+    set cell [$driver getInst]
+    set master_name [[$cell getMaster] getName]
+    if {![regexp {^(BUF|ICG|HB|INV)} $master_name]} break
+    set twin [twin_of $master_name]
+    if {$twin ne "" && ![$cell isDoNotTouch]} {
+      lappend cells [list [$cell getName] $twin]
+    }
+    set input ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} break
+    set net [$input getNet]
+  }
+  return $cells
+}
+proc worst_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set worst [expr {min([worst_slack -min -corner $::slow_corner], [worst_slack -min -corner $::fast_corner])}]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  return $worst
+}
+set launch_fanout [parameter VT_LAUNCH_FANOUT 8]
+set launch_swapped [dict create]
+if {[parameter VT_LAUNCH_CLOCK 0]} {
+  set hold_start [worst_hold]
+  # Path ends go stale once a cell is swapped, so the start points are read out first
+  set start_names {}
+  foreach path_end [find_timing_paths -path_delay max -corner $slow_corner -group_path_count $path_count \
+      -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack] {
+    set start_name [get_full_name [get_property $path_end startpoint]]
+    # A port starts no clock branch
+    if {[string first / $start_name] < 0} continue
+    lappend start_names $start_name
+  }
+  foreach start_name [lsort -unique $start_names] {
+    set before_setup [worst_slack -max -corner $slow_corner]
+    set trial [dict create]
+    foreach entry [launch_branch_cells $start_name] {
+      lassign $entry name twin
+      if {[dict exists $launch_swapped $name]} continue
+      dict set trial $name [swap $name $twin]
+    }
+    if {[dict size $trial] == 0} continue
+    set after_setup [worst_slack -max -corner $slow_corner]
+    set after_hold [worst_hold]
+    if {$after_setup > $before_setup && $after_hold >= min($hold_floor, $hold_start)} {
+      dict for {name old} $trial {
+        dict set launch_swapped $name $old
+        dict set swapped $name $old
+      }
+      progress [format "launch branch of %s: %d clock cells swapped, setup %.1f to %.1f ps, hold %.1f ps" \
+        $start_name [dict size $trial] $before_setup $after_setup $after_hold]
+    } else {
+      dict for {name old} $trial {
+        swap $name $old
+      }
+      progress [format "launch branch of %s taken back: setup %.1f to %.1f ps, hold %.1f ps" \
+        $start_name $before_setup $after_setup $after_hold]
+    }
+  }
+}
+
 report_corners after
+puts "vt_swap: [dict size $launch_swapped] clock cells of launch branches swapped"
 puts "vt_swap: [dict size $swapped] cells swapped to SLVT, [dict size $refused] kept for hold"
 set channel [open $out_dir/reports/${result_name}_swapped.txt w]
 dict for {name old} $swapped {

@@ -168,6 +168,26 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 after the repair's routing; sign-off routing clean, LVS passes
      - not counted
      - r12d_third_round.rst
+   * - r12e
+     - ca2bd44, r12c's final; repair scripts of 9f2ec75 (drivers sized on the extraction, the repair's global route without adjustments, trunk's M4 narrowed in place)
+     - fourth repair round, routing, threshold swap; sign-off's routing and drc checks
+     - -8.0 after sizing (extraction); -55.6 extracted after routing; -47.2 after the swap (flow timer)
+     - -0.05 after the swap
+     - +4.6 at FF
+     - not run (global routing of the changed nets only)
+     - 0 after the repair's routing; sign-off: the M3 fault beside clock_tree_64 again, 1 M4 spacing and 3 Rect_Only on clock_tree_0 (deck: M3.S.6, M4.AUX.3, M4.W.5; M4.W.3 gone)
+     - not counted
+     - r12e_r12f_sizing.rst
+   * - r12f
+     - ca2bd44, r12e's final; repair and swap scripts of 36ccd8a (setup by sizing only, two trunk nets unheld, launch-branch swap)
+     - fifth repair round, routing, threshold swap; whole sign-off
+     - +3.2 after sizing (extraction); -12.7 extracted after routing; +0.8 after the swap (flow timer)
+     - 0.00 after the swap
+     - +5.1 at FF
+     - not run (global routing of the changed nets only)
+     - 0 after the repair's routing
+     - 9,679 final (sign-off)
+     - r12e_r12f_sizing.rst
    * - B0 on r12c, pass 1
      - r12c's final; B0 change of 909053a (global-route estimate, design limit left at 150 ps)
      - hold and slew change, routing, threshold swap; sign-off ended for memory after 26 checks

@@ -1,0 +1,137 @@
+Runs r12e and r12f: drivers sized on the extraction, and the repair's global route without adjustments
+======================================================================================================
+
+Run r12e starts from r12c's final database (``build/runG6/5_3_vt.odb`` with its extraction) and r12f from r12e's.
+Both ran the stage scripts as ``make`` does (``run_first.sh``, ``run_second.sh`` and ``chain.sh`` in
+``build/runK`` and ``build/runL``): r12e with the repair scripts of commit 9f2ec75, r12f with those and the
+``REPAIR_FREE_NETS`` and launch-branch swap of commit 36ccd8a. Every figure below comes from these stage logs unless
+the line names another source.
+
+Why
+---
+
+r12c's sign-off left three layout misses: data slew on 108 pins, 16 M4.W.3 markers on the trunk's double-width M4
+pieces, and one M3 corner-spacing fault between ``_29454_`` and the held trunk net ``clock_tree_64``. r12d had
+shown that buffering on the extraction only moves the slew misses, since the nets that the repair creates carry no
+wire in its view and the router detoured them.
+
+What changed
+------------
+
+- **Sizing before buffering** (``REPAIR_STEPS`` step ``resize``, ``flow/repair_common.tcl``
+  ``resize_slew_drivers``). With the design's limit set to a target below 150 ps (125 ps), each round sizes up the
+  driver of every net with a pin over it, within the cell's own function and threshold flavour, on the extracted
+  wires, which keep their loads. Nets that no size serves are left to the slew step that follows.
+- **Trunk's M4 pieces narrowed in place** (``REPAIR_TRUNK_LAYERS=M4``). The trunk rule's M4 width goes from 48 to
+  24 dbu; the eight short M4 pieces keep their centre lines, so their spacing to every neighbour grows, and M5 to
+  M7 keep the double width. No trunk net is routed again.
+- **``_29454_`` routed again** (``REPAIR_REROUTE_NETS``).
+- **The repair's global route** (r12e's second try). The first try routed the 782 changed nets 2.5 times longer
+  than their old wires: ``net23620`` (91 um between its pins) got 240 um of wire with 132 vias against 97 um and 22
+  vias on r12c, and 333 ps of slew on its load. Its global-route guides already held the detour. The repair's
+  global route had applied the first routing stage's adjustments (0.25, and 0.15 on M2, M4 and M6) on top of the
+  tracks that the kept wires take, which the global router counts. On the same checkpoint:
+
+  .. code-block:: text
+
+     adjustment 0.25: 782 nets, total wirelength 56,272 um, guides of net23620 299.8 um, no overflow
+     adjustment 0:    782 nets, total wirelength 34,400 um, guides of net23620 123.1 um, no overflow
+
+  Routing again now uses ``REPAIR_GRT_ADJUSTMENT`` (0 by default); the estimate of every net
+  (``REPAIR_PARASITICS=global_route``) keeps the stage's adjustments.
+
+r12e
+----
+
+.. code-block:: text
+
+   repair: before at SS: setup 0.0 ps (TNS 0.00 ns), hold 15.3 ps, 108 pins over the slew limit (worst 233.6 ps)
+   repair: resize round 1: 409 pins over 125 ps, 235 drivers sized up, 15 at their largest (2.2 min)
+   repair: resize round 8: 109 pins over 125 ps, 1 drivers sized up, 49 at their largest (2.6 min)
+   repair: resized at SS: setup -8.0 ps (TNS -0.02 ns), hold 15.3 ps, 26 pins over the slew limit (worst 193.5 ps)
+   [INFO RSZ-0038] Inserted 184 buffers in 208 nets.        (slew step, margin 20%)
+   [INFO RSZ-0033] No hold violations found.
+   repair: 184 cells added, 239 resized, 138 moved, 0 removed
+   repair: rule clock_trunk on M4: width 48 to 24 dbu
+   repair: 782 nets to route again (4.0 min)
+   repair: 782 nets routed again, 0 router violations      (38.3 min at 12 threads)
+   repair: after at SS: setup -55.6 ps (TNS -0.14 ns), hold 15.3 ps, 7 pins over the slew limit (worst 181.6 ps)
+   repair: after at FF: setup 176.9 ps (TNS 0.00 ns), hold 4.6 ps, 6 pins over the slew limit (worst 183.7 ps)
+   vt_swap: 87 cells swapped to SLVT, 0 kept for hold
+   repair: after at SS: setup -47.2 ps (TNS -0.05 ns), hold 15.3 ps, 7 pins over the slew limit (worst 181.6 ps)
+
+The first try, with the old adjustments (``build/runK1``), ended at setup -59.0 ps after the swap with 100 pins
+over (worst 333.4 ps).
+
+Slew misses fell from 108 pins to 7: five on ``net34199``, the scan enable of 15 clock-gate clones of
+``u_window.u_wb_gate``, driven by a BUFx24 (``wire34209``) over 80 um, which an earlier round had routed with the
+old adjustments, and two on nets of r12c's wire buffers. The worst setup path, into ``u_ctx_bank0``'s
+``addr_in[1]``, runs through ``wire38140``, a BUFx2 that the slew step added: on the extraction it drives 14.6 fF
+with 85.9 ps of slew, and the path misses by 47.2 ps with no LVT cell left on it. Buffers that the repair adds
+drive nets with no wire in its view (``EST-0027``), so the step picked the smallest.
+
+r12f
+----
+
+r12f repairs r12e's final on its extraction: sizing for slew as above, the slew step with a 15% margin (so that
+it buffers only where no size serves), setup by sizing alone (``REPAIR_SETUP_SIZING=1``: no buffering, cloning,
+buffer removal or pin swap, margin 5 ps), hold, and ``net34199`` routed again with the new adjustment. r12e's
+layout sign-off (below) had found the M3 fault beside ``clock_tree_64`` again, since the router doesn't judge corner
+spacing against a held special wire, and an M4 jog of ``clock_tree_0`` that the in-place narrowing left non-
+rectangular (routing ``Rect_Only``, deck M4.AUX.3 and M4.W.5 at 156.94, 80.6 um) with ``net38246`` beside it. So
+``_29454_`` and ``net38246`` are routed again and ``clock_tree_0`` and ``clock_tree_64`` routed among the router's
+own nets (``REPAIR_FREE_NETS``), the other 14 trunk nets held.
+
+.. code-block:: text
+
+   repair: before at SS: setup -47.2 ps (TNS -0.05 ns), hold 15.3 ps, 7 pins over the slew limit (worst 181.6 ps)
+   repair: resize round 1: 34 pins over 125 ps, 18 drivers sized up, 2 at their largest (2.0 min)
+   repair: resized at SS: setup -47.2 ps (TNS -0.05 ns), hold 15.3 ps, 5 pins over the slew limit (worst 181.6 ps)
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0051] Resized 35 instances: 20 up, 0 up match, 0 down, 15 VT
+   repair: setup at SS: setup 3.2 ps (TNS 0.00 ns), hold 15.3 ps, 5 pins over the slew limit (worst 181.6 ps)
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   repair: 3 cells added, 44 resized, 18 moved, 0 removed
+   repair: net34199 routed again
+   repair: 118 nets to route again (5.3 min)
+   repair: 14 clock nets held as fixed wires (ndr) (0.5 min)
+   [INFO DRT-0199]   Number of violations = 973.          (first pass)
+   repair: 118 nets routed again, 0 router violations      (35.6 min at 12 threads)
+   repair: after at SS: setup -12.7 ps (TNS -0.02 ns), hold 15.3 ps, 0 pins over the slew limit (worst 0.0 ps)
+   repair: after at FF: setup 166.4 ps (TNS 0.00 ns), hold 5.1 ps, 0 pins over the slew limit (worst 0.0 ps)
+   repair: setup round 1: 16 paths under 3 ps, 14 cells swapped, worst setup -12.7 ps (2.0 min)
+   repair: launch branch of lookup_sources[9]$_DFF_P_/QN: 3 clock cells swapped, setup -12.7 to 0.8 ps, hold 5.1 ps
+   repair: after at SS: setup 0.8 ps (TNS 0.00 ns), hold 15.3 ps, 0 pins over the slew limit (worst 0.0 ps)
+   repair: after at FF: setup 171.4 ps (TNS 0.00 ns), hold 5.1 ps, 0 pins over the slew limit (worst 0.0 ps)
+   vt_swap: 17 cells swapped to SLVT, 0 kept for hold
+
+The last setup path is r12e's, into ``u_ctx_bank0`` ``addr_in[1]``, with ``wire38140`` now a BUFx12f: after
+routing it read -12.7 ps, every data cell on it SLVT. The threshold swap's launch-branch step
+(``VT_LAUNCH_CLOCK=1``) then swapped the three LVT clock cells that drive only ``lookup_sources[9]``'s branch
+(``clock_delay_buffer_100733463`` and ``clock_delay_buffer_142033876``, BUFx2, and the clock-gate clone
+``u_park.u_reentry_queue.u_head_gate.u_cell_clone_6``, ICGx5, eight registers), which launches that branch 13.5 ps
+earlier, and kept the swap since hold stayed at 5.1 ps at FF.
+
+The own cell check on r12f (``make check_cells FLOW_OUT=build/runL CHECK_OUT=build/checks_r12f``): hold buffers
+2.02% of the cell area (1,985 cells), SLVT 3.84% of 69,422 cells, local density FAIL at 93.4% in the bin at 129.9,
+89.9 um (5 bins at or over 70%), as on r12c: no cell of the band moved.
+Sign-off
+--------
+
+r12e: ``signoff run signoff/fretwork_roe.toml -D flow=build/runK --only routing,drc --out build/signoff/r12e_layout
+-j 3``. The in-place narrowing took every M4.W.3 marker away. Left: the M3 corner fault between ``_29454_`` and
+the held ``clock_tree_64`` again (routing check and deck M3.S.6), and at 156.94, 80.6 um an M4 jog of
+``clock_tree_0`` that the narrowing left non-rectangular (routing ``Rect_Only``, 3; deck M4.AUX.3, 2, and M4.W.5,
+4) with an M4 spacing fault to ``net38246``.
+
+r12f: ``signoff run signoff/fretwork_roe.toml -D flow=build/runL --out build/signoff/r12f_full -j 7 --record``
+(whole run, under the pending rows of r12c):
+
+R12F_TABLE
+
+r12f's misses all sit on trunk nets that the repair touched: ``clock_tree_0``, routed among the router's own nets,
+was left open at ``clock_repeater32412/A`` (169.53, 89.8 um) with a minimum-area piece beside its old jog, and
+``net38246``, routed again, lies 20 nm corner to corner from the held ``clock_repeater32411_net``. The router
+counted no violation for either. Slew passes at every corner in both modes, and setup and hold pass.
+
+R12G

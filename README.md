@@ -7,20 +7,23 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r12c, A0's best layout](runs/img/r12c_vt.png)
+![Layout of run r12f](runs/img/r12f.png)
 
-The picture shows run r12c, the best A0 layout so far: the context banks and the park pair in blue in the north
+The picture shows run r12f, the last A0 layout through a whole sign-off run: the context banks and the park pair in blue in the north
 and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled
 in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off is of run r12c (`runs/r12c_second_round.rst`): r12's
+The block is **not signed off**. The last whole sign-off is of run r12f (`runs/r12e_r12f_sizing.rst`): r12's
 layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed and repaired with the flows of
-590b8b0 and eeee353), repaired a second time with the clock nets held (r12b, flow of ac02e9a), and a third time
-with the flow of commit 909053a: slew and hold on the global-route estimate, routing with only the trunk held, and
-the threshold swap on the extraction. Its misses stand in `signoff/pending`. Function figures come from commit
-6451353, and B0's from its first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
+590b8b0 and eeee353), repaired again as r12b (ac02e9a) and r12c (909053a), and twice more with the repair and
+swap scripts of commits 9f2ec75 (r12e) and 36ccd8a (r12f): drivers sized up on the extraction before any buffer,
+the changed nets routed globally without the first routing's capacity adjustments, the trunk's M4 pieces narrowed
+in place, setup repaired by sizing only, and the threshold swap of a launch register's own clock branch. Run r12g,
+r12f with three trunk-side nets routed again in full, is routing as this is written (`build/runM`). Function
+figures come from commit 6451353 and from r12f's sign-off, and B0's from its first pass on r12c (`make eco` of
+commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
@@ -29,11 +32,18 @@ standard cells, which with the 14,214.4 um2 of macros fill the outline of the fi
 floorplan stage takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
 Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
 
-On r12c sign-off passes 24 checks: setup (+0.014 ps at SS) and hold (+5.0 ps at FF), the logic, the bench on both
-netlists, coverage, mutants, crossings, LVS, parasitics, the power grid, IR drop, power, the constraints and the
-clocks. It misses data slew (108 pins over 150 ps at SS, on long nets that the router detoured), one M3
-corner-spacing fault against a held trunk net, and 16 M4 width markers on the trunk's double-width wires, which no
-layer's width table allows. The own cell check fails on local density (93.5% in one bin).
+On r12f sign-off (`signoff run signoff/fretwork_roe.toml -D flow=build/runL --out build/signoff/r12f_full -j 7
+--record`, 20 checks passed) meets setup (+0.8 ps at SS), hold (+2.8 ps at FF, on the `scan_in[2]` input path),
+data slew at every corner in both modes (0 pins over 150 ps; worst 137 ps at SS), the clocks (port registers 26.6
+ps from a mean of 328.5 ps at SS), IR drop (1.69% and 1.70%), power (73.5 mW), the bench, coverage, mutants,
+crossings and the RTL proof. Its misses all sit on trunk nets that the last repair touched: `clock_tree_0`, routed
+among the router's own nets to clear an M4 jog left by the narrowing, came out open at `clock_repeater32412/A`
+(LVS, parasitics, routing) with a minimum-area piece (routing, deck M4.W.5), and `net38246`, routed again beside
+the held `clock_repeater32411_net`, lies 20 nm corner to corner from it (routing). The router counted no violation
+for either. `electrical` failed only on r12c's pending row, which r12f no longer needs. `size`, `equiv` and
+`gatesim`'s synthesized-netlist item did not run: run r12f's folder lacked r12's `1_synth.v`, which sign-off names
+as `files.synth` (copied in for r12g). The own cell check fails on local density (93.4% in one bin), and the own
+clock check also finds `clock_tree_0` without parasitics.
 
 B0's first pass on r12c meets hold under its 10 ps uncertainty in sign-off, keeps every frozen item, and misses
 setup by 1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's
@@ -73,63 +83,88 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   misses setup for their SLVT twins on the extracted wires, and takes back any swap that breaks hold. No wire
   moves. On r12c it took setup from -60.2 ps to +0.014 ps with 261 swaps. The GDS, the sign-off files, the own
   checks and the B0 change start from its database.
+- **The repair's global route.** Nets that the repair changes are routed globally among the kept wires, which the
+  global router counts as used tracks. Until commit 9f2ec75 that routing also applied the first routing stage's
+  adjustments (0.25, and 0.15 on M2, M4 and M6) on top, and detoured the nets it routed again: on r12e's first try
+  782 nets took 56,272 um of global route with them and 34,400 um without, one 91 um net got 300 um of guides and
+  132 vias, and 333 ps of slew on its load. The same routing served the repairs of r12b to r12d, whose slew misses
+  sat on detoured nets. Routing again now
+  uses `REPAIR_GRT_ADJUSTMENT` (0); slew misses after r12e's routing fell from 100 pins to 7
+  (`runs/r12e_r12f_sizing.rst`).
+- **Sizing first.** The repair's `resize` step sizes up the driver of each net over a target (125 ps for A0, 90 ps
+  for B0) on its extracted wire, within the cell's function and threshold flavour, before any buffer is added;
+  buffering then serves only nets that no size serves, and setup is repaired by sizing alone
+  (`REPAIR_SETUP_SIZING`), since a buffer added on the extraction drives a net with no wire in the resizer's view.
+- **Launch-branch swap.** Where a path that misses setup has no LVT data cell left, the threshold swap swaps the
+  clock cells that drive only its launch register's local branch (fanout up to 8) to SLVT, and keeps the swap only
+  if setup improves and hold stays met at SS and FF (`VT_LAUNCH_CLOCK`, A0 only; B0's tree is frozen).
 
-| Target (specification) | Limit | A0 (r12c unless named) | B0 (first pass on r12c) | Source |
+| Target (specification) | Limit | A0 (r12f unless named) | B0 (first pass on r12c) | Source |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12c; B0's sign-off |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12f; B0's sign-off |
 | Descriptor-to-record latency | at most 8 cycles | 6 | bench passes (figure not read) | same |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12c's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12c; `bench` in B0's |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 12 of 12 on r12f's final netlist (its synthesized netlist was not found, see above); 24 of 24 on both netlists of r12c | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-offs of r12f and r12c; `bench` in B0's |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | `mutants` passes | function run at 6451353; B0's sign-off |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +0.014 ps in func, 0 endpoints | -1.8 ps, 3 endpoints | sign-off `slack` |
-| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.0 ps at FF | met | sign-off `slack` |
-| Max transition, data | 150 ps (A0), 100 ps (B0) | 108 pins over at SS (worst 233.6 ps), 46 at TT, 37 at FF | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
-| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 49.0 ps at register clock pins at TT | `clocks` passes | own clock check on r12c; sign-off `clocks` |
-| Core skew | 80 ps | 47.9 ps at SS (336.9 to 384.8 ps), 33.8 ps at TT, 28.0 ps at FF over register and SRAM clock pins, extracted | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
-| Port registers near the mean arrival | within 44.4 ps | 21.3 ps at SS, 0 of 274 over; mean arrival 335.1 ps at SS | `clocks` passes | sign-off `clocks` |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +0.8 ps in func, 0 endpoints | -1.8 ps, 3 endpoints | sign-off `slack` |
+| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +2.8 ps at FF, +10.8 ps at SS (`scan_in[2]` to a scan input) | met | sign-off `slack` |
+| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 137 ps at SS, 126 ps at TT and FF) | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
+| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | `clocks` passes | own clock check and sign-off `clocks` on r12f |
+| Core skew | 80 ps | 59.7 ps at SS (322.3 to 382.0 ps), 46.3 ps at TT, 38.8 ps at FF over register and SRAM clock pins, extracted with `clock_tree_0`'s parasitics partial (r12c: 47.9, 33.8, 28.0 ps) | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
+| Port registers near the mean arrival | within 44.4 ps | 26.6 ps at SS, 0 of 274 over; mean arrival 328.5 ps at SS | `clocks` passes | sign-off `clocks` |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
-| SLVT share of cells | at most 25% | 3.45% (2,390 of 69,235) | 3.45% (2,446 of 70,959) | own cell check |
-| Hold buffers | under 8% of cell area | 2.03% (1,983 cells) | 3.52% (3,464 cells) | own cell check |
-| Local placement density | below about 70% (B0 provision) | 93.5% worst, 4 bins at or over 70% | 93.6% worst, 6 bins at or over 70% | own cell check |
-| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12c; B0's sign-off |
-| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12c; B0's sign-off |
+| SLVT share of cells | at most 25% | 3.84% (2,665 of 69,422) | 3.45% (2,446 of 70,959) | own cell check |
+| Hold buffers | under 8% of cell area | 2.02% (1,985 cells) | 3.52% (3,464 cells) | own cell check |
+| Local placement density | below about 70% (B0 provision) | 93.4% worst, 5 bins at or over 70% | 93.6% worst, 6 bins at or over 70% | own cell check |
+| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12f; B0's sign-off |
+| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12f; B0's sign-off |
 | Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6); own frozen-macro check passes | B0 sign-off; own check |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
-| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12c |
-| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,235 standard cells in r12c's final database, 11 macros | | r12c |
+| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12f |
+| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size` on r12c), 69,422 standard cells in r12f's final database (9,678.6 um2), 11 macros | | r12c, r12f |
 
 ## What is open
 
-- A0 sign-off. r12c misses data slew (108 pins), one routing fault against a held trunk net and 16 M4.W.3 markers
-  on the trunk's double-width wires (`signoff/pending`). The slew misses sit on long nets that the router detoured
-  out of the crowded centre band, which the repair on the global-route estimate does not see. Run r12d
-  (`runs/r12d_third_round.rst`) repaired them on r12c's extraction and routed the trunk again at minimum width:
-  its routing check is clean and LVS passes, but the new wire buffers were detoured too (99 pins over, worst
-  288.2 ps), and the narrow trunk's resistance moved the clock so that setup reads -26.1 ps and hold -0.8 ps. The
-  slew class is judged to belong at placement, with the centre band's density.
+- A0 sign-off. r12f misses LVS, parasitics, routing and drc, all on trunk-side nets that its repair touched
+  (above), and `signoff/pending` no longer holds the electrical, routing or drc rows of r12c. Run r12g routes
+  `clock_tree_0`, `clock_repeater32411_net` and `net38246` again in full with every other trunk net held; it has not
+  been signed off. The router judges no corner spacing against a held special wire (r12e, r12f), and a trunk net
+  left unheld among its own nets came out open without a counted violation (r12f, as on r12): routing held trunk
+  nets beside new wires stays a risk for every later repair, B0's too.
+- The repair's setup step (sizing only) crashed once in the resizer, in a threshold swap's `swapMaster` inside the
+  global router's callback (r12g's first try on r12f's database, `build/runM/logs/5_2_repair_placed_crash.log`);
+  r12f ran the same step on r12e's database without a fault. r12g ran without the step, its setup being +0.8 ps.
 - The tree stage's trunk rule now keeps the minimum width (commit a70b79d), which no complete run has built a
   tree with yet; r12d shows what the narrow wires cost a tree balanced for double width.
-- The repair on the extraction still reads nets that it creates or changes without wires (`EST-0027`), so its
-  slew and setup figures for those nets are optimistic; the threshold swap afterwards works on exact wires but can
-  only speed cells up, not rebuffer.
+- The repair on the extraction still reads nets that it creates without wires (`EST-0027`), so its slew and setup
+  figures for those nets are optimistic; sizing first (`resize`, setup by sizing) keeps the buffers it adds to the
+  nets that no size serves, and the threshold swap afterwards works on exact wires.
 - The repair's routing costs about as much as the first detailed routing (about 35 minutes at 14 threads and 31 GB
   for r12c), since its first pass visits the whole die. Two routers side by side do not fit in 48 GB.
 - The keep-out's M3 halo moved the router's last short to its own edges on r12 (two shorts); r12c has none there.
   Keeping cells back from the keep-out has not been tried.
-- Clock latency is 335.1 ps on average at the port registers at SS on r12c (extracted), above the 300 ps aimed at.
+- Clock latency is 328.5 ps on average at the port registers at SS on r12f (335.1 ps on r12c), above the 300 ps
+  aimed at.
   The SLVT tree cells bring the sinks to 360.0 to 390.5 ps at the tree stage (r13, on r12's placement), against
   410.0 to 439.8 ps for r12.
-- Local density: 93.5% in one bin on r12c, beside the north row's staging register, where placement's repair
-  drops 116 BUFx12 and BUFx12f buffers of the row's write bus over the north macros and legalization moves them to
-  the rows below. Padding every cell over a macro by 4 or 12 sites while legalizing left the bin at 84.4% and
-  81.2% after placement, against 86.0% without (setup -36.2 and -58.2 ps against -45.2 ps), so it was not kept.
-- The flow from a clean checkout (`make signoff`) runs one repair round and the swap; r12c's figures come from
-  three rounds on r12's layout, so a clean build is not yet shown to reach them.
+- Local density: 93.4% in one bin on r12f (93.5% on r12c), beside the north row's staging register, where
+  placement's repair drops 116 BUFx12 and BUFx12f buffers of the row's write bus over the north macros and
+  legalization moves them to the rows below. Padding every cell over a macro by 4 or 12 sites while legalizing left
+  the bin at 84.4% and 81.2% after placement, against 86.0% without (setup -36.2 and -58.2 ps against -45.2 ps), so
+  it was not kept. An incremental global placement of the repair's 1,136 buffers, unplaced after `repair_design`
+  (scratch run `build/runJ` on r12's global placement), let every cell move again and took the placed worst slack
+  from -159.9 to -305.7 ps before setup repair, timing-driven or not; it was stopped and not kept. The repair
+  rounds since r12 keep r12's placement, so the bin stays.
+- The flow from a clean checkout (`make signoff`) runs one repair round (sizing first, as on r12e and r12f) and the
+  swap; r12f's figures come from five rounds on r12's layout, so a clean build is not yet shown to reach them.
 - B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup. The second pass shows that
   buffering two thousand nets on the routed database breaks setup and hold, for the reasons of A0's slew class.
   On pass 1 the frozen-macro check and its bad-input case pass, hold buffers take 3.52% of the cell area and
   SLVT cells 3.45%, the worst bin reads 93.6%, and `check_clocks` passes (skew 48.0 ps at SS); B0's views were
-  not built.
+  not built. B0's recipe now sizes drivers to 90 ps first: its first half on r12f (`build/eco_l`, not routed, since
+  r12f's trunk net is open) sized 1,089 drivers, left 600 pins over 100 ps on the extraction, buffered 296 nets
+  (522 buffers) and added 1,731 hold buffers, leaving 83 pins over 100 ps at SS on the extraction and 6,682 nets
+  to route (`runs/r12e_r12f_sizing.rst`).
 - Views. `make views VIEWS_FLOW=build/runG6` built all 14 A0 views of r12c into `build/views/a0` (its abstract
   check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). No revision is signed off,
   so none is a hand-off set.

@@ -127,11 +127,40 @@ the held ``clock_tree_64`` again (routing check and deck M3.S.6), and at 156.94,
 r12f: ``signoff run signoff/fretwork_roe.toml -D flow=build/runL --out build/signoff/r12f_full -j 7 --record``
 (whole run, under the pending rows of r12c):
 
-R12F_TABLE
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed   setup/func/SS +0.000817 ns; hold/func/FF +0.00276 ns (scan_in[2] to a scan input)
+   FAIL  electrical   13 of 14 items passed   only r12c's pending row: slew 0 pins over at SS, TT and FF (worst 0.137 ns)
+   PASS  clocks       16 of 16 items passed   port registers 26.6 ps from a mean of 328.5 ps at SS
+   PASS  ir, power, grid, macros, bench, coverage, mutants, crossings, rtl, corners, constrained, sdc, exceptions
+   FAIL  lvs          clock_tree_0 open: clock_repeater32412/A on M1 at 169.533 89.830 um does not reach clock_tree_buffer_0/Y
+   FAIL  parasitics   clock_tree_0 has partial parasitics at SS, TT and FF
+   OPEN  routing      the open above; Corner_Spacing/M3 clock_repeater32411_net and net38246 at 164.835 82.987 um;
+                      Min_Area/M4 clock_tree_0 at 153.981 80.604 um
+   OPEN  drc          M4.W.5, 2 at (154.00, 80.60) and (153.96, 80.60); the deck ran on 90 of 448 windows
+   ERROR size, equiv  files.synth: no build/runL/1_synth.v (the run folder held no copy of r12's synthesis)
+   ERROR gatesim      the same for the synthesized netlist; the 12 runs on the final netlist pass
+   SIGNOFF FAIL fretwork_roe (not signed off): 20 passed
+
+The own clock check on r12f (``make check_clocks FLOW_OUT=build/runL CHECK_OUT=build/checks_r12f``) fails
+``clock_parasitics`` on the same net at every corner and mode, and passes the rest: worst tree pin 67.1 ps at SS,
+core skew 59.7 ps at SS (322.3 to 382.0 ps), 46.3 ps at TT and 38.8 ps at FF, read with the open net's partial
+parasitics.
+
+.. image:: img/r12f.png
 
 r12f's misses all sit on trunk nets that the repair touched: ``clock_tree_0``, routed among the router's own nets,
 was left open at ``clock_repeater32412/A`` (169.53, 89.8 um) with a minimum-area piece beside its old jog, and
 ``net38246``, routed again, lies 20 nm corner to corner from the held ``clock_repeater32411_net``. The router
 counted no violation for either. Slew passes at every corner in both modes, and setup and hold pass.
 
-R12G
+r12g
+----
+
+r12g (``build/runM``) starts from r12f's final and routes ``clock_tree_0``, ``clock_repeater32411_net`` and
+``net38246`` again in full, under their rules, with every other trunk net held, then swaps as A0's last stage does.
+Its first try ran the A0 recipe's steps and crashed in the resizer's setup step (a threshold swap's
+``swapMaster`` inside the global router's callback, ``build/runM/logs/5_2_repair_placed_crash.log``); the stage
+then ran directly with the sizing, slew and hold steps, setup being +0.8 ps. A second try that routed
+``clock_tree_0`` alone was stopped when r12f's routing check found the fault beside ``clock_repeater32411_net``.
+It had not been signed off when this record was written.

@@ -302,6 +302,26 @@ foreach net_name [lsort -unique $again] {
   lappend rerouted $net_name
   puts "repair: $net_name routed again"
 }
+# Take the non-default rule off the nets of REPAIR_DEFAULT_RULE_NETS and route them again with the platform's rule
+# On r12g, clock_tree_0 and clock_repeater32411_net, routed again in full under the trunk rule of r12 with its M4
+# narrowed in place (M4 at the minimum, M5 at twice it), kept 24 Rect_Only violations on M5 at their vias through
+# every pass of the router. clock_repeater32411_net lies on the path that every sink shares, and clock_tree_0 feeds
+# the tree's four first branches, so their wires' resistance moves launch and capture nearly alike.
+foreach net_name [parameter REPAIR_DEFAULT_RULE_NETS ""] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 70 "net $net_name of REPAIR_DEFAULT_RULE_NETS is not in the design"
+  }
+  $net setNonDefaultRule NULL
+  if {$net_name ni $rerouted} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net_name
+  }
+  puts "repair: $net_name routed again with the platform's rule"
+}
+
 # Give the clock trunk's rule the minimum width on the layers of REPAIR_TRUNK_LAYERS, in place
 # Each wire keeps its centre line and only loses width, so its spacing to every neighbour grows, and no net is routed
 # again. On r12c this takes the eight short double-width M4 pieces of the trunk, which sign-off's deck marks

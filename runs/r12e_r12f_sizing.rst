@@ -163,4 +163,14 @@ Its first try ran the A0 recipe's steps and crashed in the resizer's setup step 
 ``swapMaster`` inside the global router's callback, ``build/runM/logs/5_2_repair_placed_crash.log``); the stage
 then ran directly with the sizing, slew and hold steps, setup being +0.8 ps. A second try that routed
 ``clock_tree_0`` alone was stopped when r12f's routing check found the fault beside ``clock_repeater32411_net``.
-It had not been signed off when this record was written.
+Its routing was stopped after ten passes with 24 ``Rect_Only`` faults on M5 that no pass cleared, all on the two
+trunk nets: under r12's trunk rule with its M4 narrowed in place (M4 at the minimum width, M5 at twice it), their
+M4-to-M5 vias leave non-rectangular M5. It was not signed off.
+
+r12h
+----
+
+r12h (``build/runN``) repeats r12g with ``REPAIR_DEFAULT_RULE_NETS="clock_tree_0 clock_repeater32411_net"``
+(commit 6a525c4): the two trunk nets lose the trunk rule and are routed with the platform's. The first lies on the
+path that every sink shares and the second feeds the tree's four first branches, so their higher resistance moves
+launch and capture nearly alike.

@@ -20,8 +20,8 @@ layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed 
 590b8b0 and eeee353), repaired again as r12b (ac02e9a) and r12c (909053a), and twice more with the repair and
 swap scripts of commits 9f2ec75 (r12e) and 36ccd8a (r12f): drivers sized up on the extraction before any buffer,
 the changed nets routed globally without the first routing's capacity adjustments, the trunk's M4 pieces narrowed
-in place, setup repaired by sizing only, and the threshold swap of a launch register's own clock branch. Run r12g,
-r12f with three trunk-side nets routed again in full, is routing as this is written (`build/runM`). Function
+in place, setup repaired by sizing only, and the threshold swap of a launch register's own clock branch. Runs r12g
+and r12h route three trunk-side nets of r12f again in full (`build/runM`, `build/runN`). Function
 figures come from commit 6451353 and from r12f's sign-off, and B0's from its first pass on r12c (`make eco` of
 commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
 
@@ -126,9 +126,11 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 ## What is open
 
 - A0 sign-off. r12f misses LVS, parasitics, routing and drc, all on trunk-side nets that its repair touched
-  (above), and `signoff/pending` no longer holds the electrical, routing or drc rows of r12c. Run r12g routes
-  `clock_tree_0`, `clock_repeater32411_net` and `net38246` again in full with every other trunk net held; it has not
-  been signed off. The router judges no corner spacing against a held special wire (r12e, r12f), and a trunk net
+  (above), and `signoff/pending` no longer holds the electrical, routing or drc rows of r12c. Run r12g routed
+  `clock_tree_0`, `clock_repeater32411_net` and `net38246` again in full with every other trunk net held, and was
+  stopped with 24 `Rect_Only` faults on M5 that the router could not clear at the vias of the two trunk nets (M4
+  narrowed, M5 at double width); r12h routes both with the platform's rule and had not been signed off when this
+  was written. The router judges no corner spacing against a held special wire (r12e, r12f), and a trunk net
   left unheld among its own nets came out open without a counted violation (r12f, as on r12): routing held trunk
   nets beside new wires stays a risk for every later repair, B0's too.
 - The repair's setup step (sizing only) crashed once in the resizer, in a threshold swap's `swapMaster` inside the

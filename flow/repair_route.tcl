@@ -177,7 +177,29 @@ proc route_changed_nets {} {
   }
   progress "routed in $attempt tries"
 }
+# Keep the router off the boxes of REPAIR_ROUTE_BLOCKAGES while it routes ({layer x0 y0 x1 y1} in um each)
+# On r12c to r12h the router laid _29454_'s M3 via pad 20 nm corner to corner from clock_tree_64's (223.98,
+# 99.98 um), which sign-off marks (routing and M3.S.6) and the router doesn't count; a blockage there while routing
+# the net again makes it take another track.
+set route_blockages {}
+set dbu [$block getDbUnitsPerMicron]
+foreach entry [parameter REPAIR_ROUTE_BLOCKAGES ""] {
+  if {[llength $entry] != 5} {
+    utl::error FLW 71 "REPAIR_ROUTE_BLOCKAGES entry '$entry' is not {layer x0 y0 x1 y1}"
+  }
+  lassign $entry layer_name x0 y0 x1 y1
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    utl::error FLW 72 "REPAIR_ROUTE_BLOCKAGES: no layer $layer_name"
+  }
+  lappend route_blockages [odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu)}] \
+    [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  progress "blockage on $layer_name at $x0 $y0 $x1 $y1 um while routing"
+}
 route_changed_nets
+foreach obstruction $route_blockages {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # Give the held clock nets their wires back
 foreach net_name [array names held_wires] {

@@ -174,3 +174,52 @@ r12h (``build/runN``) repeats r12g with ``REPAIR_DEFAULT_RULE_NETS="clock_tree_0
 (commit 6a525c4): the two trunk nets lose the trunk rule and are routed with the platform's. The first lies on the
 path that every sink shares and the second feeds the tree's four first branches, so their higher resistance moves
 launch and capture nearly alike.
+
+.. code-block:: text
+
+   repair: before at SS: setup 0.8 ps (TNS 0.00 ns), hold 15.3 ps, 0 pins over the slew limit (worst 0.0 ps)
+   repair: 4 drivers sized up for slew (1.9 min)
+   [INFO RSZ-0033] No hold violations found.
+   repair: 0 cells added, 4 resized, 3 moved, 0 removed
+   repair: clock_tree_0 routed again with the platform's rule
+   repair: clock_repeater32411_net routed again with the platform's rule
+   repair: 11 nets to route again (3.2 min)
+   repair: 14 clock nets held as fixed wires (ndr) (0.4 min)
+   [INFO DRT-0199]   Number of violations = 145.          (first pass)
+   repair: 11 nets routed again, 0 router violations      (25.8 min at 14 threads)
+   repair: after at SS: setup 5.4 ps (TNS 0.00 ns), hold 15.3 ps, 0 pins over the slew limit (worst 0.0 ps)
+   repair: after at FF: setup 189.6 ps (TNS 0.00 ns), hold 5.1 ps, 0 pins over the slew limit (worst 0.0 ps)
+   vt_swap: 0 cells swapped to SLVT, 0 kept for hold
+
+The own cell check on r12h (``build/checks_r12h``): hold buffers 2.02% (1,985 cells), SLVT 3.84% of 69,422 cells,
+local density FAIL at 93.4% (5 bins at or over 70%).
+
+``signoff run signoff/fretwork_roe.toml -D flow=build/runN --out build/signoff/r12h_full -j 8 --record``, whole run:
+
+.. code-block:: text
+
+   PASS  size, placement, structure, design, grid, crossings, equiv, electrical, parasitics, slack, corners,
+         coverage, lvs, bench, power, macros, ir, clocks, constrained, exceptions, sdc, gatesim, mutants
+   FAIL  routing      rules/Corner_Spacing/M3: _29454_ and clock_tree_64 at 223.983 99.979 um
+   FAIL  drc          rule/M3.S.6: 1 at (223.98, 99.98); the deck ran on 90 of 448 windows
+
+The fault is r12c's. The wires of both nets there are the same in r12f's and r12h's databases (``_29454_``'s M3
+via pad at 223.951 to 223.979, 99.931 to 99.959 um; ``clock_tree_64``'s VIA34 pad on M3 from 223.981, 99.979 um),
+and r12f's routing and drc checks did not list it. The rtl proof had not ended when this record was written.
+
+Own checks on r12h: ``check_clocks`` passes in every corner and mode (worst tree pin 67.1 ps at SS; core skew 50.9
+ps at SS from 338.9 to 389.8 ps, 36.5 ps at TT, 29.3 ps at FF); ``gates_four_state`` and ``gates_scan_flush`` pass
+on ``build/runN/5_3_vt.v``; each bad-input case of the clock, cell and gate checks fails where it must;
+``check_cells`` fails local density only.
+
+.. image:: img/r12h.png
+
+r12i
+----
+
+r12i (``build/runP``) starts from r12h's final and routes ``_29454_`` again alone, with
+``REPAIR_ROUTE_BLOCKAGES="{M3 223.940 99.880 223.978 99.975}"`` over its old via pad while the router runs (commit
+of this record). The router reported no violation and laid the new pad at 224.023 to 224.051, 99.931 to 99.959 um:
+the mirror image of the old one about ``clock_tree_64``'s pad. Setup, hold and slew are r12h's (flow timer: +5.4
+ps at SS, +5.1 ps hold at FF, 0 slew pins). Its layout checks (``--only routing,drc,lvs,parasitics,slack,electrical
+--out build/signoff/r12i_layout``) were running when this record was written.

@@ -188,6 +188,36 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 after the repair's routing
      - 9,679 final (sign-off)
      - r12e_r12f_sizing.rst
+   * - r12g
+     - ca2bd44, r12f's final; clock_tree_0, clock_repeater32411_net and net38246 routed again in full under the trunk rule
+     - sixth repair round; routing stopped
+     - +0.8 before (flow timer)
+     - 0.00
+     - +5.1 at FF before
+     - not run (global routing of the changed nets only)
+     - stopped after ten passes with 24 Rect_Only faults on M5 at the two trunk nets' vias
+     - not counted
+     - r12e_r12f_sizing.rst
+   * - r12h
+     - ca2bd44, r12f's final; the same three nets, the two trunk nets with the platform's rule (6a525c4)
+     - sixth repair round, routing, threshold swap; whole sign-off
+     - +5.4 extracted after routing (flow timer); sign-off below
+     - 0.00
+     - +5.1 at FF (flow timer)
+     - not run (global routing of the changed nets only)
+     - 0 after the repair's routing; sign-off: the M3 corner fault between _29454_ and clock_tree_64 (routing, M3.S.6)
+     - read in the run record
+     - r12e_r12f_sizing.rst
+   * - r12i
+     - ca2bd44, r12h's final; _29454_ routed again with an M3 blockage at its old via pad
+     - seventh repair round, routing, threshold swap; sign-off's layout and timing checks
+     - +5.4 extracted after routing (flow timer)
+     - 0.00
+     - +5.1 at FF (flow timer)
+     - not run (global routing of the changed nets only)
+     - 0 after the repair's routing; the new pad sits at the mirror-image corner of clock_tree_64's pad; sign-off's layout checks were running when recorded
+     - not counted
+     - r12e_r12f_sizing.rst
    * - B0 on r12c, pass 1
      - r12c's final; B0 change of 909053a (global-route estimate, design limit left at 150 ps)
      - hold and slew change, routing, threshold swap; sign-off ended for memory after 26 checks

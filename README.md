@@ -7,23 +7,23 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r12f](runs/img/r12f.png)
+![Layout of run r12h](runs/img/r12h.png)
 
-The picture shows run r12f, the last A0 layout through a whole sign-off run: the context banks and the park pair in blue in the north
+The picture shows run r12h, the last A0 layout through a whole sign-off run: the context banks and the park pair in blue in the north
 and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled
 in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off is of run r12f (`runs/r12e_r12f_sizing.rst`): r12's
+The block is **not signed off**. The last whole sign-off is of run r12h (`runs/r12e_r12f_sizing.rst`): r12's
 layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed and repaired with the flows of
-590b8b0 and eeee353), repaired again as r12b (ac02e9a) and r12c (909053a), and twice more with the repair and
-swap scripts of commits 9f2ec75 (r12e) and 36ccd8a (r12f): drivers sized up on the extraction before any buffer,
-the changed nets routed globally without the first routing's capacity adjustments, the trunk's M4 pieces narrowed
-in place, setup repaired by sizing only, and the threshold swap of a launch register's own clock branch. Runs r12g
-and r12h route three trunk-side nets of r12f again in full (`build/runM`, `build/runN`). Function
-figures come from commit 6451353 and from r12f's sign-off, and B0's from its first pass on r12c (`make eco` of
-commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
+590b8b0 and eeee353), repaired again as r12b (ac02e9a) and r12c (909053a), then as r12e to r12h with the repair and
+swap scripts of commits 9f2ec75, 36ccd8a and 6a525c4: drivers sized up on the extraction before any buffer, the
+changed nets routed globally without the first routing's capacity adjustments, the trunk's M4 pieces narrowed in
+place, setup repaired by sizing only, the threshold swap of a launch register's own clock branch, and three
+trunk-side nets routed again in full (two of them with the platform's rule). Function figures come from commit
+6451353 and from r12h's sign-off, and B0's from its first pass on r12c (`make eco` of commit 909053a, whose outputs
+went to build/runG6 under `b0_*` names).
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
@@ -32,18 +32,18 @@ standard cells, which with the 14,214.4 um2 of macros fill the outline of the fi
 floorplan stage takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
 Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
 
-On r12f sign-off (`signoff run signoff/fretwork_roe.toml -D flow=build/runL --out build/signoff/r12f_full -j 7
---record`, 20 checks passed) meets setup (+0.8 ps at SS), hold (+2.8 ps at FF, on the `scan_in[2]` input path),
-data slew at every corner in both modes (0 pins over 150 ps; worst 137 ps at SS), the clocks (port registers 26.6
-ps from a mean of 328.5 ps at SS), IR drop (1.69% and 1.70%), power (73.5 mW), the bench, coverage, mutants,
-crossings and the RTL proof. Its misses all sit on trunk nets that the last repair touched: `clock_tree_0`, routed
-among the router's own nets to clear an M4 jog left by the narrowing, came out open at `clock_repeater32412/A`
-(LVS, parasitics, routing) with a minimum-area piece (routing, deck M4.W.5), and `net38246`, routed again beside
-the held `clock_repeater32411_net`, lies 20 nm corner to corner from it (routing). The router counted no violation
-for either. `electrical` failed only on r12c's pending row, which r12f no longer needs. `size`, `equiv` and
-`gatesim`'s synthesized-netlist item did not run: run r12f's folder lacked r12's `1_synth.v`, which sign-off names
-as `files.synth` (copied in for r12g). The own cell check fails on local density (93.4% in one bin), and the own
-clock check also finds `clock_tree_0` without parasitics.
+On r12h, `signoff run signoff/fretwork_roe.toml -D flow=build/runN --out build/signoff/r12h_full -j 8 --record`
+passes every check but two: setup (+5.4 ps at SS by the flow's timer; sign-off's figure in the run record), hold,
+data slew at every corner in both modes (0 pins over 150 ps), LVS, parasitics, equivalence, the clocks, IR drop,
+power, the bench on both netlists, coverage, mutants, crossings, the constraints and the goals. Both misses are one
+fault: `_29454_`'s M3 via pad lies corner to corner with the held trunk net `clock_tree_64`'s at 223.98, 99.98 um
+(routing `Corner_Spacing/M3`, deck M3.S.6), where it has been since r12c; r12f's checks did not list it though the
+wires there did not change. Run r12i (`build/runP`) routed `_29454_` again with a blockage on its old pad; the
+router laid the new pad at the mirror-image corner of the same `clock_tree_64` pad (224.02, 99.96 um), and r12i's
+layout checks were running when this was written. The own checks pass on r12h except local density (93.4%
+in one bin): clock slew (67.1 ps worst tree pin), core skew (50.9, 36.5 and 29.3 ps at SS, TT and FF), both gate
+simulations and every bad-input case. On r12f, the run before, the trunk-side nets that its repair touched were
+left open or too close (`runs/r12e_r12f_sizing.rst`).
 
 B0's first pass on r12c meets hold under its 10 ps uncertainty in sign-off, keeps every frozen item, and misses
 setup by 1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's
@@ -125,14 +125,13 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 
 ## What is open
 
-- A0 sign-off. r12f misses LVS, parasitics, routing and drc, all on trunk-side nets that its repair touched
-  (above), and `signoff/pending` no longer holds the electrical, routing or drc rows of r12c. Run r12g routed
-  `clock_tree_0`, `clock_repeater32411_net` and `net38246` again in full with every other trunk net held, and was
-  stopped with 24 `Rect_Only` faults on M5 that the router could not clear at the vias of the two trunk nets (M4
-  narrowed, M5 at double width); r12h routes both with the platform's rule and had not been signed off when this
-  was written. The router judges no corner spacing against a held special wire (r12e, r12f), and a trunk net
-  left unheld among its own nets came out open without a counted violation (r12f, as on r12): routing held trunk
-  nets beside new wires stays a risk for every later repair, B0's too.
+- A0 sign-off. r12h misses one M3 corner-spacing fault (routing and drc, `signoff/pending`) between `_29454_` and
+  the held trunk net `clock_tree_64`. The router counts none there: it judges no corner spacing against a held
+  special wire, and it laid the same pad with `clock_tree_64` unheld (r12f) and, with a blockage on the pad, the
+  mirrored pad on the other side (r12i). A trunk net left unheld among the router's own nets came out open without
+  a counted violation (r12f, as on r12), and trunk nets routed again under r12's rule with M4 narrowed kept
+  `Rect_Only` faults on M5 (r12g): routing held trunk nets beside new wires stays a risk for every later repair, B0's
+  too.
 - The repair's setup step (sizing only) crashed once in the resizer, in a threshold swap's `swapMaster` inside the
   global router's callback (r12g's first try on r12f's database, `build/runM/logs/5_2_repair_placed_crash.log`);
   r12f ran the same step on r12e's database without a fault. r12g ran without the step, its setup being +0.8 ps.

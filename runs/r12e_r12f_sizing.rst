@@ -198,14 +198,19 @@ local density FAIL at 93.4% (5 bins at or over 70%).
 
 .. code-block:: text
 
-   PASS  size, placement, structure, design, grid, crossings, equiv, electrical, parasitics, slack, corners,
-         coverage, lvs, bench, power, macros, ir, clocks, constrained, exceptions, sdc, gatesim, mutants
+   PASS  lock, size, placement, structure, design, grid, crossings, equiv, electrical, parasitics, slack,
+         corners, coverage, lvs, bench, power, macros, ir, clocks, constrained, exceptions, sdc, gatesim, mutants,
+         rtl, goals
    FAIL  routing      rules/Corner_Spacing/M3: _29454_ and clock_tree_64 at 223.983 99.979 um
    FAIL  drc          rule/M3.S.6: 1 at (223.98, 99.98); the deck ran on 90 of 448 windows
 
 The fault is r12c's. The wires of both nets there are the same in r12f's and r12h's databases (``_29454_``'s M3
 via pad at 223.951 to 223.979, 99.931 to 99.959 um; ``clock_tree_64``'s VIA34 pad on M3 from 223.981, 99.979 um),
-and r12f's routing and drc checks did not list it. The rtl proof had not ended when this record was written.
+and r12f's routing and drc checks did not list it. The rtl proof passed (6 of 6, 5,282 s). Verdict: ``SIGNOFF FAIL
+fretwork_roe (not signed off): 26 passed; failed: routing, drc``. Figures: setup +0.005395 ns (``lookup_sources[9]``
+to ``u_ctx_bank0`` ``addr_in[1]``), hold +0.005082 ns at FF, slew 0 pins over (worst 0.1298 ns at SS), port
+registers 22.8 ps from a mean of 336.8 ps at SS, IR 1.69% and 1.70%, power 73.54 mW, cell area 9,679 um2, wire
+766,450 um.
 
 Own checks on r12h: ``check_clocks`` passes in every corner and mode (worst tree pin 67.1 ps at SS; core skew 50.9
 ps at SS from 338.9 to 389.8 ps, 36.5 ps at TT, 29.3 ps at FF); ``gates_four_state`` and ``gates_scan_flush`` pass

@@ -201,12 +201,12 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
    * - r12h
      - ca2bd44, r12f's final; the same three nets, the two trunk nets with the platform's rule (6a525c4)
      - sixth repair round, routing, threshold swap; whole sign-off
-     - +5.4 extracted after routing (flow timer); sign-off below
+     - +5.4 extracted after routing; +5.4 in sign-off
      - 0.00
-     - +5.1 at FF (flow timer)
+     - +5.1 at FF in sign-off
      - not run (global routing of the changed nets only)
      - 0 after the repair's routing; sign-off: the M3 corner fault between _29454_ and clock_tree_64 (routing, M3.S.6)
-     - read in the run record
+     - 9,679 final (sign-off)
      - r12e_r12f_sizing.rst
    * - r12i
      - ca2bd44, r12h's final; _29454_ routed again with an M3 blockage at its old via pad

@@ -33,10 +33,10 @@ floorplan stage takes it as fixed. Later RTL changes need a reason from a report
 Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
 
 On r12h, `signoff run signoff/fretwork_roe.toml -D flow=build/runN --out build/signoff/r12h_full -j 8 --record`
-passes every check but two: setup (+5.4 ps at SS by the flow's timer; sign-off's figure in the run record), hold,
-data slew at every corner in both modes (0 pins over 150 ps), LVS, parasitics, equivalence, the clocks, IR drop,
-power, the bench on both netlists, coverage, mutants, crossings, the constraints and the goals. Both misses are one
-fault: `_29454_`'s M3 via pad lies corner to corner with the held trunk net `clock_tree_64`'s at 223.98, 99.98 um
+ends SIGNOFF FAIL with 26 checks passed and two failed, on one fault. It passes setup (+5.4 ps at SS), hold (+5.1 ps
+at FF), data slew at every corner in both modes (0 pins over 150 ps, worst 129.8 ps), LVS, parasitics, equivalence, the clocks, IR drop,
+power, the bench on both netlists, coverage, mutants, crossings, the RTL proof, the constraints and the goals.
+Both misses are one fault: `_29454_`'s M3 via pad lies corner to corner with the held trunk net `clock_tree_64`'s at 223.98, 99.98 um
 (routing `Corner_Spacing/M3`, deck M3.S.6), where it has been since r12c; r12f's checks did not list it though the
 wires there did not change. Run r12i (`build/runP`) routed `_29454_` again with a blockage on its old pad; the
 router laid the new pad at the mirror-image corner of the same `clock_tree_64` pad (224.02, 99.96 um), and r12i's
@@ -99,29 +99,29 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   clock cells that drive only its launch register's local branch (fanout up to 8) to SLVT, and keeps the swap only
   if setup improves and hold stays met at SS and FF (`VT_LAUNCH_CLOCK`, A0 only; B0's tree is frozen).
 
-| Target (specification) | Limit | A0 (r12f unless named) | B0 (first pass on r12c) | Source |
+| Target (specification) | Limit | A0 (r12h unless named) | B0 (first pass on r12c) | Source |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12f; B0's sign-off |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12h; B0's sign-off |
 | Descriptor-to-record latency | at most 8 cycles | 6 | bench passes (figure not read) | same |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 12 of 12 on r12f's final netlist (its synthesized netlist was not found, see above); 24 of 24 on both netlists of r12c | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-offs of r12f and r12c; `bench` in B0's |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12h's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12h; `bench` in B0's |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | `mutants` passes | function run at 6451353; B0's sign-off |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +0.8 ps in func, 0 endpoints | -1.8 ps, 3 endpoints | sign-off `slack` |
-| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +2.8 ps at FF, +10.8 ps at SS (`scan_in[2]` to a scan input) | met | sign-off `slack` |
-| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 137 ps at SS, 126 ps at TT and FF) | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
-| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | `clocks` passes | own clock check and sign-off `clocks` on r12f |
-| Core skew | 80 ps | 59.7 ps at SS (322.3 to 382.0 ps), 46.3 ps at TT, 38.8 ps at FF over register and SRAM clock pins, extracted with `clock_tree_0`'s parasitics partial (r12c: 47.9, 33.8, 28.0 ps) | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
-| Port registers near the mean arrival | within 44.4 ps | 26.6 ps at SS, 0 of 274 over; mean arrival 328.5 ps at SS | `clocks` passes | sign-off `clocks` |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +5.4 ps in func, 0 endpoints | -1.8 ps, 3 endpoints | sign-off `slack` |
+| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.1 ps at FF, +15.3 ps at SS | met | sign-off `slack` |
+| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 129.8, 128.7 and 129.5 ps) | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
+| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | `clocks` passes | own clock check on r12h; sign-off `clocks` on r12f (r12h's passes) |
+| Core skew | 80 ps | 50.9 ps at SS (338.9 to 389.8 ps), 36.5 ps at TT, 29.3 ps at FF over register and SRAM clock pins, extracted | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
+| Port registers near the mean arrival | within 44.4 ps | 22.8 ps at SS, 0 of 274 over; mean arrival 336.8 ps at SS | `clocks` passes | sign-off `clocks` |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
 | SLVT share of cells | at most 25% | 3.84% (2,665 of 69,422) | 3.45% (2,446 of 70,959) | own cell check |
 | Hold buffers | under 8% of cell area | 2.02% (1,985 cells) | 3.52% (3,464 cells) | own cell check |
 | Local placement density | below about 70% (B0 provision) | 93.4% worst, 5 bins at or over 70% | 93.6% worst, 6 bins at or over 70% | own cell check |
-| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12f; B0's sign-off |
-| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12f; B0's sign-off |
+| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12h; B0's sign-off |
+| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12h; B0's sign-off |
 | Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6); own frozen-macro check passes | B0 sign-off; own check |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
-| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12f |
-| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size` on r12c), 69,422 standard cells in r12f's final database (9,678.6 um2), 11 macros | | r12c, r12f |
+| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12h |
+| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,422 standard cells in r12h's final database (9,679 um2), 11 macros | | r12h |
 
 ## What is open
 

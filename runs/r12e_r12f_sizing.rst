@@ -227,4 +227,7 @@ r12i (``build/runP``) starts from r12h's final and routes ``_29454_`` again alon
 of this record). The router reported no violation and laid the new pad at 224.023 to 224.051, 99.931 to 99.959 um:
 the mirror image of the old one about ``clock_tree_64``'s pad. Setup, hold and slew are r12h's (flow timer: +5.4
 ps at SS, +5.1 ps hold at FF, 0 slew pins). Its layout checks (``--only routing,drc,lvs,parasitics,slack,electrical
---out build/signoff/r12i_layout``) were running when this record was written.
+--out build/signoff/r12i_layout -j 7``) pass LVS, parasitics, slack and electrical, and mark the mirrored fault:
+routing ``Corner_Spacing/M3`` between ``_29454_`` and ``clock_tree_64`` at 224.019, 99.979 um, deck M3.S.6 at
+224.02, 99.98 um. The net's last M3 rises to its pin's M2 under ``clock_tree_64``'s pad on either side; the next
+attempt has to keep that M3 off both sides of the pad, or leave the pin by another track.

@@ -215,7 +215,7 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0.00
      - +5.1 at FF (flow timer)
      - not run (global routing of the changed nets only)
-     - 0 after the repair's routing; the new pad sits at the mirror-image corner of clock_tree_64's pad; sign-off's layout checks were running when recorded
+     - 0 after the repair's routing; sign-off (routing, drc): the mirrored corner fault at 224.02 99.98 um; LVS, parasitics, slack, electrical pass
      - not counted
      - r12e_r12f_sizing.rst
    * - B0 on r12c, pass 1

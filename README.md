@@ -39,8 +39,9 @@ power, the bench on both netlists, coverage, mutants, crossings, the RTL proof, 
 Both misses are one fault: `_29454_`'s M3 via pad lies corner to corner with the held trunk net `clock_tree_64`'s at 223.98, 99.98 um
 (routing `Corner_Spacing/M3`, deck M3.S.6), where it has been since r12c; r12f's checks did not list it though the
 wires there did not change. Run r12i (`build/runP`) routed `_29454_` again with a blockage on its old pad; the
-router laid the new pad at the mirror-image corner of the same `clock_tree_64` pad (224.02, 99.96 um), and r12i's
-layout checks were running when this was written. The own checks pass on r12h except local density (93.4%
+router laid the new pad at the mirror-image corner of the same `clock_tree_64` pad, and r12i's layout checks
+(`--only routing,drc,lvs,parasitics,slack,electrical --out build/signoff/r12i_layout`) pass LVS, parasitics, slack
+and electrical and mark the same fault at 224.02, 99.98 um. The own checks pass on r12h except local density (93.4%
 in one bin): clock slew (67.1 ps worst tree pin), core skew (50.9, 36.5 and 29.3 ps at SS, TT and FF), both gate
 simulations and every bad-input case. On r12f, the run before, the trunk-side nets that its repair touched were
 left open or too close (`runs/r12e_r12f_sizing.rst`).

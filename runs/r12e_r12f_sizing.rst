@@ -231,3 +231,55 @@ ps at SS, +5.1 ps hold at FF, 0 slew pins). Its layout checks (``--only routing,
 routing ``Corner_Spacing/M3`` between ``_29454_`` and ``clock_tree_64`` at 224.019, 99.979 um, deck M3.S.6 at
 224.02, 99.98 um. The net's last M3 rises to its pin's M2 under ``clock_tree_64``'s pad on either side; the next
 attempt has to keep that M3 off both sides of the pad, or leave the pin by another track.
+
+r12j
+----
+
+r12j (``build/runQ``) starts from r12h's final again and routes ``_29454_`` alone, with
+``REPAIR_ROUTE_BLOCKAGES="{M3 223.945 99.700 224.060 99.960}"``: M3 is kept off both tracks beside
+``clock_tree_64``'s VIA34 pad (x 223.965 and 224.037 um) from 99.70 um up to 19 nm below the pad, so that no line
+end of ``_29454_`` can stop at either of the pad's lower corners. The stage scripts are those of commit 0565994 (as of 3643480);
+``run_first.sh`` and ``run_second.sh`` in the run folder give the calls.
+
+.. code-block:: text
+
+   repair: 74303 cells locked, 0 free (1.7 min)
+   repair: _29454_ routed again
+   repair: 14 clock nets held as fixed wires (ndr) (0.4 min)
+   repair: blockage on M3 at 223.945 99.700 224.060 99.960 um while routing (0.4 min)
+   [INFO DRT-0199]   Number of violations = 4.                (first pass)
+   [INFO DRT-0199]   Number of violations = 0.
+   repair: 1 nets routed again, 0 router violations          (25.1 min at 14 threads)
+   repair: after at SS: setup 5.4 ps (TNS 0.00 ns), hold 15.3 ps, 0 pins over the slew limit (worst 0.0 ps)
+   repair: after at FF: setup 189.6 ps (TNS 0.00 ns), hold 5.1 ps, 0 pins over the slew limit (worst 0.0 ps)
+   vt_swap: 0 clock cells of launch branches swapped
+   vt_swap: 0 cells swapped to SLVT, 0 kept for hold
+
+The net now leaves its pin on M2 at y 99.945 um to the M3 track at x 224.109 um, 88 nm east of the pad's centre
+line, and reaches its load by M3 on 223.893 and 223.965 um below 99.711 um, with six VIA23 (r12h's route had one).
+
+``signoff run signoff/fretwork_roe.toml -D flow=build/runQ --out build/signoff/r12j_full -j 6 --record``, whole
+run, with ``signoff/pending`` holding only the own local-density row:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, crossings, grid, equiv, lvs, parasitics, electrical, slack,
+         corners, bench, macros, power, coverage, exceptions, constrained, clocks, sdc, ir, routing (5 of 5,
+         1,829 s), gatesim, drc (3 of 3, 2,380 s), mutants, rtl (6 of 6, 5,787 s), goals
+   N/A   frozen, rebuilt, antenna, levels, faults, record
+   SIGNOFF PASS fretwork_roe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The drc check's deck ran on 90 of the die's 448 windows, as on every run before; the routing check covers the
+whole die. Every figure equals r12h's: setup +0.005395 ns at SS, hold +0.005082 ns at FF, data slew 0 pins over
+150 ps (worst 129.8, 128.7 and 129.5 ps at SS, TT and FF), IR 1.69% and 1.70%, power 73.54 mW, cell area 9,679
+um2, wire 766,450 um, so ``runs/signoff.csv`` did not change. Own checks on r12j (``build/checks_r12j``,
+``build/gates_r12j``): ``check_clocks`` and its bad-input cases pass (67.1 ps worst tree pin at SS; core skew 50.9,
+36.5 and 29.3 ps at SS, TT and FF), both gate simulations and their bad-input cases pass, and ``check_cells``
+passes the hold share (2.02%) and the SLVT share (3.84% of 69,422 cells) and fails local density (93.4%, 5 of 242
+bins at or over 70%), as on r12h.
+
+What r12j does not show: the flow that made it is r12's (commit 8025ccf to global routing) with seven repair rounds
+run stage by stage, and ``make signoff`` from a clean checkout, whose A0 recipe runs one repair round, has not been
+run to the end; local density stays over 70% in five bins beside the north row's staging register.
+
+.. image:: img/r12j.png

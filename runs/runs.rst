@@ -218,6 +218,16 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 after the repair's routing; sign-off (routing, drc): the mirrored corner fault at 224.02 99.98 um; LVS, parasitics, slack, electrical pass
      - not counted
      - r12e_r12f_sizing.rst
+   * - r12j
+     - ca2bd44, r12h's final; _29454_ routed again with M3 kept off both tracks beside clock_tree_64's pad
+     - seventh repair round on r12h (as r12i), routing, threshold swap; whole sign-off
+     - +5.4 in sign-off
+     - 0.00
+     - +5.1 at FF in sign-off
+     - not run (global routing of the changed net only)
+     - 0 after the repair's routing; sign-off routing and drc pass; SIGNOFF PASS, 28 checks
+     - 9,679 final (sign-off)
+     - r12e_r12f_sizing.rst
    * - B0 on r12c, pass 1
      - r12c's final; B0 change of 909053a (global-route estimate, design limit left at 150 ps)
      - hold and slew change, routing, threshold swap; sign-off ended for memory after 26 checks

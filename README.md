@@ -7,23 +7,29 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r12h](runs/img/r12h.png)
+![Layout of run r12j](runs/img/r12j.png)
 
-The picture shows run r12h, the last A0 layout through a whole sign-off run: the context banks and the park pair in blue in the north
+The picture shows run r12j, the A0 layout that sign-off passes: the context banks and the park pair in blue in the north
 and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled
 in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off is of run r12h (`runs/r12e_r12f_sizing.rst`): r12's
-layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed and repaired with the flows of
-590b8b0 and eeee353), repaired again as r12b (ac02e9a) and r12c (909053a), then as r12e to r12h with the repair and
-swap scripts of commits 9f2ec75, 36ccd8a and 6a525c4: drivers sized up on the extraction before any buffer, the
-changed nets routed globally without the first routing's capacity adjustments, the trunk's M4 pieces narrowed in
-place, setup repaired by sizing only, the threshold swap of a launch register's own clock branch, and three
-trunk-side nets routed again in full (two of them with the platform's rule). Function figures come from commit
-6451353 and from r12h's sign-off, and B0's from its first pass on r12c (`make eco` of commit 909053a, whose outputs
-went to build/runG6 under `b0_*` names).
+**A0 is signed off on run r12j**: `signoff run signoff/fretwork_roe.toml -D flow=build/runQ --out
+build/signoff/r12j_full -j 6 --record` ends `SIGNOFF PASS fretwork_roe: 28 passed` (`runs/r12e_r12f_sizing.rst`,
+section r12j). r12j is r12's layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed and
+repaired with the flows of 590b8b0 and eeee353), repaired again as r12b (ac02e9a) and r12c (909053a), then as r12e,
+r12f, r12h and r12j with the repair and swap scripts of commits 9f2ec75, 36ccd8a, 6a525c4 and 3643480: drivers
+sized up on the extraction before any buffer, the changed nets routed globally without the first routing's capacity
+adjustments, the trunk's M4 pieces narrowed in place, setup repaired by sizing only, the threshold swap of a launch
+register's own clock branch, three trunk-side nets routed again in full (two of them with the platform's rule), and
+last one signal net, `_29454_`, routed again with M3 kept off both tracks beside the trunk via pad whose corner it
+touched on r12c to r12h. Function figures come from commit 6451353 and from r12j's sign-off, and B0's from its
+first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
+
+Not yet shown: `make signoff` from a clean checkout runs r12's flow with one repair round and the swap, so a clean
+build is not shown to reach r12j, whose figures come from seven repair rounds run stage by stage. The own
+local-density check fails on r12j (93.4% in one 10 um bin, `signoff/pending`), and B0 is not signed off.
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
@@ -32,19 +38,14 @@ standard cells, which with the 14,214.4 um2 of macros fill the outline of the fi
 floorplan stage takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
 Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
 
-On r12h, `signoff run signoff/fretwork_roe.toml -D flow=build/runN --out build/signoff/r12h_full -j 8 --record`
-ends SIGNOFF FAIL with 26 checks passed and two failed, on one fault. It passes setup (+5.4 ps at SS), hold (+5.1 ps
-at FF), data slew at every corner in both modes (0 pins over 150 ps, worst 129.8 ps), LVS, parasitics, equivalence, the clocks, IR drop,
-power, the bench on both netlists, coverage, mutants, crossings, the RTL proof, the constraints and the goals.
-Both misses are one fault: `_29454_`'s M3 via pad lies corner to corner with the held trunk net `clock_tree_64`'s at 223.98, 99.98 um
-(routing `Corner_Spacing/M3`, deck M3.S.6), where it has been since r12c; r12f's checks did not list it though the
-wires there did not change. Run r12i (`build/runP`) routed `_29454_` again with a blockage on its old pad; the
-router laid the new pad at the mirror-image corner of the same `clock_tree_64` pad, and r12i's layout checks
-(`--only routing,drc,lvs,parasitics,slack,electrical --out build/signoff/r12i_layout`) pass LVS, parasitics, slack
-and electrical and mark the same fault at 224.02, 99.98 um. The own checks pass on r12h except local density (93.4%
-in one bin): clock slew (67.1 ps worst tree pin), core skew (50.9, 36.5 and 29.3 ps at SS, TT and FF), both gate
-simulations and every bad-input case. On r12f, the run before, the trunk-side nets that its repair touched were
-left open or too close (`runs/r12e_r12f_sizing.rst`).
+r12j's sign-off passes setup (+5.4 ps at SS), hold (+5.1 ps at FF), data slew at every corner in both modes (0 pins
+over 150 ps, worst 129.8 ps), LVS, parasitics, routing, drc (on the deck's 90 of 448 windows), equivalence, the
+clocks, IR drop, power, the bench on both netlists, coverage, mutants, crossings, the RTL proof, the constraints and
+the goals. Its own checks (`build/checks_r12j`, `build/gates_r12j`) pass clock slew (67.1 ps worst tree pin), core
+skew (50.9, 36.5 and 29.3 ps at SS, TT and FF), both gate simulations and every bad-input case; `check_cells`
+passes the hold and SLVT shares and fails local density. r12h, the run before, failed routing and drc on the one M3
+corner fault between `_29454_` and `clock_tree_64` that r12j removes; r12i, with a blockage on one side of the pad
+only, got the mirrored fault.
 
 B0's first pass on r12c meets hold under its 10 ps uncertainty in sign-off, keeps every frozen item, and misses
 setup by 1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's
@@ -100,39 +101,42 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   clock cells that drive only its launch register's local branch (fanout up to 8) to SLVT, and keeps the swap only
   if setup improves and hold stays met at SS and FF (`VT_LAUNCH_CLOCK`, A0 only; B0's tree is frozen).
 
-| Target (specification) | Limit | A0 (r12h unless named) | B0 (first pass on r12c) | Source |
+| Target (specification) | Limit | A0 (r12j unless named) | B0 (first pass on r12c) | Source |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12h; B0's sign-off |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12j; B0's sign-off |
 | Descriptor-to-record latency | at most 8 cycles | 6 | bench passes (figure not read) | same |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12h's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12h; `bench` in B0's |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12j's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12j; `bench` in B0's |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | `mutants` passes | function run at 6451353; B0's sign-off |
 | Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +5.4 ps in func, 0 endpoints | -1.8 ps, 3 endpoints | sign-off `slack` |
 | Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.1 ps at FF, +15.3 ps at SS | met | sign-off `slack` |
 | Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 129.8, 128.7 and 129.5 ps) | 2,311 pins over at SS, 371 at TT, 269 at FF | sign-off `electrical` |
-| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | `clocks` passes | own clock check on r12h; sign-off `clocks` on r12f (r12h's passes) |
+| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | `clocks` passes | own clock check on r12j; sign-off `clocks` on r12j |
 | Core skew | 80 ps | 50.9 ps at SS (338.9 to 389.8 ps), 36.5 ps at TT, 29.3 ps at FF over register and SRAM clock pins, extracted | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
-| Port registers near the mean arrival | within 44.4 ps | 22.8 ps at SS, 0 of 274 over; mean arrival 336.8 ps at SS | `clocks` passes | sign-off `clocks` |
+| Port registers near the mean arrival | within 44.4 ps | 22.8 ps at SS, 0 of 274 over; mean arrival 336.8 ps at SS (figures of r12h, whose tree and registers r12j keeps; r12j's check passes) | `clocks` passes | sign-off `clocks` |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
 | SLVT share of cells | at most 25% | 3.84% (2,665 of 69,422) | 3.45% (2,446 of 70,959) | own cell check |
 | Hold buffers | under 8% of cell area | 2.02% (1,985 cells) | 3.52% (3,464 cells) | own cell check |
 | Local placement density | below about 70% (B0 provision) | 93.4% worst, 5 bins at or over 70% | 93.6% worst, 6 bins at or over 70% | own cell check |
-| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12h; B0's sign-off |
-| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12h; B0's sign-off |
+| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12j; B0's sign-off |
+| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12j; B0's sign-off |
 | Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6); own frozen-macro check passes | B0 sign-off; own check |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
-| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12h |
-| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,422 standard cells in r12h's final database (9,679 um2), 11 macros | | r12h |
+| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12j |
+| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,422 standard cells in r12j's final database (9,679 um2), 11 macros | | r12j |
 
 ## What is open
 
-- A0 sign-off. r12h misses one M3 corner-spacing fault (routing and drc, `signoff/pending`) between `_29454_` and
-  the held trunk net `clock_tree_64`. The router counts none there: it judges no corner spacing against a held
-  special wire, and it laid the same pad with `clock_tree_64` unheld (r12f) and, with a blockage on the pad, the
-  mirrored pad on the other side (r12i). A trunk net left unheld among the router's own nets came out open without
-  a counted violation (r12f, as on r12), and trunk nets routed again under r12's rule with M4 narrowed kept
-  `Rect_Only` faults on M5 (r12g): routing held trunk nets beside new wires stays a risk for every later repair, B0's
-  too.
+- A0 from a clean checkout. r12j passes sign-off, but its figures come from seven repair rounds run stage by stage
+  on r12's layout; `make signoff` runs one round and the swap, and has not been run to the end. The own local-density
+  check fails (93.4%, `signoff/pending`).
+- Routing beside held trunk nets. The router judges no corner spacing against a held special wire: `_29454_`'s M3
+  pad touched `clock_tree_64`'s via pad corner to corner from r12c to r12h, and again on the other side when a
+  blockage covered one side only (r12i); r12j keeps M3 off both tracks beside that pad while routing the one net
+  (`REPAIR_ROUTE_BLOCKAGES`). A trunk net left unheld among the router's own nets came out open without a counted
+  violation (r12f, as on r12), and trunk nets routed again under r12's rule with M4 narrowed kept `Rect_Only`
+  faults on M5 (r12g): every later repair, B0's too, can meet the same corner elsewhere, and only sign-off's
+  routing and drc checks show it.
 - The repair's setup step (sizing only) crashed once in the resizer, in a threshold swap's `swapMaster` inside the
   global router's callback (r12g's first try on r12f's database, `build/runM/logs/5_2_repair_placed_crash.log`);
   r12f ran the same step on r12e's database without a fault. r12g ran without the step, its setup being +0.8 ps.
@@ -149,7 +153,7 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   aimed at.
   The SLVT tree cells bring the sinks to 360.0 to 390.5 ps at the tree stage (r13, on r12's placement), against
   410.0 to 439.8 ps for r12.
-- Local density: 93.4% in one bin on r12f (93.5% on r12c), beside the north row's staging register, where
+- Local density: 93.4% in one bin on r12j, as on r12f (93.5% on r12c), beside the north row's staging register, where
   placement's repair drops 116 BUFx12 and BUFx12f buffers of the row's write bus over the north macros and
   legalization moves them to the rows below. Padding every cell over a macro by 4 or 12 sites while legalizing left
   the bin at 84.4% and 81.2% after placement, against 86.0% without (setup -36.2 and -58.2 ps against -45.2 ps), so
@@ -157,8 +161,6 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   (scratch run `build/runJ` on r12's global placement), let every cell move again and took the placed worst slack
   from -159.9 to -305.7 ps before setup repair, timing-driven or not; it was stopped and not kept. The repair
   rounds since r12 keep r12's placement, so the bin stays.
-- The flow from a clean checkout (`make signoff`) runs one repair round (sizing first, as on r12e and r12f) and the
-  swap; r12f's figures come from five rounds on r12's layout, so a clean build is not yet shown to reach them.
 - B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup. The second pass shows that
   buffering two thousand nets on the routed database breaks setup and hold, for the reasons of A0's slew class.
   On pass 1 the frozen-macro check and its bad-input case pass, hold buffers take 3.52% of the cell area and
@@ -216,8 +218,7 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 
 ## Release
 
-No release. 1.0 waits for `SIGNOFF PASS` of A0 and B0 from one `make signoff`; the best figures so far are those
-of r12c (A0) and of B0's first pass on it, above.
+No release. A0 passes sign-off on r12j; 1.0 waits for B0's `SIGNOFF PASS` and for both from one `make signoff`.
 
 ## Using the repository
 

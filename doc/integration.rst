@@ -29,16 +29,16 @@ The block has two clock inputs, and you may drive them from unrelated sources.
      - Asynchronous to ``clk``. Every crossing is synchronized inside.
 
 The specification limits the core skew and the clock transition inside the block to 80 ps each, and the registers at
-the ports are clocked close to the mean clock arrival. Run r12c, from which the A0 views are written, meets all
-three with extracted wires: 47.9 ps of core skew and 67.1 ps at the worst tree pin at SS, and its 274 port registers
-within 21.3 ps of the mean arrival. It is not signed off (see the last section).
+the ports are clocked close to the mean clock arrival. Run r12j, from which the A0 views are written, meets all
+three with extracted wires: 50.9 ps of core skew and 67.1 ps at the worst tree pin at SS, and its 274 port registers
+within 22.8 ps of the mean arrival. A0 is signed off on r12j (see the last section).
 
 Clock latency
 -------------
 
 The Liberty views carry the clock latency from each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``,
 the earliest and the latest clock sink with the 5% early and late derates. The table gives the rising edge of run
-r12c, with extracted parasitics in the functional mode, as ``make views`` wrote it into ``build/views/a0``. The mean
+r12j, with extracted parasitics in the functional mode, as ``make views VIEWS_FLOW=build/runQ`` wrote it into ``build/views/a0``. The mean
 is taken over the registers' clock pins alone, midway between early and late, and it is the point from which the
 port budgets count.
 
@@ -53,18 +53,18 @@ port budgets count.
      - Mean at the registers (ps)
    * - ``clk``
      - SS
-     - 291.7
-     - 353.6
-     - 323.4
+     - 292.1
+     - 358.4
+     - 325.1
    * - ``clk``
      - TT
-     - 223.2
-     - 268.3
-     - 246.2
+     - 222.7
+     - 270.0
+     - 246.8
    * - ``clk``
      - FF
-     - 184.7
-     - 220.9
+     - 183.7
+     - 220.8
      - 202.8
    * - ``ring_clk``
      - SS
@@ -84,7 +84,7 @@ port budgets count.
 
 The views were written with no driving cell on ``clk`` and ``ring_clk``, so the latency counts from an ideal edge at
 the pin, and the delay and transition of your own clock driver come on top. With the sign-off constraints' BUFx2 on
-``clk``, the mean at SS was 28.6 ps later on run r07; it was not measured again on r12c. Balance your tree so
+``clk``, the mean at SS was 28.6 ps later on run r07; it was not measured again on r12c or r12j. Balance your tree so
 that your registers' clock edge meets the block's mean
 register arrival, so that the port budgets keep their meaning at the top.
 
@@ -276,8 +276,8 @@ Every cell and macro connects to ``VDD`` and ``VSS`` by global connection. The n
 connection.
 
 The block's static IR drop is held to 2% of the supply on each rail, measured from its M9 pins. Sign-off feeds each
-rail at all 13 of its M9 straps at once, over their whole length, as ideal sources. Run r12c then showed 1.69% on
-``VDD`` and 1.70% on ``VSS`` (11.8 and 11.9 mV, both at the wheel macro) at TT, the corner of the power analysis. That 2% is the block's
+rail at all 13 of its M9 straps at once, over their whole length, as ideal sources. Run r12j's sign-off then showed 1.69% on
+``VDD`` and 1.70% on ``VSS`` (11.8 and 11.9 mV; on r12c both at the wheel macro) at TT, the corner of the power analysis. That 2% is the block's
 share. The drop in your grid up to the straps, and along them wherever you feed them at a few points only, adds to
 it, so budget the chip's grid for the rest. The analysis assumes 2.0 mW for each 64 x 256 macro and 1.0 mW for
 each other macro, 19 mW in all, on top of the logic's power from the workload. The measured power and drop are
@@ -344,8 +344,8 @@ database and GDS into a folder of their own, build/views/a0 for A0 from build/fl
 ``VIEWS_REVISION=b0``, from build/eco. The mode constraints that the views are written from are those of
 constraints/ for A0 and of eco/ for B0. ``VIEWS_FLOW``, ``VIEWS_OUT`` and ``VIEWS_SDC_DIR`` name other folders. The
 target never runs the flow, and it stops at once when the routed database or the GDS is missing. It redoes a view
-only when its inputs or its script change. A whole set took 11 minutes with two threads on run r07, and 26 minutes on r12c beside two
-routing runs.
+only when its inputs or its script change. A whole set took 11 minutes with two threads on run r07, 26 minutes on r12c beside two
+routing runs, and 16 minutes with four threads on r12j beside one.
 
 .. list-table::
    :header-rows: 1
@@ -387,10 +387,9 @@ routing runs.
      - Final placement and routing.
 
 The Liberty views rest on the SRAMs' typical-only model, like every timing figure of the block, so they are
-estimates at SS and FF. Run r12c is not signed off: sign-off passes its setup (+0.014 ps at SS) and hold (+5.0 ps at
-FF), and misses data slew on 108 pins, one routing fault and 16 M4 width markers (README, ``signoff/pending``). In
-the views' own sessions its worst setup slack was 0.0 ps at SS and its worst hold slack +5.0 ps at FF, inside the
-block.
+estimates at SS and FF. A0 is signed off on run r12j (``SIGNOFF PASS``, 28 checks): setup +5.4 ps at SS, hold +5.1
+ps at FF, no data pin over 150 ps. In the views' own sessions its worst setup slack was +5.4 ps at SS and its worst
+hold slack +5.1 ps at FF, inside the block.
 
 B0 revision
 ===========

@@ -169,9 +169,9 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   r12f's trunk net is open) sized 1,089 drivers, left 600 pins over 100 ps on the extraction, buffered 296 nets
   (522 buffers) and added 1,731 hold buffers, leaving 83 pins over 100 ps at SS on the extraction and 6,682 nets
   to route (`runs/r12e_r12f_sizing.rst`).
-- Views. `make views VIEWS_FLOW=build/runG6` built all 14 A0 views of r12c into `build/views/a0` (its abstract
-  check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). No revision is signed off,
-  so none is a hand-off set.
+- Views. `make views VIEWS_FLOW=build/runQ` built all 14 A0 views of r12j into `build/views/a0` in 16 minutes (its
+  abstract check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). B0's views wait for
+  a B0 that passes.
 - Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
   and one only delays a resend as the interface allows.
 - The review of the staged row writes left two risks open: hold at the SRAM write data, which comes straight from

@@ -37,6 +37,22 @@ foreach net [$block getNets] {
 }
 progress "[llength $rerouted] nets to route, [llength $fill_cells] fill cells to put back"
 
+# REPAIR_ROUTE_ALL = 1 takes the wires off every other signal net that has guides too, so that the router lays every
+# signal net afresh within its guides, while the clock nets keep their wires. Routing 6,699 changed nets among the
+# kept wires of B0 on run r12j stopped at 1,875 violations in the centre band, where no pass of the router cleared
+# them (build/eco_q).
+if {[parameter REPAIR_ROUTE_ALL 0]} {
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getGuides]] == 0} continue
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted [$net getName]
+    incr freed
+  }
+  progress "$freed more signal nets taken off to be routed afresh, [llength $rerouted] in all"
+}
+
 repair_global_setup reroute
 
 # Hold the clock nets' wires as fixed special wires

@@ -248,3 +248,13 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 after the repair's routing
      - not counted
      - b0_r12c.rst
+   * - B0 on r12j
+     - r12j's final; ``make eco`` of 0565994 (sizing to 90 ps first, 100 ps limit, setup by sizing)
+     - hold and slew change, routing among the kept wires, threshold swap; not signed off
+     - -38.0 extracted after routing; -10.4 after the swap (flow timer)
+     - -0.03 after the swap
+     - -3.8 at FF with 10 ps uncertainty (flow timer)
+     - not run (global routing of the changed nets only)
+     - 1,875 router violations left in the centre band (6,700 nets routed again)
+     - not counted
+     - b0_r12j.rst

@@ -1,0 +1,70 @@
+B0 on run r12j: the hold and slew change on the signed-off A0
+=============================================================
+
+The B0 change ran on A0's signed-off layout, run r12j (``build/runQ/5_3_vt.odb`` with its extraction), as
+``make eco`` runs it, with the stage scripts of commit 0565994 and nine threads beside A0's whole sign-off
+(``build/eco_q/run_b0.sh``: ``make eco ECO_START=build/runQ/5_3_vt ECO_OUT=build/eco_q``). B0's constraints
+(``eco/func.sdc``, ``eco/shift.sdc``) set 10 ps of hold uncertainty and a 100 ps data transition limit for both
+clocks. Every figure below comes from the stage logs in ``build/eco_q/logs`` unless the line names another source.
+B0 was not signed off in this run.
+
+First half: repair on r12j's extraction
+---------------------------------------
+
+.. code-block:: text
+
+   repair: before at SS: setup 5.4 ps (TNS 0.00 ns), hold 10.3 ps, 1796 pins over the slew limit (worst 129.8 ps)
+   repair: before at FF: setup 189.6 ps (TNS 0.00 ns), hold 0.1 ps, 123 pins over the slew limit (worst 129.5 ps)
+   repair: resize round 1: 5142 pins over 90 ps, 1073 drivers sized up, 352 at their largest (1.9 min)
+   repair: resize round 8: 1527 pins over 90 ps, 0 drivers sized up, 464 at their largest (2.6 min)
+   repair: 1080 drivers sized up for slew (2.6 min)
+   repair: resized at SS: setup 0.3 ps (TNS 0.00 ns), hold 10.3 ps, 599 pins over the slew limit (worst 174.6 ps)
+   [INFO RSZ-0034] Found 438 slew violations.
+   [INFO RSZ-0038] Inserted 520 buffers in 293 nets.
+   [INFO RSZ-0051] Resized 32 instances: 7 up, 0 up match, 0 down, 25 VT
+   repair: setup at SS: setup -9.6 ps (TNS -0.01 ns), hold -0.6 ps, 82 pins over the slew limit (worst 118.0 ps)
+   repair: setup at FF: setup 189.7 ps (TNS 0.00 ns), hold -3.4 ps, 74 pins over the slew limit (worst 118.7 ps)
+   [INFO RSZ-0046] Found 1728 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1729 hold buffers.
+   repair: 73048 cells locked, 3504 free (7.6 min)
+   repair: 2249 cells added, 1255 resized, 542 moved, 0 removed
+   repair: 6699 nets to route again (7.8 min)
+
+The legalizer moved 542 cells by the repair's own count (largest move 36.4 um); B0 may move 2,082.
+
+Second half: routing among the kept wires
+-----------------------------------------
+
+.. code-block:: text
+
+   repair: try 1 stopped at u_wheel.u_insert_queue.g_store\[4\].entry\[5\]$_DFF_P_/SI, which has no access point,
+           so _03746_ is routed again (47.2 min)
+   [INFO DRT-0199]   Number of violations = 34144.   (try 2, first pass)
+   [INFO DRT-0199]   Number of violations = 1888.    (try 2, fifth pass)
+   [INFO DRT-0199]   Number of violations = 1875.    (try 2, last of 65 passes)
+   repair: routed in 2 tries (139.3 min)
+   repair: 6700 nets routed again, 1875 router violations
+   repair: after at SS: setup -38.0 ps (TNS -0.45 ns), hold 6.6 ps, 253 pins over the slew limit (worst 204.9 ps)
+   repair: after at FF: setup 185.6 ps (TNS 0.00 ns), hold -3.8 ps, 85 pins over the slew limit (worst 194.0 ps)
+   vt_swap: 177 cells swapped to SLVT, 0 kept for hold
+   repair: after at SS: setup -10.4 ps (TNS -0.03 ns), hold 6.6 ps, 250 pins over the slew limit (worst 204.9 ps)
+   repair: after at FF: setup 185.6 ps (TNS 0.00 ns), hold -3.8 ps, 85 pins over the slew limit (worst 194.0 ps)
+
+Try 1 reached 2,121 violations in its second pass before it stopped on a pin of an untouched net (DRT-1231), and
+try 2 started the router again from the first half's database with that net's wires taken off too. From the fifth
+pass on, no pass cleared more than a few of the violations. The router's report (``build/eco_q/reports/
+b0_route_drc.rpt``) holds 1,875: end-of-line keep-out 646, shorts 592, cut spacing 218, end-of-line spacing 150 and
+metal spacing, on M2 to M7, between signal nets (3,028 net sources, 44 on VDD and 28 on VSS, 26 obstructions, 12
+instances), and they crowd the centre band: 130 in the 20 um square at x 120, y 80 um, 112 at x 120, y 40 and 109
+at x 120, y 60. The changed nets were routed globally without the first routing's capacity adjustments
+(``REPAIR_GRT_ADJUSTMENT`` 0), which served A0's repairs of up to 782 nets; with 6,699 nets, most of them in the
+band where the hold buffers and the sized drivers went, the kept wires leave the router too little room inside the
+guides. The slew misses after routing sit on the new wires (``_62710_/B`` 204.9 ps at SS), and the hold miss at FF
+is that of nets that the router left unfinished.
+
+Next: every signal net laid afresh
+----------------------------------
+
+``REPAIR_ROUTE_ALL=1`` (``flow/repair_route.tcl``) takes the wires off every signal net that has guides, so that the
+router lays all of them afresh inside their guides, while the clock nets keep their wires and the trunk nets stay
+held. ``build/eco_q2`` runs it on eco_q's first half (the same ECO placement) at 14 threads.

@@ -62,9 +62,31 @@ band where the hold buffers and the sized drivers went, the kept wires leave the
 guides. The slew misses after routing sit on the new wires (``_62710_/B`` 204.9 ps at SS), and the hold miss at FF
 is that of nets that the router left unfinished.
 
-Next: every signal net laid afresh
-----------------------------------
+Second routing try: every signal net laid afresh
+------------------------------------------------
 
-``REPAIR_ROUTE_ALL=1`` (``flow/repair_route.tcl``) takes the wires off every signal net that has guides, so that the
-router lays all of them afresh inside their guides, while the clock nets keep their wires and the trunk nets stay
-held. ``build/eco_q2`` runs it on eco_q's first half (the same ECO placement) at 14 threads.
+``REPAIR_ROUTE_ALL=1`` (``flow/repair_route.tcl``, commit d8aaeff) takes the wires off every signal net that has
+guides, so that the router lays all of them afresh inside their guides, while the clock nets keep their wires and
+the trunk nets stay held. ``build/eco_q2`` ran it on eco_q's first half (the same ECO placement, ``run_route.sh``)
+at 14 threads, then B0's swap.
+
+.. code-block:: text
+
+   repair: 6699 nets to route, 130672 fill cells to put back (0.4 min)
+   repair: 64650 more signal nets taken off to be routed afresh, 71349 in all (0.5 min)
+   repair: 14 clock nets held as fixed wires (ndr) (0.5 min)
+   [INFO DRT-0199]   Number of violations = 39964.   (first pass)
+   [INFO DRT-0199]   ... 4974, 3198, 448, 95, 27, 27, 20, 7, 3, 2, ... 1 (from the 20th pass to the 51st)
+   repair: routed in 1 tries (84.3 min)
+   repair: 71349 nets routed again, 1 router violations
+   repair: after at SS: setup -34.8 ps (TNS -0.34 ns), hold 5.0 ps, 406 pins over the slew limit (worst 196.6 ps)
+   repair: after at FF: setup 185.0 ps (TNS 0.00 ns), hold -4.5 ps, 80 pins over the slew limit (worst 179.1 ps)
+   vt_swap: 175 cells swapped to SLVT, 0 kept for hold
+   repair: after at SS: setup 4.0 ps (TNS 0.00 ns), hold 5.0 ps, 407 pins over the slew limit (worst 196.6 ps)
+   repair: after at FF: setup 185.0 ps (TNS 0.00 ns), hold -4.5 ps, 80 pins over the slew limit (worst 179.1 ps)
+
+The router cleared the centre band: the one violation left is an M3 spacing between ``net38172`` and the
+obstruction of ``u_ctx_banks.u_ctx_bank5.u_macro`` at 109.91, 50.04 um. Routing every signal net afresh took 84
+minutes, against 139 for the incremental try. The new wires are not those that the first half repaired on, so 407
+pins are over 100 ps at SS (worst 196.6 ps at ``_63870_/B``, which read 204.6 ps after the incremental try) and hold
+misses 4.5 ps at FF: a second round of B0's repair on this extraction is the next step (``build/eco_q3``).

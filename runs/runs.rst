@@ -258,3 +258,13 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 1,875 router violations left in the centre band (6,700 nets routed again)
      - not counted
      - b0_r12j.rst
+   * - B0 on r12j, routed afresh
+     - eco_q's ECO placement; every signal net routed again (``REPAIR_ROUTE_ALL``, d8aaeff)
+     - routing of all signal nets, threshold swap; layout checks of sign-off
+     - -34.8 extracted after routing; +4.0 after the swap (flow timer)
+     - 0.00 after the swap
+     - -4.5 at FF with 10 ps uncertainty (flow timer)
+     - not run (guides of the first half and of r12)
+     - 1 router violation (M3 spacing at u_ctx_bank5's edge)
+     - not counted
+     - b0_r12j.rst

@@ -47,12 +47,15 @@ passes the hold and SLVT shares and fails local density. r12h, the run before, f
 corner fault between `_29454_` and `clock_tree_64` that r12j removes; r12i, with a blockage on one side of the pad
 only, got the mirrored fault.
 
-B0's first pass on r12c meets hold under its 10 ps uncertainty in sign-off, keeps every frozen item, and misses
-setup by 1.8 ps (3 endpoints) and its 100 ps data slew on 2,311 pins at SS: the resizer repairs to the design's
-transition limit, which B0's constraints leave at 150 ps. That sign-off run was ended by the kernel for memory
-after 26 checks, before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`). A second pass with the resizer given
-100 ps cut the slew misses to 982 pins at SS but left setup at -47.0 ps and hold at -3.5 ps (flow timer), so pass 1
-stays B0's best.
+B0 is not signed off. `make eco` on r12j (`runs/b0_r12j.rst`, `build/eco_q`) sized 1,080 drivers, buffered 293
+nets and added 1,729 hold buffers, and then routed the 6,699 changed nets among the kept wires to 1,875 router
+violations in the centre band, where no pass of the router cleared them. Laying every signal net afresh on the same
+ECO placement (`REPAIR_ROUTE_ALL=1`, `build/eco_q2`) left one router violation (M3 spacing at the edge of
+`u_ctx_bank5`) in 84 minutes; after B0's swap the flow timer reads setup +4.0 ps at SS, hold -4.5 ps at FF and 407
+pins over 100 ps at SS on the new wires, which a second repair round has to take up. B0's best sign-off figures
+are still those of its first pass on r12c: hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
+ps (3 endpoints) and 2,311 pins over 100 ps at SS; that run was ended by the kernel for memory after 26 checks,
+before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`).
 
 Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on a routed run:
 
@@ -100,6 +103,10 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 - **Launch-branch swap.** Where a path that misses setup has no LVT data cell left, the threshold swap swaps the
   clock cells that drive only its launch register's local branch (fanout up to 8) to SLVT, and keeps the swap only
   if setup improves and hold stays met at SS and FF (`VT_LAUNCH_CLOCK`, A0 only; B0's tree is frozen).
+- **Routing afresh.** `REPAIR_ROUTE_ALL=1` has the repair's routing take the wires off every signal net with
+  guides and lay them all again, the clock nets keeping theirs and the trunk nets held. On B0's placement on r12j it
+  left one router violation where routing the 6,699 changed nets among the kept wires left 1,875
+  (`runs/b0_r12j.rst`).
 
 | Target (specification) | Limit | A0 (r12j unless named) | B0 (first pass on r12c) | Source |
 |---|---|---|---|---|
@@ -161,14 +168,12 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   (scratch run `build/runJ` on r12's global placement), let every cell move again and took the placed worst slack
   from -159.9 to -305.7 ps before setup repair, timing-driven or not; it was stopped and not kept. The repair
   rounds since r12 keep r12's placement, so the bin stays.
-- B0: data slew (2,311 pins over 100 ps on its first pass) and 1.8 ps of setup. The second pass shows that
-  buffering two thousand nets on the routed database breaks setup and hold, for the reasons of A0's slew class.
-  On pass 1 the frozen-macro check and its bad-input case pass, hold buffers take 3.52% of the cell area and
-  SLVT cells 3.45%, the worst bin reads 93.6%, and `check_clocks` passes (skew 48.0 ps at SS); B0's views were
-  not built. B0's recipe now sizes drivers to 90 ps first: its first half on r12f (`build/eco_l`, not routed, since
-  r12f's trunk net is open) sized 1,089 drivers, left 600 pins over 100 ps on the extraction, buffered 296 nets
-  (522 buffers) and added 1,731 hold buffers, leaving 83 pins over 100 ps at SS on the extraction and 6,682 nets
-  to route (`runs/r12e_r12f_sizing.rst`).
+- B0: data slew, hold at FF and the router's last violation. On r12j, routing the changed nets among the kept wires
+  does not converge at B0's scale (6,699 nets, 1,875 violations left), and `make eco` still routes that way; laying
+  every signal net afresh converges (one violation) but moves the wires that the repair sized for, so B0 needs a
+  repair round on the new extraction, and the recipe gives no second round yet. On r12c's first pass the
+  frozen-macro check and its bad-input case passed, hold buffers took 3.52% of the cell area and SLVT cells 3.45%,
+  the worst bin read 93.6%, and `check_clocks` passed (skew 48.0 ps at SS); B0's views were not built.
 - Views. `make views VIEWS_FLOW=build/runQ` built all 14 A0 views of r12j into `build/views/a0` in 16 minutes (its
   abstract check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). B0's views wait for
   a B0 that passes.

@@ -127,20 +127,36 @@ eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds
 # The resizer reads the design's transition limit, so REPAIR_MAX_TRANSITION gives it B0's 100 ps, and a 10% slew
 # margin leaves room for the wires of the new buffers, which it doesn't see. Drivers are sized up first, to 90 ps on
 # their kept wires, so that only the nets that no size serves get buffers.
+B0_REPAIR := REPAIR_MAX_TRANSITION=100 REPAIR_STEPS="resize slew setup hold" REPAIR_RESIZE_TARGET=90 \
+	REPAIR_SETUP_SIZING=1 REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10
 $(ECO_OUT)/b0_route_placed.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_START).spef \
-	    REPAIR_START_DRC=$(ECO_START_DRC) REPAIR_MAX_TRANSITION=100 \
-	    REPAIR_STEPS="resize slew setup hold" REPAIR_RESIZE_TARGET=90 REPAIR_SETUP_SIZING=1 \
-	    REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 \
-	    $(OPENROAD) flow/repair_routed.tcl)
+	    REPAIR_START_DRC=$(ECO_START_DRC) REPAIR_RESULT=b0_route $(B0_REPAIR) $(OPENROAD) flow/repair_routed.tcl)
+# The first round changes some 6,700 nets. Routed among the kept wires they stopped at 1,875 violations that no
+# pass of the router cleared (run r12j's B0, build/eco_q), so every signal net is routed afresh (one violation left
+# on build/eco_q2), the clock nets keeping their wires.
 $(ECO_OUT)/b0_route.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route.odb: $(ECO_OUT)/b0_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
-	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc $(OPENROAD) flow/repair_route.tcl)
+	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_ROUTE_ALL=1 \
+	    $(OPENROAD) flow/repair_route.tcl)
+$(ECO_OUT)/b0_1_vt.odb: private override FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_1_vt.odb: $(ECO_OUT)/b0_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_1_vt,VT_START=b0_route VT_RESULT=b0_1_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)
+# The second round repairs on the extraction of the new wires, which moved every slew that the first round sized
+# for (407 pins over 100 ps at SS on build/eco_q2), and routes only the nets that it changes (build/eco_q3)
+$(ECO_OUT)/b0_2_route_placed.odb: private override FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_2_route_placed.odb: $(ECO_OUT)/b0_1_vt.odb flow/repair_routed.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_2_route_placed,REPAIR_START=$(ECO_OUT)/b0_1_vt.odb REPAIR_SPEF=$(ECO_OUT)/b0_1_vt.spef \
+	    REPAIR_START_DRC=$(ECO_OUT)/reports/b0_route_drc.rpt REPAIR_PARASITICS=spef REPAIR_RESULT=b0_2_route \
+	    $(B0_REPAIR) $(OPENROAD) flow/repair_routed.tcl)
+$(ECO_OUT)/b0_2_route.odb: private override FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_2_route.odb: $(ECO_OUT)/b0_2_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_2_route,REPAIR_RESULT=b0_2_route REPAIR_SDC=eco/func.sdc $(OPENROAD) flow/repair_route.tcl)
 # Swap for setup under B0's constraints, as A0's last stage does, but data cells only: the clock tree is frozen
 $(ECO_OUT)/b0_vt.odb: private override FLOW_OUT := $(ECO_OUT)
-$(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
-	$(call run_stage,b0_vt,VT_START=b0_route VT_RESULT=b0_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)
+$(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_2_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_vt,VT_START=b0_2_route VT_RESULT=b0_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

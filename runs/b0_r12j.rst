@@ -90,3 +90,26 @@ obstruction of ``u_ctx_banks.u_ctx_bank5.u_macro`` at 109.91, 50.04 um. Routing 
 minutes, against 139 for the incremental try. The new wires are not those that the first half repaired on, so 407
 pins are over 100 ps at SS (worst 196.6 ps at ``_63870_/B``, which read 204.6 ps after the incremental try) and hold
 misses 4.5 ps at FF: a second round of B0's repair on this extraction is the next step (``build/eco_q3``).
+
+Layout checks of the routed-afresh try: ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D
+eco=build/eco_q2 --only lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc,goals --out
+build/signoff/b0_q2_layout -j 6``:
+
+.. code-block:: text
+
+   PASS  lock, equiv (B0 against A0's final netlist, 6 of 6), frozen (6 of 6), parasitics, lvs
+   FAIL  electrical   slew over 100 ps: 407 pins at SS, 112 at TT, 80 at FF in both modes; worst _63870_/B 196.6 ps
+   FAIL  slack        hold -4.5 ps at FF (2 of 22,669 endpoints), -0.4 ps at TT (1), u_window.fz_bitmap[157] to
+                      commit_bitmap[158]/SI; setup +4.0 ps at SS
+   FAIL  routing      Corner_Spacing on M3 (9) and M2 (1) between new signal wires and the held trunk nets
+                      clock_tree_64, clock_repeater32401, clock_repeater32410 and clock_trunk, among them
+                      _29454_ at 223.983, 99.979 um again; Metal_Spacing M3 between net38172 and u_ctx_bank5
+   FAIL  drc          M3.S.6 (8) and M2.S.6 (1), the same corners; the deck ran on 90 of 448 windows
+   ERROR goals        cells_moved 542 (at most 2,082) passes; the other goals need checks that this run left out
+   cells: 2,249 added, 1,421 resized, 542 moved, 0 removed (sign-off's frozen count)
+
+Sign-off's slew and slack equal the flow timer's. The corner faults are the router's known blind spot beside a
+held special wire, which routing every signal net afresh meets all along the trunk: r12j's own blockage for
+``_29454_`` was not given to this routing. The next step keeps the router off the held trunk's corners wherever it
+routes, for example by obstructions a few nanometres wider than each held shape while the router runs, rather than
+net by net.

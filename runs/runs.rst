@@ -265,6 +265,6 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0.00 after the swap
      - -4.5 at FF with 10 ps uncertainty (flow timer)
      - not run (guides of the first half and of r12)
-     - 1 router violation (M3 spacing at u_ctx_bank5's edge)
+     - 1 router violation (M3 spacing at u_ctx_bank5's edge); sign-off routing: 10 corner faults beside held trunk nets and that spacing
      - not counted
      - b0_r12j.rst

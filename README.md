@@ -51,9 +51,11 @@ B0 is not signed off. `make eco` on r12j (`runs/b0_r12j.rst`, `build/eco_q`) siz
 nets and added 1,729 hold buffers, and then routed the 6,699 changed nets among the kept wires to 1,875 router
 violations in the centre band, where no pass of the router cleared them. Laying every signal net afresh on the same
 ECO placement (`REPAIR_ROUTE_ALL=1`, `build/eco_q2`) left one router violation (M3 spacing at the edge of
-`u_ctx_bank5`) in 84 minutes; after B0's swap the flow timer reads setup +4.0 ps at SS, hold -4.5 ps at FF and 407
-pins over 100 ps at SS on the new wires, which a second repair round has to take up. B0's best sign-off figures
-are still those of its first pass on r12c: hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
+`u_ctx_bank5`) in 84 minutes. Its layout checks in sign-off (`build/signoff/b0_q2_layout`) pass equivalence with
+A0's netlist, every frozen item, LVS and parasitics, with 542 cells moved of the 2,082 allowed; they pass setup (+4.0 ps at SS) and fail
+hold at FF (-4.5 ps, 2 endpoints), slew (407 pins over 100 ps at SS) on the new wires, which a second repair round
+has to take up, and routing and drc on ten corner-spacing faults between new wires and the held trunk nets. On r12c, B0's first pass had
+hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
 ps (3 endpoints) and 2,311 pins over 100 ps at SS; that run was ended by the kernel for memory after 26 checks,
 before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`).
 
@@ -108,7 +110,7 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   left one router violation where routing the 6,699 changed nets among the kept wires left 1,875
   (`runs/b0_r12j.rst`).
 
-| Target (specification) | Limit | A0 (r12j unless named) | B0 (first pass on r12c) | Source |
+| Target (specification) | Limit | A0 (r12j unless named) | B0 (first pass on r12c; r12j's tries in the text) | Source |
 |---|---|---|---|---|
 | Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12j; B0's sign-off |
 | Descriptor-to-record latency | at most 8 cycles | 6 | bench passes (figure not read) | same |
@@ -168,12 +170,14 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   (scratch run `build/runJ` on r12's global placement), let every cell move again and took the placed worst slack
   from -159.9 to -305.7 ps before setup repair, timing-driven or not; it was stopped and not kept. The repair
   rounds since r12 keep r12's placement, so the bin stays.
-- B0: data slew, hold at FF and the router's last violation. On r12j, routing the changed nets among the kept wires
-  does not converge at B0's scale (6,699 nets, 1,875 violations left), and `make eco` still routes that way; laying
-  every signal net afresh converges (one violation) but moves the wires that the repair sized for, so B0 needs a
-  repair round on the new extraction, and the recipe gives no second round yet. On r12c's first pass the
-  frozen-macro check and its bad-input case passed, hold buffers took 3.52% of the cell area and SLVT cells 3.45%,
-  the worst bin read 93.6%, and `check_clocks` passed (skew 48.0 ps at SS); B0's views were not built.
+- B0: data slew, hold at FF, and corner faults beside the held trunk nets. On r12j, routing the changed nets
+  among the kept wires does not converge at B0's scale (6,699 nets, 1,875 violations left); laying every signal net
+  afresh converges (one router violation) but meets the held trunk nets' corners in ten places and moves the wires
+  that the repair sized for. `make eco` now runs that way and then a second repair round on the new extraction,
+  routing only the nets that it changes; the two rounds ran stage by stage with the recipe's parameters
+  (`build/eco_q2`, `build/eco_q3`), not end to end by make. On r12c's first pass the frozen-macro check and its
+  bad-input case passed, hold buffers took 3.52% of the cell area and SLVT cells 3.45%, the worst bin read 93.6%,
+  and `check_clocks` passed (skew 48.0 ps at SS); B0's views were not built.
 - Views. `make views VIEWS_FLOW=build/runQ` built all 14 A0 views of r12j into `build/views/a0` in 16 minutes (its
   abstract check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). B0's views wait for
   a B0 that passes.
@@ -239,7 +243,7 @@ No release. A0 passes sign-off on r12j; 1.0 waits for B0's `SIGNOFF PASS` and fo
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
 | `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_3_vt`, A0's final) |
-| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`; `signoff/fretwork_roe_b0.toml` judges it |
+| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in two rounds: the first repairs on A0's extraction and routes every signal net afresh, the second repairs on the new extraction and routes the nets it changes; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |
 | `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |

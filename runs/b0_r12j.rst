@@ -113,3 +113,34 @@ held special wire, which routing every signal net afresh meets all along the tru
 ``_29454_`` was not given to this routing. The next step keeps the router off the held trunk's corners wherever it
 routes, for example by obstructions a few nanometres wider than each held shape while the router runs, rather than
 net by net.
+
+Second repair round on the new wires
+------------------------------------
+
+``build/eco_q3`` (``run_b0.sh``) runs B0's repair again with the recipe's parameters on eco_q2's final and its
+extraction, routes the nets that it changes among the kept wires (REPAIR_ROUTE_ALL off), and swaps, at nine
+threads; ``make eco`` now chains the two rounds in the same way.
+
+.. code-block:: text
+
+   repair: before at SS: setup 4.0 ps (TNS 0.00 ns), hold 5.0 ps, 441 pins over the slew limit (worst 196.6 ps)
+   repair: before at FF: setup 185.0 ps (TNS 0.00 ns), hold -4.5 ps, 112 pins over the slew limit (worst 179.1 ps)
+   repair: 564 drivers sized up for slew (1.9 min)
+   repair: setup at SS: setup 5.1 ps (TNS 0.00 ns), hold 5.0 ps, 54 pins over the slew limit (worst 126.2 ps)
+   repair: 277 cells added, 569 resized, 336 moved, 0 removed
+   repair: net38172 routed again
+   repair: 1592 nets to route again (4.5 min)
+   [INFO DRT-0199]   Number of violations = 14433.   (first pass) ... 655, 312, 20, 0
+   repair: 1592 nets routed again, 0 router violations   (38.3 min)
+   repair: after at SS: setup -35.5 ps (TNS -0.16 ns), hold 9.8 ps, 136 pins over the slew limit (worst 194.4 ps)
+   repair: after at FF: setup 183.3 ps (TNS 0.00 ns), hold -2.6 ps, 25 pins over the slew limit (worst 147.3 ps)
+   vt_swap: 108 cells swapped to SLVT, 0 kept for hold
+   repair: after at SS: setup -34.4 ps (TNS -0.04 ns), hold 9.8 ps, 130 pins over the slew limit (worst 194.4 ps)
+   repair: after at FF: setup 183.3 ps (TNS 0.00 ns), hold -2.6 ps, 25 pins over the slew limit (worst 147.3 ps)
+
+Routing 1,592 changed nets among the kept wires converged this time. The round cut the slew misses from 441 to
+130 pins at SS and the hold miss from -4.5 to -2.6 ps at FF, while setup fell from +5.1 ps in the repair's view to
+-35.5 ps after routing; the repair reads the nets that it creates without wires (EST-0027), and the worst paths
+after routing were not read further in this run. The slew left over sits on the new wires too (``_62361_/B`` 194.4
+ps, then wire buffers from placement's repair at 163 to 167 ps). eco_q3 was not signed off; its wires beside the
+held trunk nets are those of eco_q2, so its routing and drc checks would show the same corner faults.

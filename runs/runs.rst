@@ -268,3 +268,13 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 1 router violation (M3 spacing at u_ctx_bank5's edge); sign-off routing: 10 corner faults beside held trunk nets and that spacing
      - not counted
      - b0_r12j.rst
+   * - B0 on r12j, second round
+     - eco_q2's final; B0's repair again on its extraction, changed nets routed among the kept wires
+     - repair, routing, threshold swap; not signed off
+     - -35.5 extracted after routing; -34.4 after the swap (flow timer)
+     - -0.04 after the swap
+     - -2.6 at FF with 10 ps uncertainty (flow timer)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (1,592 nets routed again)
+     - not counted
+     - b0_r12j.rst

@@ -24,8 +24,9 @@ sized up on the extraction before any buffer, the changed nets routed globally w
 adjustments, the trunk's M4 pieces narrowed in place, setup repaired by sizing only, the threshold swap of a launch
 register's own clock branch, three trunk-side nets routed again in full (two of them with the platform's rule), and
 last one signal net, `_29454_`, routed again with M3 kept off both tracks beside the trunk via pad whose corner it
-touched on r12c to r12h. Function figures come from commit 6451353 and from r12j's sign-off, and B0's from its
-first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
+touched on r12c to r12h. Function figures come from commit 6451353 and from r12j's sign-off. B0's come from its tries on
+r12j (`make eco` of commit 0565994, then the stage scripts of d8aaeff with the parameters of c62423c's recipe) and
+from its first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
 
 Not yet shown: `make signoff` from a clean checkout runs r12's flow with one repair round and the swap, so a clean
 build is not shown to reach r12j, whose figures come from seven repair rounds run stage by stage. The own
@@ -54,7 +55,9 @@ ECO placement (`REPAIR_ROUTE_ALL=1`, `build/eco_q2`) left one router violation (
 `u_ctx_bank5`) in 84 minutes. Its layout checks in sign-off (`build/signoff/b0_q2_layout`) pass equivalence with
 A0's netlist, every frozen item, LVS and parasitics, with 542 cells moved of the 2,082 allowed; they pass setup (+4.0 ps at SS) and fail
 hold at FF (-4.5 ps, 2 endpoints), slew (407 pins over 100 ps at SS) on the new wires, which a second repair round
-has to take up, and routing and drc on ten corner-spacing faults between new wires and the held trunk nets. On r12c, B0's first pass had
+has to take up, and routing and drc on ten corner-spacing faults between new wires and the held trunk nets. A second repair round
+on those wires (`build/eco_q3`, not signed off) routed its 1,592 changed nets with no router violation and took
+the slew misses to 130 pins at SS and hold to -2.6 ps at FF, but setup to -34.4 ps after the swap (flow timer). On r12c, B0's first pass had
 hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
 ps (3 endpoints) and 2,311 pins over 100 ps at SS; that run was ended by the kernel for memory after 26 checks,
 before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`).

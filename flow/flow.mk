@@ -136,9 +136,15 @@ $(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR
 # The first round changes some 6,700 nets. Routed among the kept wires they stopped at 1,875 violations that no
 # pass of the router cleared (run r12j's B0, build/eco_q), so every signal net is routed afresh (one violation left
 # on build/eco_q2), the clock nets keeping their wires.
+# Every routing of the change keeps a halo round the held trunk nets' shapes on M3, 20 nm across the layer's
+# direction and along it, left out beside kept wires: routed afresh without one (build/eco_q2), nine new wires lay
+# corner to corner with trunk pads on M3 and one on M2, which the router doesn't judge against a held wire and
+# sign-off marks (M3.S.6, M2.S.6). M2, where the cells' pins are reached, keeps no halo: with M2 strips as well the
+# fifth round's routing stayed at 474 violations (build/eco_q6).
+B0_HALO := REPAIR_HOLD_HALO="{M3 20 20}"
 $(ECO_OUT)/b0_route.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route.odb: $(ECO_OUT)/b0_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
-	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_ROUTE_ALL=1 \
+	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_ROUTE_ALL=1 $(B0_HALO) \
 	    $(OPENROAD) flow/repair_route.tcl)
 $(ECO_OUT)/b0_1_vt.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_1_vt.odb: $(ECO_OUT)/b0_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
@@ -152,11 +158,42 @@ $(ECO_OUT)/b0_2_route_placed.odb: $(ECO_OUT)/b0_1_vt.odb flow/repair_routed.tcl 
 	    $(B0_REPAIR) $(OPENROAD) flow/repair_routed.tcl)
 $(ECO_OUT)/b0_2_route.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_2_route.odb: $(ECO_OUT)/b0_2_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
-	$(call run_stage,b0_2_route,REPAIR_RESULT=b0_2_route REPAIR_SDC=eco/func.sdc $(OPENROAD) flow/repair_route.tcl)
-# Swap for setup under B0's constraints, as A0's last stage does, but data cells only: the clock tree is frozen
-$(ECO_OUT)/b0_vt.odb: private override FLOW_OUT := $(ECO_OUT)
-$(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_2_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
-	$(call run_stage,b0_vt,VT_START=b0_2_route VT_RESULT=b0_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)
+	$(call run_stage,b0_2_route,REPAIR_RESULT=b0_2_route REPAIR_SDC=eco/func.sdc $(B0_HALO) \
+	    $(OPENROAD) flow/repair_route.tcl)
+$(ECO_OUT)/b0_2_vt.odb: private override FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_2_vt.odb: $(ECO_OUT)/b0_2_route.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
+	$(call run_stage,b0_2_vt,VT_START=b0_2_route VT_RESULT=b0_2_vt VT_SDC=eco/func.sdc $(OPENROAD) flow/vt_swap.tcl)
+# Rounds 3 to 5 repair on the extraction of the round before and route the nets that they change (build/eco_q4 to
+# build/eco_q6). Round 3 bars BUFx2 and BUFx3 from the slew repair, which chose them for 70 to 95 um spans that it
+# read without wires on round 2 (130 pins over 100 ps at SS and setup -34.4 ps after routing), sizes drivers to
+# 85 ps on their kept wires, and repairs hold with an 8 ps margin (-2.6 ps at FF after round 2). Round 4 gives each
+# net whose pins change a wire estimate and sizes its driver for it; round 5 takes the estimate, and the wire that
+# the slew repair spaces its buffers by, from the extraction of round 4's new nets.
+B0_REPAIR_3 := $(B0_REPAIR) REPAIR_RESIZE_TARGET=85 REPAIR_SLEW_MARGIN=15 REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_*" \
+	REPAIR_HOLD_MARGIN=8
+B0_REPAIR_4 := $(B0_REPAIR_3) REPAIR_CHANGED_NET_RC="0.035 0.2" REPAIR_CHANGED_NET_TARGET=80
+B0_REPAIR_5 := $(B0_REPAIR_3) REPAIR_CHANGED_NET_RC="0.045 0.30" REPAIR_WIRE_RC="0.045 0.30" \
+	REPAIR_CHANGED_NET_TARGET=80
+# b0_round: round, the round before's swap and routing, the repair's parameters, and the swap that ends the round
+define b0_round
+$$(ECO_OUT)/b0_$(1)_route_placed.odb: private override FLOW_OUT := $$(ECO_OUT)
+$$(ECO_OUT)/b0_$(1)_route_placed.odb: $$(ECO_OUT)/$(2).odb flow/repair_routed.tcl $$(REPAIR_SCRIPTS) $$(ECO_SDC)
+	$$(call run_stage,b0_$(1)_route_placed,REPAIR_START=$$(ECO_OUT)/$(2).odb REPAIR_SPEF=$$(ECO_OUT)/$(2).spef \
+	    REPAIR_START_DRC=$$(ECO_OUT)/reports/$(3)_drc.rpt REPAIR_PARASITICS=spef REPAIR_RESULT=b0_$(1)_route \
+	    $(4) $$(OPENROAD) flow/repair_routed.tcl)
+$$(ECO_OUT)/b0_$(1)_route.odb: private override FLOW_OUT := $$(ECO_OUT)
+$$(ECO_OUT)/b0_$(1)_route.odb: $$(ECO_OUT)/b0_$(1)_route_placed.odb flow/repair_route.tcl $$(REPAIR_SCRIPTS) $$(ECO_SDC)
+	$$(call run_stage,b0_$(1)_route,REPAIR_RESULT=b0_$(1)_route REPAIR_SDC=eco/func.sdc $$(B0_HALO) \
+	    $$(OPENROAD) flow/repair_route.tcl)
+$$(ECO_OUT)/$(5).odb: private override FLOW_OUT := $$(ECO_OUT)
+$$(ECO_OUT)/$(5).odb: $$(ECO_OUT)/b0_$(1)_route.odb flow/vt_swap.tcl $$(REPAIR_SCRIPTS) $$(ECO_SDC)
+	$$(call run_stage,$(5),VT_START=b0_$(1)_route VT_RESULT=$(5) VT_SDC=eco/func.sdc $$(OPENROAD) flow/vt_swap.tcl)
+endef
+$(eval $(call b0_round,3,b0_2_vt,b0_2_route,$(B0_REPAIR_3),b0_3_vt))
+$(eval $(call b0_round,4,b0_3_vt,b0_3_route,$(B0_REPAIR_4),b0_4_vt))
+# The last round's swap, for setup under B0's constraints as A0's last stage does but data cells only (the clock tree
+# is frozen), gives B0's final database
+$(eval $(call b0_round,5,b0_4_vt,b0_4_route,$(B0_REPAIR_5),b0_vt))
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -151,10 +151,15 @@ proc stronger_masters {master} {
 # resized cell's nets. Each round moves every such driver one or more steps up its ladder, by how far its worst pin
 # is over the target. Clock nets and cells that may not be touched are left to the other steps. Returns a dict of
 # the resized cells with their masters before.
-proc resize_slew_drivers {target max_rounds} {
+# With only_nets, a dict of net names, only the drivers of those nets are sized, and before_round, a command, runs
+# before each round (a cell's replacement drops the estimated wires of its nets).
+proc resize_slew_drivers {target max_rounds {only_nets {}} {before_round {}}} {
   set resized [dict create]
   set stuck [dict create]
   for {set round 1} {$round <= $max_rounds} {incr round} {
+    if {[llength $before_round] > 0} {
+      {*}$before_round
+    }
     set drivers [dict create]
     set over 0
     foreach {pin slew} [slew_violators] {
@@ -163,6 +168,7 @@ proc resize_slew_drivers {target max_rounds} {
       if {$net eq ""} continue
       set db_net [sta::sta_to_db_net $net]
       if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} continue
+      if {[dict size $only_nets] > 0 && ![dict exists $only_nets [$db_net getName]]} continue
       foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
         if {$inst eq "NULL" || [$inst isDoNotTouch]} continue

@@ -212,6 +212,162 @@ foreach entry [parameter REPAIR_ROUTE_BLOCKAGES ""] {
     [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
   progress "blockage on $layer_name at $x0 $y0 $x1 $y1 um while routing"
 }
+# Keep the router a halo away from the held nets' shapes on the layers of REPAIR_HOLD_HALO ({layer side end} in nm
+# each, side across the layer's direction and end along it)
+# The router judges no corner spacing against a held special wire. On B0 routed afresh (build/eco_q2) it left ten new
+# wires 20 nm or less corner to corner from the pads of clock_tree_64, clock_repeater32401, clock_repeater32410 and
+# clock_trunk on M2 and M3, which sign-off marks (M2.S.6, M3.S.6). An obstruction strip on each side of each held
+# shape, over the neighbouring track, and past each of its ends keeps a new wire's corner clear of it. A strip that
+# would come within the layer's spacing of a kept wire of another net is left out, since the router can't clear that
+# wire's spacing to it: with every strip in place B0's third round (build/eco_q4) stayed at 1,171 violations. On M2,
+# where the cells' pins are reached, the fifth round's strips left the router at 474 (build/eco_q6).
+proc via_layer_boxes {via x y layer} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] ne $layer} continue
+    lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+      [expr {$y + [$box yMax]}]]
+  }
+  return $boxes
+}
+# The boxes of a net's wire on one layer
+proc wire_layer_boxes {wire layer} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        lappend boxes {*}[via_layer_boxes $via $x $y $layer]
+      } elseif {[$shape getTechLayer] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+set halo_entries [parameter REPAIR_HOLD_HALO ""]
+set halo_layers {}
+foreach entry $halo_entries {
+  if {[llength $entry] != 3} {
+    utl::error FLW 74 "REPAIR_HOLD_HALO entry '$entry' is not {layer side end}"
+  }
+  set layer [[ord::get_db_tech] findLayer [lindex $entry 0]]
+  if {$layer eq "NULL"} {
+    utl::error FLW 75 "REPAIR_HOLD_HALO: no layer [lindex $entry 0]"
+  }
+  lappend halo_layers $layer
+}
+if {[llength $halo_entries] > 0} {
+  # Strips of every held shape, and the 1 um grid squares that they reach with the layer's spacing
+  set grid $dbu
+  set strips {}
+  set reached [dict create]
+  foreach entry $halo_entries layer $halo_layers {
+    set side [expr {round([lindex $entry 1] * $dbu / 1000.0)}]
+    set end [expr {round([lindex $entry 2] * $dbu / 1000.0)}]
+    set spacing [$layer getSpacing]
+    set vertical [expr {[$layer getDirection] ne "HORIZONTAL"}]
+    foreach net_name [array names held_wires] {
+      foreach special [[$block findNet $net_name] getSWires] {
+        foreach sbox [$special getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            lassign [$sbox getViaXY] x y
+            set boxes [via_layer_boxes $via $x $y $layer]
+          } elseif {[$sbox getTechLayer] eq $layer} {
+            set boxes [list [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+          } else {
+            continue
+          }
+          foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$vertical} {
+              set pieces [list [list [expr {$x0 - $side}] [expr {$y0 - $end}] $x0 [expr {$y1 + $end}]] \
+                [list $x1 [expr {$y0 - $end}] [expr {$x1 + $side}] [expr {$y1 + $end}]] \
+                [list $x0 [expr {$y0 - $end}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $end}]]]
+            } else {
+              set pieces [list [list [expr {$x0 - $end}] [expr {$y0 - $side}] [expr {$x1 + $end}] $y0] \
+                [list [expr {$x0 - $end}] $y1 [expr {$x1 + $end}] [expr {$y1 + $side}]] \
+                [list [expr {$x0 - $end}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $end}] $y1]]
+            }
+            foreach piece $pieces {
+              lassign $piece px0 py0 px1 py1
+              if {$px1 <= $px0 || $py1 <= $py0} continue
+              lappend strips [list $layer $net_name $px0 $py0 $px1 $py1]
+              for {set gx [expr {($px0 - $spacing) / $grid}]} {$gx <= ($px1 + $spacing) / $grid} {incr gx} {
+                for {set gy [expr {($py0 - $spacing) / $grid}]} {$gy <= ($py1 + $spacing) / $grid} {incr gy} {
+                  dict set reached [$layer getName],$gx,$gy 1
+                }
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  # Index the kept wires of other nets in the reached squares
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach layer $halo_layers {
+      foreach box [wire_layer_boxes [$net getWire] $layer] {
+        lassign $box x0 y0 x1 y1
+        for {set gx [expr {$x0 / $grid}]} {$gx <= $x1 / $grid} {incr gx} {
+          for {set gy [expr {$y0 / $grid}]} {$gy <= $y1 / $grid} {incr gy} {
+            set key [$layer getName],$gx,$gy
+            if {[dict exists $reached $key]} {
+              dict lappend kept $key $box
+            }
+          }
+        }
+      }
+    }
+  }
+  # Place each strip that keeps the layer's spacing to every kept wire
+  set placed [dict create]
+  set dropped [dict create]
+  foreach strip $strips {
+    lassign $strip layer net_name x0 y0 x1 y1
+    set spacing [$layer getSpacing]
+    set clear 1
+    for {set gx [expr {($x0 - $spacing) / $grid}]} {$clear && $gx <= ($x1 + $spacing) / $grid} {incr gx} {
+      for {set gy [expr {($y0 - $spacing) / $grid}]} {$clear && $gy <= ($y1 + $spacing) / $grid} {incr gy} {
+        set key [$layer getName],$gx,$gy
+        if {![dict exists $kept $key]} continue
+        foreach box [dict get $kept $key] {
+          lassign $box bx0 by0 bx1 by1
+          if {$bx0 < $x1 + $spacing && $bx1 > $x0 - $spacing && $by0 < $y1 + $spacing && $by1 > $y0 - $spacing} {
+            set clear 0
+            break
+          }
+        }
+      }
+    }
+    if {$clear} {
+      lappend route_blockages [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+      dict incr placed [$layer getName]
+    } else {
+      dict incr dropped [$layer getName]
+    }
+  }
+  foreach layer $halo_layers {
+    set name [$layer getName]
+    progress "halo on $name: [expr {[dict exists $placed $name] ? [dict get $placed $name] : 0}] strips placed,\
+      [expr {[dict exists $dropped $name] ? [dict get $dropped $name] : 0}] left out beside kept wires"
+  }
+}
 route_changed_nets
 foreach obstruction $route_blockages {
   odb::dbObstruction_destroy $obstruction

@@ -16,6 +16,14 @@ foreach sdc [parameter REPAIR_SDC constraints/func.sdc] {
   read_constraints $sdc
 }
 source flow/rc.tcl
+# REPAIR_WIRE_RC ({r c}: kohm and fF per um) sets the signal wire that the repair's buffering lays out new nets on.
+# The new nets of B0's fourth round (build/eco_q5) routed through the centre band's leftover tracks: the 60 that
+# ended over 100 ps carried a median 0.042 kohm and 0.29 fF per um of half-perimeter after extraction, against the
+# placement estimate's 0.037 and 0.236, so buffers were spaced and sized for too short a wire.
+set wire_rc [parameter REPAIR_WIRE_RC ""]
+if {$wire_rc ne ""} {
+  set_wire_rc -signal -resistance [lindex $wire_rc 0] -capacitance [lindex $wire_rc 1]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
@@ -164,9 +172,88 @@ if {"resize" in $repairs} {
 }
 
 # Repair slew, capacitance and fanout on the extracted wires
+# REPAIR_SLEW_DONT_USE names buffers that repair_design may not add. A net that the repair creates carries no wire in
+# its view (EST-0027), so it chose BUFx2 and BUFx3 for spans of 70 to 95 um on B0's second round (build/eco_q3),
+# which after routing drove up to 17.6 fF at 194 ps and put the worst setup path at -34.4 ps.
 if {"slew" in $repairs} {
+  set barred_buffers {}
+  foreach pattern [parameter REPAIR_SLEW_DONT_USE ""] {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] == 0} {
+      utl::error FLW 73 "REPAIR_SLEW_DONT_USE: no cell matches $pattern"
+    }
+    lappend barred_buffers {*}$cells
+  }
+  if {[llength $barred_buffers] > 0} {
+    set_dont_use $barred_buffers
+  }
   repair_design -slew_margin [parameter REPAIR_SLEW_MARGIN 0]
+  if {[llength $barred_buffers] > 0} {
+    unset_dont_use $barred_buffers
+  }
   progress "slew repaired"
+  report_corners slew
+}
+
+# Give each net whose pins the repair changed a wire estimate, and size its driver up for it
+# Such a net has lost its extracted wire and reads as none (EST-0027). With REPAIR_CHANGED_NET_RC ({r c}: kohm and fF
+# per um of its pins' half-perimeter) each driver of such a net gets a pi model of that wire, c/2 at each end of the
+# full resistance, and each load an Elmore delay of the resistance to it times half the wire's capacitance; the
+# drivers of these nets are then sized up to REPAIR_CHANGED_NET_TARGET (ps), and setup is repaired on the same view.
+# Drivers of unchanged nets, whose extracted wires are exact, are left to the resize step. A lumped net load
+# (set_load) in its place changed no slew beside the SPEF on B0's third round (build/eco_q4).
+proc estimate_changed_nets {nets r c} {
+  foreach net_name [dict keys $nets] {
+    set net [get_nets -quiet $net_name]
+    if {$net eq ""} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} continue
+    set db_net [$::block findNet $net_name]
+    set box [$db_net getTermBBox]
+    set length [expr {double([$box dx] + [$box dy]) / $::dbu}]
+    if {$length <= 0} continue
+    set resistance [expr {$length * $r}]
+    set capacitance [expr {$length * $c}]
+    set driver_name [get_full_name $drivers]
+    lassign [[sta::sta_to_db_pin $drivers] getAvgXY] ok driver_x driver_y
+    sta::set_pi_model $driver_name [expr {$capacitance / 2}] $resistance [expr {$capacitance / 2}]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] ok load_x load_y
+      set distance [expr {double(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $::dbu}]
+      set elmore [expr {max(0.001, $distance * $r * $capacitance / 2)}]
+      sta::set_elmore $driver_name [get_full_name $load] $elmore
+    }
+  }
+}
+set changed_rc [parameter REPAIR_CHANGED_NET_RC ""]
+if {$changed_rc ne ""} {
+  lassign $changed_rc changed_r changed_c
+  # A net whose pins are those of the start, with a driver or load only resized in place, keeps its extracted wire
+  # and gets no estimate: on B0's fourth round (build/eco_q5, first try) estimates on such nets hid a -6.0 ps path.
+  set estimated [dict create]
+  dict for {net_name pins} [net_pins] {
+    if {[dict exists $pins_before $net_name]} {
+      set names_before [lmap pin [dict get $pins_before $net_name] {lindex $pin 0}]
+      set names_now [lmap pin $pins {lindex $pin 0}]
+      if {$names_before eq $names_now} continue
+    }
+    if {[[$block findNet $net_name] getSigType] eq "CLOCK"} continue
+    dict set estimated $net_name 1
+  }
+  estimate_changed_nets $estimated $changed_r $changed_c
+  progress "[dict size $estimated] changed nets given a wire estimate of $changed_r kohm and $changed_c fF per um"
+  report_corners estimated
+  set changed_target [parameter REPAIR_CHANGED_NET_TARGET 80]
+  set_max_transition -data_path $changed_target [all_clocks]
+  set_max_transition $changed_target [current_design]
+  set estimate_resized [resize_slew_drivers $changed_target [parameter REPAIR_RESIZE_ROUNDS 8] $estimated \
+    [list estimate_changed_nets $estimated $changed_r $changed_c]]
+  set limit [parameter REPAIR_SLEW_LIMIT [expr {$max_transition ne "" ? $max_transition : 150}]]
+  set_max_transition -data_path $limit [all_clocks]
+  set_max_transition $limit [current_design]
+  estimate_changed_nets $estimated $changed_r $changed_c
+  progress "[dict size $estimate_resized] drivers sized up on the estimate"
+  report_corners estimate_resized
 }
 
 # Repair setup in functional mode

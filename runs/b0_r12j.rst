@@ -144,3 +144,118 @@ Routing 1,592 changed nets among the kept wires converged this time. The round c
 after routing were not read further in this run. The slew left over sits on the new wires too (``_62361_/B`` 194.4
 ps, then wire buffers from placement's repair at 163 to 167 ps). eco_q3 was not signed off; its wires beside the
 held trunk nets are those of eco_q2, so its routing and drc checks would show the same corner faults.
+
+Third round: stronger buffers, a halo round the held trunk
+----------------------------------------------------------
+
+eco_q3's leftovers were read on its final with the flow timer (extracted wires, SS): 80 of the 130 pins over 100 ps
+sat on nets driven by buffers that the second round had added (``wire40576`` to ``wire40692``), BUFx2 and BUFx3
+driving 70 to 95 um; the worst setup path (-34.4 ps, ``lookup_sources[9]`` to ``u_ctx_bank0``'s ``addr_in[1]``)
+ran through one of them, a BUFx2 driving 17.6 fF at 103 ps and 137 ps at its load. The repair reads the nets it
+creates without wires (EST-0027) and picked the weakest buffer. The hold miss was a scan path
+(``u_window.fz_bitmap[184]`` to ``commit_bitmap[184]/SI``, -2.6 ps at FF).
+
+``build/eco_q4`` (``run_b0.sh``, then ``run_route.sh``) repairs on eco_q3's final and extraction with
+``REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_*"`` (no BUFx2 or BUFx3 added by ``repair_design``), drivers sized to 85 ps,
+a 15% slew margin and an 8 ps hold margin, and routes again the ten signal nets of eco_q2's corner faults. Two
+things were tried in it and are not kept: a lumped net load (``set_load``) on each changed net, which changed no
+slew beside the SPEF (0 drivers sized on it), and a first routing with halo strips on M2 and M3 placed round every
+held shape, which stayed at 1,171 violations from the fourth pass to the fourteenth and was stopped: strips over the
+neighbouring track meet the kept wires that A0 laid there, which the router can't clear. The routing that was kept
+places a strip only where it keeps the layer's spacing to every kept wire (M3 only: 1,482 strips placed, 430 left
+out).
+
+.. code-block:: text
+
+   repair: 429 drivers sized up for slew (2.0 min)
+   [INFO RSZ-0038] Inserted 220 buffers in 117 nets.
+   [INFO RSZ-0032] Inserted 1452 hold buffers.
+   repair: 1672 cells added, 430 resized, 220 moved, 0 removed
+   repair: 4085 nets to route again (9.0 min)
+   repair: halo on M3: 1482 strips placed, 430 left out beside kept wires (0.7 min)
+   [INFO DRT-0199]   Number of violations = 12842.   (first pass) ... 0
+   repair: 4085 nets routed again, 0 router violations   (31.7 min, 14 threads)
+   repair: after at SS: setup -2.2 ps (TNS -0.01 ns), hold 23.2 ps, 85 pins over the slew limit (worst 190.9 ps)
+   repair: after at FF: setup 183.2 ps (TNS 0.00 ns), hold 7.8 ps, 29 pins over the slew limit (worst 187.2 ps)
+   vt_swap: 40 cells swapped to SLVT, 0 kept for hold
+
+Layout checks: ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q4 --only
+lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signoff/b0_q4_layout -j 4``:
+
+.. code-block:: text
+
+   PASS  lock, equiv (6 of 6), frozen (6 of 6), lvs (7 of 7), parasitics
+   FAIL  slack        setup -2.2 ps at SS (1 of 22,682 endpoints), lookup_sources[9] to u_ctx_bank0 addr_in[1];
+                      hold passes at SS, TT and FF with 10 ps uncertainty (worst +6.1 ps)
+   FAIL  electrical   slew over 100 ps: 85 pins at SS, 43 at TT, 29 at FF; worst _63470_/B 190.9 ps
+   FAIL  routing      1 Corner_Spacing on M2: _18635_ and clock_repeater32401 at 126.570, 80.631 um
+   FAIL  drc          M2.S.6, the same corner; the deck ran on 90 of 448 windows
+   cells: 4,198 added, 2,142 resized, 882 moved (of 2,082), 0 removed
+
+The halo cleared the nine M3 corner faults; the M2 one came back where it was, at ``_18635_``'s pin: its M2 via pad
+ends 8 nm left of and 18 nm below the pad of clock_repeater32401 (19.7 nm corner to corner), and M2 had no halo.
+Hold now passes at every corner. The slew left over is again on new buffers (BUFx4f driving 65 to 95 um).
+
+Fourth round: a wire estimate on the changed nets
+-------------------------------------------------
+
+``build/eco_q5`` repairs on eco_q4's final with round 3's parameters and ``REPAIR_CHANGED_NET_RC="0.035 0.2"``:
+each net whose pins change gets a pi model and Elmore delays (``sta::set_pi_model``, ``sta::set_elmore``) for a
+wire of its half-perimeter at 0.035 kohm and 0.2 fF per um, its driver is sized to 80 ps on it, and setup is
+repaired on the same view. A first try gave the estimate to every net with a resized driver too, which replaced
+their extracted wires and hid a -6.0 ps path from the setup repair (it read +4.1 ps); it was stopped before routing
+and the estimate is now given only to nets whose pins changed.
+
+.. code-block:: text
+
+   repair: 179 drivers sized up for slew (2.5 min)
+   [INFO RSZ-0038] Inserted 51 buffers in 64 nets.
+   repair: 101 changed nets given a wire estimate of 0.035 kohm and 0.2 fF per um (3.0 min)
+   repair: resize round 1: 3322 pins over 80 ps, 0 drivers sized up, 0 at their largest (3.0 min)
+   [WARNING RSZ-0062] Unable to repair all setup violations.          (-6.0 ps, sizing only)
+   repair: 59 cells added, 179 resized, 124 moved, 0 removed
+   repair: 433 nets to route again (4.8 min)
+   repair: 433 nets routed again, 0 router violations
+   repair: after at SS: setup -20.7 ps (TNS -0.08 ns), hold 23.2 ps, 73 pins over the slew limit (worst 181.8 ps)
+   repair: after at FF: setup 182.7 ps (TNS 0.00 ns), hold 7.9 ps, 37 pins over the slew limit (worst 158.8 ps)
+
+The estimate sized no driver, and the new buffers again ended over the limit. Their extraction shows why: the 60
+distinct nets over 100 ps on eco_q5's final carry a median 0.29 fF and 0.042 kohm per um of half-perimeter (for
+example ``net42527``, 74.4 um, 24.8 fF and 4.49 kohm), against the estimate's 0.2 and 0.035 and the placement
+estimate's 0.236 and 0.037 that ``repair_design`` spaces its buffers by; such a wire alone puts some 56 ps of Elmore
+delay between a driver and its load, so no driver size serves and the net must be split. The worst setup path is the
+same as round 3's: seven buffers from ``place19729`` to ``place19728``, of which ``wire40576`` (added by round 2,
+BUFx24 since round 3) sits beside ``wire38140`` and drives the whole 26 ps wire to ``wire37838``.
+
+Fifth round: the estimate from the extraction
+---------------------------------------------
+
+``build/eco_q6`` repairs on eco_q5's final with round 3's parameters, ``REPAIR_CHANGED_NET_RC="0.045 0.30"`` and
+``REPAIR_WIRE_RC="0.045 0.30"`` (the signal wire that ``repair_design`` spaces and sizes its buffers by), both from
+eco_q5's extraction above, and routes ``_18635_`` again.
+
+.. code-block:: text
+
+   repair: before at SS: setup -20.7 ps (TNS -0.08 ns), hold 23.2 ps, 107 pins over the slew limit (worst 181.8 ps)
+   repair: 102 drivers sized up for slew (1.6 min)
+   [INFO RSZ-0038] Inserted 56 buffers in 55 nets.
+   repair: 108 changed nets given a wire estimate of 0.045 kohm and 0.30 fF per um (2.4 min)
+   repair: estimated at SS: setup -22.3 ps (TNS -0.08 ns), hold 23.2 ps, 37 pins over the slew limit (worst 125.9 ps)
+   repair: 1 drivers sized up on the estimate (2.5 min)
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   repair: setup at SS: setup -6.1 ps (TNS -0.02 ns), hold 23.2 ps, 37 pins over the slew limit (worst 125.9 ps)
+   repair: 60 cells added, 107 resized, 76 moved, 0 removed
+   repair: 303 nets to route again (4.0 min)
+
+The flow timer's "before" count at SS (107) holds 34 scan-enable pins of clock gates (``SE``), which the sign-off
+timer leaves out, since ``scan_en`` is a constant in both modes; the count after the threshold swap of each round
+and sign-off's own count don't hold them. With the estimate, setup read -22.3 ps where it had read -5.8 ps without,
+and the setup repair, by sizing only, brought it to -6.1 ps.
+
+The first routing of this round also kept a halo on M2 (1,094 strips placed, 78 left out). It stopped once on
+``DRT-1231`` at ``remainder_tail_entry[4]$_DFFE_PP_/D`` (net ``_10872_``, not changed by the round), as the third
+round's first routing had, and its second try stayed at 474 violations from the eleventh pass to the seventeenth,
+where it was stopped. The router's report of those violations was not written, since the run was stopped; strips
+beside the trunk's M2 pads lying over access points of neighbouring pins would explain it, which is not shown. The
+routing
+was started again from the saved first half with the halo on M3 only (``run_route.sh``, 10 threads).

@@ -278,3 +278,23 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 router violations (1,592 nets routed again)
      - not counted
      - b0_r12j.rst
+   * - B0 on r12j, third round
+     - eco_q3's final; no BUFx2 or BUFx3 added by the slew repair, drivers sized to 85 ps, hold margin 8 ps; eco_q2's corner-fault nets routed again with a halo on M3 round the held trunk nets
+     - repair, routing, threshold swap; layout checks of sign-off
+     - -2.2 extracted after routing and after the swap (sign-off)
+     - -0.002 (1 endpoint)
+     - +6.1 with 10 ps uncertainty, every corner (sign-off)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (4,085 nets routed again); sign-off routing: 1 M2 corner fault (_18635_ beside clock_repeater32401)
+     - not counted
+     - b0_r12j.rst
+   * - B0 on r12j, fourth round
+     - eco_q4's final; each net whose pins change carries a wire estimate (0.035 kohm, 0.2 fF per um) for sizing and setup
+     - repair, routing, threshold swap; not signed off
+     - -20.7 extracted after routing (flow timer)
+     - -0.08 after routing
+     - +7.9 at FF with 10 ps uncertainty (flow timer)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (433 nets routed again)
+     - not counted
+     - b0_r12j.rst

@@ -192,6 +192,9 @@ lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signof
    FAIL  drc          M2.S.6, the same corner; the deck ran on 90 of 448 windows
    cells: 4,198 added, 2,142 resized, 882 moved (of 2,082), 0 removed
 
+.. image:: img/b0_r12j_round3.png
+   :alt: B0 round 3 on r12j (build/eco_q4, b0_vt), drawn by make picture
+
 The halo cleared the nine M3 corner faults; the M2 one came back where it was, at ``_18635_``'s pin: its M2 via pad
 ends 8 nm left of and 18 nm below the pad of clock_repeater32401 (19.7 nm corner to corner), and M2 had no halo.
 Hold now passes at every corner. The slew left over is again on new buffers (BUFx4f driving 65 to 95 um).

@@ -262,3 +262,37 @@ where it was stopped. The router's report of those violations was not written, s
 beside the trunk's M2 pads lying over access points of neighbouring pins would explain it, which is not shown. The
 routing
 was started again from the saved first half with the halo on M3 only (``run_route.sh``, 10 threads).
+
+.. code-block:: text
+
+   repair: halo on M3: 1556 strips placed, 356 left out beside kept wires (0.8 min)
+   [INFO DRT-0199]   Number of violations = 4355.   (first pass) ... 79, 5, 2, 2, 0
+   repair: 303 nets routed again, 0 router violations   (34.2 min, 10 threads)
+   repair: after at SS: setup -25.1 ps (TNS -0.09 ns), hold 23.2 ps, 23 pins over the slew limit (worst 165.0 ps)
+   repair: after at FF: setup 182.8 ps (TNS 0.00 ns), hold 7.8 ps, 12 pins over the slew limit (worst 148.1 ps)
+   vt_swap: 0 cells swapped to SLVT, 0 kept for hold
+
+.. image:: img/b0_r12j_round5.png
+   :alt: B0 round 5 on r12j (build/eco_q6, b0_vt), drawn by make picture
+
+The slew misses fell from 73 to 23 pins at SS (flow timer); 16 of the 23 are still on buffers that rounds 4 and 5
+added (BUFx4f driving their nets), the rest on A0 buffers at their largest size. Setup fell to -25.1 ps on a new
+path class, ``reentry_valid`` to ``u_issue.buffer_credits[1..4]`` (-15.2 to -25.1 ps): its start runs through four
+BUFx24 and a BUFx12f in a row, ``wire42566`` added by round 4 and ``wire42625`` by round 5, about 25 ps each, which
+the sizing-only setup repair can't win back. The lookup path of rounds 3 and 4 reads -5.4 ps. Slew repair by
+buffers on paths near the setup limit costs setup at each round; a repair that weighs both is the next step.
+
+Layout checks: ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q6 --only
+lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signoff/b0_q6_layout -j 10``:
+
+.. code-block:: text
+
+   PASS  lock, equiv (6 of 6), frozen (6 of 6), lvs (7 of 7), parasitics
+   FAIL  slack        setup -25.1 ps at SS (5 of 22,682 endpoints), reentry_valid to u_issue.buffer_credits[3];
+                      hold passes at SS, TT and FF with 10 ps uncertainty (worst +6.5 ps)
+   FAIL  electrical   slew over 100 ps: 23 pins at SS, 14 at TT, 12 at FF; worst _62173_/B 165.0 ps
+   FAIL  routing      1 Corner_Spacing on M2: _18635_ and clock_repeater32401 at 126.570, 80.631 um
+   FAIL  drc          M2.S.6, the same corner; the deck ran on 90 of 448 windows
+   cells: 4,317 added, 2,208 resized, 927 moved (of 2,082), 0 removed
+
+Round 5 is the try with the fewest slew misses and round 3 the one with the best setup; neither is signed off.

@@ -298,3 +298,13 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 router violations (433 nets routed again)
      - not counted
      - b0_r12j.rst
+   * - B0 on r12j, fifth round
+     - eco_q5's final; the estimate and the slew repair's buffering wire at 0.045 kohm and 0.30 fF per um, from eco_q5's extraction; halo on M3
+     - repair, routing, threshold swap; layout checks of sign-off
+     - -25.1 extracted after routing and after the swap (sign-off)
+     - -0.09 (5 endpoints)
+     - +6.5 with 10 ps uncertainty, every corner (sign-off)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (303 nets routed again); sign-off routing: the M2 corner fault at _18635_
+     - not counted
+     - b0_r12j.rst

@@ -64,8 +64,10 @@ slew repair had added BUFx2 and BUFx3 for 70 to 95 um spans that it read without
 M3 shapes; its layout checks (`build/signoff/b0_q4_layout`) pass equivalence, every frozen item, LVS, parasitics
 and hold at every corner (+6.1 ps worst with 10 ps uncertainty), with 882 cells moved, and fail setup by 2.2 ps (1
 endpoint), slew (85 pins over 100 ps at SS, worst 190.9 ps) and routing and drc on one M2 corner fault that the M3
-halo doesn't cover. Rounds 4 and 5 (`build/eco_q5`, `build/eco_q6`) give each changed net a wire estimate; their
-figures are in `runs/b0_r12j.rst`, and neither is signed off. The slew left after each round sits on the nets of the
+halo doesn't cover. Rounds 4 and 5 (`build/eco_q5`, `build/eco_q6`) give each changed net a wire estimate; round 5's
+layout checks (`build/signoff/b0_q6_layout`) pass the same checks, hold again at every corner (+6.5 ps), with 927
+cells moved, and fail slew on 23 pins at SS (worst 165.0 ps), setup by 25.1 ps (5 endpoints, `reentry_valid` to
+`u_issue.buffer_credits`, through buffers added by rounds 4 and 5) and the same M2 corner. The slew left after each round sits on the nets of the
 buffers that the round added: routed through the centre band, they carry about a quarter more resistance and
 capacitance per um than the estimates that placed them. On r12c, B0's first pass had
 hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
@@ -196,8 +198,8 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   violation) but meets the held trunk nets' corners in ten places and moves the wires that the repair sized for.
   Later rounds on the new extraction routed 303 to 4,085 changed nets each; the M3 halo took the nine M3 corner
   faults away, hold is met at every corner since the third round, and each round's new buffers left slew misses on
-  their own wires (85 pins at SS after the third round, 73 after the fourth by the flow timer) and setup at -2.2 to
-  -20.7 ps. `make eco` chains the five rounds with the parameters that ran, with the halo from the first round on;
+  their own wires (85 pins at SS after the third round, 73 after the fourth, 23 after the fifth) and setup at -2.2
+  to -25.1 ps, the buffers that fix slew costing setup on near-critical paths. `make eco` chains the five rounds with the parameters that ran, with the halo from the first round on;
   the rounds ran stage by stage (`build/eco_q` to `build/eco_q6`, `runs/b0_r12j.rst`), the first two without the
   halo, not end to end by make. `_18635_`'s M2 corner beside clock_repeater32401 is open: it sits at the net's
   pin, and an M2 halo stopped the router. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched

@@ -174,7 +174,8 @@ B0_REPAIR_3 := $(B0_REPAIR) REPAIR_RESIZE_TARGET=85 REPAIR_SLEW_MARGIN=15 REPAIR
 B0_REPAIR_4 := $(B0_REPAIR_3) REPAIR_CHANGED_NET_RC="0.035 0.2" REPAIR_CHANGED_NET_TARGET=80
 B0_REPAIR_5 := $(B0_REPAIR_3) REPAIR_CHANGED_NET_RC="0.045 0.30" REPAIR_WIRE_RC="0.045 0.30" \
 	REPAIR_CHANGED_NET_TARGET=80
-# b0_round: round, the round before's swap and routing, the repair's parameters, and the swap that ends the round
+# b0_round: round, the round before's swap and routing, the repair's parameters, the swap that ends the round, and
+# the routing's own parameters if any
 define b0_round
 $$(ECO_OUT)/b0_$(1)_route_placed.odb: private override FLOW_OUT := $$(ECO_OUT)
 $$(ECO_OUT)/b0_$(1)_route_placed.odb: $$(ECO_OUT)/$(2).odb flow/repair_routed.tcl $$(REPAIR_SCRIPTS) $$(ECO_SDC)
@@ -183,7 +184,7 @@ $$(ECO_OUT)/b0_$(1)_route_placed.odb: $$(ECO_OUT)/$(2).odb flow/repair_routed.tc
 	    $(4) $$(OPENROAD) flow/repair_routed.tcl)
 $$(ECO_OUT)/b0_$(1)_route.odb: private override FLOW_OUT := $$(ECO_OUT)
 $$(ECO_OUT)/b0_$(1)_route.odb: $$(ECO_OUT)/b0_$(1)_route_placed.odb flow/repair_route.tcl $$(REPAIR_SCRIPTS) $$(ECO_SDC)
-	$$(call run_stage,b0_$(1)_route,REPAIR_RESULT=b0_$(1)_route REPAIR_SDC=eco/func.sdc $$(B0_HALO) \
+	$$(call run_stage,b0_$(1)_route,REPAIR_RESULT=b0_$(1)_route REPAIR_SDC=eco/func.sdc $$(B0_HALO) $(6) \
 	    $$(OPENROAD) flow/repair_route.tcl)
 $$(ECO_OUT)/$(5).odb: private override FLOW_OUT := $$(ECO_OUT)
 $$(ECO_OUT)/$(5).odb: $$(ECO_OUT)/b0_$(1)_route.odb flow/vt_swap.tcl $$(REPAIR_SCRIPTS) $$(ECO_SDC)
@@ -191,9 +192,27 @@ $$(ECO_OUT)/$(5).odb: $$(ECO_OUT)/b0_$(1)_route.odb flow/vt_swap.tcl $$(REPAIR_S
 endef
 $(eval $(call b0_round,3,b0_2_vt,b0_2_route,$(B0_REPAIR_3),b0_3_vt))
 $(eval $(call b0_round,4,b0_3_vt,b0_3_route,$(B0_REPAIR_4),b0_4_vt))
+$(eval $(call b0_round,5,b0_4_vt,b0_4_route,$(B0_REPAIR_5),b0_5_vt))
+# Round 6 (build/eco_q7) removes one buffer of round 4 and moves two to the middle of their wires on the two path
+# classes that the slew buffers of rounds 2, 4 and 5 had put over the setup limit (REPAIR_BUFFER_EDITS, which names
+# cells of the stage-by-stage run and stops on a database without them); sizes drivers to 85 ps on the extraction,
+# lays out and estimates new nets on 0.055 kohm and 0.33 fF per um, above the median of round 4's over-limit nets,
+# adds no buffer under BUFx5 for slew, and routes _18635_ and net31352 again with an M2 blockage on the track where
+# _18635_'s pin pad came 20 nm corner to corner from clock_repeater32401's.
+B0_REPAIR_6 := $(B0_REPAIR_3) REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_* BUFx4_* BUFx4f_*" \
+	REPAIR_CHANGED_NET_RC="0.055 0.33" REPAIR_WIRE_RC="0.055 0.33" REPAIR_CHANGED_NET_TARGET=75 \
+	REPAIR_REROUTE_NETS="_18635_ net31352" \
+	REPAIR_BUFFER_EDITS="{remove wire42566} {move wire42625 126.0 101.52} {move wire40576 136.7 150.93}"
+B0_ROUTE_6 := REPAIR_ROUTE_BLOCKAGES="{M2 126.536 80.604 126.560 80.622}"
+$(eval $(call b0_round,6,b0_5_vt,b0_5_route,$(B0_REPAIR_6),b0_6_vt,$(B0_ROUTE_6)))
+# Round 7 (build/eco_q8) removes round 2's wire40576, which the legalizer had put beside wire37838 at the far end of
+# its wire (the middle lies over u_ctx_bank1 and u_ctx_bank2, where no row is free), with round 6's other parameters
+B0_REPAIR_7 := $(B0_REPAIR_3) REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_* BUFx4_* BUFx4f_*" \
+	REPAIR_CHANGED_NET_RC="0.055 0.33" REPAIR_WIRE_RC="0.055 0.33" REPAIR_CHANGED_NET_TARGET=75 \
+	REPAIR_BUFFER_EDITS="{remove wire40576}"
 # The last round's swap, for setup under B0's constraints as A0's last stage does but data cells only (the clock tree
 # is frozen), gives B0's final database
-$(eval $(call b0_round,5,b0_4_vt,b0_4_route,$(B0_REPAIR_5),b0_vt))
+$(eval $(call b0_round,7,b0_6_vt,b0_6_route,$(B0_REPAIR_7),b0_vt))
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

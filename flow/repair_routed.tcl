@@ -131,6 +131,63 @@ if {$parasitics_source eq "spef"} {
 
 report_corners before
 
+# Edit named buffers of an earlier repair round before the repair, when asked
+# REPAIR_BUFFER_EDITS lists {remove name} and {move name x y ?master?} (x and y in um, the master optional), applied
+# in order. Only buffers that an earlier round of this ECO added may be removed: the frozen check counts A0's cells
+# that go (cells_removed). A moved buffer is legalized with the repair's other free cells, and each net whose pins
+# change gets the changed nets' wire estimate. On B0's fifth round (build/eco_q6) the slew step of rounds 4 and 5
+# had split the 52 to 64 um wire from wire38467 to place29820 with a BUFx24 9 um from its driver and 9 um off the
+# line and a BUFx12f 46 um short of the loads, and the path from reentry_valid to u_issue's credits lost 30 ps
+# (-25.1 ps at SS); one buffer at the wire's middle meets the slew limit at about a buffer's delay.
+foreach edit [parameter REPAIR_BUFFER_EDITS ""] {
+  set action [lindex $edit 0]
+  set name [lindex $edit 1]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 78 "REPAIR_BUFFER_EDITS: no cell $name"
+  }
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    utl::error FLW 79 "REPAIR_BUFFER_EDITS: $name is a [[$inst getMaster] getName], not a buffer"
+  }
+  if {$action eq "remove" && [llength $edit] == 2} {
+    remove_buffers [get_cells $name]
+    puts "repair: buffer $name removed"
+  } elseif {$action eq "move" && [llength $edit] in {4 5}} {
+    lassign $edit action name x y master
+    if {$master ne ""} {
+      set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+      if {$lib_cell eq ""} {
+        utl::error FLW 80 "REPAIR_BUFFER_EDITS: no master $master for $name"
+      }
+      replace_cell [get_cells $name] $lib_cell
+    }
+    # Snap the place to a site of the row that holds it
+    set x_dbu [expr {round($x * $dbu)}]
+    set y_dbu [expr {round($y * $dbu)}]
+    set row_found 0
+    foreach row [$block getRows] {
+      lassign [$row getOrigin] row_x row_y
+      set site_width [[$row getSite] getWidth]
+      if {$row_y != $y_dbu} continue
+      set x_dbu [expr {$row_x + round(double($x_dbu - $row_x) / $site_width) * $site_width}]
+      $inst setOrient [$row getOrient]
+      set row_found 1
+      break
+    }
+    if {!$row_found} {
+      utl::error FLW 82 "REPAIR_BUFFER_EDITS: no row starts at y $y um for $name"
+    }
+    $inst setLocation $x_dbu $y_dbu
+    $inst setPlacementStatus PLACED
+    puts "repair: buffer $name moved to $x $y um as [[$inst getMaster] getName]"
+  } else {
+    utl::error FLW 81 "REPAIR_BUFFER_EDITS: unreadable entry '$edit'"
+  }
+}
+if {[llength [parameter REPAIR_BUFFER_EDITS ""]] > 0} {
+  report_corners edited
+}
+
 # Keep the clock nets out of the repair
 # The timer applies the data transition limit to some clock-tree pins (the split buffers' inputs), and
 # repair_design would buffer those nets. The tree's cells stay free, since a clock gate that cannot be
@@ -193,6 +250,8 @@ if {"slew" in $repairs} {
   }
   progress "slew repaired"
   report_corners slew
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out_dir/reports/${result_name}_slew_paths.rpt
 }
 
 # Give each net whose pins the repair changed a wire estimate, and size its driver up for it
@@ -230,11 +289,13 @@ if {$changed_rc ne ""} {
   lassign $changed_rc changed_r changed_c
   # A net whose pins are those of the start, with a driver or load only resized in place, keeps its extracted wire
   # and gets no estimate: on B0's fourth round (build/eco_q5, first try) estimates on such nets hid a -6.0 ps path.
+  # The nets of a cell that REPAIR_BUFFER_EDITS moves are estimated, since their extracted wires end at the old place.
   set estimated [dict create]
   dict for {net_name pins} [net_pins] {
     if {[dict exists $pins_before $net_name]} {
-      set names_before [lmap pin [dict get $pins_before $net_name] {lindex $pin 0}]
-      set names_now [lmap pin $pins {lindex $pin 0}]
+      # A pin's name, place and orientation, without its master
+      set names_before [lmap pin [dict get $pins_before $net_name] {lreplace $pin 1 1}]
+      set names_now [lmap pin $pins {lreplace $pin 1 1}]
       if {$names_before eq $names_now} continue
     }
     if {[[$block findNet $net_name] getSigType] eq "CLOCK"} continue
@@ -269,6 +330,8 @@ if {"setup" in $repairs} {
     {*}$keep_args {*}$sizing_args
   progress "setup repaired"
   report_corners setup
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $out_dir/reports/${result_name}_setup_paths.rpt
 }
 
 # Repair hold at both corners with the scan controls free, as after the tree
@@ -289,13 +352,13 @@ foreach net $clock_nets {
   $net setDoNotTouch 0
 }
 
-# Legalize the new and resized cells alone
+# Legalize the new, resized and moved cells alone
 # Every other cell is locked, so that the routed wires keep their pins.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start_cells $name]} continue
-  if {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $start_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   lappend locked [list $inst [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }

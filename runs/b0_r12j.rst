@@ -296,3 +296,111 @@ lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signof
    cells: 4,317 added, 2,208 resized, 927 moved (of 2,082), 0 removed
 
 Round 5 is the try with the fewest slew misses and round 3 the one with the best setup; neither is signed off.
+
+Sixth round: buffers put back on their wires
+--------------------------------------------
+
+``build/eco_q7`` repairs on eco_q6's final. The two path classes over the setup limit after round 5 each run through
+a B0 buffer in the wrong place. On ``reentry_valid`` to ``u_issue.buffer_credits``, round 4's ``wire42566`` (BUFx24)
+stood 9 um from its driver ``wire38467`` and 9 um north of the line to the loads, and round 5's ``wire42625``
+(BUFx12f, at 114.5 um) left 46 um of wire to ``place29820``; on ``lookup_sources[9]`` to ``u_ctx_bank0``
+``addr_in[1]``, round 2's ``wire40576`` (BUFx24) stood beside ``wire38140`` and drove the whole 79 um wire to
+``wire37838``. ``REPAIR_BUFFER_EDITS`` (new in ``flow/repair_routed.tcl``) removes ``wire42566`` and moves
+``wire42625`` to x 126.0 um and ``wire40576`` to x 136.7 um, the middles of their wires, before the repair; the
+moved cells are legalized with the repair's other free cells (the lock of unchanged cells now checks the place as
+well as the master), and the nets of a moved cell get the changed nets' estimate. The round's other parameters:
+drivers sized to 85 ps on the extraction, new nets laid out and estimated on 0.055 kohm and 0.33 fF per um (above
+the 0.042 and 0.29 median of round 4's over-limit nets, since the misses sit above the median), drivers sized to
+75 ps on that estimate, no BUFx4 or BUFx4f added for slew (round 5's misses sat on BUFx4f nets), and ``_18635_`` and
+``net31352`` routed again with an M2 blockage at 126.536 to 126.560, 80.604 to 80.622 um while routing: the track
+where ``_18635_``'s pin pad on ``place23685/A`` came 20 nm corner to corner from ``clock_repeater32401``'s VIA23 pad.
+The pin's other three M2 tracks were taken by ``_08247_``, ``net27793`` and ``net31352``.
+
+Two first tries were stopped before routing. With the slew margin at 20% (80 ps) beside an 85 ps sizing target,
+``repair_design`` found 630 pins between the two and inserted 1,299 buffers in 576 nets (setup -109.0 ps on the
+estimate); with a sizing target of 80 ps, 505 drivers were sized. A moved buffer first failed legalization, since
+the lock kept it where it was put (DPL-0006, then DPL-0033 over a tap cell). The first half's log of the run that
+was kept was overwritten by a stopped restart; its lines below are those printed while it ran, and its reports
+(``reports/b0_route_*``) are the run's own.
+
+.. code-block:: text
+
+   repair: before at SS: setup -25.1 ps (TNS -0.09 ns), hold 23.2 ps, 59 pins over the slew limit (worst 165.0 ps)
+   repair: buffer wire42566 removed
+   repair: buffer wire42625 moved to 126.0 101.52 um as BUFx12f_ASAP7_75t_SL
+   repair: buffer wire40576 moved to 136.7 150.93 um as BUFx24_ASAP7_75t_SL
+   repair: 46 drivers sized up for slew (2.0 min)
+   repair: resized at SS: setup -5.4 ps (TNS -0.01 ns), hold 23.2 ps, 45 pins over the slew limit (worst 151.7 ps)
+   repair: slew at SS: setup -5.4 ps (TNS -0.01 ns), hold 23.2 ps, 36 pins over the slew limit (worst 125.9 ps)
+   repair: 49 changed nets given a wire estimate of 0.055 kohm and 0.33 fF per um (3.0 min)
+   repair: estimated at SS: setup -8.8 ps (TNS -0.01 ns), hold 23.2 ps, 36 pins over the slew limit (worst 125.9 ps)
+   repair: 0 drivers sized up on the estimate (3.1 min)
+   repair: setup at SS: setup -25.6 ps (TNS -0.03 ns), hold 23.2 ps, 36 pins over the slew limit (worst 125.9 ps)
+   repair: 27 cells added, 50 resized, 34 moved, 1 removed
+   repair: 145 nets to route again (4.8 min)
+
+The setup figure after the setup repair (-25.6 ps, ``lookup_sources[9]``) is the repair's view, not the layout's:
+the path report shows ``wire40576``'s output net at its extracted 15.2 fF and 50.2 ps again, the wire from its old
+place, so a resize during the setup repair took the estimate off that net and the extraction came back. The
+estimate is not put back after the setup repair; the routed result below is what counts. The 36 pins left at SS in
+the flow timer include the clock gates' scan-enable pins.
+
+The routing (``run_route.sh``, 8 threads) cleared every violation in 42.6 minutes:
+
+.. code-block:: text
+
+   repair: blockage on M2 at 126.536 80.604 126.560 80.622 um while routing (0.8 min)
+   repair: halo on M3: 1556 strips placed, 356 left out beside kept wires (1.8 min)
+   [INFO DRT-0199]   Number of violations = 2611.   (first pass) ... 6, 5, 5, 0
+   repair: 145 nets routed again, 0 router violations
+   repair: after at SS: setup -9.1 ps (TNS -0.01 ns), hold 23.2 ps, 10 pins over the slew limit (worst 136.7 ps)
+   repair: after at FF: setup 182.8 ps (TNS 0.00 ns), hold 8.0 ps, 5 pins over the slew limit (worst 132.6 ps)
+   vt_swap: 0 cells swapped to SLVT, 0 kept for hold
+
+.. image:: img/b0_r12j_round6.png
+   :alt: B0 round 6 on r12j (build/eco_q7, b0_vt), drawn by make picture
+
+Layout checks: ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q7 --only
+lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signoff/b0_q7_layout -j 8``:
+
+.. code-block:: text
+
+   PASS  lock, equiv (6 of 6), frozen (6 of 6), lvs (7 of 7), parasitics, routing (5 of 5), drc (3 of 3)
+   FAIL  slack        setup -9.1 ps at SS (4 of 22,682 endpoints, 13.5 ps in all), lookup_sources[9] to
+                      u_ctx_bank0 addr_in[1]; hold passes at SS, TT and FF with 10 ps uncertainty (+21.8, +13.4, +6.2 ps)
+   FAIL  electrical   slew over 100 ps: 10 pins at SS, 7 at TT, 5 at FF; worst _62687_/B 136.7 ps
+   cells: 4,343 added, 2,218 resized, 932 moved (of 2,082), 0 removed
+
+The M2 corner at ``_18635_`` is gone, and routing and drc pass for the first time on B0. The ``reentry_valid`` class
+reads -2.1 ps (from -25.1 ps). The lookup path reads -9.1 ps: the legalizer put ``wire40576`` at 96.61, 150.39 um,
+beside ``wire37838`` at the far end, not at the middle, since the middle of that wire lies over ``u_ctx_bank1`` and
+``u_ctx_bank2`` (north row, 101.90 to 172.41 um) where no row is free, so ``wire38140`` drives the whole 80 um wire
+again (79.6 ps of slew at ``wire40576/A``) and ``wire40576`` only adds its delay. Of the 10 slew pins at SS, nine are
+on B0 buffers' nets and one on an A0 buffer's (``place25288``, BUFx12); the drivers are BUFx5 to BUFx16f, all with
+larger sizes left, and four of them are BUFx6f. Round 6 is not signed off.
+
+Seventh round: the redundant buffer out
+---------------------------------------
+
+``build/eco_q8`` repairs on eco_q7's final with round 6's parameters, less the routing of ``_18635_`` and the M2
+blockage, and ``REPAIR_BUFFER_EDITS="{remove wire40576}"``, so that ``wire38140`` drives the 80 um wire to
+``wire37838`` alone (``run_b0.sh``, 8 threads):
+
+.. code-block:: text
+
+   repair: before at SS: setup -9.1 ps (TNS -0.01 ns), hold 23.2 ps, 46 pins over the slew limit (worst 136.7 ps)
+   repair: buffer wire40576 removed
+   repair: edited at SS: setup -2.1 ps (TNS -0.00 ns), hold 23.2 ps, 46 pins over the slew limit (worst 136.7 ps)
+   repair: 19 drivers sized up for slew (2.6 min)
+   [INFO RSZ-0038] Inserted 20 buffers in 16 nets.
+   repair: 37 changed nets given a wire estimate of 0.055 kohm and 0.33 fF per um (3.5 min)
+   repair: estimated at SS: setup -7.5 ps (TNS -0.01 ns), hold 10.3 ps, 37 pins over the slew limit (worst 135.1 ps)
+   repair: setup at SS: setup -2.1 ps (TNS -0.00 ns), hold 10.3 ps, 36 pins over the slew limit (worst 125.9 ps)
+   repair: 20 cells added, 20 resized, 18 moved, 1 removed
+   repair: 65 nets routed again, 0 router violations   (42.5 min)
+   repair: after at SS: setup -3.7 ps (TNS -0.01 ns), hold 15.6 ps, 3 pins over the slew limit (worst 116.3 ps)
+   repair: after at FF: setup 182.5 ps (TNS 0.00 ns), hold 1.0 ps, 1 pins over the slew limit (worst 111.1 ps)
+   vt_swap: 0 cells swapped to SLVT, 0 kept for hold
+
+These are the flow timer's figures after routing. Its layout checks in sign-off (``--out build/signoff/b0_q8_layout``)
+were started when this record was written and are not part of it; round 7 is not signed off.

@@ -308,3 +308,23 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 router violations (303 nets routed again); sign-off routing: the M2 corner fault at _18635_
      - not counted
      - b0_r12j.rst
+   * - B0 on r12j, sixth round
+     - eco_q6's final; one buffer of round 4 removed and two moved to the middles of their wires (REPAIR_BUFFER_EDITS); estimate and buffering wire at 0.055 kohm and 0.33 fF per um; no BUFx4 or BUFx4f added for slew; _18635_ and net31352 routed again beside an M2 blockage
+     - repair, routing, threshold swap; layout checks of sign-off
+     - -9.1 extracted after routing and after the swap (sign-off)
+     - -0.013 (4 endpoints)
+     - +6.2 with 10 ps uncertainty, every corner (sign-off)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (145 nets routed again); sign-off routing and drc pass
+     - not counted
+     - b0_r12j.rst
+   * - B0 on r12j, seventh round
+     - eco_q7's final; round 2's wire40576 removed (REPAIR_BUFFER_EDITS); round 6's other parameters
+     - repair, routing, threshold swap; layout checks not read
+     - -3.7 extracted after routing (flow timer)
+     - -0.01 after routing
+     - +1.0 at FF with 10 ps uncertainty (flow timer)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (65 nets routed again)
+     - not counted
+     - b0_r12j.rst

@@ -26,7 +26,7 @@ register's own clock branch, three trunk-side nets routed again in full (two of 
 last one signal net, `_29454_`, routed again with M3 kept off both tracks beside the trunk via pad whose corner it
 touched on r12c to r12h. Function figures come from commit 6451353 and from r12j's sign-off. B0's come from its tries on
 r12j (`make eco` of commit 0565994, then the stage scripts of d8aaeff with the parameters of c62423c's recipe, then
-three more repair rounds with the scripts and parameters of this commit's recipe, run stage by stage) and from its
+five more repair rounds with the scripts and parameters of this commit's recipe, run stage by stage) and from its
 first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
 
 Not yet shown: `make signoff` from a clean checkout runs r12's flow with one repair round and the swap, so a clean
@@ -67,7 +67,15 @@ endpoint), slew (85 pins over 100 ps at SS, worst 190.9 ps) and routing and drc 
 halo doesn't cover. Rounds 4 and 5 (`build/eco_q5`, `build/eco_q6`) give each changed net a wire estimate; round 5's
 layout checks (`build/signoff/b0_q6_layout`) pass the same checks, hold again at every corner (+6.5 ps), with 927
 cells moved, and fail slew on 23 pins at SS (worst 165.0 ps), setup by 25.1 ps (5 endpoints, `reentry_valid` to
-`u_issue.buffer_credits`, through buffers added by rounds 4 and 5) and the same M2 corner. The slew left after each round sits on the nets of the
+`u_issue.buffer_credits`, through buffers added by rounds 4 and 5) and the same M2 corner. Round 6
+(`build/eco_q7`) removed one of those buffers and moved two to the middles of their wires (`REPAIR_BUFFER_EDITS`),
+added no buffer under BUFx5 for slew, and routed `_18635_` again beside an M2 blockage; its layout checks
+(`build/signoff/b0_q7_layout`) pass lock, equivalence, every frozen item, LVS, parasitics, routing and drc (the M2
+corner is gone), and hold at every corner (+6.2 ps at FF), with 932 cells moved of 2,082, and fail setup by 9.1 ps
+(4 endpoints, `lookup_sources[9]` to `u_ctx_bank0` `addr_in[1]`, where the legalizer put the moved buffer at the
+far end of its wire, since the middle lies over two north-row banks) and slew on 10 pins at SS (worst 136.7 ps).
+Round 7 (`build/eco_q8`) removed that buffer; after routing the flow timer reads setup -3.7 ps, hold +1.0 ps at FF
+and 3 pins over 100 ps at SS (worst 116.3 ps); its sign-off layout checks were not read. The slew left after each round sits on the nets of the
 buffers that the round added: routed through the centre band, they carry about a quarter more resistance and
 capacitance per um than the estimates that placed them. On r12c, B0's first pass had
 hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
@@ -132,17 +140,21 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   (`REPAIR_SLEW_DONT_USE`), give each net whose pins change a pi model and Elmore delays for its half-perimeter
   (`REPAIR_CHANGED_NET_RC`) and size its driver on it, and set the wire that the slew repair spaces buffers by
   (`REPAIR_WIRE_RC`) from the extraction of the round before.
+- **Buffer edits.** `REPAIR_BUFFER_EDITS` removes named buffers that an earlier B0 round added, or moves them, before
+  the repair; moved cells are legalized with the repair's free cells and their nets get the changed nets' estimate.
+  B0's sixth round took out one buffer of round 4 and moved two to the middles of their wires on the two path
+  classes that the slew buffers had put over the setup limit (`runs/b0_r12j.rst`).
 
-| Target (specification) | Limit | A0 (r12j unless named) | B0 (first pass on r12c; r12j's third round, `build/eco_q4`, where named) | Source |
+| Target (specification) | Limit | A0 (r12j unless named) | B0 (first pass on r12c; r12j's sixth round, `build/eco_q7`, where named) | Source |
 |---|---|---|---|---|
 | Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12j; B0's sign-off |
 | Descriptor-to-record latency | at most 8 cycles | 6 | bench passes (figure not read) | same |
 | Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12j's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12j; `bench` in B0's |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | `mutants` passes | function run at 6451353; B0's sign-off |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +5.4 ps in func, 0 endpoints | -1.8 ps, 3 endpoints; r12j third round -2.2 ps, 1 endpoint | sign-off `slack` |
-| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.1 ps at FF, +15.3 ps at SS | met; r12j third round met at SS, TT and FF (+6.1 ps worst) | sign-off `slack` |
-| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 129.8, 128.7 and 129.5 ps) | 2,311 pins over at SS, 371 at TT, 269 at FF; r12j third round 85, 43 and 29 (worst 190.9 ps) | sign-off `electrical` |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +5.4 ps in func, 0 endpoints | -1.8 ps, 3 endpoints; r12j sixth round -9.1 ps, 4 endpoints | sign-off `slack` |
+| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.1 ps at FF, +15.3 ps at SS | met; r12j sixth round met at SS, TT and FF (+6.2 ps worst) | sign-off `slack` |
+| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 129.8, 128.7 and 129.5 ps) | 2,311 pins over at SS, 371 at TT, 269 at FF; r12j sixth round 10, 7 and 5 (worst 136.7 ps) | sign-off `electrical` |
 | Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | `clocks` passes | own clock check on r12j; sign-off `clocks` on r12j |
 | Core skew | 80 ps | 50.9 ps at SS (338.9 to 389.8 ps), 36.5 ps at TT, 29.3 ps at FF over register and SRAM clock pins, extracted | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
 | Port registers near the mean arrival | within 44.4 ps | 22.8 ps at SS, 0 of 274 over; mean arrival 336.8 ps at SS (figures of r12h, whose tree and registers r12j keeps; r12j's check passes) | `clocks` passes | sign-off `clocks` |
@@ -152,7 +164,7 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 | Local placement density | below about 70% (B0 provision) | 93.4% worst, 5 bins at or over 70% | 93.6% worst, 6 bins at or over 70% | own cell check |
 | Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12j; B0's sign-off |
 | Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12j; B0's sign-off |
-| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6), on r12j's third round too, with 882 cells moved of 2,082 allowed; own frozen-macro check passes (r12c) | B0 sign-off; own check |
+| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6), on r12j's sixth round too, with 932 cells moved of 2,082 allowed; own frozen-macro check passes (r12c) | B0 sign-off; own check |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
 | Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12j |
 | Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,422 standard cells in r12j's final database (9,679 um2), 11 macros | | r12j |
@@ -193,16 +205,19 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   (scratch run `build/runJ` on r12's global placement), let every cell move again and took the placed worst slack
   from -159.9 to -305.7 ps before setup repair, timing-driven or not; it was stopped and not kept. The repair
   rounds since r12 keep r12's placement, so the bin stays.
-- B0: data slew, setup and one M2 corner fault. On r12j, routing the changed nets among the kept wires does not
+- B0: data slew and setup. On r12j, routing the changed nets among the kept wires does not
   converge at B0's scale (6,699 nets, 1,875 violations left); laying every signal net afresh converges (one router
   violation) but meets the held trunk nets' corners in ten places and moves the wires that the repair sized for.
   Later rounds on the new extraction routed 303 to 4,085 changed nets each; the M3 halo took the nine M3 corner
   faults away, hold is met at every corner since the third round, and each round's new buffers left slew misses on
-  their own wires (85 pins at SS after the third round, 73 after the fourth, 23 after the fifth) and setup at -2.2
-  to -25.1 ps, the buffers that fix slew costing setup on near-critical paths. `make eco` chains the five rounds with the parameters that ran, with the halo from the first round on;
-  the rounds ran stage by stage (`build/eco_q` to `build/eco_q6`, `runs/b0_r12j.rst`), the first two without the
-  halo, not end to end by make. `_18635_`'s M2 corner beside clock_repeater32401 is open: it sits at the net's
-  pin, and an M2 halo stopped the router. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched
+  their own wires (85 pins at SS after the third round, 73 after the fourth, 23 after the fifth, 10 after the sixth)
+  and setup at -2.2 to -25.1 ps, the buffers that fix slew costing setup on near-critical paths; the sixth round
+  took setup to -9.1 ps by moving and removing such buffers, and the seventh reads -3.7 ps and 3 slew pins in the
+  flow timer, not yet judged by sign-off. `make eco` chains the seven rounds with the parameters that ran, with the
+  halo from the first round on; the rounds ran stage by stage (`build/eco_q` to `build/eco_q8`, `runs/b0_r12j.rst`),
+  the first two without the halo, not end to end by make, and the buffer edits of rounds 6 and 7 name cells of that
+  run, so on another database the stage stops (`FLW 78`). `_18635_`'s M2 corner beside clock_repeater32401 was
+  cleared on round 6 by an M2 blockage on its pin's track while routing it and `net31352` again. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched
   net, came back on two of the rounds and cost each its first 26 minutes. On r12c's first pass the frozen-macro
   check and its bad-input case passed, hold buffers took 3.52% of the cell area and SLVT cells 3.45%, the worst
   bin read 93.6%, and `check_clocks` passed (skew 48.0 ps at SS); B0's views were not built.
@@ -271,7 +286,7 @@ No release. A0 passes sign-off on r12j; 1.0 waits for B0's `SIGNOFF PASS` and fo
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
 | `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_3_vt`, A0's final) |
-| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in five rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
+| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in seven rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |
 | `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |

@@ -402,5 +402,26 @@ blockage, and ``REPAIR_BUFFER_EDITS="{remove wire40576}"``, so that ``wire38140`
    repair: after at FF: setup 182.5 ps (TNS 0.00 ns), hold 1.0 ps, 1 pins over the slew limit (worst 111.1 ps)
    vt_swap: 0 cells swapped to SLVT, 0 kept for hold
 
-These are the flow timer's figures after routing. Its layout checks in sign-off (``--out build/signoff/b0_q8_layout``)
-were started when this record was written and are not part of it; round 7 is not signed off.
+Layout checks: ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q8 --only
+lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signoff/b0_q8_layout -j 10``:
+
+.. code-block:: text
+
+   PASS  lock, equiv (6 of 6), frozen (6 of 6), lvs (7 of 7), parasitics, routing (5 of 5), drc (3 of 3)
+   FAIL  slack        setup -3.7 ps at SS (3 of 22,682 endpoints, 9.1 ps in all), reentry_valid to
+                      u_issue.buffer_credits[3]; hold passes at SS, TT and FF with 10 ps uncertainty (+15.6, +7.6, +1.0 ps)
+   FAIL  electrical   slew over 100 ps: 3 pins at SS, 3 at TT, 1 at FF; worst _60392_/A1 116.3 ps
+   cells: 4,362 added, 2,223 resized, 938 moved (of 2,082), 0 removed
+
+Round 7 is the closest try: routing and drc pass again, and setup and slew miss by 3.7 ps and 16.3 ps. Hold at FF
+is down to +1.0 ps. It is not signed off.
+
+Whole sign-off of round 5
+-------------------------
+
+``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q6 --out build/signoff/b0_q6_full
+-j 6`` (102 minutes, the ``rtl`` proof 101 of them) ran every check on B0 for the first time on r12j: 25 passed,
+among them design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, placement, macros, grid, power,
+ir, corners, clocks, sdc, constrained, exceptions, goals (8 of 8, cells moved within 2,082), frozen and equiv.
+It failed routing, drc, slack and electrical on round 5's misses (above), and ``record``: ``runs/signoff.csv`` has
+no row for ``fretwork_roe_b0``, so B0's first whole run that passes must run with ``--record`` and commit the row.

@@ -320,11 +320,11 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - b0_r12j.rst
    * - B0 on r12j, seventh round
      - eco_q7's final; round 2's wire40576 removed (REPAIR_BUFFER_EDITS); round 6's other parameters
-     - repair, routing, threshold swap; layout checks not read
-     - -3.7 extracted after routing (flow timer)
-     - -0.01 after routing
-     - +1.0 at FF with 10 ps uncertainty (flow timer)
+     - repair, routing, threshold swap; layout checks of sign-off
+     - -3.7 extracted after routing and after the swap (sign-off)
+     - -0.009 (3 endpoints)
+     - +1.0 with 10 ps uncertainty, every corner (sign-off)
      - not run (global routing of the changed nets only)
-     - 0 router violations (65 nets routed again)
+     - 0 router violations (65 nets routed again); sign-off routing and drc pass
      - not counted
      - b0_r12j.rst

@@ -74,8 +74,9 @@ added no buffer under BUFx5 for slew, and routed `_18635_` again beside an M2 bl
 corner is gone), and hold at every corner (+6.2 ps at FF), with 932 cells moved of 2,082, and fail setup by 9.1 ps
 (4 endpoints, `lookup_sources[9]` to `u_ctx_bank0` `addr_in[1]`, where the legalizer put the moved buffer at the
 far end of its wire, since the middle lies over two north-row banks) and slew on 10 pins at SS (worst 136.7 ps).
-Round 7 (`build/eco_q8`) removed that buffer; after routing the flow timer reads setup -3.7 ps, hold +1.0 ps at FF
-and 3 pins over 100 ps at SS (worst 116.3 ps); its sign-off layout checks were not read. The slew left after each round sits on the nets of the
+Round 7 (`build/eco_q8`) removed that buffer; its layout checks (`build/signoff/b0_q8_layout`) pass the same
+seven checks and hold at every corner (+1.0 ps at FF), with 938 cells moved, and fail setup by 3.7 ps (3 endpoints,
+`reentry_valid` to `u_issue.buffer_credits`) and slew on 3 pins at SS (worst 116.3 ps). The slew left after each round sits on the nets of the
 buffers that the round added: routed through the centre band, they carry about a quarter more resistance and
 capacitance per um than the estimates that placed them. On r12c, B0's first pass had
 hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
@@ -212,12 +213,15 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   faults away, hold is met at every corner since the third round, and each round's new buffers left slew misses on
   their own wires (85 pins at SS after the third round, 73 after the fourth, 23 after the fifth, 10 after the sixth)
   and setup at -2.2 to -25.1 ps, the buffers that fix slew costing setup on near-critical paths; the sixth round
-  took setup to -9.1 ps by moving and removing such buffers, and the seventh reads -3.7 ps and 3 slew pins in the
-  flow timer, not yet judged by sign-off. `make eco` chains the seven rounds with the parameters that ran, with the
+  took setup to -9.1 ps by moving and removing such buffers, and the seventh to -3.7 ps with 3 slew pins at SS
+  (sign-off layout checks), routing and drc passing on both. `make eco` chains the seven rounds with the parameters that ran, with the
   halo from the first round on; the rounds ran stage by stage (`build/eco_q` to `build/eco_q8`, `runs/b0_r12j.rst`),
   the first two without the halo, not end to end by make, and the buffer edits of rounds 6 and 7 name cells of that
   run, so on another database the stage stops (`FLW 78`). `_18635_`'s M2 corner beside clock_repeater32401 was
-  cleared on round 6 by an M2 blockage on its pin's track while routing it and `net31352` again. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched
+  cleared on round 6 by an M2 blockage on its pin's track while routing it and `net31352` again. The whole B0 sign-off of round 5 (`build/signoff/b0_q6_full`) passed 25 checks, the bench,
+  mutants, RTL proof, clocks, IR drop, power and goals among them, and failed routing, drc, slack and electrical on
+  that round's misses and `record`, which needs a row for `fretwork_roe_b0` in `runs/signoff.csv` from a passing run
+  with `--record`. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched
   net, came back on two of the rounds and cost each its first 26 minutes. On r12c's first pass the frozen-macro
   check and its bad-input case passed, hold buffers took 3.52% of the cell area and SLVT cells 3.45%, the worst
   bin read 93.6%, and `check_clocks` passed (skew 48.0 ps at SS); B0's views were not built.

@@ -132,16 +132,91 @@ if {$parasitics_source eq "spef"} {
 report_corners before
 
 # Edit named buffers of an earlier repair round before the repair, when asked
-# REPAIR_BUFFER_EDITS lists {remove name} and {move name x y ?master?} (x and y in um, the master optional), applied
-# in order. Only buffers that an earlier round of this ECO added may be removed: the frozen check counts A0's cells
+# REPAIR_BUFFER_EDITS lists {remove name}, {move name x y ?master?} and {insert name net x y master ?load ...?} (x and
+# y in um, the master optional where shown), applied in order. An insert puts a new buffer, named name, on net at x y,
+# driving the listed load pins, or every load of the net when none is listed; net may be given as a pin of it
+# (driver/Y), since a removed buffer leaves one of its two nets' names. A buffer whose master the edit names
+# keeps it through the repair's steps: on B0's eighth round the changed-net sizing took a moved BUFx12f to a BUFx24
+# that no gap near its place held, and the legalizer put it 26.7 um away. Only buffers that an earlier round of this ECO added may be removed: the frozen check counts A0's cells
 # that go (cells_removed). A moved buffer is legalized with the repair's other free cells, and each net whose pins
 # change gets the changed nets' wire estimate. On B0's fifth round (build/eco_q6) the slew step of rounds 4 and 5
 # had split the 52 to 64 um wire from wire38467 to place29820 with a BUFx24 9 um from its driver and 9 um off the
 # line and a BUFx12f 46 um short of the loads, and the path from reentry_valid to u_issue's credits lost 30 ps
 # (-25.1 ps at SS); one buffer at the wire's middle meets the slew limit at about a buffer's delay.
+# Put a cell at x y (um) on a site of the row that starts at y, in that row's orientation
+proc place_on_row {inst x y} {
+  set x_dbu [expr {round($x * $::dbu)}]
+  set y_dbu [expr {round($y * $::dbu)}]
+  foreach row [$::block getRows] {
+    lassign [$row getOrigin] row_x row_y
+    if {$row_y != $y_dbu} continue
+    set site_width [[$row getSite] getWidth]
+    set x_dbu [expr {$row_x + round(double($x_dbu - $row_x) / $site_width) * $site_width}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x_dbu $y_dbu
+    $inst setPlacementStatus PLACED
+    return
+  }
+  utl::error FLW 82 "REPAIR_BUFFER_EDITS: no row starts at y $y um for [$inst getName]"
+}
+set edited_cells {}
 foreach edit [parameter REPAIR_BUFFER_EDITS ""] {
   set action [lindex $edit 0]
   set name [lindex $edit 1]
+  if {$action eq "insert"} {
+    if {[llength $edit] < 6} {
+      utl::error FLW 81 "REPAIR_BUFFER_EDITS: unreadable entry '$edit'"
+    }
+    lassign $edit action name net_name x y master
+    set loads [lrange $edit 6 end]
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      utl::error FLW 83 "REPAIR_BUFFER_EDITS: a cell $name or a net ${name}_net exists already"
+    }
+    if {[string first / $net_name] >= 0} {
+      set pin [get_pins -quiet $net_name]
+      if {$pin eq "" || [get_nets -quiet -of_objects $pin] eq ""} {
+        utl::error FLW 84 "REPAIR_BUFFER_EDITS: no net on pin $net_name for $name"
+      }
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+    }
+    if {[get_nets -quiet $net_name] eq ""} {
+      utl::error FLW 84 "REPAIR_BUFFER_EDITS: no net $net_name for $name"
+    }
+    set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$lib_cell eq "" || ![string match BUF* $master]} {
+      utl::error FLW 80 "REPAIR_BUFFER_EDITS: no buffer master $master for $name"
+    }
+    set load_args {}
+    if {[llength $loads] > 0} {
+      set load_pins {}
+      foreach load $loads {
+        set pin [get_pins -quiet $load]
+        if {$pin eq "" || [get_full_name [get_nets -of_objects $pin]] ne $net_name} {
+          utl::error FLW 85 "REPAIR_BUFFER_EDITS: $load is not a load of $net_name"
+        }
+        lappend load_pins $pin
+      }
+      set load_args [list -load_pins $load_pins]
+    }
+    # insert_buffer appends a number to the names that it is given, so the cell and its net are named again
+    set new_cell [insert_buffer -buffer_cell $lib_cell -net [get_nets $net_name] {*}$load_args \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+    if {$new_cell eq ""} {
+      utl::error FLW 86 "REPAIR_BUFFER_EDITS: insert_buffer made no cell $name"
+    }
+    set inst [sta::sta_to_db_inst $new_cell]
+    $inst rename $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        [$iterm getNet] rename ${name}_net
+      }
+    }
+    place_on_row $inst $x $y
+    $inst setDoNotTouch 1
+    lappend edited_cells $inst
+    puts "repair: buffer $name inserted on $net_name at $x $y um as $master"
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 78 "REPAIR_BUFFER_EDITS: no cell $name"
@@ -160,25 +235,10 @@ foreach edit [parameter REPAIR_BUFFER_EDITS ""] {
         utl::error FLW 80 "REPAIR_BUFFER_EDITS: no master $master for $name"
       }
       replace_cell [get_cells $name] $lib_cell
+      $inst setDoNotTouch 1
+      lappend edited_cells $inst
     }
-    # Snap the place to a site of the row that holds it
-    set x_dbu [expr {round($x * $dbu)}]
-    set y_dbu [expr {round($y * $dbu)}]
-    set row_found 0
-    foreach row [$block getRows] {
-      lassign [$row getOrigin] row_x row_y
-      set site_width [[$row getSite] getWidth]
-      if {$row_y != $y_dbu} continue
-      set x_dbu [expr {$row_x + round(double($x_dbu - $row_x) / $site_width) * $site_width}]
-      $inst setOrient [$row getOrient]
-      set row_found 1
-      break
-    }
-    if {!$row_found} {
-      utl::error FLW 82 "REPAIR_BUFFER_EDITS: no row starts at y $y um for $name"
-    }
-    $inst setLocation $x_dbu $y_dbu
-    $inst setPlacementStatus PLACED
+    place_on_row $inst $x $y
     puts "repair: buffer $name moved to $x $y um as [[$inst getMaster] getName]"
   } else {
     utl::error FLW 81 "REPAIR_BUFFER_EDITS: unreadable entry '$edit'"
@@ -350,6 +410,9 @@ if {"hold" in $repairs} {
 
 foreach net $clock_nets {
   $net setDoNotTouch 0
+}
+foreach inst $edited_cells {
+  $inst setDoNotTouch 0
 }
 
 # Legalize the new, resized and moved cells alone

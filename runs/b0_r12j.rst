@@ -425,3 +425,61 @@ among them design, bench, coverage, mutants, gatesim, size, rtl, structure, cros
 ir, corners, clocks, sdc, constrained, exceptions, goals (8 of 8, cells moved within 2,082), frozen and equiv.
 It failed routing, drc, slack and electrical on round 5's misses (above), and ``record``: ``runs/signoff.csv`` has
 no row for ``fretwork_roe_b0``, so B0's first whole run that passes must run with ``--record`` and commit the row.
+
+Eighth round: edits at the causes, setup and hold only
+------------------------------------------------------
+
+Round 7's misses each sat on one wire, read from ``build/ana8`` (``build/ana/slew.tcl`` and short database queries on
+eco_q8's final and extraction):
+
+- ``reentry_valid`` to ``u_issue.buffer_credits[2..4]`` (-3.7 to -2.6 ps): the wire from ``reentry_valid`` at 82.7 um
+  runs through ``place29821`` (A0, 83.5 um), ``wire38289`` (A0, 90.2 um) and ``wire38467`` (B0, 96.6 um), three
+  BUFx24 within 14 um, about 26 ps each, before ``wire42625`` at 125.2 um.
+- ``_60392_/A1`` (116.3 ps): ``wire42573`` (BUFx12f, B0) sat 20 um from its driver ``wire37667`` and drove 73.8 um
+  of half-perimeter alone, routed as 99 um with 104 vias (4.1 kohm, 20.3 fF extracted).
+- ``_61146_/B`` (109.6 ps): ``wire42680`` (BUFx5, added by round 7) drove 57.5 um across the top of ``u_ctx_bank5``
+  (4.0 kohm, 18.1 fF); its driver ``place26791`` stood 32.6 um away.
+- ``place25486/A`` (108.0 ps): ``wire42602`` (BUFx10, B0) drove 75.9 um to ``u_ctx_bank2``'s ``wd_in[166]`` and
+  ``place25486``.
+
+In each case the driver was the largest that helps, or close to it: the wire needs another place for its buffer, which
+the repair's slew step doesn't choose on a net that it reads from the extraction. ``REPAIR_BUFFER_EDITS`` now also
+takes ``{insert name net x y master ?load ...?}`` (``insert_buffer`` at a place, the cell and its net renamed to the
+given name, since ``insert_buffer`` appends a number), and a buffer whose master an edit names keeps it through the
+repair's steps. ``build/eco_q9`` repairs on eco_q8's final with round 7's parameters, setup and hold only (no
+driver sizing and no slew buffering on the extraction, which changed 37 to 145 nets a round before), and four
+edits: remove ``wire38467``; move ``wire42573`` to 117.70, 93.15 um and ``wire42680`` to 132.30, 53.19 um as BUFx16f,
+free sites near the middles of their two-net spans found by a gap search of the rows (no site in reach of the
+exact middles holds a BUFx24); insert ``eco8_buf0`` (BUFx12f) on ``net42592`` for ``place25486/A`` at 173.5,
+100.98 um. A first try, without the kept masters, had the changed-net sizing take both moved cells to BUFx24, and the
+legalizer put ``wire42573`` 26.7 um south of its place; it was stopped before routing. The kept run
+(``run_b0.sh``, 8 threads):
+
+.. code-block:: text
+
+   repair: before at SS: setup -3.7 ps (TNS -0.01 ns), hold 15.6 ps, 39 pins over the slew limit (worst 125.9 ps)
+   repair: before at FF: setup 182.5 ps (TNS 0.00 ns), hold 1.0 ps, 33 pins over the slew limit (worst 122.1 ps)
+   repair: buffer wire38467 removed
+   repair: buffer wire42573 moved to 117.70 93.15 um as BUFx16f_ASAP7_75t_L
+   repair: buffer wire42680 moved to 132.30 53.19 um as BUFx16f_ASAP7_75t_SL
+   repair: buffer eco8_buf0 inserted on net42592 at 173.5 100.98 um as BUFx12f_ASAP7_75t_L
+   repair: edited at SS: setup 3.7 ps (TNS 0.00 ns), hold 15.6 ps, 37 pins over the slew limit (worst 125.9 ps)
+   repair: 7 changed nets given a wire estimate of 0.055 kohm and 0.33 fF per um (2.0 min)
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 1 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   max displacement            0.9 u
+   repair: 2 cells added, 2 resized, 2 moved, 1 removed
+   repair: 9 nets to route again (3.3 min)
+   [INFO DRT-0199]   Number of violations = 182.   (first pass) ... 3, 1, 0
+   repair: 9 nets routed again, 0 router violations   (36.6 min)
+   repair: after at SS: setup 3.6 ps (TNS 0.00 ns), hold 23.2 ps, 2 pins over the slew limit (worst 125.7 ps)
+   repair: after at FF: setup 182.5 ps (TNS 0.00 ns), hold 8.0 ps, 2 pins over the slew limit (worst 116.2 ps)
+   vt_swap: 0 cells swapped to SLVT, 0 kept for hold
+
+Setup is met (+3.6 ps at SS) and hold at FF is back to +8.0 ps (the hold buffer took the scan path from
+``remainder_trigger[2]`` to ``u_park.u_detach_queue.g_store[2].entry[3]``'s SI, +1.0 ps on round 7). ``_60392_`` and
+``_61146_`` are under the limit. The two pins left are both on ``net42592``: ``eco8_buf0/A`` (125.7 ps) and
+``u_ctx_bank2``'s ``wd_in[166]`` (108.7 ps). The macro pin lies on the bank's east edge at 172.39, 133.36 um, 11 um
+from ``place25486``, not on its south edge by the driver as the edit assumed, so the buffer at the driver's end added a
+third branch to the wire instead of splitting it.

@@ -419,3 +419,56 @@ B0 therefore keeps A0's pins, pin order, outline and keep-out, and fits the same
 of B0 is written again, by the same recipe, from B0's routed database. Swap the whole set when you move to B0, and
 keep the chip's constraints as they are. B0's SDC views carry its hold uncertainty and data transition, and its
 Liberty views are written from those constraints.
+
+B0's views were written from the ninth round of its change on run r12j (``make views VIEWS_REVISION=b0
+VIEWS_FLOW=build/eco_q10``, into ``build/views/b0``); their abstract, pin order and timing sessions pass as A0's do.
+B0 is signed off on that round (``SIGNOFF PASS``): setup +3.6 ps at SS, hold +6.4 ps at FF with 10 ps uncertainty, no
+data pin over 100 ps at any corner. In the views' own sessions the worst setup slack was +3.6 ps at SS and the worst
+hold slack +8.0 ps at FF.
+
+B0's clock latency differs from A0's, although its tree is A0's: its new signal wires beside the held trunk add load
+to the trunk's nets, and the core clock reaches the registers later. Take the latency of the views that you use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Clock
+     - Corner
+     - Earliest sink (ps)
+     - Latest sink (ps)
+     - Mean at the registers (ps)
+   * - ``clk``
+     - SS
+     - 308.2
+     - 375.2
+     - 342.0
+   * - ``clk``
+     - TT
+     - 236.1
+     - 286.1
+     - 260.8
+   * - ``clk``
+     - FF
+     - 195.6
+     - 235.6
+     - 214.9
+   * - ``ring_clk``
+     - SS
+     - 78.2
+     - 103.8
+     - 96.4
+   * - ``ring_clk``
+     - TT
+     - 59.4
+     - 78.8
+     - 73.2
+   * - ``ring_clk``
+     - FF
+     - 48.8
+     - 64.3
+     - 59.9
+
+The port budgets count from each revision's own mean, and B0's sign-off checks its port registers against it
+(``clocks``). Moving from A0 to B0 at the top therefore moves the block's clock edge about 17 ps later at SS, 14 ps at
+TT and 12 ps at FF: rebalance your tree to B0's mean when you swap the views.

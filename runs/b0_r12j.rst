@@ -483,3 +483,113 @@ Setup is met (+3.6 ps at SS) and hold at FF is back to +8.0 ps (the hold buffer 
 ``u_ctx_bank2``'s ``wd_in[166]`` (108.7 ps). The macro pin lies on the bank's east edge at 172.39, 133.36 um, 11 um
 from ``place25486``, not on its south edge by the driver as the edit assumed, so the buffer at the driver's end added a
 third branch to the wire instead of splitting it.
+
+Layout checks: ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q9 --only
+lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signoff/b0_q9_layout -j 7``:
+
+.. code-block:: text
+
+   PASS  lock, equiv (6 of 6), frozen (6 of 6), slack (36 of 36), parasitics, lvs (7 of 7), routing (5 of 5),
+         drc (3 of 3)
+         setup +3.6 ps at SS; hold +22.6, +13.5 and +6.4 ps at SS, TT and FF with 10 ps uncertainty
+   FAIL  electrical   slew over 100 ps: 2 pins at SS, TT and FF in both modes, eco8_buf0/A (125.7 ps at SS) and
+                      u_ctx_bank2 wd_in[166] (108.7 ps)
+   cells: 4,363 added, 2,223 resized, 938 moved (of 2,082), 0 removed
+
+Ninth round: the split beside the bank's pin
+--------------------------------------------
+
+``build/eco_q10`` repairs on eco_q9's final with round 8's parameters and two edits: remove ``eco8_buf0``, and insert
+``eco9_buf0`` (BUFx12f) on ``wire42602``'s net, driving both its loads, at 176.09, 110.70 um in the channel between
+``u_ctx_bank2`` and ``u_ctx_bank3``: 46 um from ``wire42602``, 26 um from ``wd_in[166]`` and 30 um from
+``place25486`` (a free 2.11 um gap of that row; the net is named by ``wire42602/Y``, since the removal leaves one
+of the two nets' names). Every other net keeps round 8's wires (``run_b0.sh``, 8 threads):
+
+.. code-block:: text
+
+   repair: before at SS: setup 3.6 ps (TNS 0.00 ns), hold 23.2 ps, 36 pins over the slew limit (worst 125.9 ps)
+   repair: buffer eco8_buf0 removed
+   repair: buffer eco9_buf0 inserted on net42592 at 176.09 110.70 um as BUFx12f_ASAP7_75t_L
+   repair: 2 changed nets given a wire estimate of 0.055 kohm and 0.33 fF per um (1.9 min)
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   max displacement            0.0 u
+   repair: 1 cells added, 0 resized, 0 moved, 1 removed
+   repair: 2 nets to route again (3.0 min)
+   [INFO DRT-0199]   Number of violations = 12.   (first pass) ... 2, 2, 0
+   repair: 2 nets routed again, 0 router violations   (34.0 min)
+   repair: after at SS: setup 3.6 ps (TNS 0.00 ns), hold 23.2 ps, 0 pins over the slew limit (worst 0.0 ps)
+   repair: after at FF: setup 182.5 ps (TNS 0.00 ns), hold 8.0 ps, 0 pins over the slew limit (worst 0.0 ps)
+   vt_swap: 0 cells swapped to SLVT, 0 kept for hold
+
+The 36 pins of the "before" line at SS are the clock gates' scan-enable pins and ``wire34245/A`` on the scan-enable
+net (103.9 ps), which the flow's repair session limits as data pins and sign-off, with ``scan_en`` constant in both
+modes, does not.
+
+.. image:: img/b0_r12j_round9.png
+   :alt: B0 round 9 on r12j (build/eco_q10, b0_vt), drawn by make picture
+
+Layout checks: ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --only
+lock,frozen,equiv,slack,electrical,parasitics,lvs,routing,drc --out build/signoff/b0_q10_layout -j 6``:
+
+.. code-block:: text
+
+   PASS  lock, equiv (6 of 6), frozen (6 of 6), slack (36 of 36), electrical (13 of 13), parasitics, lvs (7 of 7),
+         routing (5 of 5), drc (3 of 3; the deck on 90 of 448 windows)
+         setup +3.6 ps at SS (u_window.fz_bitmap[173] to u_window.wb_prior_high_next[15]); hold +22.6, +13.5 and
+         +6.4 ps at SS, TT and FF with 10 ps uncertainty (worst at FF: desc_data[8] to u_intake.spare[8])
+         slew: 0 pins over 100 ps at any corner in either mode; worst place25266/A 95.9 ps at SS, 82.5 ps at TT,
+         _58424_/A1 84.7 ps at FF
+   cells: 4,363 added, 2,223 resized, 938 moved (of 2,082), 0 removed
+
+Own checks on round 9 (``make check_frozen_macros check_frozen_macros_bad_input ECO_OUT=build/eco_q10
+ECO_START=build/runQ/5_3_vt``, then ``make check_clocks check_cells CHECK_DB=build/eco_q10/b0_vt.odb
+CHECK_OUT=build/checks_b0_q10``):
+
+.. code-block:: text
+
+   check_frozen_macros: PASS macros (11 macros of 11 in A0's places)
+   check_frozen_macros: PASS keepout_cells, PASS keepout_wires (no shape on M1 M2 M3 M4)
+   check_frozen_macros_bad_input: fails at macros, keep-out cells and wires, and database, as it must
+   check_clocks: PASS, every clock, corner and mode; clk: worst tree pin 66.7 ps at SS (0 of 14,764 over 80 ps),
+                 core skew 50.7 ps at SS (356.8 to 407.5 ps), 38.8 ps at TT, 32.3 ps at FF
+   check_cells: PASS hold_share (5.17%, 5,303 hold cells of 530.9 um2), PASS slvt_share (4.47%, 3,298 of 73,785)
+   check_cells: FAIL local_density (worst 90.1% in the bin at 129.9, 89.9 um, 13 bins at or over 70%)
+
+The core clock arrives later on B0 than on A0 with the same tree: the registers' mean latency in the views is
+342.0 ps at SS against 325.1 ps (``make views``, below), and the sinks of the skew check span 356.8 to 407.5 ps
+against 338.9 to 389.8 ps. The held trunk's extracted load rose: in sign-off's path reports at SS the root
+buffer's net reads 12.2 fF against 10.2 fF on r12j, ``clock_repeater32411``'s 16.3 fF against 13.0 fF and
+``clock_tree_buffer_0``'s 31.7 fF against 26.1 fF, while their wires are A0's. Coupling to signal wires that B0
+laid beside the trunk would account for it (the first round laid every signal net afresh); whether B0's routing,
+which holds the trunk nets as fixed wires, keeps the trunk rule's double spacing from them was not measured. Skew,
+port-register arrival (``clocks``) and every slack still pass.
+
+B0's views: ``make views VIEWS_REVISION=b0 VIEWS_FLOW=build/eco_q10 THREADS=4`` wrote all 14 views into
+``build/views/b0`` in about 10 minutes (555 s of steps) beside the whole sign-off: abstract (389 pins, keep-out free below M5,
+279.504 x 155.52 um) and pin order (equal to ``doc/pin_order.txt``) pass; in the Liberty sessions the worst setup
+slack is +3.6 ps at SS and the worst hold slack +8.0 ps at FF (functional mode, the views' own SDC).
+
+Whole sign-off of round 9
+-------------------------
+
+``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --out build/signoff/b0_q10_full
+-j 8 --record`` (about 70 minutes, the ``rtl`` proof 69 of them, beside the layout checks above and A0's release run for part of it):
+
+.. code-block:: text
+
+   PASS  lock placement size structure design equiv grid parasitics electrical slack bench corners crossings macros
+         frozen coverage lvs constrained exceptions clocks sdc power routing ir gatesim drc mutants rtl goals
+   N/A   antenna (the kit has no antenna rules), rebuilt, levels, faults, record (16 figures written)
+   SIGNOFF PASS fretwork_roe_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+   goals     cells_moved 938 (at most 2,082), die 279.504 x 155.52 um, 1,000 descriptors per 1,000 cycles, latency 6
+   ir        1.70% on VSS, 1.69% on VDD (at most 2%), at u_wheel_mem
+   power     73.86 mW on test=workload, func, TT
+   clocks    port registers within 23.4 ps of the mean arrival (353.7 ps) at SS, 0 of 274 over 44.4 ps; register
+             clock pins at most 51.1 ps at TT
+   rtl       9,952 registers' next states and 181 outputs proved equal to the RTL
+
+The run wrote B0's row to ``runs/signoff.csv`` (setup 0.003609 ns, hold 0.006382 ns, 761,493 um of wire, 73.86
+mW). B0 is signed off on round 9 of r12j. Its own local-density check fails (above), and is listed in
+``signoff/pending``.

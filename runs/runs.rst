@@ -328,3 +328,23 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 router violations (65 nets routed again); sign-off routing and drc pass
      - not counted
      - b0_r12j.rst
+   * - B0 on r12j, eighth round
+     - eco_q8's final; setup and hold repair only; wire38467 removed, wire42573 and wire42680 moved as BUFx16f, eco8_buf0 inserted (REPAIR_BUFFER_EDITS)
+     - repair, routing, threshold swap; layout checks of sign-off
+     - +3.6 extracted after routing and after the swap (sign-off)
+     - 0
+     - +6.4 at FF with 10 ps uncertainty, every corner (sign-off)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (9 nets routed again); sign-off routing and drc pass; slew: 2 pins over 100 ps on net42592
+     - not counted
+     - b0_r12j.rst
+   * - B0 on r12j, ninth round
+     - eco_q9's final; eco8_buf0 removed, eco9_buf0 inserted beside u_ctx_bank2's east edge (REPAIR_BUFFER_EDITS)
+     - repair, routing, threshold swap; layout checks of sign-off and whole sign-off
+     - +3.6 extracted after routing and after the swap (sign-off)
+     - 0
+     - +6.4 at FF with 10 ps uncertainty, every corner (sign-off)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (2 nets routed again); sign-off routing, drc and electrical pass
+     - not counted
+     - b0_r12j.rst

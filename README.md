@@ -24,14 +24,20 @@ sized up on the extraction before any buffer, the changed nets routed globally w
 adjustments, the trunk's M4 pieces narrowed in place, setup repaired by sizing only, the threshold swap of a launch
 register's own clock branch, three trunk-side nets routed again in full (two of them with the platform's rule), and
 last one signal net, `_29454_`, routed again with M3 kept off both tracks beside the trunk via pad whose corner it
-touched on r12c to r12h. Function figures come from commit 6451353 and from r12j's sign-off. B0's come from its tries on
-r12j (`make eco` of commit 0565994, then the stage scripts of d8aaeff with the parameters of c62423c's recipe, then
-five more repair rounds with the scripts and parameters of this commit's recipe, run stage by stage) and from its
-first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
+touched on r12c to r12h. Function figures come from commit 6451353 and from r12j's sign-off.
+
+**B0 is signed off on the ninth round of its change on r12j** (`build/eco_q10`): `signoff run
+signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --out build/signoff/b0_q10_full -j 8 --record`
+ends `SIGNOFF PASS fretwork_roe_b0: 29 passed` (`runs/b0_r12j.rst`, sections "Eighth round" and "Ninth round"), with the scripts and parameters
+of commit 933c1e5, whose `make eco` chains the nine rounds; the rounds ran stage by stage (`build/eco_q` to
+`build/eco_q10`), not end to end by make. B0's earlier figures come from its tries on r12j (`make eco` of commit
+0565994, then the stage scripts of d8aaeff with the parameters of c62423c's recipe, then the later rounds) and from
+its first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
 
 Not yet shown: `make signoff` from a clean checkout runs r12's flow with one repair round and the swap, so a clean
 build is not shown to reach r12j, whose figures come from seven repair rounds run stage by stage. The own
-local-density check fails on r12j (93.4% in one 10 um bin, `signoff/pending`), and B0 is not signed off.
+local-density check fails on r12j (93.4% in one 10 um bin) and on B0 (90.1%), `signoff/pending`. B0's buffer edits
+name cells of the stage-by-stage run, so `make eco` on another A0 database stops at its sixth round (`FLW 78`).
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
@@ -49,7 +55,7 @@ passes the hold and SLVT shares and fails local density. r12h, the run before, f
 corner fault between `_29454_` and `clock_tree_64` that r12j removes; r12i, with a blockage on one side of the pad
 only, got the mirrored fault.
 
-B0 is not signed off. `make eco` on r12j (`runs/b0_r12j.rst`, `build/eco_q`) sized 1,080 drivers, buffered 293
+B0's way there: `make eco` on r12j (`runs/b0_r12j.rst`, `build/eco_q`) sized 1,080 drivers, buffered 293
 nets and added 1,729 hold buffers, and then routed the 6,699 changed nets among the kept wires to 1,875 router
 violations in the centre band, where no pass of the router cleared them. Laying every signal net afresh on the same
 ECO placement (`REPAIR_ROUTE_ALL=1`, `build/eco_q2`) left one router violation (M3 spacing at the edge of
@@ -76,7 +82,14 @@ corner is gone), and hold at every corner (+6.2 ps at FF), with 932 cells moved 
 far end of its wire, since the middle lies over two north-row banks) and slew on 10 pins at SS (worst 136.7 ps).
 Round 7 (`build/eco_q8`) removed that buffer; its layout checks (`build/signoff/b0_q8_layout`) pass the same
 seven checks and hold at every corner (+1.0 ps at FF), with 938 cells moved, and fail setup by 3.7 ps (3 endpoints,
-`reentry_valid` to `u_issue.buffer_credits`) and slew on 3 pins at SS (worst 116.3 ps). The slew left after each round sits on the nets of the
+`reentry_valid` to `u_issue.buffer_credits`) and slew on 3 pins at SS (worst 116.3 ps). Round 8 (`build/eco_q9`)
+repaired setup and hold only, after edits at each miss's cause: it removed a BUFx24 that stood 6 um after another on
+the `reentry_valid` wire, moved the two buffers whose wires were over the limit, as BUFx16f, to free sites near the
+middles of their spans, and inserted a buffer on the third wire (`REPAIR_BUFFER_EDITS` now also inserts); its
+layout checks (`build/signoff/b0_q9_layout`) pass setup (+3.6 ps at SS) and hold (+6.4 ps at FF) and fail slew on 2
+pins of the third wire, since the inserted buffer stood at the driver's end while the SRAM pin lies on the bank's
+far edge. Round 9 (`build/eco_q10`) put that buffer in the channel beside the pin; its layout checks
+(`build/signoff/b0_q10_layout`) and its whole sign-off pass. Before round 8, the slew left after each round sat on the nets of the
 buffers that the round added: routed through the centre band, they carry about a quarter more resistance and
 capacitance per um than the estimates that placed them. On r12c, B0's first pass had
 hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
@@ -144,31 +157,33 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 - **Buffer edits.** `REPAIR_BUFFER_EDITS` removes named buffers that an earlier B0 round added, or moves them, before
   the repair; moved cells are legalized with the repair's free cells and their nets get the changed nets' estimate.
   B0's sixth round took out one buffer of round 4 and moved two to the middles of their wires on the two path
-  classes that the slew buffers had put over the setup limit (`runs/b0_r12j.rst`).
+  classes that the slew buffers had put over the setup limit (`runs/b0_r12j.rst`). An edit may also insert a buffer
+  at a place on a named net or pin's net, for some or all of its loads, and a buffer whose master an edit names keeps
+  it through the repair; B0's last two rounds closed setup and slew by such edits alone.
 
-| Target (specification) | Limit | A0 (r12j unless named) | B0 (first pass on r12c; r12j's sixth round, `build/eco_q7`, where named) | Source |
+| Target (specification) | Limit | A0 (r12j unless named) | B0 (r12j's ninth round, `build/eco_q10`, unless named) | Source |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | bench passes (figure not read) | bench `test=workload`, function run at 6451353; whole sign-off of r12j; B0's sign-off |
-| Descriptor-to-record latency | at most 8 cycles | 6 | bench passes (figure not read) | same |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12j's synthesized and final netlists | 16 of 16 items | function run at 6451353; `gatesim` in the whole sign-off of r12j; `bench` in B0's |
+| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | 1,000 (goal `bench_desc_per_kcycle`) | bench `test=workload`, function run at 6451353; whole sign-offs of r12j and of B0's ninth round |
+| Descriptor-to-record latency | at most 8 cycles | 6 | 6 (goal `bench_latency_cycles`) | same |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12j's synthesized and final netlists | 16 of 16 items; `gatesim` 24 of 24 | function run at 6451353; `gatesim` in the whole sign-off of r12j; `bench` and `gatesim` in B0's |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | `mutants` passes | function run at 6451353; B0's sign-off |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +5.4 ps in func, 0 endpoints | -1.8 ps, 3 endpoints; r12j sixth round -9.1 ps, 4 endpoints | sign-off `slack` |
-| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.1 ps at FF, +15.3 ps at SS | met; r12j sixth round met at SS, TT and FF (+6.2 ps worst) | sign-off `slack` |
-| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 129.8, 128.7 and 129.5 ps) | 2,311 pins over at SS, 371 at TT, 269 at FF; r12j sixth round 10, 7 and 5 (worst 136.7 ps) | sign-off `electrical` |
-| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | `clocks` passes | own clock check on r12j; sign-off `clocks` on r12j |
-| Core skew | 80 ps | 50.9 ps at SS (338.9 to 389.8 ps), 36.5 ps at TT, 29.3 ps at FF over register and SRAM clock pins, extracted | 48.0 ps at SS, 34.1 at TT, 28.4 at FF | own clock check |
-| Port registers near the mean arrival | within 44.4 ps | 22.8 ps at SS, 0 of 274 over; mean arrival 336.8 ps at SS (figures of r12h, whose tree and registers r12j keeps; r12j's check passes) | `clocks` passes | sign-off `clocks` |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +5.4 ps in func, 0 endpoints | +3.6 ps in func, 0 endpoints | sign-off `slack` |
+| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.1 ps at FF, +15.3 ps at SS | +6.4 ps at FF, +13.5 ps at TT, +22.6 ps at SS | sign-off `slack` |
+| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 129.8, 128.7 and 129.5 ps) | 0 pins over at SS, TT and FF in both modes (worst 95.9, 82.5 and 84.7 ps) | sign-off `electrical` |
+| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | 66.7 ps worst of 14,764 tree pins at SS; `clocks` passes | own clock check; sign-off `clocks` |
+| Core skew | 80 ps | 50.9 ps at SS (338.9 to 389.8 ps), 36.5 ps at TT, 29.3 ps at FF over register and SRAM clock pins, extracted | 50.7 ps at SS (356.8 to 407.5 ps), 38.8 ps at TT, 32.3 ps at FF | own clock check |
+| Port registers near the mean arrival | within 44.4 ps | 22.8 ps at SS, 0 of 274 over; mean arrival 336.8 ps at SS (figures of r12h, whose tree and registers r12j keeps; r12j's check passes) | 23.4 ps at SS, 0 of 274 over; mean arrival 353.7 ps at SS | sign-off `clocks` |
 | Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
-| SLVT share of cells | at most 25% | 3.84% (2,665 of 69,422) | 3.45% (2,446 of 70,959) | own cell check |
-| Hold buffers | under 8% of cell area | 2.02% (1,985 cells) | 3.52% (3,464 cells) | own cell check |
-| Local placement density | below about 70% (B0 provision) | 93.4% worst, 5 bins at or over 70% | 93.6% worst, 6 bins at or over 70% | own cell check |
-| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | `ir` passes | whole sign-off of r12j; B0's sign-off |
-| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | `power` passes | whole sign-off of r12j; B0's sign-off |
-| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6), on r12j's sixth round too, with 932 cells moved of 2,082 allowed; own frozen-macro check passes (r12c) | B0 sign-off; own check |
+| SLVT share of cells | at most 25% | 3.84% (2,665 of 69,422) | 4.47% (3,298 of 73,785) | own cell check |
+| Hold buffers | under 8% of cell area | 2.02% (1,985 cells) | 5.17% (5,303 cells) | own cell check |
+| Local placement density | below about 70% (B0 provision) | 93.4% worst, 5 bins at or over 70% | 90.1% worst, 13 bins at or over 70% (fails, pending) | own cell check |
+| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | 1.69% on VDD, 1.70% on VSS | whole sign-offs of r12j and of B0's ninth round |
+| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | 73.9 mW | whole sign-offs of r12j and of B0's ninth round |
+| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6) with 938 cells moved of 2,082 allowed; own frozen-macro check passes | B0 sign-off; own check |
 | Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
 | Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12j |
-| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,422 standard cells in r12j's final database (9,679 um2), 11 macros | | r12j |
+| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,422 standard cells in r12j's final database (9,679 um2), 11 macros | 73,785 standard cells (10,278 um2), 11 macros | r12j |
 
 ## What is open
 
@@ -206,28 +221,34 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
   (scratch run `build/runJ` on r12's global placement), let every cell move again and took the placed worst slack
   from -159.9 to -305.7 ps before setup repair, timing-driven or not; it was stopped and not kept. The repair
   rounds since r12 keep r12's placement, so the bin stays.
-- B0: data slew and setup. On r12j, routing the changed nets among the kept wires does not
-  converge at B0's scale (6,699 nets, 1,875 violations left); laying every signal net afresh converges (one router
+- B0 from `make eco`. B0 passes sign-off on its ninth round, run stage by stage; `make eco` chains the nine rounds
+  with their parameters but has not run end to end, and the edits of rounds 6 to 9 name cells of the stage-by-stage
+  run, so on another A0 database the stage stops (`FLW 78`). Each round's routing costs 34 to 43 minutes at 8 threads
+  even for 2 nets, since the router's first pass visits the whole die. The history: on r12j, routing the changed
+  nets among the kept wires does not converge at B0's scale (6,699 nets, 1,875 violations left); laying every signal net afresh converges (one router
   violation) but meets the held trunk nets' corners in ten places and moves the wires that the repair sized for.
   Later rounds on the new extraction routed 303 to 4,085 changed nets each; the M3 halo took the nine M3 corner
   faults away, hold is met at every corner since the third round, and each round's new buffers left slew misses on
   their own wires (85 pins at SS after the third round, 73 after the fourth, 23 after the fifth, 10 after the sixth)
   and setup at -2.2 to -25.1 ps, the buffers that fix slew costing setup on near-critical paths; the sixth round
-  took setup to -9.1 ps by moving and removing such buffers, and the seventh to -3.7 ps with 3 slew pins at SS
-  (sign-off layout checks), routing and drc passing on both. `make eco` chains the seven rounds with the parameters that ran, with the
-  halo from the first round on; the rounds ran stage by stage (`build/eco_q` to `build/eco_q8`, `runs/b0_r12j.rst`),
-  the first two without the halo, not end to end by make, and the buffer edits of rounds 6 and 7 name cells of that
-  run, so on another database the stage stops (`FLW 78`). `_18635_`'s M2 corner beside clock_repeater32401 was
+  took setup to -9.1 ps by moving and removing such buffers, the seventh to -3.7 ps with 3 slew pins at SS
+  (sign-off layout checks), routing and drc passing on both, and the eighth and ninth closed both by buffer edits
+  alone. `make eco` runs the halo from the first round on, where the stage-by-stage rounds ran the first two
+  without it. `_18635_`'s M2 corner beside clock_repeater32401 was
   cleared on round 6 by an M2 blockage on its pin's track while routing it and `net31352` again. The whole B0 sign-off of round 5 (`build/signoff/b0_q6_full`) passed 25 checks, the bench,
   mutants, RTL proof, clocks, IR drop, power and goals among them, and failed routing, drc, slack and electrical on
-  that round's misses and `record`, which needs a row for `fretwork_roe_b0` in `runs/signoff.csv` from a passing run
-  with `--record`. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched
+  that round's misses and `record`, which had no row for `fretwork_roe_b0` in `runs/signoff.csv` until round 9's
+  passing run recorded one. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched
   net, came back on two of the rounds and cost each its first 26 minutes. On r12c's first pass the frozen-macro
   check and its bad-input case passed, hold buffers took 3.52% of the cell area and SLVT cells 3.45%, the worst
-  bin read 93.6%, and `check_clocks` passed (skew 48.0 ps at SS); B0's views were not built.
-- Views. `make views VIEWS_FLOW=build/runQ` built all 14 A0 views of r12j into `build/views/a0` in 16 minutes (its
-  abstract check, pin order check and timing sessions pass; `doc/integration.rst` quotes them). B0's views wait for
-  a B0 that passes.
+  bin read 93.6%, and `check_clocks` passed (skew 48.0 ps at SS).
+- Views. `make views VIEWS_FLOW=build/runQ` built all 14 A0 views of r12j into `build/views/a0` in 16 minutes, and
+  `make views VIEWS_REVISION=b0 VIEWS_FLOW=build/eco_q10` all 14 of B0's into `build/views/b0` in about 10 (their
+  abstract checks, pin order checks and timing sessions pass; `doc/integration.rst` quotes them). Neither set is
+  shown from a clean checkout.
+- B0's core clock arrives about 17 ps later at SS than A0's with the same tree (mean at the registers 342.0 against
+  325.1 ps in the views): the held trunk's extracted load rose by a fifth, from signal wires laid beside it.
+  Whether the routing keeps the trunk rule's double spacing from held wires was not measured.
 - Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
   and one only delays a resend as the interface allows.
 - The review of the staged row writes left two risks open: hold at the SRAM write data, which comes straight from
@@ -274,7 +295,8 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 
 ## Release
 
-No release. A0 passes sign-off on r12j; 1.0 waits for B0's `SIGNOFF PASS` and for both from one `make signoff`.
+No release. A0 passes sign-off on r12j and B0 on its ninth round (each its own `SIGNOFF PASS`); 1.0 waits for both
+from one `make signoff` on a clean checkout, and for the local-density item in `signoff/pending`.
 
 ## Using the repository
 
@@ -290,7 +312,7 @@ No release. A0 passes sign-off on r12j; 1.0 waits for B0's `SIGNOFF PASS` and fo
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
 | `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_3_vt`, A0's final) |
-| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in seven rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
+| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in nine rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views of a routed database: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC (`VIEWS_FLOW` names the run) |
 | `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |

@@ -593,3 +593,38 @@ Whole sign-off of round 9
 The run wrote B0's row to ``runs/signoff.csv`` (setup 0.003609 ns, hold 0.006382 ns, 761,493 um of wire, 73.86
 mW). B0 is signed off on round 9 of r12j. Its own local-density check fails (above), and is listed in
 ``signoff/pending``.
+
+Release runs of A0 and B0
+-------------------------
+
+Both configurations were run with the release bars on the databases signed off above, r12j for A0 and round 9
+for B0. Every repository input that the runs hashed (RTL, constraints, bench, configurations, 37 files each) equals
+its file at commit ca14aab; the build inputs are ``build/runQ`` (A0) and ``build/runQ`` with ``build/eco_q10``
+(B0).
+
+``signoff run signoff/fretwork_roe.toml -D flow=build/runQ --release --out build/signoff/r12j_release -j 6``
+(the ``rtl`` proof took 97 minutes of it):
+
+.. code-block:: text
+
+   PASS  lock placement size structure design crossings grid equiv lvs electrical parasitics slack corners power
+         coverage macros ir exceptions clocks constrained sdc bench routing gatesim drc mutants rtl goals record
+   N/A   rebuilt, frozen (the configuration freezes nothing), antenna (the kit has no antenna rules), levels, faults
+   figures: setup_slack_ns=0.005395 hold_slack_ns=0.005082 power_mw=73.538 synth_cells=55572 die_area_um2=43468
+   SIGNOFF PASS fretwork_roe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --release --out
+build/signoff/b0_q10_release -j 5`` (beside the A0 run; the ``rtl`` proof took 107 minutes of it):
+
+.. code-block:: text
+
+   PASS  lock placement size structure design equiv grid frozen crossings lvs electrical parasitics slack power
+         corners bench macros routing coverage exceptions constrained clocks sdc ir gatesim drc mutants rtl goals
+         record
+   N/A   rebuilt, antenna (the kit has no antenna rules), levels, faults
+   figures: setup_slack_ns=0.003609 hold_slack_ns=0.006382 power_mw=73.859 synth_cells=69422 die_area_um2=43468
+   SIGNOFF PASS fretwork_roe_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both release runs pass with nothing open. They judge the databases of the stage-by-stage runs, not a build of
+``make signoff`` from a clean checkout, and the own local-density check, which ``signoff`` does not make, still
+fails on both (``signoff/pending``).

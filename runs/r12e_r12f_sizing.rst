@@ -282,4 +282,7 @@ What r12j does not show: the flow that made it is r12's (commit 8025ccf to globa
 run stage by stage, and ``make signoff`` from a clean checkout, whose A0 recipe runs one repair round, has not been
 run to the end; local density stays over 70% in five bins beside the north row's staging register.
 
+The release run on r12j (``--release``, ``build/signoff/r12j_release``) ends ``SIGNOFF PASS fretwork_roe: 29
+passed`` with nothing open; its record is in ``runs/b0_r12j.rst``, section "Release runs of A0 and B0".
+
 .. image:: img/r12j.png

@@ -295,8 +295,13 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 
 ## Release
 
-No release. A0 passes sign-off on r12j and B0 on its ninth round (each its own `SIGNOFF PASS`); 1.0 waits for both
-from one `make signoff` on a clean checkout, and for the local-density item in `signoff/pending`.
+No release is named yet. Both configurations pass the release bars on the databases signed off above:
+`signoff run signoff/fretwork_roe.toml -D flow=build/runQ --release` ends `SIGNOFF PASS fretwork_roe: 29 passed`
+and `signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --release` ends `SIGNOFF
+PASS fretwork_roe_b0: 30 passed`, each with nothing open and with every repository input equal to its file at
+commit ca14aab (`runs/b0_r12j.rst`, section "Release runs of A0 and B0"). 1.0 waits for both verdicts from one
+`make signoff` on a clean checkout, which has not yet been shown (the databases come from runs made stage by
+stage), and for the local-density item in `signoff/pending`.
 
 ## Using the repository
 

@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 CONFIG := signoff/fretwork_roe.toml
 THREADS ?= 8
+# make views with neither a revision nor a run named builds both revisions' databases and views
+VIEWS_BOTH := $(if $(filter-out undefined,$(origin VIEWS_REVISION) $(origin VIEWS_FLOW)),,1)
 
 .PHONY: all lint bench mutants function ci signoff model width clean picture
 
@@ -71,9 +73,18 @@ signoff: gds
 clean:
 	rm -rf build/*
 
-# Build the hand-off views of one revision from its routed database
+# Build the hand-off views: with VIEWS_REVISION or VIEWS_FLOW, of one revision from its routed database; with
+# neither, A0's database (make gds) and its views into build/views/a0, then B0's (make eco) into build/views/b0
+ifeq ($(VIEWS_BOTH),1)
+views:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory views VIEWS_REVISION=a0
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views VIEWS_REVISION=b0
+else
 views: $(VIEWS_FILES)
 	@echo "views: $(words $(VIEWS_FILES)) views of $(VIEWS_DB) in $(VIEWS_OUT)"
+endif
 
 # Draw the layout picture of a checkpoint
 PICTURE_DB ?= $(FLOW_OUT)/3_place.odb

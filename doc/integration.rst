@@ -339,11 +339,14 @@ are timed, and the Liberty views model the functional mode alone.
 Hand-off views
 ==============
 
-Both revisions are delivered, each with its own sign-off. ``make views`` writes one revision's views from its routed
-database and GDS into a folder of their own, build/views/a0 for A0 from build/flow, and build/views/b0 for B0 with
-``VIEWS_REVISION=b0``, from build/eco. The mode constraints that the views are written from are those of
-constraints/ for A0 and of eco/ for B0. ``VIEWS_FLOW``, ``VIEWS_OUT`` and ``VIEWS_SDC_DIR`` name other folders. The
-target never runs the flow, and it stops at once when the routed database or the GDS is missing. It redoes a view
+Both revisions are delivered, each with its own sign-off. ``make views`` with neither ``VIEWS_REVISION`` nor
+``VIEWS_FLOW`` builds A0's database and GDS (``make gds``) and its views into build/views/a0, then B0's change
+(``make eco``) and its views into build/views/b0. With ``VIEWS_REVISION`` or ``VIEWS_FLOW`` it writes one revision's
+views from its routed database and GDS into a folder of their own, build/views/a0 for A0 from build/flow, and
+build/views/b0 for B0 with ``VIEWS_REVISION=b0``, from build/eco. The mode constraints that the views are written
+from are those of constraints/ for A0 and of eco/ for B0. ``VIEWS_FLOW``, ``VIEWS_OUT`` and ``VIEWS_SDC_DIR`` name
+other folders. In that form the target never runs the flow, and it stops at once when the routed database or the GDS
+is missing. It redoes a view
 only when its inputs or its script change. A whole set took 11 minutes with two threads on run r07, 26 minutes on r12c beside two
 routing runs, and 16 minutes with four threads on r12j beside one.
 

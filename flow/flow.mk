@@ -87,9 +87,27 @@ $(FLOW_OUT)/5_2_repair.odb: $(FLOW_OUT)/5_2_repair_placed.odb flow/repair_route.
 	$(call run_stage,5_2_repair,$(OPENROAD) flow/repair_route.tcl)
 # Swap the LVT cells of paths that still miss setup for their SLVT twins, on the extracted wires, which stay as
 # they are, and then the clock cells of a launch register's own branch where no data cell is left
+$(FLOW_OUT)/5_2_1_vt.odb: $(FLOW_OUT)/5_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_1_vt,VT_RESULT=5_2_1_vt VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
+# A second round repairs on the extraction of the first. After one round from a clean checkout (run r14, 14
+# threads), sign-off read 27 pins over 150 ps at SS, most on BUFx2 to BUFx4 drivers of 70 to 90 um wires that the
+# first round's slew step had added or left, and one M3 corner-to-corner fault between net23966 and the held
+# trunk net clock_tree_64 at 207.10, 99.98 um. The round sizes drivers on their extracted wires first, keeps BUFx2
+# and BUFx3 out of the slew repair and gives each net whose pins change a wire estimate (as B0's later rounds do),
+# and routes net23966 again with the M3 halo round the held trunk that B0's routing keeps.
+A0_REPAIR_2 := $(A0_REPAIR) REPAIR_PARASITICS=spef REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_*" \
+	REPAIR_CHANGED_NET_RC="0.055 0.33" REPAIR_WIRE_RC="0.055 0.33" REPAIR_CHANGED_NET_TARGET=125 \
+	REPAIR_REROUTE_NETS="net23966"
+$(FLOW_OUT)/5_2_2_repair_placed.odb: $(FLOW_OUT)/5_2_1_vt.odb flow/repair_routed.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_2_repair_placed,REPAIR_START=$(FLOW_OUT)/5_2_1_vt.odb REPAIR_SPEF=$(FLOW_OUT)/5_2_1_vt.spef \
+	    REPAIR_START_DRC=$(FLOW_OUT)/reports/5_2_repair_drc.rpt REPAIR_RESULT=5_2_2_repair $(A0_REPAIR_2) \
+	    $(OPENROAD) flow/repair_routed.tcl)
+$(FLOW_OUT)/5_2_2_repair.odb: $(FLOW_OUT)/5_2_2_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_2_repair,REPAIR_RESULT=5_2_2_repair REPAIR_HOLD_HALO="{M3 20 20}" \
+	    $(OPENROAD) flow/repair_route.tcl)
 vt: $(FLOW_OUT)/5_3_vt.odb
-$(FLOW_OUT)/5_3_vt.odb: $(FLOW_OUT)/5_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
-	$(call run_stage,5_3_vt,VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
+$(FLOW_OUT)/5_3_vt.odb: $(FLOW_OUT)/5_2_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_3_vt,VT_START=5_2_2_repair VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
 
 # Stream the GDS from the routed DEF with the platform's KLayout technology
 # The technology's LEF paths count from the DEF's folder, so the file is written there. The SRAMs are
@@ -118,7 +136,7 @@ ifndef ECO_START
 ECO_START := $(FLOW_OUT)/5_3_vt
 endif
 ifndef ECO_START_DRC
-ECO_START_DRC := $(dir $(ECO_START))reports/5_2_repair_drc.rpt
+ECO_START_DRC := $(dir $(ECO_START))reports/5_2_2_repair_drc.rpt
 endif
 ECO_SDC := eco/func.sdc eco/shift.sdc
 eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds

@@ -603,7 +603,7 @@ its file at commit ca14aab; the build inputs are ``build/runQ`` (A0) and ``build
 (B0).
 
 ``signoff run signoff/fretwork_roe.toml -D flow=build/runQ --release --out build/signoff/r12j_release -j 6``
-(the ``rtl`` proof took 97 minutes of it):
+(about 97 minutes, the ``rtl`` proof ending last):
 
 .. code-block:: text
 
@@ -614,7 +614,7 @@ its file at commit ca14aab; the build inputs are ``build/runQ`` (A0) and ``build
    SIGNOFF PASS fretwork_roe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ``signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --release --out
-build/signoff/b0_q10_release -j 5`` (beside the A0 run; the ``rtl`` proof took 107 minutes of it):
+build/signoff/b0_q10_release -j 5`` (about 107 minutes beside the A0 run, the ``rtl`` proof ending last):
 
 .. code-block:: text
 

@@ -148,6 +148,26 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - not run
      - 9,530 after global routing
      - r13_slvt_tree.rst
+   * - r14
+     - ca2bd44; make signoff THREADS=14 on a clean clone of ca14aab (synthesis to placement equal to r12's; SLVT tree, narrow trunk rule; one repair round and swap)
+     - GDS; whole sign-off and own checks
+     - +4.1 extracted after the swap (sign-off)
+     - 0
+     - +4.1 at FF (sign-off)
+     - 0 edges
+     - 0 router violations; sign-off routing and drc: 1 M3 corner at clock_tree_64; slew: 27 pins over 150 ps at SS
+     - 9,605 (sign-off)
+     - r14_clean_make.rst
+   * - r14, second round
+     - r14's checkpoints to 5_2_repair; the make chain's second repair round (62fb81e)
+     - GDS; layout checks of sign-off
+     - +6.6 (flow's timer after the swap; sign-off slack passes)
+     - 0
+     - +5.0 at FF (flow's timer)
+     - not run (global routing of the changed nets only)
+     - 0 router violations (150 nets routed again); sign-off routing and drc pass; slew: 7 pins over 150 ps at SS (worst 230.8 ps)
+     - not counted
+     - r14_clean_make.rst
    * - r12c
      - ca2bd44, r12b's final; repair on the global-route estimate and threshold swap of 909053a
      - second repair round, routing, threshold swap; whole sign-off

@@ -34,10 +34,19 @@ of commit 933c1e5, whose `make eco` chains the nine rounds; the rounds ran stage
 0565994, then the stage scripts of d8aaeff with the parameters of c62423c's recipe, then the later rounds) and from
 its first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
 
-Not yet shown: `make signoff` from a clean checkout runs r12's flow with one repair round and the swap, so a clean
-build is not shown to reach r12j, whose figures come from seven repair rounds run stage by stage. The own
-local-density check fails on r12j (93.4% in one 10 um bin) and on B0 (90.1%), `signoff/pending`. B0's buffer edits
-name cells of the stage-by-stage run, so `make eco` on another A0 database stops at its sixth round (`FLW 78`).
+**A clean build** (run r14, `runs/r14_clean_make.rst`): `make signoff THREADS=14` on a fresh clone of commit
+ca14aab with an empty build folder reproduced r12's synthesis, floorplan and placement byte for byte, built the
+SLVT tree with the narrow trunk rule, and reached GDS in 3 h 20 min with one repair round. Its whole sign-off ended
+`SIGNOFF FAIL fretwork_roe: 25 passed; failed: routing, drc, electrical`: setup +4.1 ps at SS and hold +4.1 ps at
+FF pass, with 27 pins over 150 ps at SS and one M3 corner between `net23966` and the held trunk net
+`clock_tree_64`; its own checks passed clocks (core skew 51.9 ps, mean arrival 296.9 ps at SS), the hold and SLVT
+shares and both gate simulations, and failed local density (87.9%). The make chain now adds a second repair round
+(commit 62fb81e); run from r14's checkpoints (`make build/flow/6_final.gds THREADS=14 -o build/flow/5_2_repair.odb`)
+it cleared every one of those slew pins but left seven others over the limit (worst 230.8 ps at SS) on wires whose
+capacitance the round's routing raised by a third; routing and drc now pass (the M3 corner is gone), as do setup and hold, in its layout checks (`build/signoff/r14b_layout`, all but `rtl`, `mutants` and `coverage`). So a clean `make signoff` is shown to come within
+seven slew pins of A0's sign-off, but not to pass it, and `make eco` was not run on r14 (its edits of rounds 6 to 9
+name cells of r12j's rounds, so on another A0 database it stops at its sixth round, `FLW 78`). The own local-density
+check fails on r12j (93.4% in one 10 um bin), on B0 (90.1%) and on r14 (87.9%), `signoff/pending`.
 
 **RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
 for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
@@ -188,8 +197,9 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 ## What is open
 
 - A0 from a clean checkout. r12j passes sign-off, but its figures come from seven repair rounds run stage by stage
-  on r12's layout; `make signoff` runs one round and the swap, and has not been run to the end. The own local-density
-  check fails (93.4%, `signoff/pending`).
+  on r12's layout. A clean `make signoff` (r14, one round) failed slew on 27 pins and routing and drc on one M3
+  corner; the second round now in the make chain left 7 slew pins over 150 ps (worst 230.8 ps). Local density
+  fails (93.4% on r12j, 87.9% on r14, `signoff/pending`).
 - Routing beside held trunk nets. The router judges no corner spacing against a held special wire: `_29454_`'s M3
   pad touched `clock_tree_64`'s via pad corner to corner from r12c to r12h, and again on the other side when a
   blockage covered one side only (r12i); r12j keeps M3 off both tracks beside that pad while routing the one net
@@ -316,7 +326,7 @@ stage), and for the local-density item in `signoff/pending`.
 | `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make vt`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the swapped database (`5_3_vt`) |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
-| `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_3_vt`, A0's final) |
+| `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_2_1_vt`), repairs again on that extraction and routes the changed nets (`5_2_2_repair`) and swaps again (`5_3_vt`, A0's final) |
 | `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in nine rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC; with no setting it builds A0 (`make gds`) and its views into `build/views/a0`, then B0 (`make eco`) and its views into `build/views/b0`; `VIEWS_REVISION` (`a0`, `b0`) and `VIEWS_FLOW` (the run) write one revision's views of a routed database |

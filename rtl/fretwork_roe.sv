@@ -178,6 +178,7 @@ module fretwork_roe #(
   // Pipeline signals
   logic              recirc_valid;
   packet_t           recirc_head;
+  logic              recirc_park;
   logic              recirc_pop;
   logic              reentry_valid;
   packet_t           reentry_head;
@@ -189,6 +190,7 @@ module fretwork_roe #(
   logic              check_valid;
   source_t           check_source;
   logic              check_take;
+  logic              check_stalled;
   logic [1:0]        buffer_freed;
   logic              insert_pop;
   logic [2:0]        detach_count;
@@ -227,6 +229,7 @@ module fretwork_roe #(
   logic              wb_hit_two;
   psn_t              wb_park_trigger;
   logic              wb_newest_inside;
+  logic              wb_newest_behind;
   logic              wb_stored_reached;
   logic              wb_older_reached;
   logic              wb_remainder_reached;
@@ -273,11 +276,14 @@ module fretwork_roe #(
     .rst_n           (core_rst_n),
     .running         (!sweep),
     .receive_enable  (cfg_receive_en),
+    .park_enable     (cfg_park_en),
+    .nack_enable     (cfg_nack_en),
     .arrival_valid   (arrival_valid),
     .arrival         (arrival),
     .arrival_pop     (arrival_pop),
     .recirc_valid    (recirc_valid),
     .recirc          (recirc_head),
+    .recirc_park     (recirc_park),
     .recirc_pop      (recirc_pop),
     .reentry_valid   (reentry_valid),
     .reentry         (reentry_head),
@@ -289,6 +295,7 @@ module fretwork_roe #(
     .check_valid     (check_valid),
     .check_source    (check_source),
     .check_take      (check_take),
+    .check_stalled   (check_stalled),
     .init_valid      (init_valid),
     .init_source     (init_source),
     .init_psn        (init_psn),
@@ -434,6 +441,7 @@ module fretwork_roe #(
     .wb_hit_two       (wb_hit_two),
     .wb_park_trigger  (wb_park_trigger),
     .wb_newest_inside (wb_newest_inside),
+    .wb_newest_behind (wb_newest_behind),
     .wb_stored_reached (wb_stored_reached),
     .wb_older_reached (wb_older_reached),
     .wb_remainder_reached (wb_remainder_reached)
@@ -444,8 +452,6 @@ module fretwork_roe #(
     .WINDOW (WINDOW)
   ) u_commit (
     .clk                  (clk),
-    .park_enable          (cfg_park_en),
-    .nack_enable          (cfg_nack_en),
     .wb_valid             (wb_valid),
     .wb_op                (wb_op),
     .wb_committed         (wb_committed),
@@ -461,6 +467,7 @@ module fretwork_roe #(
     .wb_hit_two           (wb_hit_two),
     .wb_park_trigger      (wb_park_trigger),
     .wb_newest_inside     (wb_newest_inside),
+    .wb_newest_behind     (wb_newest_behind),
     .wb_stored_reached    (wb_stored_reached),
     .wb_older_reached     (wb_older_reached),
     .wb_remainder_reached (wb_remainder_reached),
@@ -515,8 +522,10 @@ module fretwork_roe #(
     .detach_count         (detach_count),
     .recirc_push          (recirc_push),
     .recirc_packet        (wb_op.packet),
+    .recirc_park_in       (wb_op.park),
     .recirc_valid         (recirc_valid),
     .recirc_head          (recirc_head),
+    .recirc_park          (recirc_park),
     .recirc_pop           (recirc_pop),
     .reentry_valid        (reentry_valid),
     .reentry_head         (reentry_head),
@@ -559,7 +568,8 @@ module fretwork_roe #(
     .insert_pop    (insert_pop),
     .check_valid   (check_valid),
     .check_source  (check_source),
-    .check_take    (check_take)
+    .check_take    (check_take),
+    .check_stalled (check_stalled)
   );
 
   // Output queues

@@ -6,8 +6,6 @@ module roe_commit
   parameter int WINDOW = roe_pkg::WINDOW
 ) (
   input  logic              clk,
-  input  logic              park_enable,
-  input  logic              nack_enable,
 
   // Operation in WB
   input  logic              wb_valid,
@@ -25,6 +23,7 @@ module roe_commit
   input  logic              wb_hit_two,
   input  psn_t              wb_park_trigger,
   input  logic              wb_newest_inside,
+  input  logic              wb_newest_behind,
   input  logic              wb_stored_reached,
   input  logic              wb_older_reached,
   input  logic              wb_remainder_reached,
@@ -82,6 +81,7 @@ module roe_commit
 
   // Classify the descriptor
   logic classify;
+  logic behind;
   logic accepted;
   logic duplicate;
   logic beyond;
@@ -89,12 +89,14 @@ module roe_commit
   logic park;
   logic dropped;
 
+  // A PSN behind the version's base but within its advance of the newest base is beyond
   assign classify = wb_valid && op_classifies(wb_op.kind, wb_op.drop);
+  assign behind = wb_behind && wb_newest_behind;
   assign accepted = classify && wb_in_window && !wb_duplicate;
-  assign duplicate = classify && (wb_in_window && wb_duplicate || !wb_in_window && wb_behind);
-  assign beyond = classify && !wb_in_window && !wb_behind;
+  assign duplicate = classify && (wb_in_window && wb_duplicate || !wb_in_window && behind);
+  assign beyond = classify && !wb_in_window && !behind;
   assign recirculate = beyond && wb_newest_inside;
-  assign park = beyond && !recirculate && park_enable && free_valid;
+  assign park = beyond && !recirculate && wb_op.park && free_valid;
   assign dropped = beyond && !recirculate && !park || wb_valid && (wb_op.kind == OP_RETURN || wb_op.kind == OP_ARRIVAL && wb_op.drop);
 
   // Push a parked descriptor onto its chain, or link a returned remainder in front of the chain
@@ -175,7 +177,7 @@ module roe_commit
   assign missing = bitmap_hole || fields.head_valid && !old_reached;
   assign arm = wb_valid && op_may_arm(wb_op.kind, wb_op.drop) && hole && (timer || !fields.armed);
   assign insert_push = arm;
-  assign resend_push = timer && fields.armed && !fields.stale && hole && missing && !progress && nack_enable;
+  assign resend_push = timer && fields.armed && !fields.stale && hole && missing && !progress && wb_op.nack;
 
   always_comb begin
     new_fields = fields;

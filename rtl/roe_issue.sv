@@ -7,6 +7,8 @@ module roe_issue
   input  logic          rst_n,
   input  logic          running,
   input  logic          receive_enable,
+  input  logic          park_enable,
+  input  logic          nack_enable,
 
   // Candidates
   input  logic          arrival_valid,
@@ -14,6 +16,7 @@ module roe_issue
   output logic          arrival_pop,
   input  logic          recirc_valid,
   input  packet_t       recirc,
+  input  logic          recirc_park,
   output logic          recirc_pop,
   input  logic          reentry_valid,
   input  packet_t       reentry,
@@ -25,6 +28,7 @@ module roe_issue
   input  logic          check_valid,
   input  source_t       check_source,
   output logic          check_take,
+  output logic          check_stalled,
   input  logic          init_valid,
   input  source_t       init_source,
   input  psn_t          init_psn,
@@ -75,36 +79,37 @@ module roe_issue
   localparam int INIT = 4;
   localparam int ARRIVAL = 5;
 
-  // Candidate operations in priority order
+  // Candidate operations in priority order. Each takes the enables in force at its issue as one
+  // set; a recirculated descriptor keeps the park enable of its first issue, and a parked one
+  // that re-enters was parked under a set park enable
   logic [5:0] present;
   op_t  [5:0] candidate;
 
   always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      candidate[k].drop = 1'b0;
+      candidate[k].park = park_enable;
+      candidate[k].nack = nack_enable;
+      candidate[k].packet = arrival;
+    end
     candidate[RECIRC].kind = OP_RECIRC;
-    candidate[RECIRC].drop = 1'b0;
+    candidate[RECIRC].park = recirc_park;
     candidate[RECIRC].packet = recirc;
     candidate[REENTRY].kind = OP_REENTRY;
     if (reentry_drop) begin
       candidate[REENTRY].kind = OP_RETURN;
     end
-    candidate[REENTRY].drop = 1'b0;
+    candidate[REENTRY].park = 1'b1;
     candidate[REENTRY].packet = reentry;
     candidate[REATTACH].kind = OP_REATTACH;
-    candidate[REATTACH].drop = 1'b0;
-    candidate[REATTACH].packet = arrival;
     candidate[REATTACH].packet.source = reattach_source;
     candidate[CHECK].kind = OP_TIMER;
-    candidate[CHECK].drop = 1'b0;
-    candidate[CHECK].packet = arrival;
     candidate[CHECK].packet.source = check_source;
     candidate[INIT].kind = OP_INIT;
-    candidate[INIT].drop = 1'b0;
-    candidate[INIT].packet = arrival;
     candidate[INIT].packet.source = init_source;
     candidate[INIT].packet.psn = init_psn;
     candidate[ARRIVAL].kind = OP_ARRIVAL;
     candidate[ARRIVAL].drop = !receive_enable;
-    candidate[ARRIVAL].packet = arrival;
   end
 
   assign present = {arrival_valid, init_valid, check_valid, reattach_valid, reentry_valid, recirc_valid};
@@ -298,6 +303,15 @@ module roe_issue
   assign init_ready = grant[INIT];
   assign arrival_pop = grant[ARRIVAL];
   assign issue_fire = ready != '0;
+
+  // Tell the wheel that its check waits for an insert credit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_stalled <= 1'b0;
+    end else begin
+      check_stalled <= check_valid && insert_credits == '0;
+    end
+  end
   assign candidate_waiting = running && buffer_credits != '0 ? present : '0;
 
   // Mark the banks that a waiting candidate could read, so that drains can avoid them without

@@ -28,8 +28,10 @@ module roe_park
   // Recirculated operations from write-back
   input  logic        recirc_push,
   input  packet_t     recirc_packet,
+  input  logic        recirc_park_in,
   output logic        recirc_valid,
   output packet_t     recirc_head,
+  output logic        recirc_park,
   input  logic        recirc_pop,
 
   // Re-entries from the walker
@@ -145,7 +147,7 @@ module roe_park
   logic recirc_match;
 
   roe_fifo #(
-    .WIDTH    ($bits(packet_t)),
+    .WIDTH    ($bits(packet_t) + 1),
     .DEPTH    (RECIRC_DEPTH),
     .KEY_LSB  (0),
     .KEY_BITS (9)
@@ -154,10 +156,10 @@ module roe_park
     .rst_n       (rst_n),
     .test_enable (test_enable),
     .push        (recirc_push),
-    .push_data   (recirc_packet),
+    .push_data   ({recirc_park_in, recirc_packet}),
     .pop         (recirc_pop),
     .out_valid   (recirc_valid),
-    .out_data    (recirc_head),
+    .out_data    ({recirc_park, recirc_head}),
     .count       (),
     .match_key   (init_source),
     .match       (recirc_match)

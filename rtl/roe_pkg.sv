@@ -101,10 +101,13 @@ package roe_pkg;
     OP_INIT     = 3'd6
   } op_kind_t;
 
-  // Operation as it leaves issue; drop marks an arrival taken while receive is disabled
+  // Operation as it leaves issue; drop marks an arrival taken while receive is disabled, and
+  // park and nack carry the other two enables of the set sampled with it
   typedef struct packed {
     op_kind_t kind;
     logic     drop;
+    logic     park;
+    logic     nack;
     packet_t  packet;
   } op_t;
 

@@ -15,7 +15,8 @@ module roe_wheel
   output logic       insert_pop,
   output logic       check_valid,
   output source_t    check_source,
-  input  logic       check_take
+  input  logic       check_take,
+  input  logic       check_stalled
 );
 
   typedef enum logic [2:0] {
@@ -25,7 +26,8 @@ module roe_wheel
     WHEEL_FILL,
     WHEEL_ADVANCE,
     WHEEL_DUE,
-    WHEEL_RETURN
+    WHEEL_RETURN,
+    WHEEL_DEFER
   } wheel_state_t;
 
   wheel_state_t state;
@@ -55,6 +57,10 @@ module roe_wheel
   logic [WHEEL_WAYS-1:0][8:0]     due_sources;
   logic [WHEEL_WAYS-1:0][WHEEL_ENTRY_BITS-1:0]     kept_entries;
   logic [2:0]                     kept_count;
+
+  // Slot word with the waiting checks appended to the kept entries
+  logic [WHEEL_WAYS-1:0][WHEEL_ENTRY_BITS-1:0]     deferred_entries;
+  logic [2:0]                     deferred_count;
 
   // Insert queue from write-back
   logic                           queue_valid;
@@ -163,8 +169,8 @@ module roe_wheel
   assign placed_hit = placed_valid && staging_valid && staging_slot == placed_slot;
   assign placed_append = placed_hit && state == WHEEL_IDLE && !sweep;
   logic        place_first;
-  logic        due_ending;
   logic        due_capture;
+  logic        defer_go;
 
   logic        place_wanted;
   logic        room_seen;
@@ -176,9 +182,14 @@ module roe_wheel
   assign queue_pop = place_fire;
   assign insert_pop = place_fire;
   assign placed_empty_slot = occupancy[placed_slot] == (placed_counted ? 3'd1 : 3'd0);
-  assign advance_go = ticks_pending != '0 && !placed_valid && !(place_wanted && room_seen) && state == WHEEL_IDLE && !sweep;
-  assign due_ending = (due_valid & (due_valid - 1'b1)) == '0;
   assign due_capture = due_valid == '0;
+  assign advance_go = ticks_pending != '0 && !placed_valid && !(place_wanted && room_seen) && due_capture && state == WHEEL_IDLE && !sweep;
+
+  // Put the checks of the current slot back into it, to come due a lap later, when they wait
+  // for an insert credit while ticks wait to advance the pointer. Only placing inserts frees
+  // that credit, and placing can need the pointer to move, so the wheel never waits on such a
+  // check. The checks came from this slot, which takes no inserts, so their places are free
+  assign defer_go = check_valid && !check_take && check_stalled && ticks_pending != '0 && !(placed_valid && !placed_hit) && state == WHEEL_IDLE && !sweep;
   assign next_slot = now[6:0] + 1'b1;
   assign next_occupied = occupancy[next_slot] != '0;
   assign next_staged = staging_valid && staging_slot == next_slot;
@@ -218,6 +229,14 @@ module roe_wheel
           memory_wdata[WHEEL_COUNT_LSB +: 3] = kept_count;
           memory_wdata[WHEEL_WAYS*WHEEL_ENTRY_BITS-1:0] = kept_entries;
         end
+        WHEEL_DEFER: begin
+          memory_ce = 1'b1;
+          memory_we = 1'b1;
+          memory_addr = now[6:0];
+          memory_wdata = '0;
+          memory_wdata[WHEEL_COUNT_LSB +: 3] = deferred_count;
+          memory_wdata[WHEEL_WAYS*WHEEL_ENTRY_BITS-1:0] = deferred_entries;
+        end
         default: begin
         end
       endcase
@@ -249,6 +268,18 @@ module roe_wheel
       if (3'(i) < read_count && memory_rdata[WHEEL_ENTRY_BITS*i+9]) begin
         read_kept[read_kept_count] = {1'b0, memory_rdata[WHEEL_ENTRY_BITS*i +: 9]};
         read_kept_count = read_kept_count + 1'b1;
+      end
+    end
+  end
+
+  // Append the waiting checks to the kept entries, without a lap bit
+  always_comb begin
+    deferred_entries = kept_entries;
+    deferred_count = kept_count;
+    for (int i = 0; i < WHEEL_WAYS; i++) begin
+      if (due_valid[i]) begin
+        deferred_entries[deferred_count] = {1'b0, due_sources[i]};
+        deferred_count = deferred_count + 1'b1;
       end
     end
   end
@@ -286,6 +317,8 @@ module roe_wheel
       check_valid <= 1'b0;
     end else if (state == WHEEL_DUE && due_capture) begin
       check_valid <= read_due != '0;
+    end else if (defer_go) begin
+      check_valid <= 1'b0;
     end else if (check_take) begin
       check_valid <= due_rest != '0;
     end
@@ -304,7 +337,7 @@ module roe_wheel
   logic       advance_step;
   logic [6:0] pending_next;
 
-  assign advance_step = advance_go && (!next_occupied || due_ending && !(next_staged && staging_dirty));
+  assign advance_step = advance_go && !(next_occupied && next_staged && staging_dirty);
 
   always_comb begin
     pending_next = ticks_pending;
@@ -385,7 +418,9 @@ module roe_wheel
           end else if (placed_valid && !placed_hit) begin
             state <= WHEEL_LOAD;
             staging_valid <= 1'b0;
-          end else if (advance_go && next_occupied && due_ending && next_staged && staging_dirty) begin
+          end else if (defer_go) begin
+            state <= WHEEL_DEFER;
+          end else if (advance_go && next_occupied && next_staged && staging_dirty) begin
             state <= WHEEL_FLUSH;
           end else if (advance_step && next_occupied) begin
             state <= WHEEL_ADVANCE;
@@ -416,6 +451,11 @@ module roe_wheel
         end
         WHEEL_RETURN: begin
           state <= WHEEL_IDLE;
+        end
+        WHEEL_DEFER: begin
+          state <= WHEEL_IDLE;
+          due_valid <= '0;
+          occupancy[now[6:0]] <= deferred_count;
         end
         default: begin
           state <= WHEEL_IDLE;

@@ -40,6 +40,7 @@ module roe_window
   output logic              wb_hit_two,
   output psn_t              wb_park_trigger,
   output logic              wb_newest_inside,
+  output logic              wb_newest_behind,
   output logic              wb_stored_reached,
   output logic              wb_older_reached,
   output logic              wb_remainder_reached
@@ -63,6 +64,7 @@ module roe_window
   logic [WINDOW-1:0] wb_bypass;
   logic              wb_zero_near;
   logic [8:0]        wb_zero_low;
+  logic [9:0]        wb_zero_distance;
   logic [9:0]        wb_stored_trigger;
   logic [9:0]        wb_older_trigger;
   logic [9:0]        wb_remainder_trigger;
@@ -427,6 +429,7 @@ module roe_window
     wb_park_trigger <= fz_op.packet.psn - psn_t'(WINDOW - 1);
     wb_zero_near <= upper_found ? zero_back_distance[23:9] == '0 : zero_wrapped[9];
     wb_zero_low <= upper_found ? zero_back_distance[8:0] : zero_wrapped[8:0];
+    wb_zero_distance <= upper_found ? trigger_compact(zero_back_distance) : wrapped_trigger(zero_back_distance);
     wb_stored_trigger <= upper_found ? trigger_compact(stored_back_distance) : wrapped_trigger(stored_back_distance);
     wb_older_trigger <= upper_found ? trigger_compact(ahead_back_distance) : wrapped_trigger(ahead_back_distance);
     wb_remainder_trigger <= upper_found ? trigger_compact(remainder_back_distance) : wrapped_trigger(remainder_back_distance);
@@ -435,6 +438,10 @@ module roe_window
   // Judge at write-back whether the PSN lies in the newest window, and whether each park trigger
   // has been reached by the new base
   assign wb_newest_inside = wb_zero_near && wb_zero_low >= 9'(wb_new_index) && wb_zero_low < 9'(wb_new_index) + 9'(WINDOW);
+
+  // Judge the PSN behind the newest base, since the version's base lags it by the advance of
+  // the ops ahead; the borrow of the index flips the sign only when the upper bits are zero
+  assign wb_newest_behind = wb_zero_distance[9] ^ (wb_zero_distance[8] && wb_zero_distance[7:0] < wb_new_index);
   assign wb_stored_reached = trigger_reached(wb_stored_trigger, wb_new_index);
   assign wb_older_reached = trigger_reached(wb_older_trigger, wb_new_index);
   assign wb_remainder_reached = trigger_reached(wb_remainder_trigger, wb_new_index);

@@ -28,6 +28,12 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram7_128
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
+# Derate the SRAMs' setup and hold checks by 10% as well
+# Both factors are 1.10 because the timer scales a hold check by the early factor and a setup check by the late
+# one, so each check grows. A cell_delay derate never reaches the checks.
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
+
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

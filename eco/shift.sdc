@@ -7,5 +7,8 @@ source constraints/shift.sdc
 # B0 takes the hold and slew correlation of the sister NIC's silicon, which adds 5 ps to every clock's hold.
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
 
-# Tighten the data transition limit for the B0 stepping
+# Tighten the transition limits for the B0 stepping
+# The design-wide limit is tightened with the data-path one, because a pin that carries no clock's data (the scan
+# controls under case analysis, for example) is judged against the design-wide limit alone.
+set_max_transition 100 [current_design]
 set_max_transition -data_path 100 [all_clocks]

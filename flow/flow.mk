@@ -144,9 +144,10 @@ eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds
 # the wires of every net that the router laid (the global-route estimate missed their detours on run r12c's B0)
 # The resizer reads the design's transition limit, so REPAIR_MAX_TRANSITION gives it B0's 100 ps, and a 10% slew
 # margin leaves room for the wires of the new buffers, which it doesn't see. Drivers are sized up first, to 90 ps on
-# their kept wires, so that only the nets that no size serves get buffers.
+# their kept wires, so that only the nets that no size serves get buffers. The slew step frees scan_en and
+# test_mode, since B0's design-wide limit of 100 ps binds their nets too and repair_design skips them while held.
 B0_REPAIR := REPAIR_MAX_TRANSITION=100 REPAIR_STEPS="resize slew setup hold" REPAIR_RESIZE_TARGET=90 \
-	REPAIR_SETUP_SIZING=1 REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10
+	REPAIR_SETUP_SIZING=1 REPAIR_SDC=eco/func.sdc REPAIR_KEEP_CELLS=1 REPAIR_SLEW_MARGIN=10 REPAIR_SCAN_FREE=1
 $(ECO_OUT)/b0_route_placed.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route_placed,REPAIR_START=$(ECO_START).odb REPAIR_SPEF=$(ECO_START).spef \

@@ -304,7 +304,18 @@ if {"slew" in $repairs} {
   if {[llength $barred_buffers] > 0} {
     set_dont_use $barred_buffers
   }
+  # REPAIR_SCAN_FREE = 1 frees the scan controls for this step, as the placement and tree stages do. repair_design
+  # passes over nets held constant by case analysis, which sign-off still judges against the design-wide limit.
+  set scan_free [parameter REPAIR_SCAN_FREE 0]
+  if {$scan_free} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+  }
   repair_design -slew_margin [parameter REPAIR_SLEW_MARGIN 0]
+  if {$scan_free} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+  }
   if {[llength $barred_buffers] > 0} {
     unset_dont_use $barred_buffers
   }

@@ -38,18 +38,53 @@ foreach obstruction [$block getObstructions] {
   }
 }
 
-# Cover the layers below M5 around the keep-out
-# The top reaches the monitor in the keep-out from M5 upward, through the free tracks that the block's own shapes
-# leave there, and has no business among the block's cells below M5.
-lassign $keepout_box x0 y0 x1 y1
-foreach name $keepout_layers {
-  set layer [$tech findLayer $name]
-  odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $x0 [$die yMax]
-  odb::dbObstruction_create $block $layer $x1 [$die yMin] [$die xMax] [$die yMax]
-  odb::dbObstruction_create $block $layer $x0 [$die yMin] $x1 $y0
-  odb::dbObstruction_create $block $layer $x0 $y1 $x1 [$die yMax]
+# Cover a layer over the whole die except one box
+proc cover_except {layer_names box} {
+  lassign $box x0 y0 x1 y1
+  set die [$::block getDieArea]
+  foreach name $layer_names {
+    set layer [$::tech findLayer $name]
+    foreach cover [list [list [$die xMin] [$die yMin] $x0 [$die yMax]] [list $x1 [$die yMin] [$die xMax] [$die yMax]] \
+        [list $x0 [$die yMin] $x1 $y0] [list $x0 $y1 $x1 [$die yMax]]] {
+      lassign $cover cx0 cy0 cx1 cy1
+      if {$cx1 > $cx0 && $cy1 > $cy0} {
+        odb::dbObstruction_create $::block $layer {*}$cover
+      }
+    }
+  }
 }
+
+# Cover the layers below M5 around the keep-out
+# The top places the monitor and its wiring in the keep-out and has no business among the block's cells below M5.
+lassign $keepout_box x0 y0 x1 y1
+cover_except $keepout_layers $keepout_box
 puts "views: covered [join $keepout_layers {, }] around the keep-out"
+
+# Find the signal layers above the keep-out's
+set lowest_level [expr {[[$tech findLayer [lindex $keepout_layers end]] getRoutingLevel] + 1}]
+set highest_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set upper_layers {}
+for {set level $lowest_level} {$level <= $highest_level} {incr level} {
+  lappend upper_layers [[$tech findRoutingLayer $level] getName]
+}
+
+# Find the straight corridor from the nearest die edge to the keep-out
+set gaps [list west [expr {$x0 - [$die xMin]}] east [expr {[$die xMax] - $x1}] \
+  south [expr {$y0 - [$die yMin]}] north [expr {[$die yMax] - $y1}]]
+set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
+switch $edge {
+  west { set opening [list [$die xMin] $y0 $x1 $y1] }
+  east { set opening [list $x0 $y0 [$die xMax] $y1] }
+  south { set opening [list $x0 [$die yMin] $x1 $y1] }
+  north { set opening [list $x0 $y0 $x1 [$die yMax]] }
+}
+
+# Cover the signal layers above the keep-out except the corridor and the keep-out
+# Top-level wires beside the long bank buses would take the few picoseconds that those paths close with, so the top
+# may cross the block on these layers only where it reaches the monitor. The block's own shapes in the corridor and
+# the keep-out stay in the abstract as they are.
+cover_except $upper_layers $opening
+puts "views: covered [join $upper_layers {, }] except a corridor from the $edge edge to the keep-out at $opening (dbu)"
 
 # Write the abstract with the shapes unbloated, so that none reaches into the keep-out
 file mkdir [file dirname $lef]
@@ -105,6 +140,42 @@ if {$inside == 0} {
 } else {
   puts "views: FAIL abstract keep-out ($inside obstructions on [join $keepout_layers {, }] inside it)"
   incr failed
+}
+
+# Check that the cover closes the upper layers outside the corridor and leaves the corridor open
+lassign $opening ox0 oy0 ox1 oy1
+set opening_set [odb::newSetFromRect $ox0 $oy0 $ox1 $oy1]
+set opening_area [expr {double($ox1 - $ox0) * ($oy1 - $oy0)}]
+set outside_set [odb::subtractSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $opening_set]
+foreach name $upper_layers {
+  set covered [odb::new_Polygon90Sets]
+  set in_opening [odb::new_Polygon90Sets]
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] ne $name} continue
+    set shape [odb::newSetFromRect [expr {[$box xMin] + [$die xMin]}] [expr {[$box yMin] + [$die yMin]}] \
+      [expr {[$box xMax] + [$die xMin]}] [expr {[$box yMax] + [$die yMin]}]]
+    odb::Polygon90Sets_push $covered $shape
+    if {[$box xMax] + [$die xMin] > $ox0 && [$box xMin] + [$die xMin] < $ox1 &&
+        [$box yMax] + [$die yMin] > $oy0 && [$box yMin] + [$die yMin] < $oy1} {
+      odb::Polygon90Sets_push $in_opening [odb::andSet $shape $opening_set]
+    }
+  }
+  set open_outside [odb::getRectangles [odb::subtractSet $outside_set [odb::orSets $covered]]]
+  set taken 0.0
+  foreach rect [odb::getRectangles [odb::orSets $in_opening]] {
+    set taken [expr {$taken + [odb::Rect_area $rect]}]
+  }
+  set share [expr {100.0 * $taken / $opening_area}]
+  if {[llength $open_outside] > 0} {
+    puts "views: FAIL abstract cover ([llength $open_outside] gaps on $name outside the corridor)"
+    incr failed
+  } elseif {$share >= 100.0} {
+    puts "views: FAIL abstract corridor ($name is covered over the whole corridor)"
+    incr failed
+  } else {
+    puts [format "views: pass abstract cover on %s (closed outside the corridor, %.1f%% of the corridor in own shapes)" \
+      $name $share]
+  }
 }
 
 # Check the outline

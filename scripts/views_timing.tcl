@@ -34,12 +34,16 @@ puts "views: $corner $mode, reading $database and $spef"
 read_db $database
 read_spef $spef
 
-# Keep the driving cell off the clock ports
-# write_timing_model counts the clock port's driver into every arc, about 29 ps at SS. Clock-to-output then comes
-# out that much late, which hides hold misses at the top. The constraints create their clocks before they drive
-# the inputs, so the clock ports are known here.
+# Keep the driving cells out of the timing model
+# write_timing_model counts an input's driver into each arc from that input, and the top times its own driver too.
+# On run r07 at SS the clock port's driver made clock-to-output about 29 ps late and the data inputs' drivers made
+# their hold requirements 4 to 9 ps low, which hides hold misses at the top. The constraints view keeps the data inputs'
+# drivers, found after the constraints have created their clocks.
 rename ::set_driving_cell {}
 proc ::set_driving_cell {args} {
+  if {[info exists ::env(LIBERTY)]} {
+    return
+  }
   set data_inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
   set ports {}
   foreach port [lindex $args end] {

@@ -9,7 +9,8 @@ Fretwork-ROE interface specification.
 Clocks
 ======
 
-The block has two clock inputs, and you may drive them from unrelated sources.
+The block has two clock inputs, and you may drive them from unrelated sources. The table gives their rated
+frequencies. Either clock may run at or below its rated frequency, in any ratio to the other.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,9 @@ Clock latency
 -------------
 
 The Liberty views carry the clock latency from each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``,
-the earliest and the latest clock sink with the 5% early and late derates. The table gives the rising edge of run
+the earliest and the latest clock sink. ``write_timing_model`` leaves out every ``set_timing_derate``, so these
+figures and every arc of the views are nominal at their corner, and your own timing must add the OCV and the SRAM
+derate that the block's sign-off uses. The table gives the rising edge of run
 r12j, with extracted parasitics in the functional mode, as ``make views VIEWS_FLOW=build/runQ`` wrote it into ``build/views/a0``. The mean
 is taken over the registers' clock pins alone, midway between early and late, and it is the point from which the
 port budgets count.
@@ -82,32 +85,34 @@ port budgets count.
      - 64.0
      - 59.4
 
-The views were written with no driving cell on ``clk`` and ``ring_clk``, so the latency counts from an ideal edge at
-the pin, and the delay and transition of your own clock driver come on top. With the sign-off constraints' BUFx2 on
+The Liberty views are written with no driving cell on any input, ``clk`` and ``ring_clk`` included, so the latency
+counts from an ideal edge at the pin, and the delay and transition of your own clock driver come on top. With the sign-off constraints' BUFx2 on
 ``clk``, the mean at SS was 28.6 ps later on run r07; it was not measured again on r12c or r12j. Balance your tree so
 that your registers' clock edge meets the block's mean
 register arrival, so that the port budgets keep their meaning at the top.
 
-``tick`` is a ``clk``-synchronous data input, not a clock. Drive it from the NIC's timebase as a pulse one ``clk``
-cycle wide. The NACK timeout in time is ``NACK_TIMEOUT`` times the tick period. With a 1 us tick, for example, the
-reset value of 16 gives 16 us, longer than the 10 us round trip. Keep the pulses at least 16 cycles apart.
+``tick`` is a ``clk``-synchronous data input, not a clock. Drive it from the NIC's timebase, usually as a pulse one
+``clk`` cycle wide. Ticks may come in any pattern, as the Timebase section of the interface specification describes.
+The NACK timeout in time is ``NACK_TIMEOUT`` times the tick period. With a 1 us tick, for example, the reset value
+of 16 gives 16 us, longer than the 10 us round trip.
 
 Resets
 ======
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are asynchronous and active low, and each passes a
-two-flop synchronizer inside, so you can drive them from any domain. Hold each one low for at least 8 ``ring_clk``
-cycles (40 ns) with both clocks running. The flip-flops have synchronous resets, so a reset takes effect only
-while the clocks run.
+two-flop synchronizer inside, so you can drive them from any domain. Hold each one low for at least 8 cycles of the
+slower clock (40 ns at the rated frequencies) with both clocks running. The flip-flops have synchronous resets, so a
+reset takes effect only while the clocks run.
 
 At power-up, use this sequence:
 
 1. Start ``clk`` and ``ring_clk`` with both resets low.
-2. Keep both resets low for at least 40 ns after both clocks run, then release them in either order.
+2. Keep both resets low for at least 8 cycles of the slower clock after both clocks run, then release them in
+   either order.
 3. Write ``CTRL``, ``NACK_TIMEOUT`` and ``INIT_PSN`` over the ring as needed. Writes are kept even while the core is
    still in reset, and the core picks them up before it takes its first descriptor.
-4. Wait for ``desc_ready`` before you count on the block taking descriptors. It rises about 130 ``clk`` cycles after
-   ``rst_n`` rises, and within 256.
+4. Wait for ``desc_ready`` before you count on the block taking descriptors. At the rated frequencies it rises about
+   130 ``clk`` cycles after ``rst_n`` rises.
 5. Before you read a counter or write ``INIT_SOURCE``, wait until ``STATUS[0]`` reads 0. Earlier requests for those
    registers complete with ERROR.
 
@@ -178,10 +183,10 @@ with at least that strength, and place the receiving buffer or register close to
 stays within 5 fF. Every port has its own buffer inside the block. ``dlv_data[63]`` and ``rsd_data[63:33]`` are tied
 to 0 inside the block, so you may leave them unconnected.
 
-The Liberty views keep that BUFx2 on the data inputs, so each input's setup and hold arcs include the delay of the
-BUFx2 into the pin. On run r07 at SS, writing the model without it raised the hold arcs by 4 to 9 ps and lowered the
-setup arcs by 5 to 10 ps on the inputs compared (``desc_valid``, ``desc_data[5]``, ``tick``, ``ring_in_valid``).
-Your own timing counts your driver into the pin as well, so keep that much hold margin at the block's inputs.
+The Liberty views are written with no driving cell on any input, so each input's setup and hold arcs start at the
+pin, and your own timing adds your driver's delay into it once. On run r07 at SS, leaving the BUFx2 out raised the
+inputs' hold arcs by 4 to 9 ps and lowered their setup arcs by 5 to 10 ps (``desc_valid``, ``desc_data[5]``,
+``tick``, ``ring_in_valid``).
 
 Sign-off times the block at SS, 0.63 V, 100 C, and hold also at FF, with 5% OCV on cells and nets and 10% on the
 SRAMs. SRAM timing comes from a typical-only model, so every figure that depends on it is an estimate.
@@ -246,9 +251,11 @@ and straps and its M8 and M9 power mesh may cross it.
 
 You place the monitor there, together with its wiring on M1 to M4. The monitor sits on a fixed grid of the die, so
 place the block such that the keep-out lands on a monitor site. The LEF abstract covers M1 to M4 over the whole
-block except the site, which it leaves free of obstructions on every layer below M5. On M5 to M7 it gives the block's
-own wires and straps as they are, so you reach the monitor from above, through the free tracks between them. Over
-the site, run r07's shapes take 9.6% of M5, 19.0% of M6 and 4.8% of M7.
+block except the site. It covers M5 to M7 too, except a corridor as wide as the site that runs straight from the
+block's south edge, the nearest one, to the site and across it (die coordinates x 157.16 to 181.16, y 0 to 38.16).
+Reach the monitor on M5 to M7 through that corridor, between the block's own wires and straps, which the abstract
+gives there as they are. Route nothing else across the block, because its long bank buses close with only a few
+picoseconds to spare and a wire beside them would take those.
 
 Power
 =====
@@ -301,7 +308,7 @@ hop count is 0 and lowers the count of every other request it forwards. Response
    * - Other nodes ahead of the blocks
      - Add one for each of them
 
-Each copy has its own ``ring_clk`` and ``ring_rst_n`` inputs. Drive both copies from the same 200 MHz ring clock. A
+Each copy has its own ``ring_clk`` and ``ring_rst_n`` inputs. Drive both copies from the same ring clock. A
 node holds one frame at a time, and it holds an ``INIT_SOURCE`` write or a counter read until its core answers, so
 the whole ring waits behind such a frame for several cycles. An ``INIT_SOURCE`` write also waits while parked
 descriptors of the source it names are being returned, and the descriptors of that source wait behind the init.
@@ -362,16 +369,19 @@ routing runs, and 16 minutes with four threads on r12j beside one.
      - The flow's final layout, copied. The SRAM cells in it are empty, because the kit has no layout for them.
    * - LEF
      - ``fretwork_roe.lef``
-     - Abstract by ``write_abstract_lef``, with 389 pins (the 387 signal pins, ``VDD`` and ``VSS``), the keep-out
-       site open below M5, M1 to M4 covered elsewhere, and the block's own shapes on M5 to M9 and the implant
-       layers. The recipe stops unless the pins match the ports, the site is free and the size is the die's.
+     - Abstract by ``write_abstract_lef``, with 389 pins (the 387 signal pins, ``VDD`` and ``VSS``). M1 to M4 are
+       covered except the keep-out site, and M5 to M7 except a corridor from the south edge across the site, where
+       the block's own shapes are given. M8, M9 and the implant layers carry the block's own shapes. The recipe
+       stops unless the pins match the ports, the site is free below M5, M5 to M7 are covered outside the corridor
+       and open in it, and the size is the die's.
    * - Pin order
      - ``fretwork_roe.pins``
      - Every signal pin by edge, with its layer and centre, equal to ``doc/pin_order.txt``.
    * - Liberty
      - ``fretwork_roe_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing model of the functional mode by ``write_timing_model``, each corner in an OpenROAD session of its
-       own with only that corner's Liberty loaded, with extracted parasitics and the sign-off derates.
+       own with only that corner's Liberty loaded, with extracted parasitics, no driving cell on any input and no
+       derate, which the command does not carry into the model.
    * - Netlist
      - ``fretwork_roe.v``, ``fretwork_roe_pg.v``
      - Final Verilog netlist with scan and the SRAM macros as instances. The first leaves out the fillers, decaps

@@ -173,11 +173,12 @@ registers. The least is 0 ps.
      - south
      - 40% of the period
 
-The module header lists the ports in exactly this order. In the shift mode both clocks run at 10 ns, and every port
-has a budget of 4.0 ns. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver and every output with a 5 fF load.
-Every output comes from a flip-flop, except for three that are constant. ``dlv_data[63]`` and ``rsd_data[63:33]``
-are tied to 0, and ``scan_out`` is tied to 0 in the RTL and joins the chains at scan insertion. Chains 0 to 7 run
-on ``clk`` and chain 8 on ``ring_clk``.
+The module header lists the ports in exactly this order. The table gives the rated periods of ``clk`` and
+``ring_clk`` (1.125 GHz and 200 MHz). Either clock may run at or below its rated frequency, in any ratio to the
+other. In the shift mode both clocks run at 10 ns, and every port has a budget of 4.0 ns. Every input is timed with
+a ``BUFx2_ASAP7_75t_L`` driver and every output with a 5 fF load. Every output comes from a flip-flop, except for
+three that are constant. ``dlv_data[63]`` and ``rsd_data[63:33]`` are tied to 0, and ``scan_out`` is tied to 0 in
+the RTL and joins the chains at scan insertion. Chains 0 to 7 run on ``clk`` and chain 8 on ``ring_clk``.
 
 Transfers
 =========
@@ -288,16 +289,18 @@ B. A descriptor with PSN P has distance d = (P - B) mod 2^24, and the block sort
    * - W <= d < 2^23
      - Beyond. Parked without a record if ``CTRL.park_en`` is set and a park entry is free, otherwise dropped.
 
-A parked descriptor re-enters once B has come within W of it, and gets its record then. The record is accepted, or
+A parked descriptor re-enters once B has come within W of it or, when the detached-chain queue was full at that
+commit, at the next commit of its source that finds room, and it gets its record then. The record is accepted, or
 duplicate if another copy was received in the meantime. The parked descriptors of a source come back one every two
 cycles, and each one that is still beyond the window when its chain is walked costs three cycles and stays parked,
 so the records of a long chain follow each other at that pace.
 
-While ``CTRL.receive_en`` is clear, every new descriptor is still taken on the port, and it is returned as a dropped
-record without touching its source's window. It still takes an issue slot and a context read, so the rate is the
-same as for classified traffic. Parked and recirculating descriptors still complete normally. While
-``CTRL.park_en`` is clear, beyond descriptors are dropped, and descriptors parked earlier stay parked and re-enter as
-usual.
+Each descriptor uses the set of enables in ``CTRL`` that is in force when it first issues. That can be long after
+its transfer, when it waits behind an init or a recirculated descriptor. A new descriptor that issues while
+``CTRL.receive_en`` is clear is returned as a dropped record without touching its source's window. It still takes an
+issue slot and a context read, so the rate is the same as for classified traffic. Parked and recirculating
+descriptors complete normally. While ``CTRL.park_en`` is clear, beyond descriptors are dropped, and descriptors parked
+earlier stay parked and re-enter as usual.
 
 After a core reset every source has B = 0, an empty bitmap, no timer and no parked descriptor, so the first record of
 a source can carry 0xFFFFFF. The table below runs one source at W = 192 from there.
@@ -415,12 +418,13 @@ loses them. You can rely on these properties:
 Timebase
 ========
 
-Every ``clk`` cycle with ``tick`` high counts one tick, so a level held high counts a tick every cycle. The wheel
-advances its slot pointer by one slot for each counted tick, which takes one cycle for an empty slot and a few cycles
-for a slot with entries. Ticks that come faster are kept as a backlog of up to 125, which the wheel works off as fast
-as it can, and a tick that arrives while 125 are pending is lost. The wheel places each entry far enough ahead to
-count the backlog and the ticks still on their way to it, so a backlog or a lost tick makes requests late but never
-early.
+Ticks may come in any pattern. Every ``clk`` cycle with ``tick`` high counts one tick, so a level held high counts a
+tick every cycle. The wheel advances its slot pointer by one slot for each counted tick, which
+takes one cycle for an empty slot and a few cycles for a slot with entries. Ticks that come faster are kept as a
+backlog of up to 125, which the wheel works off as fast as it can, and a tick that arrives while 125 are pending is
+lost. The wheel places each entry far enough ahead to count the backlog and the ticks still on their way to it, so a
+backlog or a lost tick makes requests late but never early. Only the 512-tick bound in `Resend requests`_ needs the
+ticks at least 16 cycles apart.
 
 Ticks while the core is in reset or sweeping are ignored. The timeout in time is ``NACK_TIMEOUT`` times the tick
 period. A change of ``NACK_TIMEOUT`` applies to the entries that the wheel places from one cycle after the core holds
@@ -562,7 +566,7 @@ Registers
      - [23:0] base for the next source init
    * - 0x07
      - ``INIT_SOURCE``
-     - WO, core
+     - RW, core
      - 0
      - [8:0] source of the last init started
    * - 0x08
@@ -575,9 +579,9 @@ Bits not listed read as 0 and are ignored on writes.
 
 ``CTRL`` and ``NACK_TIMEOUT``
    A write updates the ring register and sends ``WRITE_OK`` at once. The node then sends both registers across to the
-   core as one set, and ``STATUS[1]`` stays 1 until the core holds it. Every operation in the core uses the three
-   enables of one complete set. A ``NACK_TIMEOUT`` write stores data bits [6:0], and a value of 0 is stored as 1,
-   so a read returns 1. When a new timeout starts to apply is given in `Timebase`_.
+   core as one set, and ``STATUS[1]`` stays 1 until the core holds it. Each descriptor uses the three enables of the
+   set in force when it first issues (see `Classification`_). A ``NACK_TIMEOUT`` write stores data bits [6:0], and a
+   value of 0 is stored as 1, so a read returns 1. When a new timeout starts to apply is given in `Timebase`_.
 
 ``DROP_COUNT`` and ``DUP_COUNT``
    The core counts dropped and duplicate records in two 48-bit counters, which wrap to 0 and are cleared only by a
@@ -595,10 +599,11 @@ Bits not listed read as 0 and are ignored on writes.
    source.
 
 ``STATUS``
-   Bit 0 is 1 while the core is in reset or initializing, as seen from ``ring_clk``. Bit 1 is 1 from a ``CTRL`` or
-   ``NACK_TIMEOUT`` write, or from the end of either reset, until the core holds the configuration. Bit 2 is 1 while
-   an ``INIT_SOURCE`` write waits for the core to take it. The node finishes that write before it takes another frame,
-   so a ``STATUS`` read returns 0 in bit 2.
+   Bit 0 is 1 while the core is in reset or initializing, as seen from ``ring_clk``. Bit 1 is 1 while either reset
+   is asserted, and from the end of that reset or from a ``CTRL`` or ``NACK_TIMEOUT`` write until the core holds the
+   configuration. During a core reset ``STATUS`` therefore reads 3, and a few ``ring_clk`` cycles after ``rst_n``
+   rises it reads 1 while the sweep still runs. Bit 2 is 1 while an ``INIT_SOURCE`` write waits for the core to
+   take it. The node finishes that write before it takes another frame, so a ``STATUS`` read returns 0 in bit 2.
 
 Source init
 ===========
@@ -633,8 +638,8 @@ Resets
 ======
 
 Both reset inputs are asynchronous and active low, and each is synchronized inside. Hold either reset low for at
-least 8 ``ring_clk`` cycles (40 ns) with both clocks running. The two resets may be asserted and released in any
-order and overlap in any way.
+least 8 cycles of the slower of the two clocks (40 ns at the rated frequencies) with both clocks running. The two
+resets may be asserted and released in any order and overlap in any way.
 
 .. list-table::
    :header-rows: 1
@@ -646,9 +651,8 @@ order and overlap in any way.
    * - Cleared
      - Pipeline, skid buffer, park buffer, queues, FIFOs, both counters, the counter snapshot, wheel pointer, both
        sides of every crossing. Descriptors inside the block are lost without a record.
-     - ``CTRL``, ``NACK_TIMEOUT``, ``INIT_PSN`` and ``INIT_SOURCE`` to their reset values, the counter snapshot, any
-       frame the node holds or takes before ``ring_in_ready`` falls (no response is sent for it), both sides of
-       every crossing.
+     - ``CTRL``, ``NACK_TIMEOUT``, ``INIT_PSN`` and ``INIT_SOURCE`` to their reset values, the counter snapshot, a
+       frame that the node holds without having sent its response (none is sent), both sides of every crossing.
    * - Kept
      - Ring registers. The ring node goes on forwarding frames and answering for ring registers.
      - Counters, contexts, parked descriptors, and the configuration that the core uses until the reset values
@@ -659,13 +663,19 @@ order and overlap in any way.
        ``desc_ready``, ``dlv_valid`` and ``rsd_valid`` are low. Core register requests complete with ERROR, except
        as given in `Errors`_.
      - Transfers may still complete on up to four rising ``ring_clk`` edges after ``ring_rst_n`` falls. After them,
-       ``ring_in_ready`` and ``ring_out_valid`` are low. Within four ``clk`` edges ``desc_ready`` is low too.
+       ``ring_in_ready`` and ``ring_out_valid`` are low. A frame taken in those edges may still get its response,
+       and a register write that it made does not survive the reset. Within five ``clk`` edges ``desc_ready`` is
+       low too, and a descriptor taken on those edges is handled normally under the configuration that the core
+       holds.
    * - After release
-     - Every context and wheel slot is written clear in 128 cycles, with ``desc_ready`` low. The configuration is then
-       sent across, and ``desc_ready`` rises once the core holds it, within 256 ``clk`` cycles of ``rst_n`` rising
-       when the ring is out of reset. ``STATUS[0]`` falls at the end of the sweep.
+     - Every context and wheel slot is written clear in 128 cycles, with ``desc_ready`` low. The configuration
+       crosses as soon as the reset ends, while the sweep runs, and a write made during the sweep applies as any
+       other write does. ``desc_ready`` rises at the end of the sweep once the core holds the configuration. With
+       the ring out of reset and both clocks at their rated frequencies, that is within 132 ``clk`` cycles of
+       ``rst_n`` rising. ``STATUS[0]`` falls at the end of the sweep.
      - ``ring_in_ready`` rises within four ``ring_clk`` edges. The configuration, now at its reset values, is sent
-       across, and ``desc_ready`` stays low until the core holds it.
+       across, and ``desc_ready`` rises once the core holds it. With the core out of reset and its sweep ended,
+       that is within four ``ring_clk`` cycles and five ``clk`` cycles of ``ring_rst_n`` rising.
 
 The configuration that the core uses after either reset is the one in the ring registers, including any value
 written while the core was in reset. A ring reset therefore stops the intake for its whole length and the transfer
@@ -726,7 +736,8 @@ the testbench must accept every order that the table allows.
      - No entry is lost. A tick in the arming cycle does not count towards that source's timeout, so the request
        bounds above hold.
    * - A tick before the checks of the previous due slot are finished
-     - The tick joins the backlog, and the wheel advances once those checks have issued. No entry is skipped.
+     - The tick joins the backlog, and the wheel advances once those checks have issued. A check that cannot issue
+       for want of room in the wheel's insert queue is taken up again a lap (128 ticks) later. No entry is skipped.
    * - Arming of many sources in a burst
      - No arming is lost. The wheel places up to one entry a cycle, and pauses for a few cycles whenever the slot
        being filled changes. While inserts wait for the wheel, classified descriptors can issue at less than one a
@@ -734,9 +745,11 @@ the testbench must accept every order that the table allows.
    * - A timer check and a descriptor of the same source
      - Order free. The check judges the window at its own commit.
    * - A ring write to ``CTRL`` or ``NACK_TIMEOUT`` while the core uses the configuration
-     - The core changes to the new set in one cycle, between the ``WRITE_OK`` and ``STATUS[1]`` reading 0. Each
-       descriptor uses the enables of either the old or the new set, and which one is free in that interval. A new
-       timeout applies as given in `Timebase`_.
+     - The core changes to the new set in one cycle. The interval in which it can change starts in the cycle in
+       which the ``WRITE_OK`` is first offered on ``ring_out``, because the core can switch while ``ring_out_ready``
+       still holds the response back, and it ends when ``STATUS[1]`` reads 0. A descriptor that first issues in that
+       interval uses the enables of either the old or the new set, and which one is free. A new timeout applies as
+       given in `Timebase`_.
    * - Two configuration writes in quick succession
      - The core may skip the set between them, and it always ends with the last values written.
    * - A configuration write during a core reset
@@ -760,15 +773,20 @@ the testbench must accept every order that the table allows.
    * - A core register request while the core is in reset or initializing, or a core reset while it waits
      - ERROR, except in the first edges of a core reset as given in `Errors`_.
    * - A ring reset while the node holds a frame, or in the edges before ``ring_in_ready`` falls
-     - The frame is discarded without a response. An init that the core had already taken still completes.
+     - A frame that has not had its response when the reset reaches the node is discarded without one. A frame
+       taken in the first edges of the reset may still get its response, and a register write that it made does
+       not survive the reset. An init that the core had already taken still completes.
    * - ``dlv_ready`` low during traffic
-     - Delivery credits run out, issue stops and ``desc_ready`` falls. No record is lost.
+     - Delivery credits run out, the operations that end in a record stop issuing, and ``desc_ready`` falls. No
+       record is lost. Inits and timer checks end in no record and still issue, so an init can be taken and
+       answered during the stall.
    * - ``rsd_ready`` low during traffic
      - Timer checks wait, and requests are delayed but not lost. Ticks join the backlog meanwhile. Descriptors are
        still taken.
    * - Detached-chain queue full when a chain is due to re-enter
      - The chain stays attached, and every later commit of the source, a timer check included, tries again. Its
-       descriptors re-enter later. Until then the chain alone does not make a check ask for the base.
+       descriptors re-enter at the first of those commits that finds room, so with no tick and no further traffic
+       of the source they stay parked. Until then the chain alone does not make a check ask for the base.
    * - Counter at 2^48 - 1
      - The next event wraps it to 0.
 
@@ -786,7 +804,7 @@ The testbench's workload sends in-order traffic from all 512 sources in random o
      - Meaning
      - Limit
    * - ``FIGURE desc_per_kcycle N``
-     - Descriptors taken per 1,000 cycles.
+     - Descriptors taken per 1,000 cycles, averaged over the whole measured run and rounded to the nearest integer.
      - at least 1,000
    * - ``FIGURE latency_cycles N``
      - Largest number of cycles from the edge a descriptor is taken to the edge its record is taken.
@@ -794,6 +812,21 @@ The testbench's workload sends in-order traffic from all 512 sources in random o
 
 A descriptor taken at edge 0 has its record taken at edge 6 when ``dlv_ready`` is high and nothing contends.
 
-Besides backpressure and resets, the block takes fewer than one descriptor a cycle while other operations use issue
-slots (re-entering parked descriptors, timer checks and inits), and in three cases of `Where requests meet`_: one
-bank hit by new sources, a recirculated descriptor waiting, and a burst of arming.
+The bank of a source is source[2:0]. Banks 0 to 3 (source[2:0] below 4) form the north macro row, and banks 4 to 7
+the south row. Besides backpressure and resets, the block takes fewer than one descriptor a cycle in these cases:
+
+* Other operations use issue slots (re-entering parked descriptors, timer checks and inits).
+* Every descriptor hits one bank with a new source, which halves the rate (see `Where requests meet`_).
+* A run of descriptors falls mostly on one macro row and puts every write-back buffer credit in use. This is a short
+  local form of the case above. In the workload it makes ``desc_ready`` fall for single cycles, about once in 20,000
+  cycles, and the workload still meets its limit.
+* A recirculated descriptor waits, or a burst of arming waits for the wheel (see `Where requests meet`_).
+* Few-flow traffic, in which a few sources of one macro row repeat while new sources of that row come between them,
+  so that most operations find the context of their source still in the write-back buffer. The north row is the
+  slower one.
+
+The testbench's few-flow test offers such traffic every cycle with ``dlv_ready`` high. It comes from up to ten
+north-row sources in turn, with PSNs in order or in swapped pairs and a new north-row source in every second, fourth
+or eighth slot or in none, or from new north-row sources alone. Over 2,000 cycles after 200 descriptors of warm-up,
+the least rate measured on the RTL is 0.666 descriptors a cycle. The limit is 0.53 a cycle, the rate of minimum-size
+frames at 400 Gb/s.

@@ -174,8 +174,12 @@ would be enough, and the RD term costs at most one cycle for each recirculation.
 re-entry queue and the head of the intake do not go when they belong to its source. Both are in order, so everything
 behind them waits too, but a steady stream from that source cannot hold the recirculated operation back.
 
-An arrival taken while ``CTRL.receive_en`` is clear issues as a drop. It takes its slot, a write-back buffer entry
+An arrival that issues while ``CTRL.receive_en`` is clear goes as a drop. It takes its slot, a write-back buffer entry
 and a bank read like any arrival, and its WB returns it as a dropped record.
+
+Every operation takes the three enables at its issue as one set and carries ``park_en`` and ``nack_en`` to WB, which
+parks and requests by the carried values. A recirculated descriptor keeps the park enable of its first issue in the
+recirculation queue. A parked descriptor that re-enters carries a set park enable, the one it was parked under.
 
 Bit index
 ---------
@@ -307,6 +311,11 @@ An operation that is beyond the window of its version's base, but inside the win
 the newest base, recirculates through the recirculation queue instead of parking. Parking it would leave it waiting
 for an advance that may never come. Its credit, taken at issue, becomes the queue entry, so it always finds room.
 
+An operation behind its version's base is a duplicate only if it is behind the newest base too. The version's base
+lags the newest by the advance of the operations ahead, so a PSN up to that advance past 2^23 from the version's base
+is beyond the newest window and parks. WB judges it from the PSN's distance to the new PSN at index 0 and the new
+index, as it judges the recirculation.
+
 The pipeline model shows that with the version rule of `Same-source bypass`_ only an operation directly behind one
 that closes a hole can recirculate, and that a recirculated operation never recirculates again. The model passes
 without the two holds of `Issue`_ once that rule is in place. They are kept because they cost little and guard
@@ -408,6 +417,12 @@ This rule comes from the message model (finding M1 of the design review). Counti
 request for a PSN that was never sent. With a hole the check arms again, and without one it disarms. With
 ``CTRL.nack_en`` clear the checks still run, but send nothing.
 
+The pointer leaves a slot only when every check of the slot has issued. A check that waits for a resend credit holds
+the pointer, and inserts are still placed meanwhile. A check that waits for an insert credit while ticks are pending
+goes back into its slot without a lap bit and comes due a lap later. Only placed inserts free insert credits, and
+placing can need the pointer to move, so the wheel never waits on such a check. The checks came from the current
+slot, which takes no inserts, so their places are still free.
+
 Context word
 ------------
 
@@ -466,10 +481,11 @@ Throughput and latency
 The block accepts one descriptor per cycle, 1,125 M/s at 1.125 GHz. Minimum-size frames at 400 Gb/s arrive at
 595 Mpps, so the margin at line rate is about 1.9 times.
 
-The rate holds for in-order traffic from all 512 sources in random order without backpressure. Two mechanisms carry
-it. First, the bypass and the write-back buffer let one source issue every cycle. Second, each of the two row buses
-lands one staged write a cycle on a bank that no waiting candidate may read, and a write that must wait gives way to
-the next offer of its row, so the buffer does not fill under random traffic.
+For in-order traffic from all 512 sources in random order without backpressure, the block meets the figure of 1,000
+descriptors per 1,000 cycles that the interface specification defines. Two mechanisms carry it. First, the bypass
+and the write-back buffer let one source issue every cycle. Second, each of the two row buses lands one staged write
+a cycle on a bank that no waiting candidate may read, and a write that must wait gives way to the next offer of its
+row.
 
 The latency from descriptor to record is 6 cycles without contention, against a limit of 8. The limit leaves no room
 for an extra stage to absorb the bank-to-pipeline wire, so that wire is budgeted inside RD (see `Timing budgets`_).
@@ -479,6 +495,10 @@ Some traffic runs slower, and this is allowed:
 
 * When every descriptor hits one bank with a source that is neither in flight nor in the write-back buffer, each
   operation needs a read and a write of that single-port bank, and the block runs at half rate.
+* A run of descriptors that falls mostly on one macro row is a short local form of that case. Its row bus lands at
+  most one write a cycle, and only on a bank that no waiting candidate may read, so the run can put every
+  write-back buffer credit in use and stop issue for a cycle. In random traffic from all sources this happens
+  rarely, at the rate given in the interface specification.
 * Re-entries, reattaches, timer checks and inits take issue slots ahead of new arrivals, at the walker's pace (see
   `Park buffer and chain walker`_).
 * Waiting recirculated operations and waiting inserts hold credits, and they can leave too few for one classifying
@@ -486,7 +506,8 @@ Some traffic runs slower, and this is allowed:
 * A recirculated operation holds back the intake while the head of the intake belongs to its source.
 * The north row drains nothing in a cycle in which RD takes a copy from the write-back buffer (see
   `Write-back buffer`_). Traffic in which most operations find their source's entry there, with no operation of the
-  source ahead, can fill the buffer with north-row entries.
+  source ahead, can fill the buffer with north-row entries. The interface specification gives the least rate of
+  such few-flow traffic.
 
 Window width
 ============
@@ -574,20 +595,20 @@ leaves a half-finished handshake.
 
 A core reset (``rst_n``) clears the pipeline, the park buffer, the queues, the FIFOs and the counters. After it ends,
 the block writes every context (64 rows in all eight banks in parallel) and every wheel slot clear, which takes 128
-cycles. The ring node then sends the whole configuration across, and ``desc_ready`` rises only once the core holds it.
-Values written to the ring registers while the core was in reset are therefore not lost.
+cycles. The ring node sends the whole configuration across as soon as the reset ends, while the sweep runs, and
+``desc_ready`` rises at the end of the sweep once the core holds it. Values written to the ring registers while the
+core was in reset are therefore not lost.
 
 A ring reset (``ring_rst_n``) returns the configuration registers to their reset values. The ring node then sends
 the configuration across and the core takes it. The core keeps the values it holds until then and goes on with the
 descriptors inside it, but ``desc_ready`` is low from the moment the core sees the ring reset until it holds the new
 configuration. That is the cost of never running on a configuration that the ring registers no longer hold.
 
-The minimum assertion of either reset is 8 ``ring_clk`` cycles (40 ns), with both clocks running. The longest
-chain a reset must clear runs into the other domain. A reset reaches the far side of the crossings through a
-two-flop synchronizer of that domain, and the handshake registers there clear on the next edge. In the slower
-``ring_clk`` domain that is 3 cycles, plus at most 2 cycles of ``clk`` where the reset first passes its own
-synchronizer, so under 4 ``ring_clk`` cycles in all. Eight cycles cover the chain twice over from any start state.
-The sweep and the configuration transfer that follow a reset do not need the reset to be held.
+The minimum assertion of either reset is 8 cycles of the slower of the two clocks (40 ns at the rated frequencies),
+with both clocks running. Each reset pin passes a two-flop synchronizer in each domain, and the handshake registers
+of that domain clear on the next edge. Both sides of every crossing are therefore clear within 4 cycles of their own
+clock, which is at most 4 cycles of the slower clock, and 8 cycles cover that twice over from any start state. The
+sweep and the configuration transfer that follow a reset do not need the reset to be held.
 
 The effect of each reset at the ports, and the first access after it, are specified in the interface specification.
 

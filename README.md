@@ -172,7 +172,7 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 
 | Target (specification) | Limit | A0 (r12j unless named) | B0 (r12j's ninth round, `build/eco_q10`, unless named) | Source |
 |---|---|---|---|---|
-| Throughput, sustained workload | 1,000 descriptors per 1,000 cycles | 1,000 | 1,000 (goal `bench_desc_per_kcycle`) | bench `test=workload`, function run at 6451353; whole sign-offs of r12j and of B0's ninth round |
+| Throughput, sustained workload | at least 1,000 descriptors per 1,000 cycles, averaged over the run and rounded | 1,000 | 1,000 (goal `bench_desc_per_kcycle`) | bench `test=workload`, function run at 6451353; whole sign-offs of r12j and of B0's ninth round |
 | Descriptor-to-record latency | at most 8 cycles | 6 | 6 (goal `bench_latency_cycles`) | same |
 | Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12j's synthesized and final netlists | 16 of 16 items; `gatesim` 24 of 24 | function run at 6451353; `gatesim` in the whole sign-off of r12j; `bench` and `gatesim` in B0's |
 | Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
@@ -264,9 +264,10 @@ Since r07 the flow has changed in these ways, each judged at the tree stage, at 
 - The review of the staged row writes left two risks open: hold at the SRAM write data, which comes straight from
   the staging registers (r12 needed 1,724 hold buffers at the tree stage against 1,057 on r11), and the staging
   gate's enable and the landing signal as long paths (`doc/design_review.rst`). Few-flow traffic on the north row
-  runs at 0.666 to 0.820 descriptors a cycle in the bench (`test=few_flow`), above the 0.53 of minimum-size
-  frames. New sources all in one bank run at 0.500 a cycle, which the specification allows, and which lies below
-  the rate of minimum-size frames.
+  (banks 0 to 3) runs at 0.666 to 0.820 descriptors a cycle in the bench (`test=few_flow`, 2,000 cycles a
+  pattern), which the interface specification allows, above the 0.53 of minimum-size frames. New sources all in
+  one bank run at 0.500 a cycle, which the specification allows, and which lies below the rate of minimum-size
+  frames.
 - With the RTL of the first freeze the write-back buffer never holds more than 11 of its 12 entries, as the
   credit count shows (below). The specification says 12.
 - Known weaknesses of the design as built are stated in the specification: the walker takes two to

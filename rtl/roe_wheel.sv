@@ -58,10 +58,6 @@ module roe_wheel
   logic [WHEEL_WAYS-1:0][WHEEL_ENTRY_BITS-1:0]     kept_entries;
   logic [2:0]                     kept_count;
 
-  // Slot word with the waiting checks appended to the kept entries
-  logic [WHEEL_WAYS-1:0][WHEEL_ENTRY_BITS-1:0]     deferred_entries;
-  logic [2:0]                     deferred_count;
-
   // Insert queue from write-back
   logic                           queue_valid;
   source_t                        queue_source;
@@ -188,7 +184,8 @@ module roe_wheel
   // Put the checks of the current slot back into it, to come due a lap later, when they wait
   // for an insert credit while ticks wait to advance the pointer. Only placing inserts frees
   // that credit, and placing can need the pointer to move, so the wheel never waits on such a
-  // check. The checks came from this slot, which takes no inserts, so their places are free
+  // check. The checks came from this slot, which takes no inserts, so their places are free.
+  // They join the kept entries one a cycle, and the slot is written again as after a visit
   assign defer_go = check_valid && !check_take && check_stalled && ticks_pending != '0 && !(placed_valid && !placed_hit) && state == WHEEL_IDLE && !sweep;
   assign next_slot = now[6:0] + 1'b1;
   assign next_occupied = occupancy[next_slot] != '0;
@@ -229,14 +226,6 @@ module roe_wheel
           memory_wdata[WHEEL_COUNT_LSB +: 3] = kept_count;
           memory_wdata[WHEEL_WAYS*WHEEL_ENTRY_BITS-1:0] = kept_entries;
         end
-        WHEEL_DEFER: begin
-          memory_ce = 1'b1;
-          memory_we = 1'b1;
-          memory_addr = now[6:0];
-          memory_wdata = '0;
-          memory_wdata[WHEEL_COUNT_LSB +: 3] = deferred_count;
-          memory_wdata[WHEEL_WAYS*WHEEL_ENTRY_BITS-1:0] = deferred_entries;
-        end
         default: begin
         end
       endcase
@@ -268,18 +257,6 @@ module roe_wheel
       if (3'(i) < read_count && memory_rdata[WHEEL_ENTRY_BITS*i+9]) begin
         read_kept[read_kept_count] = {1'b0, memory_rdata[WHEEL_ENTRY_BITS*i +: 9]};
         read_kept_count = read_kept_count + 1'b1;
-      end
-    end
-  end
-
-  // Append the waiting checks to the kept entries, without a lap bit
-  always_comb begin
-    deferred_entries = kept_entries;
-    deferred_count = kept_count;
-    for (int i = 0; i < WHEEL_WAYS; i++) begin
-      if (due_valid[i]) begin
-        deferred_entries[deferred_count] = {1'b0, due_sources[i]};
-        deferred_count = deferred_count + 1'b1;
       end
     end
   end
@@ -327,7 +304,7 @@ module roe_wheel
   always_ff @(posedge clk) begin
     if (state == WHEEL_DUE && due_capture) begin
       check_source <= read_source;
-    end else if (check_take) begin
+    end else if (check_take || state == WHEEL_DEFER) begin
       check_source <= rest_source;
     end
   end
@@ -381,7 +358,7 @@ module roe_wheel
         now <= now + 1'b1;
       end
 
-      if (check_take) begin
+      if (check_take || state == WHEEL_DEFER) begin
         due_valid <= due_valid & ~due_first;
       end
 
@@ -446,16 +423,16 @@ module roe_wheel
           if (due_capture) begin
             state <= WHEEL_RETURN;
             due_valid <= read_due;
-            occupancy[now[6:0]] <= read_kept_count;
           end
         end
         WHEEL_RETURN: begin
           state <= WHEEL_IDLE;
+          occupancy[now[6:0]] <= kept_count;
         end
         WHEEL_DEFER: begin
-          state <= WHEEL_IDLE;
-          due_valid <= '0;
-          occupancy[now[6:0]] <= deferred_count;
+          if (due_rest == '0) begin
+            state <= WHEEL_RETURN;
+          end
         end
         default: begin
           state <= WHEEL_IDLE;
@@ -497,7 +474,8 @@ module roe_wheel
     end
   end
 
-  // Keep the due slot's sources and lapped entries
+  // Keep the due slot's sources and lapped entries, and append a deferred check each cycle, lowest
+  // first, for the slot's second write
   always_ff @(posedge clk) begin
     if (state == WHEEL_DUE && due_capture) begin
       kept_entries <= read_kept;
@@ -505,6 +483,9 @@ module roe_wheel
       for (int i = 0; i < WHEEL_WAYS; i++) begin
         due_sources[i] <= memory_rdata[WHEEL_ENTRY_BITS*i +: 9];
       end
+    end else if (state == WHEEL_DEFER) begin
+      kept_entries[kept_count] <= {1'b0, check_source};
+      kept_count <= kept_count + 1'b1;
     end
   end
 

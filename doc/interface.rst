@@ -579,8 +579,9 @@ Bits not listed read as 0 and are ignored on writes.
 
 ``CTRL`` and ``NACK_TIMEOUT``
    A write updates the ring register and sends ``WRITE_OK`` at once. The node then sends both registers across to the
-   core as one set, and ``STATUS[1]`` stays 1 until the core holds it. Each descriptor uses the three enables of the
-   set in force when it first issues (see `Classification`_). A ``NACK_TIMEOUT`` write stores data bits [6:0], and a
+   core as one set, and ``STATUS[1]`` stays 1 until the core holds it. Every operation in the core, timer checks
+   included, uses the three enables of the set in force when it issues, and a descriptor uses the set of its first
+   issue (see `Classification`_). A ``NACK_TIMEOUT`` write stores data bits [6:0], and a
    value of 0 is stored as 1, so a read returns 1. When a new timeout starts to apply is given in `Timebase`_.
 
 ``DROP_COUNT`` and ``DUP_COUNT``

@@ -1639,7 +1639,8 @@ module fretwork_roe_tb;
     wait_records();
     $display("[%0d] workload: %0d descriptors accepted in %0d cycles, largest latency %0d cycles", cycle,
              measure_accepted, window_cycles, measure_latency);
-    $display("FIGURE desc_per_kcycle %0d", measure_accepted * 1000 / window_cycles);
+    // Average over the measured run, rounded to the nearest integer
+    $display("FIGURE desc_per_kcycle %0d", (measure_accepted * 1000 + window_cycles / 2) / window_cycles);
     $display("FIGURE latency_cycles %0d", measure_latency);
 
     // loss, reordering, parking and resends
@@ -1657,6 +1658,79 @@ module fretwork_roe_tb;
   endtask
 
   // same_source: back-to-back operations of one source through the bypass network
+
+  // PSN base + 2^23 + j arrives a few cycles behind a descriptor that advanced the base by k > j.
+  // Against the advanced base it lies just under 2^23 ahead, so it is beyond and parks. An
+  // optional descriptor of the source sits between them: a duplicate, a new PSN inside the
+  // window, or another PSN beyond. The source init at the end returns the parked ones dropped.
+  localparam int BETWEEN_NONE = 0;
+  localparam int BETWEEN_DUPLICATE = 1;
+  localparam int BETWEEN_INSIDE = 2;
+  localparam int BETWEEN_BEYOND = 3;
+
+  task automatic half_space_case(int source, int advance, int offset, int spacing, int between, int between_cycle);
+    int base;
+    int far_psn;
+    int parked;
+    base = model.base[source];
+    far_psn = psn_add(base, PSN_HALF + offset);
+
+    // bits 1 to k-1
+    for (int d = 1; d < advance; d++)
+      void'(push_desc(source, psn_add(base, d), 0, STATUS_ACCEPTED, psn_add(base, -1)));
+    wait_records();
+
+    // the advance, the descriptor between and the far PSN
+    void'(push_desc(source, base, 0, STATUS_ACCEPTED, psn_add(base, advance - 1), LATENCY_LIMIT));
+    parked = 1;
+    case (between)
+      BETWEEN_DUPLICATE:
+        void'(push_desc(source, psn_add(base, advance - 1), between_cycle - 1, STATUS_DUPLICATE,
+                        psn_add(base, advance - 1), 0, 1'b1));
+      BETWEEN_INSIDE:
+        void'(push_desc(source, psn_add(base, advance + 1), between_cycle - 1, STATUS_ACCEPTED,
+                        psn_add(base, advance - 1), 0, 1'b1));
+      BETWEEN_BEYOND: begin
+        void'(push_desc(source, psn_add(base, PSN_HALF + advance - 1), between_cycle - 1, -1, -1, 0, 1'b1));
+        parked = 2;
+      end
+      default:
+        between_cycle = 0;
+    endcase
+    void'(push_desc(source, far_psn, spacing - between_cycle - 1, -1, -1, 0, 1'b1));
+    wait_sent();
+    wait_cycles(32);
+    if (outstanding_of[source] != parked)
+      fail($sformatf("source %0d: PSN 0x%06x %0d cycles behind an advance of %0d to 0x%06x did not park",
+                     source, far_psn, spacing, advance, psn_add(base, advance)));
+
+    // return the parked descriptors as dropped
+    init_source(source, model.base[source]);
+  endtask
+
+  task automatic same_source_half_space();
+    int advances[$];
+    int offsets[$];
+    int spacings[$];
+    int betweens[$];
+    int between_cycles[$];
+    int source;
+    tick_period = 0;
+    advances = '{2, 2, 3, 5, 9, 17, WINDOW / 2, WINDOW - 1, WINDOW, WINDOW, 4, 33, WINDOW, 64};
+    offsets = '{0, 1, 2, 4, 3, 0, WINDOW / 4, 0, WINDOW - 1, 0, 3, 16, 7, 63};
+    spacings = '{1, 1, 2, 2, 3, 3, 4, 4, 1, 2, 3, 4, 4, 2};
+    betweens = '{BETWEEN_NONE, BETWEEN_NONE, BETWEEN_DUPLICATE, BETWEEN_INSIDE, BETWEEN_BEYOND, BETWEEN_DUPLICATE,
+                 BETWEEN_INSIDE, BETWEEN_BEYOND, BETWEEN_NONE, BETWEEN_BEYOND, BETWEEN_NONE, BETWEEN_DUPLICATE,
+                 BETWEEN_NONE, BETWEEN_NONE};
+    between_cycles = '{0, 0, 1, 1, 2, 1, 3, 2, 0, 1, 0, 3, 0, 0};
+    foreach (advances[i]) begin
+      source = 1 + 8 * i;
+      $display("[%0d] same_source: PSN base+2^23+%0d, %0d cycles behind an advance of %0d (between: %0d at %0d)",
+               cycle, offsets[i], spacings[i], advances[i], betweens[i], between_cycles[i]);
+      half_space_case(source, advances[i], offsets[i], spacings[i], betweens[i], between_cycles[i]);
+    end
+    wait_quiet();
+  endtask
 
   task automatic test_same_source();
     int sources[$];
@@ -1876,6 +1950,8 @@ module fretwork_roe_tb;
       void'(push_desc(sources[i], psn_add(base, -1), 0, STATUS_DUPLICATE, psn_add(base, -1), 0, 1'b1));
     end
     wait_records();
+
+    same_source_half_space();
 
     // random traffic over few sources, every record checked against the model
     $display("[%0d] same_source: random traffic over four sources", cycle);
@@ -2417,11 +2493,158 @@ module fretwork_roe_tb;
     tick_period = 16;
   endtask
 
+  // Wait until every listed source has had a resend request, within a number of ticks
+  task automatic wait_requests_from(int sources[$], longint tick_limit, string what);
+    longint start_tick;
+    int missing;
+    start_tick = ticks;
+    forever begin
+      missing = 0;
+      foreach (sources[i])
+        if (requests_of[sources[i]] == 0)
+          missing++;
+      if (missing == 0)
+        break;
+      if (ticks - start_tick > tick_limit) begin
+        foreach (sources[i])
+          if (requests_of[sources[i]] == 0) begin
+            fail($sformatf("%s: %0d of %0d sources without a resend request %0d ticks on, first source %0d (base 0x%06x)",
+                           what, missing, sources.size(), ticks - start_tick, sources[i], model.base[sources[i]]));
+          end
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // no request may come before the timeout counted from the hole-opening transfer
+  function automatic void check_request_delays(int sources[$], longint hole_tick[SOURCES], int timeout, string what);
+    longint delay;
+    foreach (sources[i]) begin
+      delay = first_request_tick[sources[i]] - hole_tick[sources[i]];
+      if (delay < timeout)
+        fail($sformatf("%s: source %0d asked %0d ticks after its hole opened, timeout %0d", what, sources[i], delay,
+                       timeout));
+    end
+  endfunction
+
+  // Run the wheel through its slots with closed holes, so no source stays armed from a case
+  task automatic flush_wheel();
+    tick_period = 1;
+    wait_cycles(600);
+    tick_period = 16;
+    wait_cycles(64);
+  endtask
+
+  // Seven checks come due while rsd_ready is low, so the resend FIFO fills and a check waits for
+  // room. Hole-opening arrivals must still be taken, and every request must come once rsd_ready
+  // is high again.
+  task automatic nack_stalled_checks_intake();
+    int first[$];
+    int later[$];
+    int every[$];
+    longint hole_tick[SOURCES];
+    longint start;
+    longint taken_before;
+    $display("[%0d] nack: seven checks due with rsd_ready low, then 24 hole-opening arrivals", cycle);
+    set_config(7, 8);
+    tighten_timeout_floor();
+    tick_period = 20;
+    auto_resend = 1'b0;
+    source_range(first, 0, 7);
+    source_range(later, 7, 24);
+
+    // seven holes armed with rsd_ready high
+    foreach (first[i]) begin
+      requests_of[first[i]] = 0;
+      void'(push_desc(first[i], psn_add(model.base[first[i]], 2)));
+    end
+    wait_records();
+    foreach (first[i])
+      hole_tick[first[i]] = last_accept_tick[first[i]];
+
+    // 20 ticks with rsd_ready low
+    rsd_hold = 1'b1;
+    wait_cycles(20 * 20);
+
+    // arrivals while the checks wait for credits
+    foreach (later[i]) begin
+      requests_of[later[i]] = 0;
+      void'(push_desc(later[i], psn_add(model.base[later[i]], 2)));
+    end
+    start = cycle;
+    taken_before = accepted_total;
+    while (sending() && cycle - start < 4000)
+      @(posedge clk);
+    if (sending())
+      fail($sformatf("%0d of %0d hole-opening descriptors taken in %0d cycles with rsd_ready low",
+                     accepted_total - taken_before, later.size(), cycle - start));
+    $display("[%0d] nack: %0d arrivals taken in %0d cycles with rsd_ready low", cycle, later.size(), cycle - start);
+    wait_records(4000);
+    foreach (later[i])
+      hole_tick[later[i]] = last_accept_tick[later[i]];
+
+    // every open hole asked for once rsd_ready is high
+    rsd_hold = 1'b0;
+    every = first;
+    foreach (later[i])
+      every.push_back(later[i]);
+    wait_requests_from(every, 512, "rsd_ready high again");
+    check_request_delays(every, hole_tick, 8, "rsd_ready high again");
+    $display("[%0d] nack: all %0d sources asked after rsd_ready rose", cycle, every.size());
+    auto_resend = 1'b1;
+    drain();
+    wait_quiet();
+    flush_wheel();
+  endtask
+
+  // A tick level at the longest timeout while 500 holes open back to back. Intake must go on,
+  // every descriptor must get its record, and with ticks 16 cycles apart every hole is asked for.
+  task automatic nack_level_tick_burst();
+    int sources[$];
+    longint hole_tick[SOURCES];
+    longint start;
+    longint taken_before;
+    $display("[%0d] nack: tick held high at timeout 127, 500 hole-opening arrivals back to back", cycle);
+    set_config(7, 127);
+    tighten_timeout_floor();
+    auto_resend = 1'b0;
+    tick_period = 1;
+    source_range(sources, 11, 500, 7);
+    foreach (sources[i]) begin
+      requests_of[sources[i]] = 0;
+      void'(push_desc(sources[i], psn_add(model.base[sources[i]], 2)));
+    end
+    start = cycle;
+    taken_before = accepted_total;
+    while (sending() && cycle - start < 6000)
+      @(posedge clk);
+    if (sending())
+      fail($sformatf("%0d of %0d hole-opening descriptors taken in %0d cycles with the tick held high",
+                     accepted_total - taken_before, sources.size(), cycle - start));
+    $display("[%0d] nack: %0d arrivals taken in %0d cycles", cycle, sources.size(), cycle - start);
+    wait_records(6000);
+    foreach (sources[i])
+      hole_tick[sources[i]] = last_accept_tick[sources[i]];
+
+    // ticks 16 cycles apart from here
+    tick_period = 16;
+    wait_requests_from(sources, 512, "ticks back at 16 cycles");
+    check_request_delays(sources, hole_tick, 127, "ticks back at 16 cycles");
+    $display("[%0d] nack: all %0d sources asked within 512 ticks", cycle, sources.size());
+    auto_resend = 1'b1;
+    drain();
+    wait_quiet();
+    set_config(7, NACK_TIMEOUT_RESET);
+    flush_wheel();
+  endtask
+
   task automatic test_nack();
     int source;
     int base;
     longint hole_tick;
 
+    nack_stalled_checks_intake();
+    nack_level_tick_burst();
     nack_burst(127);
     nack_burst(64);
 
@@ -2821,6 +3044,85 @@ module fretwork_roe_tb;
       fail($sformatf("ring frame 0x%012x came back as 0x%012x, expected 0x%012x", frame, reply, expected));
   endtask
 
+  // keep the descriptor queue topped up with beyond descriptors of a set of sources
+  function automatic void push_beyond(int sources[$], int count);
+    int source;
+    int psn;
+    for (int i = 0; i < count; i++) begin
+      source = sources[i % sources.size()];
+      psn = psn_add(model.base[source], WINDOW + random_range(0, WINDOW - 1));
+      void'(push_desc(source, psn, 0, STATUS_DROPPED, psn, 0, 1'b1));
+    end
+  endfunction
+
+  // Beyond descriptors one a cycle while CTRL switches between 0x5 (park_en clear) and 0x6
+  // (receive_en clear). Both sets drop every one of them, so none may park.
+  task automatic ring_enable_switches();
+    int sources[$];
+    int ctrl;
+    longint first_accepted;
+    $display("[%0d] ring: beyond descriptors from 64 sources while CTRL switches between 0x5 and 0x6", cycle);
+    set_config(5, cfg_timeout);
+    source_range(sources, 192, 64, 1);
+    first_accepted = accepted_total;
+    push_beyond(sources, 400);
+    for (int n = 0; n < 20; n++) begin
+      ctrl = n % 2 == 0 ? 6 : 5;
+      config_begin(ctrl, cfg_timeout);
+      reg_write(REG_CTRL, ctrl);
+      config_end();
+      if (send_queue.size() < 300)
+        push_beyond(sources, 300);
+    end
+    wait_sent();
+    wait_cycles(64);
+    if (outstanding.num() != 0)
+      fail($sformatf("%0d of %0d beyond descriptors held without a record after 20 switches between CTRL 0x5 and 0x6",
+                     outstanding.num(), accepted_total - first_accepted));
+    $display("[%0d] ring: %0d beyond descriptors dropped across 20 switches", cycle, accepted_total - first_accepted);
+    set_config(7, cfg_timeout);
+  endtask
+
+  // Timer checks of open holes while CTRL switches between 0x3 (nack_en clear) and 0x7, with
+  // rsd_ready stalls. A request may only leave for a check under nack_en set. A check that issued
+  // under nack_en clear and commits after the switch cannot be told at the ports from one that
+  // issued under the new set, so this case holds the bench's request rules and the bounds only.
+  task automatic ring_nack_switches();
+    int sources[$];
+    int ctrl;
+    $display("[%0d] ring: open holes on 16 sources while CTRL switches between 0x3 and 0x7", cycle);
+    set_config(7, 2);
+    tighten_timeout_floor();
+    tick_period = 4;
+    auto_resend = 1'b0;
+    rsd_stall_percent = 30;
+    source_range(sources, 160, 16, 1);
+    foreach (sources[i]) begin
+      requests_of[sources[i]] = 0;
+      void'(push_desc(sources[i], psn_add(model.base[sources[i]], 1)));
+    end
+    wait_records();
+    for (int n = 0; n < 20; n++) begin
+      wait_cycles(random_range(0, 40));
+      ctrl = n % 2 == 0 ? 3 : 7;
+      config_begin(ctrl, 2);
+      reg_write(REG_CTRL, ctrl);
+      config_end();
+    end
+
+    // every hole asked for under nack_en set, then closed
+    rsd_stall_percent = 0;
+    tick_period = 16;
+    foreach (sources[i])
+      requests_of[sources[i]] = 0;
+    wait_requests_from(sources, 512, "nack_en set again");
+    foreach (sources[i])
+      void'(push_desc(sources[i], model.base[sources[i]]));
+    wait_records();
+    wait_cycles(16 * 8);
+    set_config(7, NACK_TIMEOUT_RESET);
+  endtask
+
   task automatic test_ring();
     int sources[$];
     int source;
@@ -3027,6 +3329,8 @@ module fretwork_roe_tb;
     push_run(120, 5);
     push_run(121, 5);
     wait_records();
+    ring_enable_switches();
+    ring_nack_switches();
 
     // Core registers answer ERROR during a core reset, while configuration written then
     // reaches the core when it comes out.

@@ -115,11 +115,15 @@ The checks are:
      - 4, init to 8, 8
      - 4, 5, 1, 0, 6, 2
      - timer for a refused detach
+   * - 8, far PSN behind an advance
+     - one of 1, 0, 8, 2, 3, 4 or 1, 2, 0, 8, 3, 4 or 1, 2, 0, 9, 3, 4, 5 or 1, 2, 0, 10, 3, 4, 5, 6
+     -
+     - drains
 
 Results
 -------
 
-.. list-table:: Committed models, ``MODEL_THREADS=2 make model``
+.. list-table:: Committed models, ``MODEL_THREADS=4 make model``
    :header-rows: 1
 
    * - Run
@@ -135,17 +139,17 @@ Results
    * - ``roe_messages_two_sources``
      - two sources of 4 PSNs, one copy of a PSN in flight
      - 3,379,348
-     - 143 s
+     - 105 s
      - no error
    * - ``roe_pipeline``
-     - scenarios 1 to 7, W = 4, 4 park entries, 5 re-entry slots, 1 detached-chain slot, one staging register
-     - 596,378
-     - 253 s
+     - scenarios 1 to 8, W = 4, 4 park entries, 5 re-entry slots, 1 detached-chain slot, one staging register
+     - 615,934
+     - 158 s
      - no error
 
-Counting generation and compilation, ``make model`` took seven minutes on two threads. Before the staging register
-was added, the pipeline model had 239,144 states and took 52 s on four threads. On two threads it now comes within
-a minute of the five-minute limit, so a further scenario needs the model cut down elsewhere.
+Counting generation and compilation, ``make model`` took 4 minutes 50 seconds on four threads. Scenario 8 adds
+19,556 states. On two threads the pipeline model took 253 s before scenario 8 was added, within a minute of the
+five-minute limit, so run it on four threads.
 
 Each row below restores one faulty rule. Cycle numbers are the cycles in which an op is at IS (it is in WB four
 cycles later), and W = 4.
@@ -163,6 +167,10 @@ cycles later), and W = 4.
      - in-order stream recirculated, op recirculated repeatedly
      - PSN 0 to 4 at IS 1 to 5: op 4 sees base 0 and recirculates. With 1, 2, 3, 0, 4, 5, 6, 7 at IS 1 to 8,
        ops 4 to 7 recirculate and reissue back to back, each again with base 0.
+   * - WB takes a PSN behind its version's base as a duplicate without judging it against the newest base
+     - duplicate differs from the reference
+     - 1, 0, 8 back to back: 8 is at EX while 0, at FZ, holds the version with base 0, so d = 8. The newest base is 2,
+       so d = 6 and 8 is beyond.
    * - A version from the op two ahead is taken without its commit mask and new base
      - in-order stream recirculated
      - PSN 0 to 4 at IS 1, 3, 4, 6, 7: every version keeps base 0, and op 4 recirculates.
@@ -270,4 +278,4 @@ The pipeline model has one bank and one write bus with its staging register, and
 per source that never fills. Output FIFO credits are the stall input. A wheel slot comes due when the environment
 chooses, so slots, staging and lap bits are not modelled, and neither is the content of a resend request. Park memory
 port conflicts, the free-entry prefetch and drops for a full park buffer are left out (the park buffer is sized so it
-never fills), and the intake holds one descriptor. Orders other than the seven scripts are not explored.
+never fills), and the intake holds one descriptor. Orders other than the eight scenarios' scripts are not explored.

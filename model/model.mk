@@ -19,6 +19,7 @@ model-switches:
 	$(MODEL_RUN) pipeline_stale_base roe_pipeline error SCENARIO_FIRST=2 SCENARIO_LAST=2 FAULT_STALE_BASE=true FAULT_RECIRC_ANYTIME=true
 	$(MODEL_RUN) pipeline_stale_base_livelock roe_pipeline error SCENARIO_FIRST=4 SCENARIO_LAST=4 FAULT_STALE_BASE=true FAULT_RECIRC_ANYTIME=true
 	$(MODEL_RUN) pipeline_wb_version roe_pipeline error SCENARIO_FIRST=2 SCENARIO_LAST=2 FAULT_WB_VERSION=true
+	$(MODEL_RUN) pipeline_version_duplicate roe_pipeline error SCENARIO_FIRST=8 SCENARIO_LAST=8 FAULT_VERSION_DUPLICATE=true
 	$(MODEL_RUN) pipeline_wb_forward roe_pipeline error SCENARIO_FIRST=3 SCENARIO_LAST=3 FAULT_WB_FORWARD=true
 	$(MODEL_RUN) pipeline_drain roe_pipeline error SCENARIO_FIRST=1 SCENARIO_LAST=1 FAULT_DRAIN=true
 	$(MODEL_RUN) pipeline_stage_free roe_pipeline error SCENARIO_FIRST=1 SCENARIO_LAST=1 FAULT_STAGE_FREE=true

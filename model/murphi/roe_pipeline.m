@@ -14,7 +14,7 @@ const
   WAIT_LIMIT: 6;
   INIT_PSN: 8;
   SCENARIO_FIRST: 1;
-  SCENARIO_LAST: 7;
+  SCENARIO_LAST: 8;
 
   -- Faulty rules, all false in the committed model
   FAULT_STALE_BASE: false;
@@ -33,9 +33,11 @@ const
   FAULT_REATTACH_GAP: false;
   FAULT_ARRIVAL_PASSES: false;
   FAULT_WB_VERSION: false;
+  FAULT_VERSION_DUPLICATE: false;
 
 type
   scenario_t: SCENARIO_FIRST..SCENARIO_LAST;
+  variant_t: 0..3;
   source_t: 0..SOURCES - 1;
   psn_t: 0..PSN_SPACE - 1;
   index_t: 0..WINDOW - 1;
@@ -155,6 +157,7 @@ type
 
 var
   scenario: scenario_t;
+  variant: variant_t;
   presented: array [source_t] of position_t;
   recorded: array [source_t] of array [position_t] of boolean;
   init_state: array [source_t] of init_state_t;
@@ -185,6 +188,17 @@ var
   due: array [source_t] of boolean;
   golden: array [source_t] of golden_t;
 
+-- Scenario 8 advances the base by 2 before PSN 8, or by 3 before PSN 8, 9 or 10 in variants 1 to 3
+function ahead_advance(): psn_t;
+begin
+  if variant = 0 then return 2; else return 3; end;
+end;
+
+function boundary_psn(): psn_t;
+begin
+  if variant = 0 then return HALF_SPACE; else return HALF_SPACE + variant - 1; end;
+end;
+
 -- Scripts of descriptors, one list per source
 function script_length(sc: scenario_t; s: source_t): position_t;
 begin
@@ -200,8 +214,10 @@ begin
     if s = 0 then return 3; else return 0; end;
   elsif sc = 6 then
     if s = 0 then return 7; else return 0; end;
-  else
+  elsif sc = 7 then
     if s = 0 then return 2; else return 6; end;
+  else
+    if s = 0 then return boundary_psn() - WINDOW + 2; else return 0; end;
   end;
 end;
 
@@ -226,6 +242,11 @@ begin
     end;
     if i = 0 then return 4; elsif i = 1 then return 5; elsif i = 2 then return 1;
     elsif i = 3 then return 0; elsif i = 4 then return 6; else return 2; end;
+  elsif sc = 8 then
+    if i + 1 < ahead_advance() then return i + 1;
+    elsif i + 1 = ahead_advance() then return 0;
+    elsif i = ahead_advance() then return boundary_psn();
+    else return i - 1; end;
   else
     if i = 0 then return 4; elsif i = 1 then return 5; elsif i = 2 then return 1;
     elsif i = 3 then return 3; elsif i = 4 then return 0; elsif i = 5 then return 2;
@@ -846,6 +867,7 @@ var
   g: gap_t;
   e: link_t;
   expected: outcome_t;
+  outcome: outcome_t;
   hole: boolean;
   r: descriptor_t;
 begin
@@ -894,11 +916,21 @@ begin
   if is_descriptor(o.kind) then
     assert o.epoch = golden[s].epoch "old descriptor classified against the new window";
     expected := golden_outcome(s, o.psn);
-    if o.outcome = DUPLICATE then
+
+    -- The version's base lags the newest base by the advance of the op ahead, so a PSN behind the
+    -- version's base is a duplicate only if it is also behind the newest base. Otherwise it is beyond
+    outcome := o.outcome;
+    if outcome = DUPLICATE & !FAULT_VERSION_DUPLICATE then
+      if distance(o.psn, o.version.base) >= HALF_SPACE & distance(o.psn, o.new_base) < HALF_SPACE then
+        outcome := BEYOND;
+      end;
+    end;
+
+    if outcome = DUPLICATE then
       assert expected = DUPLICATE "duplicate differs from the reference";
       note_record(s, o.tag);
       record_through(s, (o.new_base + PSN_SPACE - 1) % PSN_SPACE);
-    elsif o.outcome = ACCEPTED then
+    elsif outcome = ACCEPTED then
       assert expected = ACCEPTED "accept differs from the reference";
       golden_accept(s, o.psn);
       note_record(s, o.tag);
@@ -1107,10 +1139,14 @@ begin
          & (forall e: entry_t do !park[e].used end);
 end;
 
-ruleset sc: scenario_t do
+ruleset sc: scenario_t; choice: variant_t do
   startstate
   begin
     scenario := sc;
+    variant := 0;
+    if sc = 8 then
+      variant := choice;
+    end;
     for s: source_t do
       presented[s] := 0;
       for i: position_t do

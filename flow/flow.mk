@@ -95,9 +95,11 @@ $(FLOW_OUT)/5_2_1_vt.odb: $(FLOW_OUT)/5_2_repair.odb flow/vt_swap.tcl $(REPAIR_S
 # trunk net clock_tree_64 at 207.10, 99.98 um. The round sizes drivers on their extracted wires first, keeps BUFx2
 # and BUFx3 out of the slew repair and gives each net whose pins change a wire estimate (as B0's later rounds do),
 # and routes every net of the first round's router report again with the M3 halo round the held trunk that
-# B0's routing keeps.
-A0_REPAIR_2 := $(A0_REPAIR) REPAIR_PARASITICS=spef REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_*" \
-	REPAIR_CHANGED_NET_RC="0.055 0.33" REPAIR_WIRE_RC="0.055 0.33" REPAIR_CHANGED_NET_TARGET=125
+# B0's routing keeps. It first sizes up the tree's cells whose extracted wires they drive over 65 ps: on run r15 one
+# delay cell of the tree's balancing drove its wire at 158.8 ps at SS, and the core's skew read 141.5 ps.
+A0_REPAIR_2 := $(A0_REPAIR) REPAIR_STEPS="clock resize slew setup hold" REPAIR_PARASITICS=spef \
+	REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_*" REPAIR_CHANGED_NET_RC="0.055 0.33" REPAIR_WIRE_RC="0.055 0.33" \
+	REPAIR_CHANGED_NET_TARGET=125
 $(FLOW_OUT)/5_2_2_repair_placed.odb: $(FLOW_OUT)/5_2_1_vt.odb flow/repair_routed.tcl $(REPAIR_SCRIPTS)
 	$(call run_stage,5_2_2_repair_placed,REPAIR_START=$(FLOW_OUT)/5_2_1_vt.odb REPAIR_SPEF=$(FLOW_OUT)/5_2_1_vt.spef \
 	    REPAIR_START_DRC=$(FLOW_OUT)/reports/5_2_repair_drc.rpt REPAIR_RESULT=5_2_2_repair $(A0_REPAIR_2) \

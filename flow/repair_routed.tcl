@@ -248,6 +248,67 @@ if {[llength [parameter REPAIR_BUFFER_EDITS ""]] > 0} {
   report_corners edited
 }
 
+# Size up the clock tree's cells whose extracted wires they drive too slowly
+# The tree stage balances with delay cells placed at their loads' place on placement estimates, and legalization in
+# the centre band can leave one driving a long wire: on run r15 an HB1xp67 drove 8.5 fF at 158.8 ps at SS and made its
+# registers the core's latest by 60 ps. Each buffer, delay cell or clock gate of the tree whose loads see more than
+# REPAIR_CLOCK_SLEW ps takes the first of REPAIR_CLOCK_BUFFERS or REPAIR_CLOCK_GATES that brings them under it, or
+# else the one that comes closest, and keeps its own master when none does better.
+proc load_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [tcl::mathfunc::max $worst [get_property $pin slew_max]]
+  }
+  return $worst
+}
+
+set repairs [parameter REPAIR_STEPS {slew setup hold}]
+if {"clock" in $repairs} {
+  set clock_target [parameter REPAIR_CLOCK_SLEW 65]
+  set clock_buffers [parameter REPAIR_CLOCK_BUFFERS {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}]
+  set clock_gates [parameter REPAIR_CLOCK_GATES {ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}]
+  set clock_resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master_name]} {
+      set candidates $clock_buffers
+    } elseif {[regexp {^ICG} $master_name]} {
+      set candidates $clock_gates
+    } else {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      get_pins [$iterm getName /]
+    }]
+    set before [load_slew $loads]
+    if {$before <= $clock_target} continue
+
+    # Try each candidate and keep the best
+    set best [list $before $master_name]
+    foreach cell_name $candidates {
+      replace_cell [$inst getName] [lindex [get_lib_cells */$cell_name] 0]
+      set slew [load_slew $loads]
+      if {$slew < [lindex $best 0]} {
+        set best [list $slew $cell_name]
+      }
+      if {$slew <= $clock_target} break
+    }
+    replace_cell [$inst getName] [lindex [get_lib_cells */[lindex $best 1]] 0]
+    if {[lindex $best 1] ne $master_name} {
+      incr clock_resized
+    }
+    puts [format "repair: clock cell %s %s to %s, load slew %.1f to %.1f ps" [$inst getName] $master_name \
+      [lindex $best 1] $before [lindex $best 0]]
+  }
+  progress "$clock_resized clock tree cells sized up"
+  report_corners clock
+}
+
 # Keep the clock nets out of the repair
 # The timer applies the data transition limit to some clock-tree pins (the split buffers' inputs), and
 # repair_design would buffer those nets. The tree's cells stay free, since a clock gate that cannot be
@@ -259,8 +320,6 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
   }
 }
-
-set repairs [parameter REPAIR_STEPS {slew setup hold}]
 
 # Keep every cell of the start in an ECO, which may only add and resize cells
 set keep_args {}

@@ -104,8 +104,11 @@ $(FLOW_OUT)/5_2_2_repair_placed.odb: $(FLOW_OUT)/5_2_1_vt.odb flow/repair_routed
 	$(call run_stage,5_2_2_repair_placed,REPAIR_START=$(FLOW_OUT)/5_2_1_vt.odb REPAIR_SPEF=$(FLOW_OUT)/5_2_1_vt.spef \
 	    REPAIR_START_DRC=$(FLOW_OUT)/reports/5_2_repair_drc.rpt REPAIR_RESULT=5_2_2_repair $(A0_REPAIR_2) \
 	    $(OPENROAD) flow/repair_routed.tcl)
+# The second round lays every signal net afresh, the clock nets keeping their wires: on run r15 the first round's
+# routing among the kept wires stopped at 6,604 violations spread over the die (4,116 shorts), and the second round's
+# started at 40,219.
 $(FLOW_OUT)/5_2_2_repair.odb: $(FLOW_OUT)/5_2_2_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
-	$(call run_stage,5_2_2_repair,REPAIR_RESULT=5_2_2_repair REPAIR_HOLD_HALO="{M3 20 20}" \
+	$(call run_stage,5_2_2_repair,REPAIR_RESULT=5_2_2_repair REPAIR_ROUTE_ALL=1 REPAIR_HOLD_HALO="{M3 20 20}" \
 	    $(OPENROAD) flow/repair_route.tcl)
 vt: $(FLOW_OUT)/5_3_vt.odb
 $(FLOW_OUT)/5_3_vt.odb: $(FLOW_OUT)/5_2_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)

@@ -32,7 +32,9 @@ frequencies. Either clock may run at or below its rated frequency, in any ratio 
 The specification limits the core skew and the clock transition inside the block to 80 ps each, and the registers at
 the ports are clocked close to the mean clock arrival. Run r12j, from which the A0 views are written, meets all
 three with extracted wires: 50.9 ps of core skew and 67.1 ps at the worst tree pin at SS, and its 274 port registers
-within 22.8 ps of the mean arrival. A0 is signed off on r12j (see the last section).
+within 22.8 ps of the mean arrival. Run r12j is a layout of the RTL before the mends of commit 9cc0a41, and the views
+have not yet been written for the current RTL, so every figure of these notes that names r12j is of that earlier
+layout.
 
 Clock latency
 -------------
@@ -400,8 +402,8 @@ routing runs, and 16 minutes with four threads on r12j beside one.
      - Final placement and routing.
 
 The Liberty views rest on the SRAMs' typical-only model, like every timing figure of the block, so they are
-estimates at SS and FF. A0 is signed off on run r12j (``SIGNOFF PASS``, 28 checks): setup +5.4 ps at SS, hold +5.1
-ps at FF, no data pin over 150 ps. In the views' own sessions its worst setup slack was +5.4 ps at SS and its worst
+estimates at SS and FF. Run r12j passed A0's sign-off (``SIGNOFF PASS``, 28 checks) with the RTL before the mends:
+setup +5.4 ps at SS, hold +5.1 ps at FF, no data pin over 150 ps. In the views' own sessions its worst setup slack was +5.4 ps at SS and its worst
 hold slack +5.1 ps at FF, inside the block.
 
 B0 revision

@@ -168,6 +168,26 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - 0 router violations (150 nets routed again); sign-off routing and drc pass; slew: 7 pins over 150 ps at SS (worst 230.8 ps)
      - not counted
      - r14_clean_make.rst
+   * - r15, first start
+     - 223c3e9 (mended RTL, first wheel form), make gds THREADS=12
+     - floorplan (FLW-0060: scan netlist 7,793.7 um2, over the frozen outline)
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 7,793.7 scan netlist
+     - r15_mended_rtl.rst
+   * - r15
+     - 9cc0a41; make chain of ff84a9b at THREADS=12 in a clean clone, restarted from checkpoints for the clock step and for routing afresh in the second round
+     - GDS; whole sign-off and own checks
+     - +4.7 extracted after the swap (sign-off)
+     - 0
+     - +2.4 at FF (sign-off)
+     - not counted (889,766 um)
+     - first round's routing 6,604 violations; second round 0 router violations; sign-off: 4 corner faults beside held clock nets (M2, M4), 14 slew pins at SS, rtl fails
+     - 9,657.7 (sign-off)
+     - r15_mended_rtl.rst
    * - r12c
      - ca2bd44, r12b's final; repair on the global-route estimate and threshold swap of 909053a
      - second repair round, routing, threshold swap; whole sign-off

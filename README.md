@@ -7,277 +7,175 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r12j](runs/img/r12j.png)
+![Layout of run r15](runs/img/r15.png)
 
-The picture shows run r12j, the A0 layout that sign-off passes: the context banks and the park pair in blue in the north
-and south rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled
-in the centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
+The picture shows run r15, A0 of the current RTL: the context banks and the park pair in blue in the north and south
+rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled in the
+centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
 
 ## Status
 
-**A0 is signed off on run r12j**: `signoff run signoff/fretwork_roe.toml -D flow=build/runQ --out
-build/signoff/r12j_full -j 6 --record` ends `SIGNOFF PASS fretwork_roe: 28 passed` (`runs/r12e_r12f_sizing.rst`,
-section r12j). r12j is r12's layout (RTL of freeze ca2bd44, flow of commit 8025ccf to global routing, routed and
-repaired with the flows of 590b8b0 and eeee353), repaired again as r12b (ac02e9a) and r12c (909053a), then as r12e,
-r12f, r12h and r12j with the repair and swap scripts of commits 9f2ec75, 36ccd8a, 6a525c4 and 3643480: drivers
-sized up on the extraction before any buffer, the changed nets routed globally without the first routing's capacity
-adjustments, the trunk's M4 pieces narrowed in place, setup repaired by sizing only, the threshold swap of a launch
-register's own clock branch, three trunk-side nets routed again in full (two of them with the platform's rule), and
-last one signal net, `_29454_`, routed again with M3 kept off both tracks beside the trunk via pad whose corner it
-touched on r12c to r12h. Function figures come from commit 6451353 and from r12j's sign-off.
+The RTL of commit 9cc0a41 is the design. It mends three faults of the RTL frozen at ca2bd44 against the interface
+specification, and A0 has been laid out once with it (run r15). B0 has not yet been built on that layout, so neither
+revision of the current design is signed off. The sign-offs of the earlier RTL are recorded under "Earlier
+sign-offs" below.
 
-**B0 is signed off on the ninth round of its change on r12j** (`build/eco_q10`): `signoff run
-signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --out build/signoff/b0_q10_full -j 8 --record`
-ends `SIGNOFF PASS fretwork_roe_b0: 29 passed` (`runs/b0_r12j.rst`, sections "Eighth round" and "Ninth round"), with the scripts and parameters
-of commit 933c1e5, whose `make eco` chains the nine rounds; the rounds ran stage by stage (`build/eco_q` to
-`build/eco_q10`), not end to end by make. B0's earlier figures come from its tries on r12j (`make eco` of commit
-0565994, then the stage scripts of d8aaeff with the parameters of c62423c's recipe, then the later rounds) and from
-its first pass on r12c (`make eco` of commit 909053a, whose outputs went to build/runG6 under `b0_*` names).
+**The mended faults.** Each has a bench case that fails on the RTL before the mend (commit cd4d914) and passes after
+it, at W = 192 and 96 (commit a2fb27e):
 
-**A clean build** (run r14, `runs/r14_clean_make.rst`): `make signoff THREADS=14` on a fresh clone of commit
-ca14aab with an empty build folder reproduced r12's synthesis, floorplan and placement byte for byte, built the
-SLVT tree with the narrow trunk rule, and reached GDS in 3 h 20 min with one repair round. Its whole sign-off ended
-`SIGNOFF FAIL fretwork_roe: 25 passed; failed: routing, drc, electrical`: setup +4.1 ps at SS and hold +4.1 ps at
-FF pass, with 27 pins over 150 ps at SS and one M3 corner between `net23966` and the held trunk net
-`clock_tree_64`; its own checks passed clocks (core skew 51.9 ps, mean arrival 296.9 ps at SS), the hold and SLVT
-shares and both gate simulations, and failed local density (87.9%). The make chain now adds a second repair round
-(commit 62fb81e); run from r14's checkpoints (`make build/flow/6_final.gds THREADS=14 -o build/flow/5_2_repair.odb`)
-it cleared every one of those slew pins but left seven others over the limit (worst 230.8 ps at SS) on wires whose
-capacitance the round's routing raised by a third; routing and drc now pass (the M3 corner is gone), as do setup and hold, in its layout checks (`build/signoff/r14b_layout`, all but `rtl`, `mutants` and `coverage`). So a clean `make signoff` is shown to come within
-seven slew pins of A0's sign-off, but not to pass it, and `make eco` was not run on r14 (its edits of rounds 6 to 9
-name cells of r12j's rounds, so on another A0 database it stops at its sixth round, `FLW 78`). The own local-density
-check fails on r12j (93.4% in one 10 um bin), on B0 (90.1%) and on r14 (87.9%), `signoff/pending`.
+- A timer check that waited for a resend credit held the wheel while hole-opening arrivals took every insert credit,
+  after which the check could never issue and the wheel and the intake stopped for good. A level tick at timeout 127
+  reached the same circular wait. The wheel now leaves a slot only when all of its checks have issued, places inserts
+  while they wait, and puts a check that waits for an insert credit while ticks are pending back into its slot, to
+  come due a lap later (bench cases in `test=nack`).
+- A descriptor right behind a base advance, up to the advance past 2^23 from the version's base, was recorded as a
+  duplicate. Write-back now calls it a duplicate only when it is behind the newest base too, and otherwise it is
+  beyond (`test=same_source`). The pipeline model had the same rule and now has a scenario that fails with it.
+- An operation took `receive_en` at issue and `park_en` and `nack_en` at write-back, so a switch between two sets
+  could park a descriptor that both sets drop. Every operation now carries the set sampled at its issue, and a
+  recirculated descriptor keeps its first issue's park enable (`test=ring`).
 
-**RTL freeze** is declared again at commit ca2bd44, after the staged row writes that r07's worst setup path called
-for (write-back drain select to `u_ctx_bank7` `wd_in`, -139.2 ps at SS). Its scan netlist has 7,521.6 um2 of
-standard cells, which with the 14,214.4 um2 of macros fill the outline of the first freeze (4537327, 7,532.6 um2) to
-52.97%. The outline stays 279.504 x 155.520 um (43,468.5 um2) with a core of 275.184 x 151.200 um, and the
-floorplan stage takes it as fixed. Later RTL changes need a reason from a report, a review or a failing test.
-Goals in `signoff/fretwork_roe.toml` and the locked limits hold the outline.
+**RTL freeze** is declared again at commit 9cc0a41. Its scan netlist has 7,538.2 um2 of standard cells (r15's
+floorplan), which with the 14,214.4 um2 of macros fill the frozen outline of 279.504 x 155.520 um (core 275.184 x
+151.200 um) to 53.01%. The function run at a2fb27e (`signoff run signoff/fretwork_roe.toml --only
+lock,design,bench,coverage,mutants`) passes the bench (12 runs, 16 of 16 items), coverage (99.63% of lines, 99.38%
+of branches) and mutants (27 of 30 and 18 of 20 caught), with the five survivors argued below.
 
-r12j's sign-off passes setup (+5.4 ps at SS), hold (+5.1 ps at FF), data slew at every corner in both modes (0 pins
-over 150 ps, worst 129.8 ps), LVS, parasitics, routing, drc (on the deck's 90 of 448 windows), equivalence, the
-clocks, IR drop, power, the bench on both netlists, coverage, mutants, crossings, the RTL proof, the constraints and
-the goals. Its own checks (`build/checks_r12j`, `build/gates_r12j`) pass clock slew (67.1 ps worst tree pin), core
-skew (50.9, 36.5 and 29.3 ps at SS, TT and FF), both gate simulations and every bad-input case; `check_cells`
-passes the hold and SLVT shares and fails local density. r12h, the run before, failed routing and drc on the one M3
-corner fault between `_29454_` and `clock_tree_64` that r12j removes; r12i, with a blockage on one side of the pad
-only, got the mirrored fault.
+**Constraints and views.** Both modes now derate the SRAMs' setup and hold checks by 10% as well as their delays, so
+every figure that ends on an SRAM pin carries the typical-only model's margin and is an estimate. B0's constraints set
+the design-wide transition limit to 100 ps with the data-path one, and B0's slew repair frees the scan controls. The
+Liberty views are written with no driving cell on any input, and the LEF abstract covers M5 to M7 outside a corridor
+from the south edge to the monitor keep-out. The views have not been written again since these changes.
 
-B0's way there: `make eco` on r12j (`runs/b0_r12j.rst`, `build/eco_q`) sized 1,080 drivers, buffered 293
-nets and added 1,729 hold buffers, and then routed the 6,699 changed nets among the kept wires to 1,875 router
-violations in the centre band, where no pass of the router cleared them. Laying every signal net afresh on the same
-ECO placement (`REPAIR_ROUTE_ALL=1`, `build/eco_q2`) left one router violation (M3 spacing at the edge of
-`u_ctx_bank5`) in 84 minutes. Its layout checks in sign-off (`build/signoff/b0_q2_layout`) pass equivalence with
-A0's netlist, every frozen item, LVS and parasitics, with 542 cells moved of the 2,082 allowed; they pass setup (+4.0 ps at SS) and fail
-hold at FF (-4.5 ps, 2 endpoints), slew (407 pins over 100 ps at SS) on the new wires, which a second repair round
-has to take up, and routing and drc on ten corner-spacing faults between new wires and the held trunk nets. A second repair round
-on those wires (`build/eco_q3`, not signed off) routed its 1,592 changed nets with no router violation and took
-the slew misses to 130 pins at SS and hold to -2.6 ps at FF, but setup to -34.4 ps after the swap (flow timer): its
-slew repair had added BUFx2 and BUFx3 for 70 to 95 um spans that it read without wires. A third round
-(`build/eco_q4`) barred those buffers, sized drivers to 85 ps and kept the router a halo away from the held trunk's
-M3 shapes; its layout checks (`build/signoff/b0_q4_layout`) pass equivalence, every frozen item, LVS, parasitics
-and hold at every corner (+6.1 ps worst with 10 ps uncertainty), with 882 cells moved, and fail setup by 2.2 ps (1
-endpoint), slew (85 pins over 100 ps at SS, worst 190.9 ps) and routing and drc on one M2 corner fault that the M3
-halo doesn't cover. Rounds 4 and 5 (`build/eco_q5`, `build/eco_q6`) give each changed net a wire estimate; round 5's
-layout checks (`build/signoff/b0_q6_layout`) pass the same checks, hold again at every corner (+6.5 ps), with 927
-cells moved, and fail slew on 23 pins at SS (worst 165.0 ps), setup by 25.1 ps (5 endpoints, `reentry_valid` to
-`u_issue.buffer_credits`, through buffers added by rounds 4 and 5) and the same M2 corner. Round 6
-(`build/eco_q7`) removed one of those buffers and moved two to the middles of their wires (`REPAIR_BUFFER_EDITS`),
-added no buffer under BUFx5 for slew, and routed `_18635_` again beside an M2 blockage; its layout checks
-(`build/signoff/b0_q7_layout`) pass lock, equivalence, every frozen item, LVS, parasitics, routing and drc (the M2
-corner is gone), and hold at every corner (+6.2 ps at FF), with 932 cells moved of 2,082, and fail setup by 9.1 ps
-(4 endpoints, `lookup_sources[9]` to `u_ctx_bank0` `addr_in[1]`, where the legalizer put the moved buffer at the
-far end of its wire, since the middle lies over two north-row banks) and slew on 10 pins at SS (worst 136.7 ps).
-Round 7 (`build/eco_q8`) removed that buffer; its layout checks (`build/signoff/b0_q8_layout`) pass the same
-seven checks and hold at every corner (+1.0 ps at FF), with 938 cells moved, and fail setup by 3.7 ps (3 endpoints,
-`reentry_valid` to `u_issue.buffer_credits`) and slew on 3 pins at SS (worst 116.3 ps). Round 8 (`build/eco_q9`)
-repaired setup and hold only, after edits at each miss's cause: it removed a BUFx24 that stood 6 um after another on
-the `reentry_valid` wire, moved the two buffers whose wires were over the limit, as BUFx16f, to free sites near the
-middles of their spans, and inserted a buffer on the third wire (`REPAIR_BUFFER_EDITS` now also inserts); its
-layout checks (`build/signoff/b0_q9_layout`) pass setup (+3.6 ps at SS) and hold (+6.4 ps at FF) and fail slew on 2
-pins of the third wire, since the inserted buffer stood at the driver's end while the SRAM pin lies on the bank's
-far edge. Round 9 (`build/eco_q10`) put that buffer in the channel beside the pin; its layout checks
-(`build/signoff/b0_q10_layout`) and its whole sign-off pass. Before round 8, the slew left after each round sat on the nets of the
-buffers that the round added: routed through the centre band, they carry about a quarter more resistance and
-capacitance per um than the estimates that placed them. On r12c, B0's first pass had
-hold met under the 10 ps uncertainty, every frozen item kept, setup -1.8
-ps (3 endpoints) and 2,311 pins over 100 ps at SS; that run was ended by the kernel for memory after 26 checks,
-before `routing`, `rtl` and `goals` (`runs/b0_r12c.rst`).
+**A0 of the current design** is run r15 (`runs/r15_mended_rtl.rst`, picture above), built by the make chain of commit
+ff84a9b at 12 threads in a clean clone, with restarts from its checkpoints where the chain changed during the run.
+Its whole sign-off, `signoff run signoff/fretwork_roe.toml -D flow=<r15's build/flow> --out build/signoff/r15_full -j 12
+--record`, ends `SIGNOFF FAIL fretwork_roe (not signed off): 24 passed; failed: rtl, routing, drc, electrical`. It passes setup
+(+4.7 ps at SS) and hold (+2.4 ps at FF), the clocks, LVS, parasitics, equivalence with the synthesized netlist, IR
+drop, power, the bench on the RTL and on both netlists, coverage, mutants, the constraints and the goals. It fails electrical on 14 pins over 150 ps at SS (worst 172.0 ps), on wires that laying every net afresh
+in the second repair round moved after their drivers were sized, and routing and drc on four corner-to-corner faults
+between new wires and held clock-tree nets on M2 and M4, where the repair's routing keeps no halo. Its own checks pass
+the clocks (core skew 64.3, 47.2 and 37.7 ps at SS, TT and FF, worst tree pin 63.7 ps), the hold and SLVT shares,
+both gate simulations and every bad-input case, and fail local density (88.5%). Its `rtl` check, which compares the
+final netlist with the RTL, reads 3,159 of 9,885 registers and the enables of the four south-row banks as differing
+and leaves output registers unmatched, while equivalence with the synthesized netlist and the bench on both netlists
+pass; the cause is not yet found. Each miss stands in `signoff/pending`.
 
-Since r07 the flow has changed in these ways, each judged at the tree stage, at global routing or on a routed run:
+**Earlier sign-offs (RTL of ca2bd44).** A0 was signed off on run r12j (`SIGNOFF PASS fretwork_roe: 28 passed`,
+setup +5.4 ps at SS with the SRAM checks not derated, hold +5.1 ps at FF; `runs/r12e_r12f_sizing.rst`), and B0 on
+the ninth round of its change on r12j (`SIGNOFF PASS fretwork_roe_b0: 29 passed`, setup +3.6 ps, hold +6.4 ps at FF;
+`runs/b0_r12j.rst`). Both also passed `--release` with every input equal to commit ca14aab. Those rounds ran stage by
+stage with the make chain of commit 933c1e5; rounds 6 to 9 of B0 edit r12j's cells by name and are kept in
+`flow/eco_r12j.mk`, outside the build. A clean `make signoff` of that RTL (run r14, `runs/r14_clean_make.rst`) reached
+GDS in 3 h 20 min and missed A0's sign-off on 27 slew pins and one M3 corner.
 
-- **Clock tree.** The core clock's tree is built from a trunk at the core's centre down to 64 taps, with every
-  clock gate cloned into local clusters of its registers, so gated and free registers hang at one depth. On r12
-  the core sinks arrive 410.0 to 439.8 ps after the clock pin with placement estimates at SS (29.8 ps of skew),
-  against about 500 ps for the tree builder's tree of r08 and r09, and no tree pin is over 80 ps. Since r12 the
-  tree's gates, buffers and repeaters are SLVT cells, which on r12's placement brings the sinks to 360.0 to
-  390.5 ps (tree stage only, commit 8818129). Since commit a70b79d the trunk's rule keeps the minimum width with
-  double spacing; r12's tree was built with double width.
-- **Scan order.** The chains follow the taps of the tree, nearest flop first. Hold buffers on scan inputs fell
-  from 5,364 (r08) and 739 (r09) to 376 (r10), and global routing of r10, r11 and r12 left no overflowing edge.
-- **Density.** Placement pads every cell by one site. The worst 10 um bin after the tree was 65.6% on r10 and
-  70.8% on r11. On r12 one bin beside the north row's staging register reads 90.4% after global routing, from
-  148 wire buffers on the row's write bus.
-- **Wire estimate and extraction.** `flow/rc.tcl` holds wire values calibrated against r07's extraction. On r12
-  its global-route estimate is +6.5 ps optimistic on average over the 100 worst endpoints of an extraction with
-  the platform's cut resistance (mean absolute 10.8 ps, worst +28.0 ps). `flow/extract.tcl` now sets that cut
-  resistance before every flow extraction: `flow/rc.tcl` raises V2 and V3 for the estimate, the checkpoints carried
-  the raised values, and the flow's extraction had read 1.42 times sign-off's resistance. With the fix the flow's
-  timer equals sign-off's on r12b (-61.55 ps, 37 endpoints). `runs/r12_rc_correlation.rst` holds both comparisons;
-  the via values that it first proposed are withdrawn.
-- **Repair on the routed database.** A0's repair comes in two halves, each with its checkpoint.
-  `flow/repair_routed.tcl` repairs slew, setup and hold either on the extraction (`REPAIR_PARASITICS=spef`) or on
-  the global-route estimate of every net with the detailed wires set aside (`global_route`), legalizes the new and
-  resized cells with every other cell locked, and takes the wires off each changed net (`5_2_repair_placed`).
-  `flow/repair_route.tcl` routes those nets among the wires of every other net while the trunk nets are held
-  fixed, puts the fill back and extracts the result (`5_2_repair`).
-- **Threshold swap.** `flow/vt_swap.tcl` (`5_3_vt`, A0's last stage) swaps the LVT cells of every path that still
-  misses setup for their SLVT twins on the extracted wires, and takes back any swap that breaks hold. No wire
-  moves. On r12c it took setup from -60.2 ps to +0.014 ps with 261 swaps. The GDS, the sign-off files, the own
-  checks and the B0 change start from its database.
-- **The repair's global route.** Nets that the repair changes are routed globally among the kept wires, which the
-  global router counts as used tracks. Until commit 9f2ec75 that routing also applied the first routing stage's
-  adjustments (0.25, and 0.15 on M2, M4 and M6) on top, and detoured the nets it routed again: on r12e's first try
-  782 nets took 56,272 um of global route with them and 34,400 um without, one 91 um net got 300 um of guides and
-  132 vias, and 333 ps of slew on its load. The same routing served the repairs of r12b to r12d, whose slew misses
-  sat on detoured nets. Routing again now
-  uses `REPAIR_GRT_ADJUSTMENT` (0); slew misses after r12e's routing fell from 100 pins to 7
-  (`runs/r12e_r12f_sizing.rst`).
-- **Sizing first.** The repair's `resize` step sizes up the driver of each net over a target (125 ps for A0, 90 ps
-  for B0) on its extracted wire, within the cell's function and threshold flavour, before any buffer is added;
-  buffering then serves only nets that no size serves, and setup is repaired by sizing alone
-  (`REPAIR_SETUP_SIZING`), since a buffer added on the extraction drives a net with no wire in the resizer's view.
-- **Launch-branch swap.** Where a path that misses setup has no LVT data cell left, the threshold swap swaps the
-  clock cells that drive only its launch register's local branch (fanout up to 8) to SLVT, and keeps the swap only
-  if setup improves and hold stays met at SS and FF (`VT_LAUNCH_CLOCK`, A0 only; B0's tree is frozen).
-- **Routing afresh.** `REPAIR_ROUTE_ALL=1` has the repair's routing take the wires off every signal net with
-  guides and lay them all again, the clock nets keeping theirs and the trunk nets held. On B0's placement on r12j it
-  left one router violation where routing the 6,699 changed nets among the kept wires left 1,875
-  (`runs/b0_r12j.rst`).
-- **Halo round the held trunk.** The router judges no corner spacing against a held special wire, so
-  `REPAIR_HOLD_HALO` places obstruction strips beside and past each held shape while it routes (20 nm on M3 for B0),
-  each left out where it would come within spacing of a kept wire; with every strip in place the router stayed at
-  1,171 violations, and with strips on M2, where the cells' pins are reached, at 474 (`runs/b0_r12j.rst`).
-- **New nets seen with a wire.** B0's later rounds keep BUFx2 and BUFx3 out of the slew repair
-  (`REPAIR_SLEW_DONT_USE`), give each net whose pins change a pi model and Elmore delays for its half-perimeter
-  (`REPAIR_CHANGED_NET_RC`) and size its driver on it, and set the wire that the slew repair spaces buffers by
-  (`REPAIR_WIRE_RC`) from the extraction of the round before.
-- **Buffer edits.** `REPAIR_BUFFER_EDITS` removes named buffers that an earlier B0 round added, or moves them, before
-  the repair; moved cells are legalized with the repair's free cells and their nets get the changed nets' estimate.
-  B0's sixth round took out one buffer of round 4 and moved two to the middles of their wires on the two path
-  classes that the slew buffers had put over the setup limit (`runs/b0_r12j.rst`). An edit may also insert a buffer
-  at a place on a named net or pin's net, for some or all of its loads, and a buffer whose master an edit names keeps
-  it through the repair; B0's last two rounds closed setup and slew by such edits alone.
+## Flow
 
-| Target (specification) | Limit | A0 (r12j unless named) | B0 (r12j's ninth round, `build/eco_q10`, unless named) | Source |
-|---|---|---|---|---|
-| Throughput, sustained workload | at least 1,000 descriptors per 1,000 cycles, averaged over the run and rounded | 1,000 | 1,000 (goal `bench_desc_per_kcycle`) | bench `test=workload`, function run at 6451353; whole sign-offs of r12j and of B0's ninth round |
-| Descriptor-to-record latency | at most 8 cycles | 6 | 6 (goal `bench_latency_cycles`) | same |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on r12j's synthesized and final netlists | 16 of 16 items; `gatesim` 24 of 24 | function run at 6451353; `gatesim` in the whole sign-off of r12j; `bench` and `gatesim` in B0's |
-| Coverage | 90% of lines and of branches | 99.44% of lines, 99.37% of branches, 3 points excluded with reasons | passes | same |
-| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 caught | `mutants` passes | function run at 6451353; B0's sign-off |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV | >= 0 ps | +5.4 ps in func, 0 endpoints | +3.6 ps in func, 0 endpoints | sign-off `slack` |
-| Hold at FF and SS | >= 0 ps with 5 ps (A0) and 10 ps (B0) uncertainty | +5.1 ps at FF, +15.3 ps at SS | +6.4 ps at FF, +13.5 ps at TT, +22.6 ps at SS | sign-off `slack` |
-| Max transition, data | 150 ps (A0), 100 ps (B0) | 0 pins over at SS, TT and FF in both modes (worst 129.8, 128.7 and 129.5 ps) | 0 pins over at SS, TT and FF in both modes (worst 95.9, 82.5 and 84.7 ps) | sign-off `electrical` |
-| Max transition, clock | 80 ps at every tree pin; 60 ps at register clock pins at TT | 67.1 ps worst of 14,764 tree pins at SS, extracted; 51.4 ps at register clock pins at TT | 66.7 ps worst of 14,764 tree pins at SS; `clocks` passes | own clock check; sign-off `clocks` |
-| Core skew | 80 ps | 50.9 ps at SS (338.9 to 389.8 ps), 36.5 ps at TT, 29.3 ps at FF over register and SRAM clock pins, extracted | 50.7 ps at SS (356.8 to 407.5 ps), 38.8 ps at TT, 32.3 ps at FF | own clock check |
-| Port registers near the mean arrival | within 44.4 ps | 22.8 ps at SS, 0 of 274 over; mean arrival 336.8 ps at SS (figures of r12h, whose tree and registers r12j keeps; r12j's check passes) | 23.4 ps at SS, 0 of 274 over; mean arrival 353.7 ps at SS | sign-off `clocks` |
-| Port budgets (355, 445, 480, 400 ps; ring 2.25 ns) | as stated | in the SDC; `sdc` and `constrained` pass | `sdc` and `constrained` pass | sign-off |
-| SLVT share of cells | at most 25% | 3.84% (2,665 of 69,422) | 4.47% (3,298 of 73,785) | own cell check |
-| Hold buffers | under 8% of cell area | 2.02% (1,985 cells) | 5.17% (5,303 cells) | own cell check |
-| Local placement density | below about 70% (B0 provision) | 93.4% worst, 5 bins at or over 70% | 90.1% worst, 13 bins at or over 70% (fails, pending) | own cell check |
-| Static IR drop per rail | 2% | 1.69% on VDD, 1.70% on VSS | 1.69% on VDD, 1.70% on VSS | whole sign-offs of r12j and of B0's ninth round |
-| Power, workload at 1.125 GHz | recorded | 73.5 mW (the SRAMs by their Liberty only) | 73.9 mW | whole sign-offs of r12j and of B0's ninth round |
-| Frozen items (B0) | ports, logic, pins, pin order, outline, clock tree; macros and keep-out | | `frozen` passes (6 of 6) with 938 cells moved of 2,082 allowed; own frozen-macro check passes | B0 sign-off; own check |
-| Starting utilization | 53% | 52.97% with the scan netlist of ca2bd44 | | floorplan of r12 |
-| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | same | runs r07 to r12j |
-| Size | about 50,000 cells, 11 macros | 55,572 synthesized cells (`size`), 69,422 standard cells in r12j's final database (9,679 um2), 11 macros | 73,785 standard cells (10,278 um2), 11 macros | r12j |
+`make gds` builds A0 from RTL to GDS in `build/flow/`, one checkpoint a stage, and `make eco` builds B0 on A0's
+routed database in `build/eco/`. The stages work as follows.
+
+- **Floorplan.** The outline is fixed at RTL freeze, and the floorplan stage stops if the scan netlist no longer
+  fits it at 53% utilization. The context banks and the park pair sit in the north and south rows, the wheel macro
+  at the north-east, and the process-monitor keep-out in the south half.
+- **Scan.** Nine chains, eight on `clk` and one on `ring_clk`, follow the taps of the clock tree, nearest flop first.
+- **Placement.** Every cell is padded by one site. Placement's repair frees `scan_en` and `test_mode`, which the
+  constraints hold by case analysis, so that their nets are buffered too.
+- **Clock tree.** The core clock's tree runs from a trunk at the core's centre down to 64 taps, with every clock
+  gate cloned into local clusters of its registers, so gated and free registers hang at one depth. The tree's
+  gates, buffers and repeaters are SLVT cells, and the trunk's rule keeps the minimum width with double spacing.
+- **Wire estimate and extraction.** `flow/rc.tcl` holds wire values calibrated against extraction, and
+  `flow/extract.tcl` sets the platform's cut resistance before every flow extraction, so the flow's timer reads the
+  routed database as sign-off does (`runs/r12_rc_correlation.rst`).
+- **Repair on the routed database.** `flow/repair_routed.tcl` sizes drivers up on their extracted wires before any
+  buffer is added, buffers only the nets that no size serves, repairs setup by sizing and then hold, legalizes the
+  changed cells with every other cell locked and takes the wires off each changed net. `flow/repair_route.tcl`
+  routes those nets among the kept wires with the trunk nets held and a halo round the trunk's M3 shapes, puts the
+  fill back and extracts the result. `flow/vt_swap.tcl` then swaps the LVT cells of paths that still miss setup for
+  their SLVT twins, and where no data cell is left, the clock cells of the launch register's own branch, keeping a
+  swap only while hold stays met at SS and FF. A0 runs two such rounds, the second on the first's extraction with
+  BUFx2 and BUFx3 kept out of the slew repair and each new net given a wire estimate.
+- **B0.** `make eco` repairs slew, setup and hold under B0's constraints on A0's extraction, adding and resizing
+  cells only, routes every signal net afresh with the clock nets kept, and then runs four rounds on the extraction
+  of the round before, each routing the nets it changes. The macros, the keep-out, the ports, the logic, the pins
+  and the clock tree stay as A0 left them.
+
+| Target (specification) | Limit | A0, run r15 (RTL of 9cc0a41) | Source |
+|---|---|---|---|
+| Throughput, sustained workload | at least 1,000 descriptors per 1,000 cycles, averaged over the run and rounded | 1,000 | bench `test=workload`, r15's sign-off |
+| Descriptor-to-record latency | at most 8 cycles | 6 | same |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on the synthesized and final netlists | r15's sign-off (`bench`, `gatesim`) |
+| Coverage | 90% of lines and of branches | 99.63% of lines, 99.38% of branches, 3 points excluded with reasons | function run at a2fb27e; r15's sign-off |
+| Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 | same |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV, SRAM checks derated | >= 0 ps | +4.7 ps in func, 0 endpoints (estimate: SRAM model typical only) | sign-off `slack` |
+| Hold at FF and SS, 5 ps uncertainty | >= 0 ps | +2.4 ps at FF, +16.0 ps at SS (estimate) | sign-off `slack` |
+| Max transition, data | 150 ps | 14 pins over at SS, 5 at TT and 6 at FF in both modes (worst 172.0 ps at SS) | sign-off `electrical` (pending) |
+| Max transition, clock | 80 ps at every tree pin | 63.7 ps worst of 14,820 tree pins at SS, extracted; `clocks` passes | own clock check; sign-off `clocks` |
+| Core skew | 80 ps | 64.3 ps at SS (326.0 to 390.3 ps), 47.2 ps at TT, 37.7 ps at FF | own clock check |
+| Port registers near the mean arrival | within 44.4 ps | 19.8 ps at SS; mean arrival 324.4 ps at SS | sign-off `clocks` |
+| Routing and DRC | no fault beyond a stock block's | 4 corner-to-corner faults beside held clock-tree nets on M2 and M4; 1 M2.S.6 marker in the deck's 90 of 448 windows | sign-off `routing`, `drc` (pending) |
+| SLVT share of cells | at most 25% | 4.73% (3,248 of 68,660) | own cell check |
+| Hold buffers | under 8% of cell area | 2.14% (2,121 cells) | own cell check |
+| Local placement density | below about 70% (B0 provision) | 88.5% worst, 2 bins at or over 70% | own cell check (pending) |
+| Static IR drop per rail | 2% | 1.70% | sign-off `ir` |
+| Power, workload at 1.125 GHz | recorded | 74.3 mW (the SRAMs by their Liberty only) | sign-off `power` |
+| Starting utilization | 53% | 53.01% with the scan netlist of 9cc0a41 | floorplan of r15 |
+| Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | goals |
+| Size | about 50,000 cells, 11 macros | 55,510 synthesized cells, 68,660 standard cells in the final database (9,657.7 um2), 11 macros | r15's sign-off |
+
+B0 has no figures on the current design. On the earlier RTL its ninth round on r12j passed with 0 pins over 100 ps
+(worst 95.9 ps at SS, judged then against the data-path limit only), hold +6.4 ps at FF with 10 ps uncertainty and
+938 cells moved of 2,082 (`runs/b0_r12j.rst`).
 
 ## What is open
 
-- A0 from a clean checkout. r12j passes sign-off, but its figures come from seven repair rounds run stage by stage
-  on r12's layout. A clean `make signoff` (r14, one round) failed slew on 27 pins and routing and drc on one M3
-  corner; the second round now in the make chain left 7 slew pins over 150 ps (worst 230.8 ps). Local density
-  fails (93.4% on r12j, 87.9% on r14, `signoff/pending`).
-- Routing beside held trunk nets. The router judges no corner spacing against a held special wire: `_29454_`'s M3
-  pad touched `clock_tree_64`'s via pad corner to corner from r12c to r12h, and again on the other side when a
-  blockage covered one side only (r12i); r12j keeps M3 off both tracks beside that pad while routing the one net
-  (`REPAIR_ROUTE_BLOCKAGES`). A trunk net left unheld among the router's own nets came out open without a counted
-  violation (r12f, as on r12), and trunk nets routed again under r12's rule with M4 narrowed kept `Rect_Only`
-  faults on M5 (r12g): every later repair, B0's too, can meet the same corner elsewhere, and only sign-off's
-  routing and drc checks show it.
-- The repair's setup step (sizing only) crashed once in the resizer, in a threshold swap's `swapMaster` inside the
-  global router's callback (r12g's first try on r12f's database, `build/runM/logs/5_2_repair_placed_crash.log`);
-  r12f ran the same step on r12e's database without a fault. r12g ran without the step, its setup being +0.8 ps.
-- The tree stage's trunk rule now keeps the minimum width (commit a70b79d), which no complete run has built a
-  tree with yet; r12d shows what the narrow wires cost a tree balanced for double width.
-- The repair on the extraction still reads nets that it creates without wires (`EST-0027`), so its slew and setup
-  figures for those nets are optimistic; sizing first (`resize`, setup by sizing) keeps the buffers it adds to the
-  nets that no size serves, and the threshold swap afterwards works on exact wires.
-- The repair's routing costs about as much as the first detailed routing (about 35 minutes at 14 threads and 31 GB
-  for r12c), since its first pass visits the whole die. Two routers side by side do not fit in 48 GB.
-- The keep-out's M3 halo moved the router's last short to its own edges on r12 (two shorts); r12c has none there.
-  Keeping cells back from the keep-out has not been tried.
-- Clock latency is 328.5 ps on average at the port registers at SS on r12f (335.1 ps on r12c), above the 300 ps
-  aimed at.
-  The SLVT tree cells bring the sinks to 360.0 to 390.5 ps at the tree stage (r13, on r12's placement), against
-  410.0 to 439.8 ps for r12.
-- Local density: 93.4% in one bin on r12j, as on r12f (93.5% on r12c), beside the north row's staging register, where
-  placement's repair drops 116 BUFx12 and BUFx12f buffers of the row's write bus over the north macros and
-  legalization moves them to the rows below. Padding every cell over a macro by 4 or 12 sites while legalizing left
-  the bin at 84.4% and 81.2% after placement, against 86.0% without (setup -36.2 and -58.2 ps against -45.2 ps), so
-  it was not kept. An incremental global placement of the repair's 1,136 buffers, unplaced after `repair_design`
-  (scratch run `build/runJ` on r12's global placement), let every cell move again and took the placed worst slack
-  from -159.9 to -305.7 ps before setup repair, timing-driven or not; it was stopped and not kept. The repair
-  rounds since r12 keep r12's placement, so the bin stays.
-- B0 from `make eco`. B0 passes sign-off on its ninth round, run stage by stage; `make eco` chains the nine rounds
-  with their parameters but has not run end to end, and the edits of rounds 6 to 9 name cells of the stage-by-stage
-  run, so on another A0 database the stage stops (`FLW 78`). Each round's routing costs 34 to 43 minutes at 8 threads
-  even for 2 nets, since the router's first pass visits the whole die. The history: on r12j, routing the changed
-  nets among the kept wires does not converge at B0's scale (6,699 nets, 1,875 violations left); laying every signal net afresh converges (one router
-  violation) but meets the held trunk nets' corners in ten places and moves the wires that the repair sized for.
-  Later rounds on the new extraction routed 303 to 4,085 changed nets each; the M3 halo took the nine M3 corner
-  faults away, hold is met at every corner since the third round, and each round's new buffers left slew misses on
-  their own wires (85 pins at SS after the third round, 73 after the fourth, 23 after the fifth, 10 after the sixth)
-  and setup at -2.2 to -25.1 ps, the buffers that fix slew costing setup on near-critical paths; the sixth round
-  took setup to -9.1 ps by moving and removing such buffers, the seventh to -3.7 ps with 3 slew pins at SS
-  (sign-off layout checks), routing and drc passing on both, and the eighth and ninth closed both by buffer edits
-  alone. `make eco` runs the halo from the first round on, where the stage-by-stage rounds ran the first two
-  without it. `_18635_`'s M2 corner beside clock_repeater32401 was
-  cleared on round 6 by an M2 blockage on its pin's track while routing it and `net31352` again. The whole B0 sign-off of round 5 (`build/signoff/b0_q6_full`) passed 25 checks, the bench,
-  mutants, RTL proof, clocks, IR drop, power and goals among them, and failed routing, drc, slack and electrical on
-  that round's misses and `record`, which had no row for `fretwork_roe_b0` in `runs/signoff.csv` until round 9's
-  passing run recorded one. The `DRT-1231` stop at `remainder_tail_entry[4]`'s D pin, an untouched
-  net, came back on two of the rounds and cost each its first 26 minutes. On r12c's first pass the frozen-macro
-  check and its bad-input case passed, hold buffers took 3.52% of the cell area and SLVT cells 3.45%, the worst
-  bin read 93.6%, and `check_clocks` passed (skew 48.0 ps at SS).
-- Views. `make views VIEWS_FLOW=build/runQ` built all 14 A0 views of r12j into `build/views/a0` in 16 minutes, and
-  `make views VIEWS_REVISION=b0 VIEWS_FLOW=build/eco_q10` all 14 of B0's into `build/views/b0` in about 10 (their
-  abstract checks, pin order checks and timing sessions pass; `doc/integration.rst` quotes them). Neither set is
-  shown from a clean checkout.
-- B0's core clock arrives about 17 ps later at SS than A0's with the same tree (mean at the registers 342.0 against
-  325.1 ps in the views): the held trunk's extracted load rose by a fifth, from signal wires laid beside it.
-  Whether the routing keeps the trunk rule's double spacing from held wires was not measured.
-- Mutants that survive the bench, above the bars: five in the draw of ca2bd44. Four are equivalent, argued below,
-  and one only delays a resend as the interface allows.
-- The review of the staged row writes left two risks open: hold at the SRAM write data, which comes straight from
-  the staging registers (r12 needed 1,724 hold buffers at the tree stage against 1,057 on r11), and the staging
-  gate's enable and the landing signal as long paths (`doc/design_review.rst`). Few-flow traffic on the north row
-  (banks 0 to 3) runs at 0.666 to 0.820 descriptors a cycle in the bench (`test=few_flow`, 2,000 cycles a
-  pattern), which the interface specification allows, above the 0.53 of minimum-size frames. New sources all in
-  one bank run at 0.500 a cycle, which the specification allows, and which lies below the rate of minimum-size
-  frames.
-- With the RTL of the first freeze the write-back buffer never holds more than 11 of its 12 entries, as the
-  credit count shows (below). The specification says 12.
-- Known weaknesses of the design as built are stated in the specification: the walker takes two to
-  three cycles an entry, the write-back drains are more conservative than needed, a recirculated
-  operation waits while its source is in RD, EX or FZ, and the wheel caps its tick backlog at 125.
+- A0 of the current design (r15) misses sign-off on 14 slew pins (worst 172.0 ps at SS), which need buffers and a
+  routing of their nets, since swapping their drivers to SLVT clears only 5, and on four corner-to-corner faults
+  between new wires and held clock-tree nets on M2 and M4. A third repair round that buffers those nets and routes
+  them clear of the held nets is the next step; routing among the kept wires failed on r15 (below).
+- B0 on the current design. `make eco` (five rounds) has not run on r15. B0's goal of at most 2,082 moved cells in
+  `signoff/fretwork_roe_b0.toml` is 3% of r12j's A0 cell count and must be taken from r15's before B0 is judged.
+  On r12j, each round's routing cost 34 to 43 minutes at 8 threads even for a few nets, and B0 needed rounds of
+  buffer edits by name after its fifth (`runs/b0_r12j.rst`), which `make eco` no longer runs.
+- Release. 1.0 waits for one `make signoff` on a clean checkout to pass A0 and B0 of the current design, and for the
+  local-density item in `signoff/pending`.
+- The views (`make views`) have not been written for the current design. The figures that the integration notes quote
+  (clock latency, port timing, IR drop) come from run r12j of the earlier RTL. `write_timing_model` leaves out every
+  derate, so the Liberty views are nominal at their corner.
+- Routing among kept wires. On r15 the first repair round's routing of 1,487 changed nets among the kept wires stopped
+  at 6,604 violations (4,116 shorts) spread over the die, where r14's had none. The cause was not found; the second
+  round now lays every signal net afresh.
+- The tree stage legalizes its balancing delay cells after placing them at their loads, and on r15 one of them ended
+  19 um from its load. The second repair round sizes such cells up on the extraction; the tree stage itself does not
+  guard against it.
+- Routing beside held trunk nets. The router judges no corner spacing against a held special wire, so every repair
+  that routes beside the trunk can meet a corner-to-corner fault that only sign-off's routing and drc checks show
+  (r12c to r12i). The repair's routing keeps a 20 nm halo round the trunk's M3 shapes.
+- The repair on the extraction reads nets that it creates without wires (`EST-0027`), so its slew and setup figures
+  for those nets are optimistic; it sizes drivers first and estimates changed nets, and the threshold swap afterwards
+  works on exact wires.
+- Local density fails the own check (93.4% on r12j, 87.9% on r14; `signoff/pending`), beside the north row's staging
+  register, where placement's repair puts the row's write-bus buffers. Padding over the macros and an incremental
+  global placement were tried and not kept.
+- Bench weaknesses. Of the far-boundary cases, only those one cycle behind the advance fail on the RTL before the
+  mend; the cases at two to four cycles pass on it too and stay as plain checks. The `nack_en` switch case cannot tell
+  which set a timer check used, since both sets send the same request within the interval that the interface allows.
+  The same-source run has a step that needs W above 150, so that run fails at W = 96 on either RTL; the fault 2 cases
+  were run at W = 96 one by one in a scratch copy of the bench.
+- Mutants that survive the bench, above the bars: the same five as before the mends. Four are equivalent, argued
+  below, and one only delays a resend as the interface allows.
+- Few-flow traffic on the north row runs at 0.666 to 0.820 descriptors a cycle in the bench (`test=few_flow`), which
+  the interface specification allows, and new sources all in one bank at 0.500 a cycle.
+- The review of the staged row writes left two risks open: hold at the SRAM write data, and the staging gate's enable
+  and the landing signal as long paths (`doc/design_review.rst`).
+- Known weaknesses of the design as built are stated in the specification: the walker takes two to three cycles an
+  entry, the write-back drains are more conservative than needed, a recirculated operation waits while its source is
+  in RD, EX or FZ, and the wheel caps its tick backlog at 125.
 
 ### Surviving mutants
 
-The arguments were worked on the RTL, and the bench's probes, in a scratch build of the first freeze's RTL,
-confirmed that none of the conditions below occurs in any of the twelve runs.
+The function run at a2fb27e leaves the same five survivors as the draw of ca2bd44. The arguments were worked on the
+RTL, and the bench's probes, in a scratch build of the first freeze's RTL, confirmed that none of the conditions below
+occurs in any of the twelve runs; the probes were not run again on the current RTL.
 
 - **Snapshot taken without the synchronized request (equivalent).** The ring node reads the snapshot registers
   only on the first ring edge where the synchronized acknowledge is high. Extra takes happen only while the
@@ -306,13 +204,10 @@ of the nine or more valid entries drained a cycle later and returned its credit,
 
 ## Release
 
-No release is named yet. Both configurations pass the release bars on the databases signed off above:
-`signoff run signoff/fretwork_roe.toml -D flow=build/runQ --release` ends `SIGNOFF PASS fretwork_roe: 29 passed`
-and `signoff run signoff/fretwork_roe_b0.toml -D flow=build/runQ -D eco=build/eco_q10 --release` ends `SIGNOFF
-PASS fretwork_roe_b0: 30 passed`, each with nothing open and with every repository input equal to its file at
-commit ca14aab (`runs/b0_r12j.rst`, section "Release runs of A0 and B0"). 1.0 waits for both verdicts from one
-`make signoff` on a clean checkout, which has not yet been shown (the databases come from runs made stage by
-stage), and for the local-density item in `signoff/pending`.
+No release is named. The release bars passed on the earlier RTL's signed-off databases (r12j and B0's ninth round,
+`runs/b0_r12j.rst`, section "Release runs of A0 and B0"), which the mends of commit 9cc0a41 supersede. 1.0 waits for
+one `make signoff` on a clean checkout to pass A0 and B0 of the current design, and for the local-density item in
+`signoff/pending`.
 
 ## Using the repository
 
@@ -327,8 +222,8 @@ stage), and for the local-density item in `signoff/pending`.
 | `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make vt`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the swapped database (`5_3_vt`) |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
-| `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_2_1_vt`), repairs again on that extraction and routes the changed nets (`5_2_2_repair`) and swaps again (`5_3_vt`, A0's final) |
-| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in nine rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
+| `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_2_1_vt`), sizes up slow clock-tree cells and repairs again on that extraction, lays every signal net afresh (`5_2_2_repair`) and swaps again (`5_3_vt`, A0's final) |
+| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in five rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC; with no setting it builds A0 (`make gds`) and its views into `build/views/a0`, then B0 (`make eco`) and its views into `build/views/b0`; `VIEWS_REVISION` (`a0`, `b0`) and `VIEWS_FLOW` (the run) write one revision's views of a routed database |
 | `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |

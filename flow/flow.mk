@@ -110,9 +110,56 @@ $(FLOW_OUT)/5_2_2_repair_placed.odb: $(FLOW_OUT)/5_2_1_vt.odb flow/repair_routed
 $(FLOW_OUT)/5_2_2_repair.odb: $(FLOW_OUT)/5_2_2_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
 	$(call run_stage,5_2_2_repair,REPAIR_RESULT=5_2_2_repair REPAIR_ROUTE_ALL=1 REPAIR_HOLD_HALO="{M3 20 20}" \
 	    $(OPENROAD) flow/repair_route.tcl)
+$(FLOW_OUT)/5_2_2_vt.odb: $(FLOW_OUT)/5_2_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_2_vt,VT_START=5_2_2_repair VT_RESULT=5_2_2_vt VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
+# A third round mends what the second left for sign-off, changing as few cells as it can. On run r15 sign-off read 14
+# pins over 150 ps at SS: nine on long wires of large buffers that only a buffer mends, and five on the SE pins of
+# u_park's re-entry head gate and its clones, on the scan-enable net that the earlier rounds left alone while case
+# analysis held it. It read four corner-to-corner faults between new wires and held trunk nets, two on M2 and two on
+# M4, whose signal nets are routed again. Setup and hold are repaired with a small margin only, since r15's second
+# round met both (+4.7 ps at SS, +2.4 ps at FF).
+A0_REPAIR_3 := REPAIR_STEPS="slew setup hold" REPAIR_PARASITICS=spef REPAIR_SLEW_MARGIN=5 REPAIR_SCAN_FREE=1 \
+	REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_*" REPAIR_CHANGED_NET_RC="0.055 0.33" REPAIR_WIRE_RC="0.055 0.33" \
+	REPAIR_CHANGED_NET_TARGET=125 REPAIR_SETUP_SIZING=1 REPAIR_SETUP_MARGIN=2 REPAIR_HOLD_MARGIN=2 \
+	REPAIR_REROUTE_NETS="_25342_ net23487 _40092_ net28834"
+$(FLOW_OUT)/5_2_3_repair_placed.odb: $(FLOW_OUT)/5_2_2_vt.odb flow/repair_routed.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_3_repair_placed,REPAIR_START=$(FLOW_OUT)/5_2_2_vt.odb REPAIR_SPEF=$(FLOW_OUT)/5_2_2_vt.spef \
+	    REPAIR_START_DRC=$(FLOW_OUT)/reports/5_2_2_repair_drc.rpt REPAIR_RESULT=5_2_3_repair $(A0_REPAIR_3) \
+	    $(OPENROAD) flow/repair_routed.tcl)
+# The round lays every signal net afresh, with a halo round the held trunk on M4 as well as M3. On r15 the 49 changed
+# nets routed among the kept wires, with the four trunk nets left free for the router to mend, stopped at 473
+# violations, most of them along those trunk nets and beside the new buffers of the scan-enable net.
+$(FLOW_OUT)/5_2_3_repair.odb: $(FLOW_OUT)/5_2_3_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_3_repair,REPAIR_RESULT=5_2_3_repair REPAIR_ROUTE_ALL=1 \
+	    REPAIR_HOLD_HALO="{M3 20 20} {M4 20 20}" $(OPENROAD) flow/repair_route.tcl)
+$(FLOW_OUT)/5_2_3_vt.odb: $(FLOW_OUT)/5_2_3_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_3_vt,VT_START=5_2_3_repair VT_RESULT=5_2_3_vt VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
+# A fourth round mends the last faults that sign-off read after the third (run r16): one pin over 150 ps at SS
+# (place25028/A, 164.1 ps), at the far end of a BUFx12f's 100 um wire past u_ctx_bank2, and four corner-to-corner
+# faults beside held trunk nets, one on M2 and three on M4. M4 asks 40 nm between corners (M2 and M3 20 nm), so the
+# third round's 20 nm halo on M4 was too small. The M2 fault sits at the C pin of _62342_, over which
+# clock_tree_43's trunk jogs down to M2, and has come back in every round since r15: the cell moves to a free span
+# of the row below, clear of the jog. The round buffers the slow net, routes it and the signal nets of the faults
+# again among the kept wires, and keeps a halo of the layer's corner spacing round the held trunk on M2 to M4.
+A0_REPAIR_4 := REPAIR_STEPS="slew setup hold" REPAIR_PARASITICS=spef REPAIR_SLEW_MARGIN=5 REPAIR_SCAN_FREE=1 \
+	REPAIR_SLEW_DONT_USE="BUFx2_* BUFx3_*" REPAIR_CHANGED_NET_RC="0.055 0.33" REPAIR_WIRE_RC="0.055 0.33" \
+	REPAIR_CHANGED_NET_TARGET=125 REPAIR_SETUP_SIZING=1 REPAIR_SETUP_MARGIN=2 REPAIR_HOLD_MARGIN=2 \
+	REPAIR_REROUTE_NETS="_25342_ _05458_ net33882 net28382" REPAIR_CELL_MOVES="{_62342_ 204.30 64.53}"
+$(FLOW_OUT)/5_2_4_repair_placed.odb: $(FLOW_OUT)/5_2_3_vt.odb flow/repair_routed.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_4_repair_placed,REPAIR_START=$(FLOW_OUT)/5_2_3_vt.odb REPAIR_SPEF=$(FLOW_OUT)/5_2_3_vt.spef \
+	    REPAIR_START_DRC=$(FLOW_OUT)/reports/5_2_3_repair_drc.rpt REPAIR_RESULT=5_2_4_repair $(A0_REPAIR_4) \
+	    $(OPENROAD) flow/repair_routed.tcl)
+$(FLOW_OUT)/5_2_4_repair.odb: $(FLOW_OUT)/5_2_4_repair_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_4_repair,REPAIR_RESULT=5_2_4_repair \
+	    REPAIR_HOLD_HALO="{M2 20 20} {M3 20 20} {M4 40 40}" $(OPENROAD) flow/repair_route.tcl)
+$(FLOW_OUT)/5_2_4_vt.odb: $(FLOW_OUT)/5_2_4_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
+	$(call run_stage,5_2_4_vt,VT_START=5_2_4_repair VT_RESULT=5_2_4_vt VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
+# The final database gives the write-back buffer's row-1 choice registers the names of the RTL, which synthesis's
+# memory widening took from them (flow/register_names.tcl): no cell, net or wire changes.
 vt: $(FLOW_OUT)/5_3_vt.odb
-$(FLOW_OUT)/5_3_vt.odb: $(FLOW_OUT)/5_2_2_repair.odb flow/vt_swap.tcl $(REPAIR_SCRIPTS)
-	$(call run_stage,5_3_vt,VT_START=5_2_2_repair VT_LAUNCH_CLOCK=1 $(OPENROAD) flow/vt_swap.tcl)
+$(FLOW_OUT)/5_3_vt.odb: $(FLOW_OUT)/5_2_4_vt.odb flow/register_names.tcl flow/extract.tcl
+	$(call run_stage,5_3_vt,NAMES_START_DB=$(FLOW_OUT)/5_2_4_vt.odb NAMES_RESULT=5_3_vt $(OPENROAD) \
+	    flow/register_names.tcl)
 
 # Stream the GDS from the routed DEF with the platform's KLayout technology
 # The technology's LEF paths count from the DEF's folder, so the file is written there. The SRAMs are
@@ -135,13 +182,14 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/5_3_vt.odb $(FLOW_OUT)/klayout.lyt
 # B0 hold and slew ECO on A0's routed database
 # The stages write their logs under the ECO's folder, which the A0 stages before them must not inherit.
 ECO_OUT ?= build/eco
-# Both are taken as the file is read, since the ECO's stages give FLOW_OUT another value in their recipes. A0's
-# last stage swaps cells only, so its router report is that of the repair's routing.
+# Both are taken as the file is read, since the ECO's stages give FLOW_OUT another value in their recipes. B0 starts
+# from A0's last threshold swap, which swaps cells only, so its router report is that of the repair's routing; A0's
+# final database differs from it only in the names of 12 registers, which B0's last stage gives its own database.
 ifndef ECO_START
-ECO_START := $(FLOW_OUT)/5_3_vt
+ECO_START := $(FLOW_OUT)/5_2_4_vt
 endif
 ifndef ECO_START_DRC
-ECO_START_DRC := $(dir $(ECO_START))reports/5_2_2_repair_drc.rpt
+ECO_START_DRC := $(dir $(ECO_START))reports/5_2_4_repair_drc.rpt
 endif
 ECO_SDC := eco/func.sdc eco/shift.sdc
 eco: $(ECO_OUT)/b0_vt.odb $(ECO_OUT)/6_final.gds
@@ -164,8 +212,9 @@ $(ECO_OUT)/b0_route_placed.odb: $(ECO_START).odb flow/repair_routed.tcl $(REPAIR
 # direction and along it, left out beside kept wires: routed afresh without one (build/eco_q2), nine new wires lay
 # corner to corner with trunk pads on M3 and one on M2, which the router doesn't judge against a held wire and
 # sign-off marks (M3.S.6, M2.S.6). M2, where the cells' pins are reached, keeps no halo: with M2 strips as well the
-# fifth round's routing stayed at 474 violations (build/eco_q6).
-B0_HALO := REPAIR_HOLD_HALO="{M3 20 20}"
+# fifth round's routing stayed at 474 violations (build/eco_q6). M4 keeps a halo of its own corner spacing, 40 nm: on
+# A0 of run r16 three new M4 wires lay corner to corner with trunk pads inside that.
+B0_HALO := REPAIR_HOLD_HALO="{M3 20 20} {M4 40 40}"
 $(ECO_OUT)/b0_route.odb: private override FLOW_OUT := $(ECO_OUT)
 $(ECO_OUT)/b0_route.odb: $(ECO_OUT)/b0_route_placed.odb flow/repair_route.tcl $(REPAIR_SCRIPTS) $(ECO_SDC)
 	$(call run_stage,b0_route,REPAIR_RESULT=b0_route REPAIR_SDC=eco/func.sdc REPAIR_ROUTE_ALL=1 $(B0_HALO) \
@@ -216,10 +265,26 @@ $$(ECO_OUT)/$(5).odb: $$(ECO_OUT)/b0_$(1)_route.odb flow/vt_swap.tcl $$(REPAIR_S
 endef
 $(eval $(call b0_round,3,b0_2_vt,b0_2_route,$(B0_REPAIR_3),b0_3_vt))
 $(eval $(call b0_round,4,b0_3_vt,b0_3_route,$(B0_REPAIR_4),b0_4_vt))
+$(eval $(call b0_round,5,b0_4_vt,b0_4_route,$(B0_REPAIR_5),b0_5_vt))
+# Round 6 splits the long wires whose far loads still read over 100 ps on round 5's extraction: on r16's B0 the
+# round left 37 pins over 100 ps at SS (worst 153.6 ps), on 2-pin wires of 60 to 80 um whose drivers were already at
+# their largest. Rounds 6 to 9 of run r12j's B0 name cells of that run and are kept in flow/eco_r12j.mk, outside the
+# build.
+B0_REPAIR_6 := $(B0_REPAIR_5) REPAIR_SPLIT_LENGTH=30 REPAIR_SPLIT_SLEW=95
+$(eval $(call b0_round,6,b0_5_vt,b0_5_route,$(B0_REPAIR_6),b0_6_vt))
+# Round 7 splits again what round 6 left: on r16's B0, 9 pins over 100 ps at SS (worst 151.5 ps). Two were the inputs
+# of round 6's own buffers, which legalization had put 16 and 28 um off the line (one middle lay over a macro), so the
+# split takes the point nearest the middle that is off the macros (REPAIR_SPLIT_OFF_MACROS). One was a 2-pin net
+# whose driver round 6 sized from BUFx3 to BUFx4 on a target of 85 ps, which routed it again 113 um long for a 65 um
+# span (151.5 ps): the round sizes only drivers whose loads are over 100 ps, and splits wires from 90 ps.
+B0_REPAIR_7 := $(B0_REPAIR_6) REPAIR_RESIZE_TARGET=100 REPAIR_SPLIT_SLEW=90 REPAIR_SPLIT_OFF_MACROS=1
+$(eval $(call b0_round,7,b0_6_vt,b0_6_route,$(B0_REPAIR_7),b0_7_vt))
 # The last round's swap, for setup under B0's constraints as A0's last stage does but data cells only (the clock tree
-# is frozen), gives B0's final database. Rounds 6 to 9 of run r12j's B0 name cells of that run and are kept in
-# flow/eco_r12j.mk, outside the build.
-$(eval $(call b0_round,5,b0_4_vt,b0_4_route,$(B0_REPAIR_5),b0_vt))
+# is frozen), is renamed as A0's final database is (flow/register_names.tcl) and gives B0's final database.
+$(ECO_OUT)/b0_vt.odb: private override FLOW_OUT := $(ECO_OUT)
+$(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_7_vt.odb flow/register_names.tcl flow/extract.tcl
+	$(call run_stage,b0_vt,NAMES_START_DB=$(ECO_OUT)/b0_7_vt.odb NAMES_RESULT=b0_vt $(OPENROAD) \
+	    flow/register_names.tcl)
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \

@@ -244,8 +244,175 @@ foreach edit [parameter REPAIR_BUFFER_EDITS ""] {
     utl::error FLW 81 "REPAIR_BUFFER_EDITS: unreadable entry '$edit'"
   }
 }
-if {[llength [parameter REPAIR_BUFFER_EDITS ""]] > 0} {
+
+# Move the cells of REPAIR_CELL_MOVES ({name x y} in um each) to a row's site, any cell type
+# A held trunk net can pass over a logic cell's pin, and the pin's own net then reaches it corner to corner with the
+# trunk (run r16, _62342_'s C pin under clock_tree_43's M2 jog). The moved cell's nets lose their wires and are
+# routed again, and the cell is legalized with the repair's other free cells.
+foreach move [parameter REPAIR_CELL_MOVES ""] {
+  if {[llength $move] != 3} {
+    utl::error FLW 87 "REPAIR_CELL_MOVES: unreadable entry '$move'"
+  }
+  lassign $move name x y
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 88 "REPAIR_CELL_MOVES: no cell $name"
+  }
+  place_on_row $inst $x $y
+  $inst setDoNotTouch 1
+  lappend edited_cells $inst
+  puts "repair: cell $name moved to $x $y um"
+}
+if {[llength [parameter REPAIR_BUFFER_EDITS ""]] + [llength [parameter REPAIR_CELL_MOVES ""]] > 0} {
   report_corners edited
+}
+
+# Split the long wires whose far loads the extraction reads over the slew limit
+# A driver at its largest size can't bring the far end of a long wire under the limit, since the wire's own
+# resistance sets that slew: on B0's fifth round on r16, 97 drivers reached their largest size with their loads still
+# over 85 ps, and a BUFx24 drove one AO21 pin 75 um away at 153.6 ps at SS once routed. With REPAIR_SPLIT_LENGTH (um)
+# every input pin over REPAIR_SPLIT_SLEW (ps, the design's limit by default) at the slow corner, on the extraction,
+# whose driver lies further than that length from it, is a far load; the far loads of each net get one
+# REPAIR_SPLIT_BUFFER halfway between the driver and their centre, which drives them alone. The buffer is legalized
+# with the repair's other free cells, its two nets get the changed nets' wire estimate, and the later steps may size
+# it. A pin whose name the report gives but the timer can't find stops the stage.
+set split_length [parameter REPAIR_SPLIT_LENGTH ""]
+if {$split_length ne ""} {
+  set split_master [parameter REPAIR_SPLIT_BUFFER BUFx6f_ASAP7_75t_L]
+  set split_cell [lindex [get_lib_cells -quiet */$split_master] 0]
+  if {$split_cell eq ""} {
+    utl::error FLW 91 "REPAIR_SPLIT_BUFFER: no buffer master $split_master"
+  }
+  set design_limit [expr {$max_transition ne "" ? $max_transition : 150}]
+  set split_slew [parameter REPAIR_SPLIT_SLEW $design_limit]
+  set_max_transition -data_path $split_slew [all_clocks]
+  set_max_transition $split_slew [current_design]
+  set split_report $out_dir/reports/${result_name}_split_slew_$slow_corner.rpt
+  report_check_types -max_slew -violators -scenes $slow_corner > $split_report
+  set_max_transition -data_path $design_limit [all_clocks]
+  set_max_transition $design_limit [current_design]
+  set channel [open $split_report]
+  set far_loads [dict create]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 92 "REPAIR_SPLIT_LENGTH: the slew report names $pin_name, which the timer can't find"
+    }
+    if {[get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [[sta::sta_to_db_pin $pin] getNet]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} continue
+    lassign [[sta::sta_to_db_pin $drivers] getAvgXY] ok driver_x driver_y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok load_x load_y
+    set distance [expr {double(abs($load_x - $driver_x) + abs($load_y - $driver_y)) / $dbu}]
+    if {$distance <= $split_length} continue
+    dict lappend far_loads [get_full_name $net] [list $pin $load_x $load_y $driver_x $driver_y $slew $distance]
+  }
+  close $channel
+  set split_off_macros [parameter REPAIR_SPLIT_OFF_MACROS 0]
+  set split_blocked {}
+  set margin [expr {round(1.0 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend split_blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend split_blocked [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set split_count 0
+  dict for {net_name loads} $far_loads {
+    set sum_x 0.0
+    set sum_y 0.0
+    set load_pins {}
+    foreach load $loads {
+      lassign $load pin load_x load_y driver_x driver_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+      lappend load_pins $pin
+    }
+    set centre_x [expr {$sum_x / [llength $loads]}]
+    set centre_y [expr {$sum_y / [llength $loads]}]
+    # With REPAIR_SPLIT_OFF_MACROS = 1, the point nearest the middle of the line from the driver to the loads' centre
+    # that lies on a row and off every macro and placement blockage (1 um round each): a middle over a macro put the
+    # buffer 28 um off the line once legalized on r16's B0 (split_21). Without it, the middle, on its row or else on
+    # the nearest row's origin.
+    set fractions [expr {$split_off_macros ? {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} : {0.5}}]
+    set x ""
+    foreach fraction $fractions {
+      set try_x [expr {$driver_x + ($centre_x - $driver_x) * $fraction}]
+      set try_y [expr {$driver_y + ($centre_y - $driver_y) * $fraction}]
+      set blocked 0
+      foreach box $split_blocked {
+        lassign $box x_min y_min x_max y_max
+        if {$try_x >= $x_min && $try_x <= $x_max && $try_y >= $y_min && $try_y <= $y_max} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked && $split_off_macros} continue
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$try_y >= [$box yMin] && $try_y < [$box yMax] && $try_x >= [$box xMin] && $try_x < [$box xMax]} {
+          set x [expr {double($try_x) / $dbu}]
+          set row_y [expr {double([$box yMin]) / $dbu}]
+          break
+        }
+      }
+      if {$x ne ""} break
+    }
+    if {$x eq "" && $split_off_macros} {
+      puts "repair: split $net_name: no free row site between 20% and 80% of the way to its far loads, left as it is"
+      continue
+    }
+    if {$x eq ""} {
+      # The middle lies off every row: the legalizer takes the cell to the nearest free site
+      set x [expr {($driver_x + $centre_x) / 2.0 / $dbu}]
+      set y [expr {($driver_y + $centre_y) / 2.0 / $dbu}]
+      set row_y [expr {double([[[lindex [$block getRows] 0] getBBox] yMin]) / $dbu}]
+      foreach row [$block getRows] {
+        set row_origin [expr {double([[$row getBBox] yMin]) / $dbu}]
+        if {abs($row_origin - $y) < abs($row_y - $y)} {
+          set row_y $row_origin
+        }
+      }
+    }
+    incr split_count
+    set name split_$split_count
+    if {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name ${result_name}_split_$split_count
+    }
+    if {[llength [get_nets -quiet $net_name]] != 1} {
+      utl::error FLW 92 "REPAIR_SPLIT_LENGTH: the timer can't find net $net_name again"
+    }
+    set new_cell [insert_buffer -buffer_cell $split_cell -net [get_nets $net_name] -load_pins $load_pins \
+      -location [list $x $row_y] -buffer_name $name -net_name ${name}_net]
+    if {$new_cell eq ""} {
+      utl::error FLW 93 "REPAIR_SPLIT_LENGTH: insert_buffer made no buffer on $net_name"
+    }
+    set inst [sta::sta_to_db_inst $new_cell]
+    $inst rename $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        [$iterm getNet] rename ${name}_net
+      }
+    }
+    place_on_row $inst $x $row_y
+    lappend edited_cells $inst
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 5}]]
+    set longest [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 6}]]
+    puts [format "repair: split %s: %d far loads (worst %.1f ps, %.1f um from the driver), %s at %.2f %.2f um" \
+      $net_name [llength $loads] $worst $longest $name $x $row_y]
+  }
+  progress "$split_count long wires split"
+  report_corners split
 }
 
 # Size up the clock tree's cells whose extracted wires they drive too slowly

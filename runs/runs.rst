@@ -188,6 +188,16 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - first round's routing 6,604 violations; second round 0 router violations; sign-off: 4 corner faults beside held clock nets (M2, M4), 14 slew pins at SS, rtl fails
      - 9,657.7 (sign-off)
      - r15_mended_rtl.rst
+   * - r16
+     - 9cc0a41; r15's checkpoints to the second round's swap, then the third and fourth repair rounds and the names stage of the make chain, in r15's clone
+     - GDS; whole sign-off and own checks
+     - +3.2 extracted (sign-off)
+     - 0
+     - +2.3 at FF (sign-off)
+     - not counted (743,747 um)
+     - third round afresh 0 router violations, fourth round 0 (10 nets); sign-off routing, drc, electrical and rtl pass: SIGNOFF PASS, 28 passed
+     - 9,661.3 (sign-off)
+     - r16_third_and_fourth_rounds.rst
    * - r12c
      - ca2bd44, r12b's final; repair on the global-route estimate and threshold swap of 909053a
      - second repair round, routing, threshold swap; whole sign-off

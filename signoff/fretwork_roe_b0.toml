@@ -31,10 +31,10 @@ uncertainty_ns = [0.010, 0.027]
 start = "$flow/5_3_vt.odb"
 keep = ["ports", "logic", "pins", "pin_order", "outline", "clock_tree"]
 
-# At most 3% of A0's 69,422 standard cells (runs r12h and r12j, own cell check) may move
+# At most 3% of A0's 68,690 standard cells (run r16, own cell check) may move
 [[goal]]
 figure = "cells_moved"
-max = 2082
+max = 2060
 
 # Outline as in A0
 [[goal]]

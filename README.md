@@ -7,17 +7,17 @@ land beyond a window are parked in SRAM and re-enter when the window reaches the
 sends resend requests to the transmit scheduler when a hole stays open. It accepts one descriptor per
 cycle at 1.125 GHz. The block is one flat level, `fretwork_roe`, in ASAP7 with eleven SRAM macros.
 
-![Layout of run r15](runs/img/r15.png)
+![Layout of run r16](runs/img/r16.png)
 
-The picture shows run r15, A0 of the current RTL: the context banks and the park pair in blue in the north and south
+The picture shows run r16, A0 of the current RTL: the context banks and the park pair in blue in the north and south
 rows, the wheel macro at the north-east, the process-monitor keep-out hatched in red, and the rows filled in the
 centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard cells shaded by density.
 
 ## Status
 
 The RTL of commit 9cc0a41 is the design. It mends three faults of the RTL frozen at ca2bd44 against the interface
-specification, and A0 has been laid out once with it (run r15). B0 has not yet been built on that layout, so neither
-revision of the current design is signed off. The sign-offs of the earlier RTL are recorded under "Earlier
+specification. **A0 of it is signed off** on run r16: `SIGNOFF PASS fretwork_roe: 28 passed`. B0 of it is being
+built on r16 and is not signed off (below). The sign-offs of the earlier RTL are recorded under "Earlier
 sign-offs" below.
 
 **The mended faults.** Each has a bench case that fails on the RTL before the mend (commit cd4d914) and passes after
@@ -47,19 +47,22 @@ the design-wide transition limit to 100 ps with the data-path one, and B0's slew
 Liberty views are written with no driving cell on any input, and the LEF abstract covers M5 to M7 outside a corridor
 from the south edge to the monitor keep-out. The views have not been written again since these changes.
 
-**A0 of the current design** is run r15 (`runs/r15_mended_rtl.rst`, picture above), built by the make chain of commit
-ff84a9b at 12 threads in a clean clone, with restarts from its checkpoints where the chain changed during the run.
-Its whole sign-off, `signoff run signoff/fretwork_roe.toml -D flow=<r15's build/flow> --out build/signoff/r15_full -j 12
---record`, ends `SIGNOFF FAIL fretwork_roe (not signed off): 24 passed; failed: rtl, routing, drc, electrical`. It passes setup
-(+4.7 ps at SS) and hold (+2.4 ps at FF), the clocks, LVS, parasitics, equivalence with the synthesized netlist, IR
-drop, power, the bench on the RTL and on both netlists, coverage, mutants, the constraints and the goals. It fails electrical on 14 pins over 150 ps at SS (worst 172.0 ps), on wires that laying every net afresh
-in the second repair round moved after their drivers were sized, and routing and drc on four corner-to-corner faults
-between new wires and held clock-tree nets on M2 and M4, where the repair's routing keeps no halo. Its own checks pass
-the clocks (core skew 64.3, 47.2 and 37.7 ps at SS, TT and FF, worst tree pin 63.7 ps), the hold and SLVT shares,
-both gate simulations and every bad-input case, and fail local density (88.5%). Its `rtl` check, which compares the
-final netlist with the RTL, reads 3,159 of 9,885 registers and the enables of the four south-row banks as differing
-and leaves output registers unmatched, while equivalence with the synthesized netlist and the bench on both netlists
-pass; the cause is not yet found. Each miss stands in `signoff/pending`.
+**A0 of the current design** is run r16 (`runs/r16_third_and_fourth_rounds.rst`, picture above): run r15's
+database (`runs/r15_mended_rtl.rst`, the make chain of commit ff84a9b at 12 threads in a clean clone) taken through
+the third and fourth repair rounds and the register-names stage of the make chain, restarted from r15's checkpoints
+in r15's clone. Its whole sign-off, `signoff run signoff/fretwork_roe.toml -D flow=<r16's build/flow> --out
+build/signoff/r16_names -j 6 --record`, ends `SIGNOFF PASS fretwork_roe: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`: setup +3.2 ps at SS, hold +2.3 ps at FF, no pin over 150 ps (worst 139.8 ps at SS),
+no routing or DRC fault, and the final netlist proved equal to the RTL (181 of 181 outputs, 9,977 of 9,983 registers'
+next states, the other six without a difference in 64 random runs of 20,000 cycles). Its own checks, run on the
+database before the names stage, which changes no cell, pin or wire, pass the clocks (core skew 65.5, 48.1 and 38.4
+ps at SS, TT and FF, worst tree pin 63.1 ps), the hold and SLVT shares, both gate simulations and every bad-input
+case, and fail local density (88.6%, `signoff/pending`).
+
+The register-names stage gives the 12 flops of the write-back buffer's row-1 choice register the RTL's names.
+Synthesis's memory pass widens that two-row, 12-bit register into one 24-bit register named after row 0, and the
+netlist-to-RTL comparison, which pairs registers by name, then read some 3,159 registers downstream as differing
+(r15 and the third round of r16).
 
 **Earlier sign-offs (RTL of ca2bd44).** A0 was signed off on run r12j (`SIGNOFF PASS fretwork_roe: 28 passed`,
 setup +5.4 ps at SS with the SRAM checks not derated, hold +5.1 ps at FF; `runs/r12e_r12f_sizing.rst`), and B0 on
@@ -92,35 +95,45 @@ routed database in `build/eco/`. The stages work as follows.
   routes those nets among the kept wires with the trunk nets held and a halo round the trunk's M3 shapes, puts the
   fill back and extracts the result. `flow/vt_swap.tcl` then swaps the LVT cells of paths that still miss setup for
   their SLVT twins, and where no data cell is left, the clock cells of the launch register's own branch, keeping a
-  swap only while hold stays met at SS and FF. A0 runs two such rounds, the second on the first's extraction with
-  BUFx2 and BUFx3 kept out of the slew repair and each new net given a wire estimate.
+  swap only while hold stays met at SS and FF. A0 runs four such rounds, each on the extraction of the one before:
+  the second with BUFx2 and BUFx3 kept out of the slew repair and each new net given a wire estimate, and the
+  second and third laying every signal net afresh with the clock nets kept. The third and fourth free the scan
+  controls for the slew repair, route named signal nets again, keep a halo of each layer's corner spacing round the
+  held trunk on M2 to M4, and move one cell off a trunk jog (`REPAIR_REROUTE_NETS`, `REPAIR_CELL_MOVES`; these name
+  nets and a cell of the current synthesis).
+- **Register names.** The last A0 stage (`flow/register_names.tcl`) renames the 12 flops that synthesis's memory
+  widening named `u_wb_buffer.choice_select[0][12..23]` to the RTL's `choice_select[1][0..11]`, and changes nothing
+  else; B0's last stage does the same on its own database.
 - **B0.** `make eco` repairs slew, setup and hold under B0's constraints on A0's extraction, adding and resizing
-  cells only, routes every signal net afresh with the clock nets kept, and then runs four rounds on the extraction
-  of the round before, each routing the nets it changes. The macros, the keep-out, the ports, the logic, the pins
-  and the clock tree stay as A0 left them.
+  cells only, routes every signal net afresh with the clock nets kept, and then runs six rounds on the extraction
+  of the round before, each routing the nets it changes. From the sixth, each round first splits every wire whose
+  loads lie more than 30 um from their driver and read over 95 ps (90 ps in the seventh) with a buffer halfway along
+  it (`REPAIR_SPLIT_LENGTH`), since a driver at its largest size cannot pull the far end of such a wire under 100 ps.
+  B0 starts from A0's last swap (`5_2_4_vt`) and gives its own final database the register names. The macros, the
+  keep-out, the ports, the logic, the pins and the clock tree stay as A0 left them.
 
-| Target (specification) | Limit | A0, run r15 (RTL of 9cc0a41) | Source |
+| Target (specification) | Limit | A0, run r16 (RTL of 9cc0a41) | Source |
 |---|---|---|---|
-| Throughput, sustained workload | at least 1,000 descriptors per 1,000 cycles, averaged over the run and rounded | 1,000 | bench `test=workload`, r15's sign-off |
+| Throughput, sustained workload | at least 1,000 descriptors per 1,000 cycles, averaged over the run and rounded | 1,000 | bench `test=workload`, r16's sign-off |
 | Descriptor-to-record latency | at most 8 cycles | 6 | same |
-| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on the synthesized and final netlists | r15's sign-off (`bench`, `gatesim`) |
-| Coverage | 90% of lines and of branches | 99.63% of lines, 99.38% of branches, 3 points excluded with reasons | function run at a2fb27e; r15's sign-off |
+| Bench runs | all pass | 12 of 12 on the RTL (16 of 16 items); 24 of 24 on the synthesized and final netlists | r16's sign-off (`bench`, `gatesim`) |
+| Coverage | 90% of lines and of branches | 99.63% of lines, 99.38% of branches, 3 points excluded with reasons | function run at a2fb27e; r16's sign-off |
 | Mutants | 26 of 30 and 14 of 20 caught | 27 of 30 (one proved equivalent) and 18 of 20 | same |
-| Setup WNS at SS, 27 ps uncertainty, 5% OCV, SRAM checks derated | >= 0 ps | +4.7 ps in func, 0 endpoints (estimate: SRAM model typical only) | sign-off `slack` |
-| Hold at FF and SS, 5 ps uncertainty | >= 0 ps | +2.4 ps at FF, +16.0 ps at SS (estimate) | sign-off `slack` |
-| Max transition, data | 150 ps | 14 pins over at SS, 5 at TT and 6 at FF in both modes (worst 172.0 ps at SS) | sign-off `electrical` (pending) |
-| Max transition, clock | 80 ps at every tree pin | 63.7 ps worst of 14,820 tree pins at SS, extracted; `clocks` passes | own clock check; sign-off `clocks` |
-| Core skew | 80 ps | 64.3 ps at SS (326.0 to 390.3 ps), 47.2 ps at TT, 37.7 ps at FF | own clock check |
-| Port registers near the mean arrival | within 44.4 ps | 19.8 ps at SS; mean arrival 324.4 ps at SS | sign-off `clocks` |
-| Routing and DRC | no fault beyond a stock block's | 4 corner-to-corner faults beside held clock-tree nets on M2 and M4; 1 M2.S.6 marker in the deck's 90 of 448 windows | sign-off `routing`, `drc` (pending) |
-| SLVT share of cells | at most 25% | 4.73% (3,248 of 68,660) | own cell check |
+| Setup WNS at SS, 27 ps uncertainty, 5% OCV, SRAM checks derated | >= 0 ps | +3.2 ps in func, 0 endpoints (estimate: SRAM model typical only) | sign-off `slack` |
+| Hold at FF and SS, 5 ps uncertainty | >= 0 ps | +2.3 ps at FF, +16.2 ps at SS (estimate) | sign-off `slack` |
+| Max transition, data | 150 ps | 0 pins over at every corner in both modes (worst 139.8 ps at SS) | sign-off `electrical` |
+| Max transition, clock | 80 ps at every tree pin | 63.1 ps worst of 14,820 tree pins at SS, extracted; `clocks` passes | own clock check; sign-off `clocks` |
+| Core skew | 80 ps | 65.5 ps at SS (307.0 to 372.5 ps), 48.1 ps at TT, 38.4 ps at FF | own clock check |
+| Port registers near the mean arrival | within 44.4 ps | 20.1 ps at SS; mean arrival 306.4 ps at SS | sign-off `clocks` |
+| Routing and DRC | no fault beyond a stock block's | 0 router or rule faults, 0 shorts, 0 open nets; the deck's 258 rules pass | sign-off `routing`, `drc` |
+| SLVT share of cells | at most 25% | 4.73% (3,248 of 68,690) | own cell check |
 | Hold buffers | under 8% of cell area | 2.14% (2,121 cells) | own cell check |
-| Local placement density | below about 70% (B0 provision) | 88.5% worst, 2 bins at or over 70% | own cell check (pending) |
+| Local placement density | below about 70% (B0 provision) | 88.6% worst, 2 bins at or over 70% | own cell check (pending) |
 | Static IR drop per rail | 2% | 1.70% | sign-off `ir` |
-| Power, workload at 1.125 GHz | recorded | 74.3 mW (the SRAMs by their Liberty only) | sign-off `power` |
+| Power, workload at 1.125 GHz | recorded | 74.2 mW (the SRAMs by their Liberty only) | sign-off `power` |
 | Starting utilization | 53% | 53.01% with the scan netlist of 9cc0a41 | floorplan of r15 |
 | Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | goals |
-| Size | about 50,000 cells, 11 macros | 55,510 synthesized cells, 68,660 standard cells in the final database (9,657.7 um2), 11 macros | r15's sign-off |
+| Size | about 50,000 cells, 11 macros | 55,510 synthesized cells, 68,690 standard cells in the final database (9,661.3 um2), 11 macros | r16's sign-off |
 
 B0 has no figures on the current design. On the earlier RTL its ninth round on r12j passed with 0 pins over 100 ps
 (worst 95.9 ps at SS, judged then against the data-path limit only), hold +6.4 ps at FF with 10 ps uncertainty and
@@ -128,18 +141,16 @@ B0 has no figures on the current design. On the earlier RTL its ninth round on r
 
 ## What is open
 
-- A0 of the current design (r15) misses sign-off on 14 slew pins (worst 172.0 ps at SS), which need buffers and a
-  routing of their nets, since swapping their drivers to SLVT clears only 5, and on four corner-to-corner faults
-  between new wires and held clock-tree nets on M2 and M4. A third repair round that buffers those nets and routes
-  them clear of the held nets is the next step; routing among the kept wires failed on r15 (below).
-- B0 on the current design. `make eco` (five rounds) has not run on r15. B0's goal of at most 2,082 moved cells in
-  `signoff/fretwork_roe_b0.toml` is 3% of r12j's A0 cell count and must be taken from r15's before B0 is judged.
-  On r12j, each round's routing cost 34 to 43 minutes at 8 threads even for a few nets, and B0 needed rounds of
-  buffer edits by name after its fifth (`runs/b0_r12j.rst`), which `make eco` no longer runs.
+- B0 on the current design is being built on r16 (`make eco`, now seven rounds and the names stage) and is not
+  signed off. B0's goal of at most 2,060 moved cells in `signoff/fretwork_roe_b0.toml` is 3% of r16's 68,690 cells.
+- The register-names stage is a rename after the fact. Synthesis with the memory pass's widening turned off
+  (`memory -nomap -nowiden`) gave a scan netlist that passed the comparison with the RTL without it, in a side run on
+  r15's scan netlist, but would lay A0 out anew, and the third and fourth repair rounds name nets and a cell of the
+  current synthesis.
 - Release. 1.0 waits for one `make signoff` on a clean checkout to pass A0 and B0 of the current design, and for the
   local-density item in `signoff/pending`.
-- The views (`make views`) have not been written for the current design. The figures that the integration notes quote
-  (clock latency, port timing, IR drop) come from run r12j of the earlier RTL. `write_timing_model` leaves out every
+- The views (`make views`) have not been written for the current design. The figures that the integration notes quote (clock latency, port timing, IR drop) come from
+  run r12j of the earlier RTL. `write_timing_model` leaves out every
   derate, so the Liberty views are nominal at their corner.
 - Routing among kept wires. On r15 the first repair round's routing of 1,487 changed nets among the kept wires stopped
   at 6,604 violations (4,116 shorts) spread over the die, where r14's had none. The cause was not found; the second
@@ -149,11 +160,13 @@ B0 has no figures on the current design. On the earlier RTL its ninth round on r
   guard against it.
 - Routing beside held trunk nets. The router judges no corner spacing against a held special wire, so every repair
   that routes beside the trunk can meet a corner-to-corner fault that only sign-off's routing and drc checks show
-  (r12c to r12i). The repair's routing keeps a 20 nm halo round the trunk's M3 shapes.
+  (r12c to r12i, r15, r16's third round). The repair's routing keeps a halo of the layer's corner spacing round the
+  trunk's shapes (20 nm on M2 and M3, 40 nm on M4; A0's fourth round on M2 to M4, B0 on M3 and M4), and a logic pin
+  under a trunk jog needs its cell moved (`REPAIR_CELL_MOVES`).
 - The repair on the extraction reads nets that it creates without wires (`EST-0027`), so its slew and setup figures
   for those nets are optimistic; it sizes drivers first and estimates changed nets, and the threshold swap afterwards
   works on exact wires.
-- Local density fails the own check (93.4% on r12j, 87.9% on r14; `signoff/pending`), beside the north row's staging
+- Local density fails the own check (93.4% on r12j, 87.9% on r14, 88.6% on r16; `signoff/pending`), beside the north row's staging
   register, where placement's repair puts the row's write-bus buffers. Padding over the macros and an incremental
   global placement were tried and not kept.
 - Bench weaknesses. Of the far-boundary cases, only those one cycle behind the advance fail on the RTL before the
@@ -219,11 +232,11 @@ one `make signoff` on a clean checkout to pass A0 and B0 of the current design, 
 | `make function` | bench, coverage and mutants under `signoff` |
 | `make model` | both Murphi models (needs Debian's `rumur`; not run in CI) |
 | `make width` | the PSN-wrap case at W = 96 and 192 |
-| `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make vt`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the swapped database (`5_3_vt`) |
+| `make place`, `make cts`, `make grt`, `make route`, `make repair`, `make vt`, `make gds` | the flow up to one stage, each stage restarting from the checkpoint before it; the GDS streams from the final database (`5_3_vt`) |
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
-| `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_2_1_vt`), sizes up slow clock-tree cells and repairs again on that extraction, lays every signal net afresh (`5_2_2_repair`) and swaps again (`5_3_vt`, A0's final) |
-| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in five rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3; `signoff/fretwork_roe_b0.toml` judges it |
+| `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_2_1_vt`), sizes up slow clock-tree cells and repairs again on that extraction, lays every signal net afresh (`5_2_2_repair`) and swaps again (`5_2_2_vt`), runs the third and fourth rounds (`5_2_3_*`, `5_2_4_*`) and gives the registers their RTL names (`5_3_vt`, A0's final) |
+| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in seven rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3 and M4, the sixth and seventh splitting long wires whose far loads miss the slew limit; the last stage gives the registers their RTL names (`b0_vt`); `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC; with no setting it builds A0 (`make gds`) and its views into `build/views/a0`, then B0 (`make eco`) and its views into `build/views/b0`; `VIEWS_REVISION` (`a0`, `b0`) and `VIEWS_FLOW` (the run) write one revision's views of a routed database |
 | `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |

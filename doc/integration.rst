@@ -30,11 +30,10 @@ frequencies. Either clock may run at or below its rated frequency, in any ratio 
      - Asynchronous to ``clk``. Every crossing is synchronized inside.
 
 The specification limits the core skew and the clock transition inside the block to 80 ps each, and the registers at
-the ports are clocked close to the mean clock arrival. Run r12j, from which the A0 views are written, meets all
-three with extracted wires: 50.9 ps of core skew and 67.1 ps at the worst tree pin at SS, and its 274 port registers
-within 22.8 ps of the mean arrival. Run r12j is a layout of the RTL before the mends of commit 9cc0a41, and the views
-have not yet been written for the current RTL, so every figure of these notes that names r12j is of that earlier
-layout.
+the ports are clocked close to the mean clock arrival. Run r16, A0 of the current RTL, from which the A0 views are
+written, meets all three with extracted wires: 65.5 ps of core skew and 63.1 ps at the worst tree pin at SS, and its
+274 port registers within 20.1 ps of the mean arrival. Run r12j, which some figures below name, is a layout of the
+RTL before the mends of commit 9cc0a41.
 
 Clock latency
 -------------
@@ -43,7 +42,8 @@ The Liberty views carry the clock latency from each clock pin as ``min_clock_tre
 the earliest and the latest clock sink. ``write_timing_model`` leaves out every ``set_timing_derate``, so these
 figures and every arc of the views are nominal at their corner, and your own timing must add the OCV and the SRAM
 derate that the block's sign-off uses. The table gives the rising edge of run
-r12j, with extracted parasitics in the functional mode, as ``make views VIEWS_FLOW=build/runQ`` wrote it into ``build/views/a0``. The mean
+r16, with extracted parasitics in the functional mode, as ``make views VIEWS_REVISION=a0 VIEWS_FLOW=<r16's
+build/flow>`` wrote it into ``build/views/a0``. The mean
 is taken over the registers' clock pins alone, midway between early and late, and it is the point from which the
 port budgets count.
 
@@ -58,38 +58,38 @@ port budgets count.
      - Mean at the registers (ps)
    * - ``clk``
      - SS
-     - 292.1
-     - 358.4
-     - 325.1
+     - 266.2
+     - 342.5
+     - 295.2
    * - ``clk``
      - TT
-     - 222.7
-     - 270.0
-     - 246.8
+     - 206.7
+     - 262.8
+     - 228.9
    * - ``clk``
      - FF
-     - 183.7
-     - 220.8
-     - 202.8
+     - 175.3
+     - 220.3
+     - 193.7
    * - ``ring_clk``
      - SS
-     - 77.4
-     - 103.3
-     - 95.6
+     - 74.2
+     - 105.6
+     - 93.1
    * - ``ring_clk``
      - TT
-     - 59.0
-     - 78.4
-     - 72.6
+     - 56.5
+     - 80.0
+     - 70.5
    * - ``ring_clk``
      - FF
-     - 48.5
-     - 64.0
-     - 59.4
+     - 46.7
+     - 65.4
+     - 57.6
 
 The Liberty views are written with no driving cell on any input, ``clk`` and ``ring_clk`` included, so the latency
 counts from an ideal edge at the pin, and the delay and transition of your own clock driver come on top. With the sign-off constraints' BUFx2 on
-``clk``, the mean at SS was 28.6 ps later on run r07; it was not measured again on r12c or r12j. Balance your tree so
+``clk``, the mean at SS was 28.6 ps later on run r07; it was not measured again on later runs. Balance your tree so
 that your registers' clock edge meets the block's mean
 register arrival, so that the port budgets keep their meaning at the top.
 
@@ -285,8 +285,8 @@ Every cell and macro connects to ``VDD`` and ``VSS`` by global connection. The n
 connection.
 
 The block's static IR drop is held to 2% of the supply on each rail, measured from its M9 pins. Sign-off feeds each
-rail at all 13 of its M9 straps at once, over their whole length, as ideal sources. Run r12j's sign-off then showed 1.69% on
-``VDD`` and 1.70% on ``VSS`` (11.8 and 11.9 mV; on r12c both at the wheel macro) at TT, the corner of the power analysis. That 2% is the block's
+rail at all 13 of its M9 straps at once, over their whole length, as ideal sources. Run r16's sign-off then showed 1.69% on
+``VDD`` and 1.70% on ``VSS`` (11.8 and 11.9 mV, both at the wheel macro) at TT, the corner of the power analysis. That 2% is the block's
 share. The drop in your grid up to the straps, and along them wherever you feed them at a few points only, adds to
 it, so budget the chip's grid for the rest. The analysis assumes 2.0 mW for each 64 x 256 macro and 1.0 mW for
 each other macro, 19 mW in all, on top of the logic's power from the workload. The measured power and drop are
@@ -357,7 +357,7 @@ from are those of constraints/ for A0 and of eco/ for B0. ``VIEWS_FLOW``, ``VIEW
 other folders. In that form the target never runs the flow, and it stops at once when the routed database or the GDS
 is missing. It redoes a view
 only when its inputs or its script change. A whole set took 11 minutes with two threads on run r07, 26 minutes on r12c beside two
-routing runs, and 16 minutes with four threads on r12j beside one.
+routing runs, 16 minutes with four threads on r12j beside one, and 4 minutes with four threads on r16 beside one.
 
 .. list-table::
    :header-rows: 1
@@ -402,9 +402,9 @@ routing runs, and 16 minutes with four threads on r12j beside one.
      - Final placement and routing.
 
 The Liberty views rest on the SRAMs' typical-only model, like every timing figure of the block, so they are
-estimates at SS and FF. Run r12j passed A0's sign-off (``SIGNOFF PASS``, 28 checks) with the RTL before the mends:
-setup +5.4 ps at SS, hold +5.1 ps at FF, no data pin over 150 ps. In the views' own sessions its worst setup slack was +5.4 ps at SS and its worst
-hold slack +5.1 ps at FF, inside the block.
+estimates at SS and FF. Run r16 passed A0's sign-off (``SIGNOFF PASS``, 28 checks) with the current RTL: setup
++3.2 ps at SS, hold +2.3 ps at FF, no data pin over 150 ps. In the views' own sessions its worst setup slack was
++3.2 ps at SS and its worst hold slack +2.3 ps at FF, inside the block; their abstract and pin-order checks pass.
 
 B0 revision
 ===========

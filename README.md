@@ -45,7 +45,8 @@ of branches) and mutants (27 of 30 and 18 of 20 caught), with the five survivors
 every figure that ends on an SRAM pin carries the typical-only model's margin and is an estimate. B0's constraints set
 the design-wide transition limit to 100 ps with the data-path one, and B0's slew repair frees the scan controls. The
 Liberty views are written with no driving cell on any input, and the LEF abstract covers M5 to M7 outside a corridor
-from the south edge to the monitor keep-out. The views have not been written again since these changes.
+from the south edge to the monitor keep-out. A0's views were written so from run r16 (`make views VIEWS_REVISION=a0
+VIEWS_FLOW=<r16's build/flow>`, 14 views, every abstract and pin-order check passing); B0's are not yet written.
 
 **A0 of the current design** is run r16 (`runs/r16_third_and_fourth_rounds.rst`, picture above): run r15's
 database (`runs/r15_mended_rtl.rst`, the make chain of commit ff84a9b at 12 threads in a clean clone) taken through
@@ -149,9 +150,9 @@ B0 has no figures on the current design. On the earlier RTL its ninth round on r
   current synthesis.
 - Release. 1.0 waits for one `make signoff` on a clean checkout to pass A0 and B0 of the current design, and for the
   local-density item in `signoff/pending`.
-- The views (`make views`) have not been written for the current design. The figures that the integration notes quote (clock latency, port timing, IR drop) come from
-  run r12j of the earlier RTL. `write_timing_model` leaves out every
-  derate, so the Liberty views are nominal at their corner.
+- B0's views (`make views VIEWS_REVISION=b0`) have not been written for the current design; A0's were written from
+  run r16, and the integration notes quote their clock latency. The integration notes' B0 figures come from run r12j
+  of the earlier RTL. `write_timing_model` leaves out every derate, so the Liberty views are nominal at their corner.
 - Routing among kept wires. On r15 the first repair round's routing of 1,487 changed nets among the kept wires stopped
   at 6,604 violations (4,116 shorts) spread over the die, where r14's had none. The cause was not found; the second
   round now lays every signal net afresh.

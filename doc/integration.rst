@@ -32,7 +32,7 @@ frequencies. Either clock may run at or below its rated frequency, in any ratio 
 The specification limits the core skew and the clock transition inside the block to 80 ps each, and the registers at
 the ports are clocked close to the mean clock arrival. Run r16, A0 of the current RTL, from which the A0 views are
 written, meets all three with extracted wires: 65.5 ps of core skew and 63.1 ps at the worst tree pin at SS, and its
-274 port registers within 20.1 ps of the mean arrival. Run r12j, which some figures below name, is a layout of the
+274 port registers within 20.1 ps of the mean arrival. Run r12j, which a few figures below name, is a layout of the
 RTL before the mends of commit 9cc0a41.
 
 Clock latency
@@ -435,14 +435,15 @@ of B0 is written again, by the same recipe, from B0's routed database. Swap the 
 keep the chip's constraints as they are. B0's SDC views carry its hold uncertainty and data transition, and its
 Liberty views are written from those constraints.
 
-B0's views were written from the ninth round of its change on run r12j (``make views VIEWS_REVISION=b0
-VIEWS_FLOW=build/eco_q10``, into ``build/views/b0``); their abstract, pin order and timing sessions pass as A0's do.
-B0 is signed off on that round (``SIGNOFF PASS``): setup +3.6 ps at SS, hold +6.4 ps at FF with 10 ps uncertainty, no
-data pin over 100 ps at any corner. In the views' own sessions the worst setup slack was +3.6 ps at SS and the worst
-hold slack +8.0 ps at FF.
+B0's views were written from its change of run r16 (``make views VIEWS_REVISION=b0 VIEWS_FLOW=<r16's
+build/eco_r16>``, into ``build/views/b0``); their abstract, pin order and timing sessions pass as A0's do. B0 is signed
+off on that change (``SIGNOFF PASS``, 29 checks): setup +2.2 ps at SS, hold +8.0 ps at FF with 10 ps uncertainty, no
+pin over 100 ps at any corner. In the views' Liberty sessions, which drive no input, the worst setup slack was +8.2 ps
+at SS and the worst hold slack +7.6 ps at FF; in the SDC session, with the sign-off constraints' driving cells, the
+worst setup slack was +5.6 ps at SS, on the path from ``desc_valid`` into the intake's head gate.
 
-B0's clock latency differs from A0's, although its tree is A0's: its new signal wires beside the held trunk add load
-to the trunk's nets, and the core clock reaches the registers later. Take the latency of the views that you use.
+B0's clock latency differs from A0's by about 1 ps, although its tree is A0's: its new signal wires beside the held
+trunk add load to the trunk's nets. Take the latency of the views that you use.
 
 .. list-table::
    :header-rows: 1
@@ -455,35 +456,35 @@ to the trunk's nets, and the core clock reaches the registers later. Take the la
      - Mean at the registers (ps)
    * - ``clk``
      - SS
-     - 308.2
-     - 375.2
-     - 342.0
+     - 266.9
+     - 344.8
+     - 296.4
    * - ``clk``
      - TT
-     - 236.1
-     - 286.1
-     - 260.8
+     - 207.4
+     - 264.6
+     - 229.9
    * - ``clk``
      - FF
-     - 195.6
-     - 235.6
-     - 214.9
+     - 176.0
+     - 221.9
+     - 194.6
    * - ``ring_clk``
      - SS
-     - 78.2
-     - 103.8
-     - 96.4
+     - 74.2
+     - 106.1
+     - 93.1
    * - ``ring_clk``
      - TT
-     - 59.4
-     - 78.8
-     - 73.2
+     - 56.4
+     - 80.4
+     - 70.5
    * - ``ring_clk``
      - FF
-     - 48.8
-     - 64.3
-     - 59.9
+     - 46.6
+     - 65.7
+     - 57.7
 
 The port budgets count from each revision's own mean, and B0's sign-off checks its port registers against it
-(``clocks``). Moving from A0 to B0 at the top therefore moves the block's clock edge about 17 ps later at SS, 14 ps at
-TT and 12 ps at FF: rebalance your tree to B0's mean when you swap the views.
+(``clocks``). Moving from A0 to B0 at the top moves the block's mean clock edge 1.2 ps later at SS, 1.0 ps at TT and
+0.9 ps at FF on run r16, well inside the port budgets; rebalance your tree to B0's mean if your margins are closer.

@@ -279,11 +279,25 @@ $(eval $(call b0_round,6,b0_5_vt,b0_5_route,$(B0_REPAIR_6),b0_6_vt))
 # span (151.5 ps): the round sizes only drivers whose loads are over 100 ps, and splits wires from 90 ps.
 B0_REPAIR_7 := $(B0_REPAIR_6) REPAIR_RESIZE_TARGET=100 REPAIR_SPLIT_SLEW=90 REPAIR_SPLIT_OFF_MACROS=1
 $(eval $(call b0_round,7,b0_6_vt,b0_6_route,$(B0_REPAIR_7),b0_7_vt))
+# Round 8 mends what round 7 left: on r16's B0, 4 pins over 100 ps at SS (worst 112.0 ps). Three are the far ends
+# of 74 to 76 um wires that round 7's slew repair laid across the north row, from a buffer in one channel between its
+# banks to one in the next, over two macros with no site to split them at, driven by BUFx4 and BUFx4f: the round
+# sizes drivers whose loads are over 95 ps. The fourth is the input of one of round 7's split buffers (100.7 ps).
+B0_REPAIR_8 := $(B0_REPAIR_7) REPAIR_RESIZE_TARGET=95
+$(eval $(call b0_round,8,b0_7_vt,b0_7_route,$(B0_REPAIR_8),b0_8_vt))
+# Round 9 mends two corner-to-corner faults on M2 that sign-off read on round 7's database (build/signoff/b0_r16_r7),
+# where the first round laid every signal net afresh with no halo on M2: the Y pin of _65023_ sits under the M2 jog of
+# the trunk net clock_repeater32109_net, and the B pin of _76179_ beside the M2 via of clknet_0_ring_clk, as
+# _62342_'s pin did in A0's fourth round. Both cells move into free spans of their own rows, 0.6 um clear, their nets
+# are routed again, and the round's routing keeps a halo of each layer's corner spacing on M2 to M4.
+B0_REPAIR_9 := $(B0_REPAIR_8) REPAIR_REROUTE_NETS="_27755_ net23487" \
+	REPAIR_CELL_MOVES="{_65023_ 169.56 99.36} {_76179_ 262.17 142.02}"
+$(eval $(call b0_round,9,b0_8_vt,b0_8_route,$(B0_REPAIR_9),b0_9_vt,REPAIR_HOLD_HALO="{M2 20 20} {M3 20 20} {M4 40 40}"))
 # The last round's swap, for setup under B0's constraints as A0's last stage does but data cells only (the clock tree
 # is frozen), is renamed as A0's final database is (flow/register_names.tcl) and gives B0's final database.
 $(ECO_OUT)/b0_vt.odb: private override FLOW_OUT := $(ECO_OUT)
-$(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_7_vt.odb flow/register_names.tcl flow/extract.tcl
-	$(call run_stage,b0_vt,NAMES_START_DB=$(ECO_OUT)/b0_7_vt.odb NAMES_RESULT=b0_vt $(OPENROAD) \
+$(ECO_OUT)/b0_vt.odb: $(ECO_OUT)/b0_9_vt.odb flow/register_names.tcl flow/extract.tcl
+	$(call run_stage,b0_vt,NAMES_START_DB=$(ECO_OUT)/b0_9_vt.odb NAMES_RESULT=b0_vt $(OPENROAD) \
 	    flow/register_names.tcl)
 
 $(ECO_OUT)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt

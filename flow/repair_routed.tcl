@@ -340,36 +340,57 @@ if {$split_length ne ""} {
     }
     set centre_x [expr {$sum_x / [llength $loads]}]
     set centre_y [expr {$sum_y / [llength $loads]}]
-    # With REPAIR_SPLIT_OFF_MACROS = 1, the point nearest the middle of the line from the driver to the loads' centre
-    # that lies on a row and off every macro and placement blockage (1 um round each): a middle over a macro put the
-    # buffer 28 um off the line once legalized on r16's B0 (split_21). Without it, the middle, on its row or else on
-    # the nearest row's origin.
+    # With REPAIR_SPLIT_OFF_MACROS = 1, the point nearest the middle of the way from the driver to the loads' centre
+    # that lies on a row and off every macro and placement blockage (1 um round each), on the straight line or on
+    # either L-shaped path between them: a middle over a macro put the buffer 28 um off the line once legalized on
+    # r16's B0 (split_21), and a wire from the centre band to a channel between the north row's banks has no free
+    # point on its straight line. Without it, the middle, on its row or else on the nearest row's origin.
     set fractions [expr {$split_off_macros ? {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} : {0.5}}]
+    set dx [expr {$centre_x - $driver_x}]
+    set dy [expr {$centre_y - $driver_y}]
+    set span [expr {abs($dx) + abs($dy)}]
     set x ""
     foreach fraction $fractions {
-      set try_x [expr {$driver_x + ($centre_x - $driver_x) * $fraction}]
-      set try_y [expr {$driver_y + ($centre_y - $driver_y) * $fraction}]
-      set blocked 0
-      foreach box $split_blocked {
-        lassign $box x_min y_min x_max y_max
-        if {$try_x >= $x_min && $try_x <= $x_max && $try_y >= $y_min && $try_y <= $y_max} {
-          set blocked 1
-          break
+      set points [list [list [expr {$driver_x + $dx * $fraction}] [expr {$driver_y + $dy * $fraction}]]]
+      if {$split_off_macros && $span > 0} {
+        # Along x first, then y; and along y first, then x
+        set along [expr {$span * $fraction}]
+        if {$along <= abs($dx)} {
+          lappend points [list [expr {$driver_x + ($dx < 0 ? -$along : $along)}] $driver_y]
+        } else {
+          lappend points [list $centre_x [expr {$driver_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]]
+        }
+        if {$along <= abs($dy)} {
+          lappend points [list $driver_x [expr {$driver_y + ($dy < 0 ? -$along : $along)}]]
+        } else {
+          lappend points [list [expr {$driver_x + ($dx < 0 ? -1 : 1) * ($along - abs($dy))}] $centre_y]
         }
       }
-      if {$blocked && $split_off_macros} continue
-      foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$try_y >= [$box yMin] && $try_y < [$box yMax] && $try_x >= [$box xMin] && $try_x < [$box xMax]} {
-          set x [expr {double($try_x) / $dbu}]
-          set row_y [expr {double([$box yMin]) / $dbu}]
-          break
+      foreach point $points {
+        lassign $point try_x try_y
+        set blocked 0
+        foreach box $split_blocked {
+          lassign $box x_min y_min x_max y_max
+          if {$try_x >= $x_min && $try_x <= $x_max && $try_y >= $y_min && $try_y <= $y_max} {
+            set blocked 1
+            break
+          }
         }
+        if {$blocked && $split_off_macros} continue
+        foreach row [$block getRows] {
+          set box [$row getBBox]
+          if {$try_y >= [$box yMin] && $try_y < [$box yMax] && $try_x >= [$box xMin] && $try_x < [$box xMax]} {
+            set x [expr {double($try_x) / $dbu}]
+            set row_y [expr {double([$box yMin]) / $dbu}]
+            break
+          }
+        }
+        if {$x ne ""} break
       }
       if {$x ne ""} break
     }
     if {$x eq "" && $split_off_macros} {
-      puts "repair: split $net_name: no free row site between 20% and 80% of the way to its far loads, left as it is"
+      puts "repair: split $net_name: no free row site from 20% to 80% of the way to its far loads, left as it is"
       continue
     }
     if {$x eq ""} {

@@ -198,6 +198,16 @@ own figures, from extracted parasitics, are in the run records and in ``runs/sig
      - third round afresh 0 router violations, fourth round 0 (10 nets); sign-off routing, drc, electrical and rtl pass: SIGNOFF PASS, 28 passed
      - 9,661.3 (sign-off)
      - r16_third_and_fourth_rounds.rst
+   * - r16, B0
+     - 9cc0a41; make eco on r16's A0 (5_2_4_vt), nine rounds and the names stage, rounds 6 to 9 added during the run, in r16's clone
+     - GDS; whole B0 sign-off and own checks
+     - +2.2 extracted (sign-off)
+     - 0
+     - +8.0 at FF with 10 ps uncertainty (sign-off)
+     - not counted (751,820 um)
+     - every round 0 router violations; sign-off routing, drc and electrical (0 pins over 100 ps) pass: SIGNOFF PASS, 29 passed; 790 cells moved
+     - 10,321.6 (sign-off)
+     - r16_b0.rst
    * - r12c
      - ca2bd44, r12b's final; repair on the global-route estimate and threshold swap of 909053a
      - second repair round, routing, threshold swap; whole sign-off

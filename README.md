@@ -16,9 +16,12 @@ centre band. `runs/img/r10_tree.png` shows r10 after the tree, with the standard
 ## Status
 
 The RTL of commit 9cc0a41 is the design. It mends three faults of the RTL frozen at ca2bd44 against the interface
-specification. **A0 of it is signed off** on run r16: `SIGNOFF PASS fretwork_roe: 28 passed`. B0 of it is being
-built on r16 and is not signed off (below). The sign-offs of the earlier RTL are recorded under "Earlier
-sign-offs" below.
+specification. **A0 and B0 of it are signed off**: A0 on run r16, `SIGNOFF PASS fretwork_roe: 28 passed`, and B0 on
+the change of r16 by `make eco`, `SIGNOFF PASS fretwork_roe_b0: 29 passed`. Both were built in r16's clone from
+checkpoints, with rounds of the make chain added while the runs went on; neither has yet been rebuilt in one `make
+signoff` from a clean checkout. The figures of this README come from those runs: A0's with the make chain of commit
+fec6274, B0's with the chain of the commit that adds `runs/r16_b0.rst`. The sign-offs of the earlier RTL are
+recorded under "Earlier sign-offs" below.
 
 **The mended faults.** Each has a bench case that fails on the RTL before the mend (commit cd4d914) and passes after
 it, at W = 192 and 96 (commit a2fb27e):
@@ -46,7 +49,8 @@ every figure that ends on an SRAM pin carries the typical-only model's margin an
 the design-wide transition limit to 100 ps with the data-path one, and B0's slew repair frees the scan controls. The
 Liberty views are written with no driving cell on any input, and the LEF abstract covers M5 to M7 outside a corridor
 from the south edge to the monitor keep-out. A0's views were written so from run r16 (`make views VIEWS_REVISION=a0
-VIEWS_FLOW=<r16's build/flow>`, 14 views, every abstract and pin-order check passing); B0's are not yet written.
+VIEWS_FLOW=<r16's build/flow>`) and B0's from its change of r16 (`VIEWS_REVISION=b0`), 14 views each, every abstract
+and pin-order check passing.
 
 **A0 of the current design** is run r16 (`runs/r16_third_and_fourth_rounds.rst`, picture above): run r15's
 database (`runs/r15_mended_rtl.rst`, the make chain of commit ff84a9b at 12 threads in a clean clone) taken through
@@ -64,6 +68,16 @@ The register-names stage gives the 12 flops of the write-back buffer's row-1 cho
 Synthesis's memory pass widens that two-row, 12-bit register into one 24-bit register named after row 0, and the
 netlist-to-RTL comparison, which pairs registers by name, then read some 3,159 registers downstream as differing
 (r15 and the third round of r16).
+
+**B0 of the current design** (`runs/r16_b0.rst`, picture `runs/img/b0_r16.png`) is `make eco` on r16's A0: nine
+rounds and the names stage, every round's routing with 0 router violations. Its whole sign-off, `signoff run
+signoff/fretwork_roe_b0.toml -D flow=<r16's build/flow> -D eco=<r16's build/eco_r16> --out build/signoff/b0_r16 -j 6
+--record`, ends `SIGNOFF PASS fretwork_roe_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`:
+setup +2.2 ps at SS, hold +8.0 ps at FF with B0's 10 ps of uncertainty, no pin over 100 ps at any corner (worst 85.1
+ps at SS, the scan controls included), no routing or DRC fault, 790 cells moved (at most 2,060), ports, logic, pins,
+pin order, outline and clock tree unchanged, the netlist proved equal to A0's final one and to the RTL. Its own checks
+pass the clocks (core skew 67.1 ps at SS, worst tree pin 64.0 ps), the hold share (5.52%), the SLVT share (5.18%) and
+the frozen-macro check with its bad-input case, and fail local density (87.9%, 12 bins at or over 70%).
 
 **Earlier sign-offs (RTL of ca2bd44).** A0 was signed off on run r12j (`SIGNOFF PASS fretwork_roe: 28 passed`,
 setup +5.4 ps at SS with the SRAM checks not derated, hold +5.1 ps at FF; `runs/r12e_r12f_sizing.rst`), and B0 on
@@ -106,10 +120,11 @@ routed database in `build/eco/`. The stages work as follows.
   widening named `u_wb_buffer.choice_select[0][12..23]` to the RTL's `choice_select[1][0..11]`, and changes nothing
   else; B0's last stage does the same on its own database.
 - **B0.** `make eco` repairs slew, setup and hold under B0's constraints on A0's extraction, adding and resizing
-  cells only, routes every signal net afresh with the clock nets kept, and then runs six rounds on the extraction
+  cells only, routes every signal net afresh with the clock nets kept, and then runs eight rounds on the extraction
   of the round before, each routing the nets it changes. From the sixth, each round first splits every wire whose
-  loads lie more than 30 um from their driver and read over 95 ps (90 ps in the seventh) with a buffer halfway along
-  it (`REPAIR_SPLIT_LENGTH`), since a driver at its largest size cannot pull the far end of such a wire under 100 ps.
+  loads lie more than 30 um from their driver and read over 95 ps (90 ps from the seventh) with a buffer halfway along
+  it, off the macros (`REPAIR_SPLIT_LENGTH`), since a driver at its largest size cannot pull the far end of such a
+  wire under 100 ps. The ninth moves two cells whose pins lie at held clock shapes on M2, as A0's fourth does.
   B0 starts from A0's last swap (`5_2_4_vt`) and gives its own final database the register names. The macros, the
   keep-out, the ports, the logic, the pins and the clock tree stay as A0 left them.
 
@@ -136,23 +151,30 @@ routed database in `build/eco/`. The stages work as follows.
 | Outline | 1.8:1, long side east-west, die at most 43,500 um2 | 279.504 x 155.520 um (1.797:1), 43,468.5 um2 | goals |
 | Size | about 50,000 cells, 11 macros | 55,510 synthesized cells, 68,690 standard cells in the final database (9,661.3 um2), 11 macros | r16's sign-off |
 
-B0 has no figures on the current design. On the earlier RTL its ninth round on r12j passed with 0 pins over 100 ps
-(worst 95.9 ps at SS, judged then against the data-path limit only), hold +6.4 ps at FF with 10 ps uncertainty and
-938 cells moved of 2,082 (`runs/b0_r12j.rst`).
+B0, run r16's change (`runs/r16_b0.rst`): setup +2.2 ps at SS (estimate), hold +8.0 ps at FF with 10 ps uncertainty,
+0 pins over the 100 ps transition limit on any pin at any corner (worst 85.1 ps at SS), 790 cells moved of at most
+2,060, core skew 67.1 ps at SS, hold buffers 5.52% of cell area, SLVT 5.18% of cells, local density 87.9% (pending),
+IR drop 1.70%, power 74.6 mW, 73,523 standard cells (10,321.6 um2); sign-off `slack`, `electrical`, `frozen`, `goals`,
+`ir`, `power` and the own clock and cell checks.
 
 ## What is open
 
-- B0 on the current design is being built on r16 (`make eco`, now seven rounds and the names stage) and is not
-  signed off. B0's goal of at most 2,060 moved cells in `signoff/fretwork_roe_b0.toml` is 3% of r16's 68,690 cells.
+- One clean rebuild. A0 (r16) and B0 were built from r15's checkpoints, with the third and fourth A0 rounds, B0's
+  rounds 6 to 9 and both names stages added while the runs went on; `make signoff` from a clean checkout has not
+  been run with the chain as it now stands (by these runs' stage times, about 4.5 hours for A0 at 12 threads and 5.5
+  for B0 at 8).
+  The chain's later rounds name nets and cells of this synthesis (`REPAIR_REROUTE_NETS`, `REPAIR_CELL_MOVES` in A0's
+  third and fourth rounds and B0's ninth), and a rebuild that changed an earlier stage would need them found again.
+- B0's slew repair converges slowly: rounds 2 to 8 each routed their changed nets among the kept wires, and the
+  router's detours on those nets made new pins over 100 ps every round (192, 107, 114, 37, 9, 4, 3 at SS), until the
+  long-wire split and the ninth round cleared them.
 - The register-names stage is a rename after the fact. Synthesis with the memory pass's widening turned off
   (`memory -nomap -nowiden`) gave a scan netlist that passed the comparison with the RTL without it, in a side run on
   r15's scan netlist, but would lay A0 out anew, and the third and fourth repair rounds name nets and a cell of the
   current synthesis.
 - Release. 1.0 waits for one `make signoff` on a clean checkout to pass A0 and B0 of the current design, and for the
   local-density item in `signoff/pending`.
-- B0's views (`make views VIEWS_REVISION=b0`) have not been written for the current design; A0's were written from
-  run r16, and the integration notes quote their clock latency. The integration notes' B0 figures come from run r12j
-  of the earlier RTL. `write_timing_model` leaves out every derate, so the Liberty views are nominal at their corner.
+- `write_timing_model` leaves out every derate, so the Liberty views are nominal at their corner.
 - Routing among kept wires. On r15 the first repair round's routing of 1,487 changed nets among the kept wires stopped
   at 6,604 violations (4,116 shorts) spread over the die, where r14's had none. The cause was not found; the second
   round now lays every signal net afresh.
@@ -161,13 +183,14 @@ B0 has no figures on the current design. On the earlier RTL its ninth round on r
   guard against it.
 - Routing beside held trunk nets. The router judges no corner spacing against a held special wire, so every repair
   that routes beside the trunk can meet a corner-to-corner fault that only sign-off's routing and drc checks show
-  (r12c to r12i, r15, r16's third round). The repair's routing keeps a halo of the layer's corner spacing round the
-  trunk's shapes (20 nm on M2 and M3, 40 nm on M4; A0's fourth round on M2 to M4, B0 on M3 and M4), and a logic pin
-  under a trunk jog needs its cell moved (`REPAIR_CELL_MOVES`).
+  (r12c to r12i, r15, r16's third round, B0's first round on r16). The repair's routing keeps a halo of the layer's
+  corner spacing round the trunk's shapes (20 nm on M2 and M3, 40 nm on M4; on M2 to M4 in A0's fourth and B0's ninth
+  rounds, on M3 and M4 in B0's others), and a logic pin under a trunk jog needs its cell moved (`REPAIR_CELL_MOVES`).
 - The repair on the extraction reads nets that it creates without wires (`EST-0027`), so its slew and setup figures
   for those nets are optimistic; it sizes drivers first and estimates changed nets, and the threshold swap afterwards
   works on exact wires.
-- Local density fails the own check (93.4% on r12j, 87.9% on r14, 88.6% on r16; `signoff/pending`), beside the north row's staging
+- Local density fails the own check (93.4% on r12j, 87.9% on r14, 88.6% on r16, 87.9% on r16's B0;
+  `signoff/pending`), beside the north row's staging
   register, where placement's repair puts the row's write-bus buffers. Padding over the macros and an incremental
   global placement were tried and not kept.
 - Bench weaknesses. Of the far-boundary cases, only those one cycle behind the advance fail on the RTL before the
@@ -237,7 +260,7 @@ one `make signoff` on a clean checkout to pass A0 and B0 of the current design, 
 | `make check_clocks`, `make check_cells` | own checks on the routed database: clock slew at every tree pin and core skew at SS, TT and FF in both modes, and the hold-buffer share, SLVT share, utilization and local density |
 | `make gates` | own gate-level simulations of the routed netlist: four-state Icarus run after reset and a scan flush through all nine chains, each with its bad-input case |
 | `make repair` | repair slew, setup and hold on the routed database (`5_2_repair_placed`), then route the changed nets and any net the router left with a violation, and fill (`5_2_repair`); `make vt` then swaps cells of paths that miss setup for their SLVT twins (`5_2_1_vt`), sizes up slow clock-tree cells and repairs again on that extraction, lays every signal net afresh (`5_2_2_repair`) and swaps again (`5_2_2_vt`), runs the third and fourth rounds (`5_2_3_*`, `5_2_4_*`) and gives the registers their RTL names (`5_3_vt`, A0's final) |
-| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in seven rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3 and M4, the sixth and seventh splitting long wires whose far loads miss the slew limit; the last stage gives the registers their RTL names (`b0_vt`); `signoff/fretwork_roe_b0.toml` judges it |
+| `make eco` | the B0 hold and slew change on A0's routed database into `build/eco/`, under `eco/*.sdc`, in nine rounds: the first repairs on A0's extraction and routes every signal net afresh, each later one repairs on the extraction of the round before and routes the nets it changes, with a halo round the held trunk on M3 and M4, the sixth to ninth splitting long wires whose far loads miss the slew limit, the ninth also moving two cells off held clock shapes with a halo on M2 too; the last stage gives the registers their RTL names (`b0_vt`); `signoff/fretwork_roe_b0.toml` judges it |
 | `make check_frozen_macros` | own check that B0 leaves the macros in place and the keep-out empty below M5, with its bad-input case `check_frozen_macros_bad_input` |
 | `make views` | the hand-off views: GDS, LEF abstract, Liberty and SPEF for SS, TT and FF, netlists with and without supply pins, DEF and both modes' SDC; with no setting it builds A0 (`make gds`) and its views into `build/views/a0`, then B0 (`make eco`) and its views into `build/views/b0`; `VIEWS_REVISION` (`a0`, `b0`) and `VIEWS_FLOW` (the run) write one revision's views of a routed database |
 | `make pin_order` | regenerate `doc/pin_order.txt` from the routed database |

@@ -74,7 +74,7 @@ rounds and the names stage, every round's routing with 0 router violations. Its 
 signoff/fretwork_roe_b0.toml -D flow=<r16's build/flow> -D eco=<r16's build/eco_r16> --out build/signoff/b0_r16 -j 6
 --record`, ends `SIGNOFF PASS fretwork_roe_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`:
 setup +2.2 ps at SS, hold +8.0 ps at FF with B0's 10 ps of uncertainty, no pin over 100 ps at any corner (worst 85.1
-ps at SS, the scan controls included), no routing or DRC fault, 790 cells moved (at most 2,060), ports, logic, pins,
+ps at SS, with 100 ps set on every pin, the scan-enable network's included), no routing or DRC fault, 790 cells moved (at most 2,060), ports, logic, pins,
 pin order, outline and clock tree unchanged, the netlist proved equal to A0's final one and to the RTL. Its own checks
 pass the clocks (core skew 67.1 ps at SS, worst tree pin 64.0 ps), the hold share (5.52%), the SLVT share (5.18%) and
 the frozen-macro check with its bad-input case, and fail local density (87.9%, 12 bins at or over 70%).
